@@ -1,0 +1,176 @@
+Lodos-LCE plan
+==============
+
+Lodos-LCE is the lossless palette and DPCM encoder of the camera link SoC. It
+takes eight pixels a cycle at 126 MHz, codes them in two slice engines and
+sends one packet for each line. It is one flat level, ``lce`` (top module
+``lce_top``), on IHP SG13G2 with the approved cell subset and fourteen
+512x64 single-port SRAMs. What the ports and registers do is in the Lodos-LCE
+interface specification.
+
+Units and interfaces
+--------------------
+
+=================== ============================ ===========================================
+Unit                Module                       Function
+=================== ============================ ===========================================
+input stage         lce_input                    beat register, markers, counters, in_ready,
+                                                 configuration, group and neighbour forming
+line store          lce_line_store               banks A and B, lanes W0 W1 W2 (6 macros)
+slice engine        lce_engine                   prediction, palette, Rice, mode, group code
+packer              lce_packer                   group codes into 128-bit words, one per lane
+rate buffer         lce_rate_buffer              two halves of 512 x 128 bits (4 macros)
+line merger         lce_merger, lce_crc32        header, body, trailer with CRC-32
+registers           lce_apb_regs                 APB register file
+crossing            lce_cdc_bridge               configuration and statistics handshakes
+wrappers            lce_sram_512x64,             macro, clock gate (sg13g2_slgcp_1),
+                    lce_clock_gate, lce_sync,    two-flop synchronizer, reset synchronizer
+                    lce_reset_sync
+=================== ============================ ===========================================
+
+The engine count is the parameter ``NUM_ENGINES`` (1 or 2). Both packers and
+both rate buffers are built at either count. With one engine, that engine codes
+lane 0 and lane 1 groups on alternate cycles, with one adaptive state for each
+lane, and the input stage takes a beat every other cycle.
+
+Group interface (input stage to engine)
+    One group a cycle: ``group_valid``, ``group_lane``, ``group_first`` (first
+    group of its lane in the line: start from the reset state),
+    ``group_last`` (last group of its lane in the line), ``group_pixels[95:0]``
+    (four pixels), ``group_above[95:0]`` (the four pixels above),
+    ``group_above_left[23:0]`` and ``group_left[23:0]``. Neighbours outside the
+    frame are already zero.
+
+Code interface (engine to packer)
+    One group code a cycle per lane: ``code_valid``, ``code_last``,
+    ``code_bits[97:0]`` (stream bit i in bit i), ``code_length[6:0]`` (2 to
+    98) and ``code_mode[1:0]``. There is no back-pressure.
+
+Packer to rate buffer
+    One 128-bit word write a cycle at most: ``write_enable``, ``write_half``,
+    ``write_address[8:0]``, ``write_data[127:0]``. At the end of a line the
+    packer writes its partial word and reports ``line_done`` with
+    ``line_bits[15:0]``.
+
+Rate buffer to merger
+    Read requests of both lanes' word i of one half; a write to a half has
+    priority over a read of the same half, which waits a cycle.
+
+Merger to input stage
+    ``read_sequence[1:0]``, the sequence number (modulo 4) of the oldest line
+    not yet wholly read from the rate buffers, and ``read_words[9:0]``, the
+    body words of that line read so far. Beat j of line sequence L is accepted
+    only if ``read_sequence`` is L - 1 or L (modulo 4), or is L - 2 and
+    ``read_words`` is more than j.
+
+Input stage to merger
+    One line record a line (``frame``, ``line``, ``pixels``, ``first``,
+    ``error``), written when the line's last beat is accepted; the merger keeps
+    them in a small queue and pairs each with both lanes' ``line_done``.
+
+SRAM wrapper
+    ``lce_sram_512x64`` has ``clock``, ``request``, ``write``, ``address[8:0]``,
+    ``write_data[63:0]`` and ``read_data[63:0]``. Address, request, write and
+    write data are launched from falling-edge registers inside the wrapper, so
+    they must come from rising-edge registers in the user with at most a 2:1
+    select in front. Read data is captured in a register at the macro's pins
+    and is valid two cycles after the request, held until the next read.
+
+Sizes and budgets
+-----------------
+
+Throughput
+    A 12.6-megapixel sensor at 75 frames/s gives 945 Mpixel/s, which is 7.5
+    pixels a cycle at 126 MHz. Two engines take four pixels a cycle each, so
+    the block takes 8 and in_ready stays high while out_ready is high. One
+    engine gives 4 pixels a cycle, half the frame rate.
+
+Line store
+    A 4,096-pixel line is 512 beats of 192 bits, three 64-bit words a beat.
+    One 512-word macro holds one word lane of one line, so banks A and B of
+    lanes W0, W1 and W2 take six macros.
+
+Rate buffer
+    A group's code is at most 98 bits (raw: 2 + 96). One lane of a
+    4,096-pixel line has 512 groups, at most 50,176 bits or 392 words of 128
+    bits, so a half of 512 words holds a line with 120 words to spare. Two
+    halves of two macros each make four macros a lane.
+
+Output
+    A packet is at most 1 + 392 + 1 = 394 beats, against the 512 cycles that
+    the line takes to arrive, so the output keeps up at one beat a cycle with
+    23% to spare at worst-case data.
+
+Minimum width with no stall
+    Let P be the cycles from a line's last accepted beat to the last write
+    of its words, and B the line's beats. A line's packet starts once its
+    last word is written and takes at most ``ceil(0.766 B) + 2`` beats. Line
+    n + 2 may write word j of half ``n mod 2`` once the merger has read more
+    than j words of line n. With out_ready high the merger reads one word a
+    cycle and the packer writes at most 0.766 words a cycle, so the writer
+    never catches the reader once it is behind it. In steady state packets
+    take no longer than lines if ``0.766 B + 2 <= B``, that is B >= 9 beats
+    (72 pixels), the bandwidth bound. The in_ready rule adds a second bound:
+    beat 0 of line n + 2 is taken only once the merger has read a word of line
+    n. Line n's last word is written P cycles after its last beat, and the
+    merger reads its first body word about three cycles later (header beat and
+    read latency), so B must be at least P + 3 beats. Together
+    ``W_min = 8 max(9, P + 3)`` pixels. ``W_min`` is measured with the bench (run
+    ``test=widths``) and given in Measured figures below.
+
+SRAM read path
+    At the slow corner the macro's clock-to-output is 6.42 to 6.59 ns
+    against a 7.936 ns period, 6.9 ns with the 5% derate. Read data goes into
+    a register at the macro's pins with no logic in front, which leaves about
+    0.6 ns for wire, the scan mux, setup and skew.
+
+Hold into the macros
+    A_DIN needs 1.05 ns of hold at slow and 0.41 ns at fast, A_ADDR 0.85 and
+    0.34 ns. Launched on the rising edge this would need about 0.7 ns of
+    buffering on some 1,000 pins, far over the 2% hold-buffer budget. The
+    wrapper therefore launches address, enables and write data from
+    falling-edge registers, which meet hold by half a period. The
+    rising-to-falling hop leaves about 3.7 ns, so only a register and a 2:1
+    select may feed it.
+
+Outline
+    The first core is 3,200 x 2,130 um (6.8 mm2, 3:2, long edge north). The
+    4.0 mm2 placed estimate does not hold on the approved subset: 20,000 scan
+    flops at 65.3 um2 are 1.31 mm2, 80,000 other cells at about 11 um2 are
+    0.9 mm2, and the macros 2.10 mm2, so about 4.3 mm2 is placed, 63% of the
+    first core. The core is set again from the first synthesis (cells after
+    scan plus macros, over 0.63) and fixed at RTL freeze.
+
+Clocks and resets
+-----------------
+
+pix_clk (126 MHz) clocks everything but the register file, which runs on
+apb_clk (50 MHz, asynchronous). The configuration crosses from apb_clk to
+pix_clk by a toggle handshake with the data held stable, and statistics cross
+back as snapshots by the same handshake. Each domain has a reset synchronizer
+for its own logic, and the handshake flops of each domain take a second reset,
+the AND of both raw resets synchronized into that domain. test_mode bypasses
+the synchronizers for scan.
+
+Pipeline register groups are clock-gated with sg13g2_slgcp_1 cells behind
+lce_clock_gate, with scan_en on their test enable. The falling-edge registers
+of the SRAM wrappers are not gated.
+
+Modes
+~~~~~
+
+===== ================= ================= ======= =========
+Mode  pix_clk           apb_clk           scan_en test_mode
+===== ================= ================= ======= =========
+func  7.936 ns          20 ns             0       0
+shift 40 ns             40 ns             1       1
+===== ================= ================= ======= =========
+
+Scan
+~~~~
+
+Every flop is a scan flop (sg13g2_sdfrbp_2 or sdfrbpq_2 after the swap). The
+16 chains are stitched by location after global placement and balanced. The
+apb_clk flops have a chain of their own. Falling-edge flops stand at the head
+of their chain, since the approved list has no lockup latch. No chain ends on
+a synchronizer's first stage.
