@@ -251,8 +251,9 @@ Each lane keeps, from the start of each line:
   colours are looked up in the history as it stood before the group (an empty
   slot never matches, and no colour is ever held twice). After every group,
   whatever its mode, each colour that was not found is written in list order to
-  the slot at the pointer, which then advances by one, modulo 16. Slots that are
-  hit are not changed.
+  the slot at the pointer, which then advances by one, modulo 16. A hit
+  changes nothing by itself, and a miss is written at the pointer even where
+  that slot was hit by the same group.
 
 Registers
 ---------

@@ -42,9 +42,10 @@ Group interface (input stage to engine)
     frame are already zero.
 
 Code interface (engine to packer)
-    One group code a cycle per lane: ``code_valid``, ``code_last``,
-    ``code_bits[97:0]`` (stream bit i in bit i), ``code_length[6:0]`` (2 to
-    98) and ``code_mode[1:0]``. There is no back-pressure.
+    One group code a cycle per lane: ``code_valid``, ``code_lane``,
+    ``code_last``, ``code_bits[97:0]`` (stream bit i in bit i, zero at and
+    above the length), ``code_length[6:0]`` (9 to 98) and ``code_mode[1:0]``.
+    There is no back-pressure.
 
 Packer to rate buffer
     One 128-bit word write a cycle at most: ``write_enable``, ``write_half``,
@@ -174,3 +175,40 @@ Every flop is a scan flop (sg13g2_sdfrbp_2 or sdfrbpq_2 after the swap). The
 apb_clk flops have a chain of their own. Falling-edge flops stand at the head
 of their chain, since the approved list has no lockup latch. No chain ends on
 a synchronizer's first stage.
+
+Slice engine pipeline
+---------------------
+
+The engine takes one group a cycle and gives its code six cycles later (a group
+presented in cycle t leaves in cycle t + 6), with no stall. Each register stage
+sits behind its own clock gate, enabled by the valid bit of the stage before it.
+Stage 4 holds the only loop, the colour history and write pointer of each lane.
+The Rice parameters are not a loop, because the parameters that a group leaves
+depend on its own residuals alone. The mode choice changes no state, so it is
+made in stage 5, outside the loop.
+
+===== ================================================================ =================
+Stage Work                                                             Registers (1 / 2 lanes)
+===== ================================================================ =================
+1     group and neighbours registered                                  243
+2     median edge prediction and fold of the 12 sub-pixels, with the   195
+      residual against each candidate prediction taken while the
+      comparisons settle
+3     Rice lengths of each component for every k, kept as the excess   437
+      over 4 (k + 1); colour list and pixel indices; match against the
+      history as it stands; equality with the group in stage 4
+4     loop: when the group in stage 4 is of the same lane, its misses  906 / 1,319
+      become hits at the slots it wrote, and hits on slots it wrote
+      or emptied at a line start are cancelled; misses written in
+      list order at the pointer; shortest k of each component into
+      the lane's parameters; Rice code and length of each residual
+5     palette code and length; mode choice (palette, Rice, raw on      409
+      ties); Rice codes merged in pairs, then in three parts of four
+6     last Rice merge and the code of the chosen mode; code_mode is    107
+      code_bits[1:0]
+===== ================================================================ =================
+
+Six valid bits come on top, 2,303 registers in all with one lane and 2,716 with
+two. In a synthesis of the engine alone, built for speed, the loop came to about
+3.3 ns at the slow corner (estimate with wire loads from the cell count, no
+layout).
