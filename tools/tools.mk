@@ -1,0 +1,99 @@
+# TOOLS
+GATESYN ?= gatesyn
+LAYPNR ?= laypnr
+POPPY ?= poppy
+EQCHECK ?= eqcheck
+TOOL_THREADS := 6
+LAYOUT_THREADS := 8
+
+# $(call layout_run,SCRIPT,LOG) runs an OpenROAD script in the router.
+define layout_run
+$(LAYPNR) -no_splash -threads $(LAYOUT_THREADS) -exit $(1) > $(2) 2>&1 || { tail -30 $(2); exit 1; }
+endef
+
+# INPUTS
+NUM_ENGINES ?= 2
+RTL_FILES ?= $(if $(wildcard rtl/files.f),$(shell sed -e 's://.*$$::' -e 's:\#.*$$::' rtl/files.f),$(wildcard rtl/*.sv))
+SRAM_NAME := RM_IHPSG13_1P_512x64_c2_bm_bist
+KIT_REF := $(PDK_ROOT)/ihp-sg13g2/libs.ref
+SYNTH_LIBS := build/kit/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+              $(KIT_REF)/sg13g2_sram/lib/$(SRAM_NAME)_slow_1p08V_125C.lib
+SYNTH_LEFS := $(KIT_REF)/sg13g2_stdcell/lef/sg13g2_tech.lef \
+              $(KIT_REF)/sg13g2_stdcell/lef/sg13g2_stdcell.lef \
+              $(KIT_REF)/sg13g2_sram/lef/$(SRAM_NAME).lef
+SYNTH_SDC := constraints/lce.func.sdc
+EQCHECK_DIR := build/synth/eqcheck
+
+# SYNTHESIS
+build/synth/lce.v: $(RTL_FILES) $(SYNTH_SDC) constraints/lce.shared.sdc tools/synth.tcl build/kit/approved.txt
+	mkdir -p build/synth $(EQCHECK_DIR)/in
+	rm -rf $(EQCHECK_DIR)/in/stages
+	$(GATESYN) tools/synth.tcl top lce_top sources "$(RTL_FILES)" parameters "NUM_ENGINES=$(NUM_ENGINES)" \
+	    liberty "$(SYNTH_LIBS)" lef "$(SYNTH_LEFS)" dont_use build/kit/dont_use.txt sdc $(SYNTH_SDC) \
+	    netlist $@ stages $(EQCHECK_DIR)/in/stages reports build/synth/reports threads $(TOOL_THREADS) \
+	    > build/synth/synth.log 2>&1 || { tail -40 build/synth/synth.log; exit 1; }
+	grep -E 'FLOW-04[0-2]|^(cells|registers|area|worst slack|total negative slack|cpu|peak memory) ' build/synth/synth.log
+
+# EQUIVALENCE, RTL AGAINST THE SYNTHESIZED NETLIST
+# The checker refuses paths through links, so it runs in the real folder with its
+# inputs one level below. Scan outputs are taken off both sides before stitching
+# changes them.
+$(EQCHECK_DIR)/pass: build/synth/lce.v tools/eqcheck.job.in tools/drop_output.tcl
+	rm -f $@ $(EQCHECK_DIR)/in/ref.v $(EQCHECK_DIR)/in/lce.v
+	$(GATESYN) ref --top lce_top $(addprefix --lib ,$(SYNTH_LIBS)) -G NUM_ENGINES=$(NUM_ENGINES) \
+	    --remove-port scan_out --findings $(EQCHECK_DIR)/in/ref.findings -o $(EQCHECK_DIR)/in/ref.v \
+	    $(RTL_FILES) > $(EQCHECK_DIR)/ref.log 2>&1 || { tail -20 $(EQCHECK_DIR)/ref.log; exit 1; }
+	tclsh tools/drop_output.tcl scan_out build/synth/lce.v $(EQCHECK_DIR)/in/lce.v
+	sed -e "s|@LIBERTY@|$(foreach lib,$(SYNTH_LIBS),'$(realpath $(lib))',)|; s|,]|]|" \
+	    -e "s|@THREADS@|$(TOOL_THREADS)|" tools/eqcheck.job.in > $(EQCHECK_DIR)/job.yaml
+	cd $(realpath $(EQCHECK_DIR)) && $(EQCHECK) --config job.yaml > eqcheck.out 2>&1; \
+	    status=$$?; tail -15 eqcheck.out; exit $$status
+	touch $@
+
+.PHONY: equivalence tools-check
+equivalence: $(EQCHECK_DIR)/pass
+
+# LAYOUT STAGES
+# Each stage reads the database of the one before it from LAYOUT_DIR and saves
+# its own, so a change reruns only the stages after it.
+LAYOUT_DIR ?= build/lce
+LAYOUT_COMMON := flow/common.tcl flow/settings.tcl flow/rc.tcl
+LAYOUT_SDC := constraints/lce.func.sdc constraints/lce.shift.sdc constraints/lce.shared.sdc
+define layout_stage
+mkdir -p $(LAYOUT_DIR)/reports
+LAYOUT_DIR=$(LAYOUT_DIR) $(LAYPNR) -no_splash -threads $(LAYOUT_THREADS) -exit flow/$(1).tcl > $(LAYOUT_DIR)/$(1).log 2>&1 || { tail -30 $(LAYOUT_DIR)/$(1).log; exit 1; }
+endef
+
+$(LAYOUT_DIR)/1_floorplan.odb: build/synth/lce.v build/kit/approved.txt flow/floorplan.tcl $(LAYOUT_COMMON)
+	$(call layout_stage,floorplan)
+$(LAYOUT_DIR)/2_macros.odb: $(LAYOUT_DIR)/1_floorplan.odb flow/macros.tcl $(LAYOUT_COMMON)
+	$(call layout_stage,macros)
+$(LAYOUT_DIR)/3_pins.odb: $(LAYOUT_DIR)/2_macros.odb flow/pins.tcl flow/pin_order.txt $(LAYOUT_COMMON)
+	$(call layout_stage,pins)
+$(LAYOUT_DIR)/4_scan_swap.odb: $(LAYOUT_DIR)/3_pins.odb flow/scan_swap.tcl $(LAYOUT_COMMON)
+	$(call layout_stage,scan_swap)
+$(LAYOUT_DIR)/5_power_grid.odb: $(LAYOUT_DIR)/4_scan_swap.odb flow/power_grid.tcl $(LAYOUT_COMMON)
+	$(call layout_stage,power_grid)
+$(LAYOUT_DIR)/6_global_place.odb: $(LAYOUT_DIR)/5_power_grid.odb flow/global_place.tcl $(LAYOUT_SDC) $(LAYOUT_COMMON)
+	$(call layout_stage,global_place)
+$(LAYOUT_DIR)/7_scan_stitch.odb: $(LAYOUT_DIR)/6_global_place.odb flow/scan_stitch.tcl $(LAYOUT_COMMON)
+	$(call layout_stage,scan_stitch)
+$(LAYOUT_DIR)/placed.odb $(LAYOUT_DIR)/placed.def &: $(LAYOUT_DIR)/7_scan_stitch.odb flow/detail_place.tcl $(LAYOUT_SDC) $(LAYOUT_COMMON)
+	$(call layout_stage,detail_place)
+$(LAYOUT_DIR)/8_cts.odb: $(LAYOUT_DIR)/placed.odb flow/cts.tcl $(LAYOUT_COMMON)
+	$(call layout_stage,cts)
+$(LAYOUT_DIR)/9_cts_repair.odb: $(LAYOUT_DIR)/8_cts.odb flow/cts_repair.tcl $(LAYOUT_SDC) $(LAYOUT_COMMON)
+	$(call layout_stage,cts_repair)
+$(LAYOUT_DIR)/10_global_route.odb: $(LAYOUT_DIR)/9_cts_repair.odb flow/global_route.tcl $(LAYOUT_SDC) $(LAYOUT_COMMON)
+	$(call layout_stage,global_route)
+$(LAYOUT_DIR)/11_detail_route.odb: $(LAYOUT_DIR)/10_global_route.odb flow/detail_route.tcl $(LAYOUT_COMMON)
+	$(call layout_stage,detail_route)
+$(LAYOUT_DIR)/final.odb $(LAYOUT_DIR)/final.def $(LAYOUT_DIR)/final.v &: $(LAYOUT_DIR)/11_detail_route.odb flow/finish.tcl $(LAYOUT_SDC) $(LAYOUT_COMMON)
+	$(call layout_stage,finish)
+
+.PHONY: route-estimate clock-report
+route-estimate: $(LAYOUT_DIR)/placed.odb
+	$(call layout_stage,route_estimate)
+
+tools-check:
+	@for tool in $(GATESYN) $(LAYPNR) $(POPPY) $(EQCHECK); do command -v $$tool > /dev/null || { echo "missing tool: $$tool"; exit 1; }; done
