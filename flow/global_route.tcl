@@ -1,0 +1,62 @@
+source [file join [file dirname [info script]] common.tcl]
+
+open_stage 9_cts_repair
+read_libraries $timing_corners
+read_mode_constraints
+set_routing_layers -signal $min_signal_layer-$max_signal_layer
+foreach {layer adjustment} $grt_adjustments {
+    set_global_routing_layer_adjustment $layer $adjustment
+}
+set reports [file join $layout_dir reports]
+file mkdir $reports
+
+proc crowded_edges {report} {
+    set channel [open [need_file $report]]
+    set count [regexp -all -line {^violation type:} [read $channel]]
+    close $channel
+    return $count
+}
+
+# ROUTE
+# Without -allow_congestion the router stops on any gcell edge that its tracks can't carry, and the
+# stage fails before its database is written. Its report also lists edges that are only over the
+# adjusted capacity, which the reserve absorbs.
+set congestion_report [file join $reports global_route_congestion.rpt]
+if {[catch {global_route -congestion_report_file $congestion_report} message]} {
+    flow_fail "global route: $message"
+}
+
+# REPAIR
+estimate_parasitics -global_routing
+report_slack "global route"
+global_route -start_incremental
+repair_design
+repair_timing -setup
+repair_timing -hold -hold_margin $hold_slack_margin
+detailed_placement
+if {[catch {global_route -end_incremental -congestion_report_file $congestion_report} message]} {
+    flow_fail "incremental global route: $message"
+}
+puts "global route: [crowded_edges $congestion_report] gcell edges over the adjusted capacity"
+report_wire_length -net * -global_route -summary
+
+# ANTENNAS
+# The SRAM's LEF states its pins' antenna values, so the repair sees the nets into the macros too.
+repair_antennas $antenna_diode -ratio_margin $antenna_ratio_margin
+check_placement
+check_antennas -report_file [file join $reports global_route_antennas.rpt]
+
+# TIMING
+estimate_parasitics -global_routing
+report_slack "repaired"
+report_hold_buffers
+foreach corner $timing_corners {
+    report_checks -path_delay max -corner $corner -group_path_count 5 -fields {slew cap fanout} -digits 3 \
+        > [file join $reports global_route_setup_$corner.rpt]
+    report_checks -path_delay min -corner $corner -group_path_count 5 -fields {slew cap fanout} -digits 3 \
+        > [file join $reports global_route_hold_$corner.rpt]
+}
+report_check_types -max_slew -max_capacitance -max_fanout -violators > [file join $reports global_route_limits.rpt]
+report_design_area
+report_stage_use global_route
+save_stage 10_global_route 1

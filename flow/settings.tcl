@@ -1,0 +1,164 @@
+# FILES
+proc setting {name default} {
+    if {[info exists ::env($name)] && $::env($name) ne ""} { return $::env($name) }
+    return $default
+}
+
+set top_module   lce_top
+set layout_dir   [setting LAYOUT_DIR build/lce]
+set netlist      [setting NETLIST build/synth/lce.v]
+set func_sdc     [setting SDC constraints/lce.func.sdc]
+set approved_dir [setting APPROVED_DIR build/kit]
+
+set kit_dir      [file join $::env(PDK_ROOT) ihp-sg13g2 libs.ref]
+set tech_lef     [file join $kit_dir sg13g2_stdcell lef sg13g2_tech.lef]
+set cell_lef     [file join $kit_dir sg13g2_stdcell lef sg13g2_stdcell.lef]
+set sram_master  RM_IHPSG13_1P_512x64_c2_bm_bist
+set sram_lef     [file join $kit_dir sg13g2_sram lef $sram_master.lef]
+set sram_slow_lib [file join $kit_dir sg13g2_sram lib ${sram_master}_slow_1p08V_125C.lib]
+set slow_corner  slow_1p08V_125C
+set typical_corner typ_1p20V_25C
+set fast_corner  fast_1p32V_m40C
+# SRAM view of each corner. The kit's fast view is at -55 C, the nearest to the cells' fast corner.
+set sram_libs [dict create \
+    $slow_corner    $sram_slow_lib \
+    $typical_corner [file join $kit_dir sg13g2_sram lib ${sram_master}_typ_1p20V_25C.lib] \
+    $fast_corner    [file join $kit_dir sg13g2_sram lib ${sram_master}_fast_1p32V_m55C.lib]]
+# Setup is met at the slow corner, hold at the slow and the fast one.
+set timing_corners [list $slow_corner $fast_corner]
+set shift_sdc    [setting SHIFT_SDC constraints/lce.shift.sdc]
+set rcx_rules    [file join $::env(PDK_ROOT) ihp-sg13g2 libs.tech librelane openrcx IHP_rcx_patterns.rules]
+
+# The approved subset leaves the removed cells out of its Liberty, so repair can't pick them.
+# These are kept away from repair on top of the subset's own dont-use list.
+set layout_dont_use {sg13g2_sdf* sg13g2_slgcp* sg13g2_tie* sg13g2_antennanp sg13g2_fill* sg13g2_decap*}
+
+# FLOORPLAN
+# Core of about 3,200 x 2,130 um (3:2, long edge north), the placed-area estimate over 0.63 as
+# derived in the Lodos-LCE plan, Sizes and budgets (Outline). Held until RTL freeze.
+set site          CoreSite
+set site_width    0.48
+set row_height    3.78
+set core_sites    6667              ;# 3200.16 um
+set core_rows     564               ;# 2131.92 um
+# Margin for the supply ring, kept on the site and track grid.
+set core_margin_x 30.72             ;# 64 sites
+set core_margin_y 30.24             ;# 8 rows, 72 Metal1 tracks
+
+set signal_layers {Metal1 Metal2 Metal3 Metal4 Metal5}
+set min_signal_layer Metal2
+set max_signal_layer Metal5
+set supply_layer  TopMetal1         ;# TopMetal2 is the chip's and carries nothing here
+set track_pitch_x 0.48
+set track_pitch_y 0.42
+
+# MACROS
+# Columns west to east: column number, pin side, and the south and north macro as patterns on the
+# instance name. Each pattern must match exactly one SRAM.
+set sram_columns {
+    1 east {*u_rate_buffer_0*g_half\[0\]*g_part\[0\]*} {*u_rate_buffer_0*g_half\[0\]*g_part\[1\]*}
+    2 west {*u_rate_buffer_0*g_half\[1\]*g_part\[0\]*} {*u_rate_buffer_0*g_half\[1\]*g_part\[1\]*}
+    3 west {*u_line_store*u_bank_a_w0*}                {*u_line_store*u_bank_b_w0*}
+    4 west {*u_line_store*u_bank_a_w1*}                {*u_line_store*u_bank_b_w1*}
+    5 east {*u_line_store*u_bank_a_w2*}                {*u_line_store*u_bank_b_w2*}
+    6 east {*u_rate_buffer_1*g_half\[1\]*g_part\[0\]*} {*u_rate_buffer_1*g_half\[1\]*g_part\[1\]*}
+    7 west {*u_rate_buffer_1*g_half\[0\]*g_part\[0\]*} {*u_rate_buffer_1*g_half\[0\]*g_part\[1\]*}
+}
+# Space east of each column, in um: the rate buffer 0 channel, engine 0, the W1 channel, W1 and W2
+# back to back, engine 1 and the rate buffer 1 channel. The engine regions share what is left.
+set column_spacing {1 150 2 engine 3 100 4 30 5 engine 6 150}
+set column_gap    20.0              ;# at least, between the two macros of a column
+# A rail on a row edge that touches a macro edge is not cut by the grid, so the north macro is
+# moved up in steps of a Metal3 track until both its edges keep this far from row edges.
+set row_edge_clearance 0.5
+# The macro's pins sit on its south edge in the LEF, so a quarter turn points them east or west.
+set pin_side_orientation {east R90 west R270}
+set halo_pin_side 6.0
+set halo_back     10.0
+set channel_max_density 50          ;# percent, partial blockage in channels with pins
+
+# PINS
+set pin_order_file   flow/pin_order.txt
+set north_window     1600.0         ;# centred on the north edge
+set north_pin_layer  Metal4         ;# vertical
+set west_pin_layer   Metal3         ;# horizontal
+set pin_pitch        3.36           ;# 7 vertical or 8 horizontal tracks
+set north_group_gap  6.72           ;# between the in_ and out_ groups
+set west_band_clocks {pix_clk apb_clk}
+
+# SCAN
+set scan_chains      16
+set scan_swap        {sg13g2_dfrbp_2 sg13g2_sdfrbp_2 sg13g2_dfrbpq_2 sg13g2_sdfrbpq_2}
+set scan_enable_port scan_en
+set scan_in_port     scan_in
+set scan_out_port    scan_out
+set scan_domain_clocks {pix_clk apb_clk}
+# Flops of a synchronizer; its first stage is the one not fed by another of these.
+set sync_flop_patterns {*u_sync*stage* *u_reset_sync*stage*}
+set scan_out_buffer  sg13g2_buf_2
+set scan_band_height 60.0           ;# rows of the serpentine within a chain's stripe
+# Cells that a clock passes on its way from the port: pin followed and whether it inverts.
+set clock_path_cells {
+    sg13g2_inv_*    {A 1}
+    sg13g2_buf_*    {A 0}
+    sg13g2_slgcp_*  {CLK 0}
+    sg13g2_lgcp_*   {CLK 0}
+}
+
+# POWER GRID
+set supply_net   VDD
+set ground_net   VSS
+set supply_pins  {VDD VDD! VDDARRAY!}
+set ground_pins  {VSS VSS!}
+set ring_layers  {Metal5 TopMetal1}
+set ring_width   8.0
+set ring_spacing 2.0
+set ring_core_offset 3.0
+set rail_width   0.44
+# First sizing, before any power figure. At about 200 mW (170 mA) over the core, a Metal1 rail
+# carries 0.25 uA/um. Fed every 30 um by a stack of two cuts a level (about 45 ohm), it drops
+# i*r*L^2/8 = 0.01 mV along the rail and 0.3 mV in the stack, against 36 mV, so the pitch is set
+# by the SRAMs instead: a turned macro's VDD! pins lie in a band 38.8 um wide on its pin side,
+# which a VDD strap must cross wherever the column stands (pitch + width < 38.8).
+set strap_layer_ns    TopMetal1
+set strap_width_ns    5.0
+set strap_pitch_ns    30.0
+set stack_cuts        2
+# Metal5 runs along the rails and can't join them without closing the tracks under it, so its
+# east-west straps are laid over the SRAM columns, where they tie the TopMetal1 straps together.
+set strap_layer_ew    Metal5
+set strap_width_ew    2.0
+set strap_pitch_ew    98.28
+set strap_offset_ew   48.14
+
+# PLACEMENT
+set place_density    0.70
+# Timing-driven placement met the stub's paths where the plain one missed by 1.6 ns.
+set place_timing_driven 1
+set place_routability_driven 1
+set place_seed       1
+set max_port_fanout  8              ;# Liberty default_max_fanout
+# The tree and timing repair add several points, and a block over about 70% after them did not route.
+set max_utilization  0.70
+
+# CLOCK TREE
+# No buffer distance is given: the tree builder raises any value under 40 rows to 151 um, and a
+# tree built with it came out three levels deeper and 0.2 ns later than one without.
+set cts_buffers      {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set cts_root_buffer  sg13g2_buf_16
+set cts_cluster_size 8              ;# Liberty fanout limit of 8
+# The bound keeps the tree balanced. Without it the tree builder skews registers on purpose, which
+# moves registers on port paths away from the mean arrival.
+set cts_max_skew     0.15
+# Hold into the SRAMs needs margin at the fast corner.
+set hold_slack_margin 0.1
+
+# ROUTING
+# A crowded Metal2 slows detailed routing most, so it keeps the largest reserve.
+set grt_adjustments  {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
+set antenna_diode    sg13g2_antennanp
+set antenna_ratio_margin 10         ;# percent kept below the LEF's antenna ratios
+set antenna_rounds   3
+
+# FINISH
+set fill_cells       {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}

@@ -1,0 +1,13 @@
+set kit [file join $::env(PDK_ROOT) ihp-sg13g2 libs.ref]
+read_lef [file join $kit sg13g2_stdcell lef sg13g2_tech.lef]
+read_lef [file join $kit sg13g2_stdcell lef sg13g2_stdcell.lef]
+read_lef [file join $kit sg13g2_sram lef RM_IHPSG13_1P_512x64_c2_bm_bist.lef]
+read_def $::env(DEF)
+
+# The supply grid covers the whole core, so it is left out to show the cells. Without a display,
+# save_image needs QT_QPA_PLATFORM=offscreen.
+set options {}
+foreach control {Nets/Power Nets/Ground} {
+    lappend options -display_option [list $control false]
+}
+save_image -width [expr {[info exists ::env(WIDTH)] ? $::env(WIDTH) : 1600}] {*}$options $::env(PNG)
