@@ -24,15 +24,19 @@ module lce_sram_512x64 (
       memory_enable <= 1'b0;
       write_enable  <= 1'b0;
       read_enable   <= 1'b0;
-      macro_address <= '0;
-      macro_data    <= '0;
     end else begin
       memory_enable <= request;
       write_enable  <= request & write;
       read_enable   <= request & ~write;
-      macro_address <= address;
-      macro_data    <= write_data;
     end
+  end
+
+  // Address and data have no reset. The enables hold the macro idle in
+  // reset, and a reset on these 73 flops made a half-cycle recovery path
+  // from the reset synchronizer that failed at the slow corner.
+  always_ff @(negedge clock) begin
+    macro_address <= address;
+    macro_data    <= write_data;
   end
 
   // MACRO
