@@ -1,0 +1,60 @@
+SHELL := /bin/bash
+.DEFAULT_GOAL := all
+.DELETE_ON_ERROR:
+export PDK_ROOT ?= /opt/pdk
+PYTHON_EXE ?= /opt/eda/bin/python
+
+NUM_ENGINES ?= 2
+LAYOUT_DIR := build/lce
+SIGNOFF_CONFIG := signoff/lce.toml
+
+include tools/tools.mk
+
+.PHONY: all kit synth placed routed gds views picture check-masters check-floorplan \
+        model-test early bench test-one-engine signoff-ci ci signoff
+all: gds picture
+
+# APPROVED CELLS
+kit: build/kit/approved.txt
+build/kit/approved.txt: scripts/approved_cells.tcl
+	tclsh scripts/approved_cells.tcl build/kit
+
+synth: build/synth/lce.v
+placed: $(LAYOUT_DIR)/placed.def
+routed: $(LAYOUT_DIR)/final.def
+
+# GDS
+gds: $(LAYOUT_DIR)/final.gds
+$(LAYOUT_DIR)/final.gds: $(LAYOUT_DIR)/final.def scripts/gds_merge.py
+	$(PYTHON_EXE) scripts/gds_merge.py --def $< --out $@ --tech-dir $(LAYOUT_DIR)/gds_tech > $(LAYOUT_DIR)/gds.log 2>&1 || { tail -20 $(LAYOUT_DIR)/gds.log; exit 1; }
+
+# PICTURES
+picture: $(LAYOUT_DIR)/placed.png $(LAYOUT_DIR)/final.png
+$(LAYOUT_DIR)/%.png: $(LAYOUT_DIR)/%.def scripts/layout_picture.tcl
+	QT_QPA_PLATFORM=offscreen DEF=$< PNG=$@ openroad -no_splash -exit scripts/layout_picture.tcl > $(LAYOUT_DIR)/$*_picture.log 2>&1 || { tail -20 $(LAYOUT_DIR)/$*_picture.log; exit 1; }
+flow/pin_order.txt: flow/pin_order.tcl
+	tclsh flow/pin_order.tcl
+
+# MODEL
+model-test:
+	python3 model/lce_model.py --selftest
+	python3 model/make_cases.py --check
+
+# OWN CHECKS
+check-masters: build/synth/lce.v build/kit/approved.txt
+	python3 scripts/check_masters.py build/synth/lce.v
+
+check-floorplan: $(LAYOUT_DIR)/placed.def
+	DEF=$< openroad -no_splash -exit scripts/check_floorplan.tcl
+
+# SIGN-OFF
+early: $(LAYOUT_DIR)/placed.def
+	signoff run $(SIGNOFF_CONFIG) --early $<
+
+signoff-ci:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench
+
+ci: tools-check model-test signoff-ci check-masters equivalence placed check-floorplan early routed
+
+signoff: gds
+	signoff run $(SIGNOFF_CONFIG)
