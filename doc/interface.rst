@@ -145,9 +145,15 @@ trailer     CRC-32 in bits 31:0, zero above         out_eop
 The body has ``n = ceil(max(L0, L1) / 128)`` beats, where L0 and L1 are the
 lengths of the two lanes in bits. Words past the end of a lane are zero, and so
 are the bits past the end of a lane in its last word. Packets leave in line
-order, with no gaps between their beats other than those made by out_ready.
-The source holds out_data and the flags stable while out_valid is high and
-out_ready is low.
+order. The block holds out_data and the flags stable while out_valid is high
+and out_ready is low.
+
+out_valid can fall between the beats of a packet while a later line is being
+written into the rate buffer half that the packet is read from, since a write
+takes the macros ahead of a read (see Shared resources). This happens only
+after out_ready has been low long enough for the input to catch up with the
+output. With out_ready held high and lines of at least ``W_min`` pixels the
+beats of a packet follow one another with no gap.
 
 Header
 ~~~~~~
