@@ -40,6 +40,31 @@ model-test:
 	python3 model/lce_model.py --selftest
 	python3 model/make_cases.py --check
 
+# BENCH OUTSIDE SIGN-OFF
+# The SRAM model needs FUNCTIONAL, or its delayed pins stay undriven.
+KIT_MODELS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_1P_512x64_c2_bm_bist.v \
+              $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
+              -v $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
+              -v $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_udp.v
+BENCH_PACKAGES := tb/lce_bench_if.sv tb/lce_tb_pkg.sv tb/lce_bench_pkg.sv tb/lce_harness.sv
+BENCH_RUNS := workload resets reset_access reset_min backpressure widths back_to_back edges palette markers cases random
+VERILATOR_BENCH := verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -Wno-ZERODLY -Wno-SPECIFYIGN \
+                   --timescale 1ns/1ps -DFUNCTIONAL -j 4
+
+build/one_engine/Vlce_tb_one_engine: $(shell cat rtl/files.f) $(BENCH_PACKAGES) tests/lce_tb_one_engine.sv
+	$(VERILATOR_BENCH) --top-module lce_tb_one_engine -Mdir build/one_engine -o Vlce_tb_one_engine \
+	    -f rtl/files.f $(KIT_MODELS) $(BENCH_PACKAGES) tests/lce_tb_one_engine.sv > build/one_engine.log 2>&1 || { tail -20 build/one_engine.log; exit 1; }
+
+# With one engine every run of the bench must pass too, and back_to_back sends
+# incompressible full-width lines.
+test-one-engine: build/one_engine/Vlce_tb_one_engine
+	@for run in $(BENCH_RUNS); do \
+	    build/one_engine/Vlce_tb_one_engine +test=$$run +wmin=128 +period_ns=7.936 > build/one_engine/$$run.log 2>&1; \
+	    result=$$(grep -E '^BENCH (PASS|FAIL)' build/one_engine/$$run.log | tail -1); \
+	    echo "$$run: $${result:-no verdict}"; \
+	    [ "$$result" = "BENCH PASS" ] || failed=1; \
+	done; [ -z "$$failed" ]
+
 # OWN CHECKS
 check-masters: build/synth/lce.v build/kit/approved.txt
 	python3 scripts/check_masters.py build/synth/lce.v

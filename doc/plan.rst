@@ -116,8 +116,13 @@ Minimum width with no stall
     n. Line n's last word is written P cycles after its last beat, and the
     merger reads its first body word about three cycles later (header beat and
     read latency), so B must be at least P + 3 beats. Together
-    ``W_min = 8 max(9, P + 3)`` pixels. ``W_min`` is measured with the bench (run
-    ``test=widths``) and given in Measured figures below.
+    ``W_min = 8 max(9, P + 3)`` pixels. The input stage takes 4 cycles from
+    an accepted beat to the engines,
+    the engine 6 and the packer 2 to 3, so P is about 13 cycles and the bound
+    is 16 beats. In the bench with incompressible lines and out_ready high,
+    in_ready stayed high from 128 pixels up and fell at every width tried
+    below (8 to 120 pixels), so ``W_min`` is 128 pixels. The bench's run
+    ``test=widths`` holds it there.
 
 SRAM read path
     At the slow corner the macro's clock-to-output is 6.42 to 6.59 ns

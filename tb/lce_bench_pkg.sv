@@ -1,0 +1,1591 @@
+`timescale 1ns/1ps
+
+package lce_bench_pkg;
+  import lce_tb_pkg::*;
+
+  class lce_bench;
+
+    virtual lce_bench_if vif;
+    int                  engines;
+
+    // OUTPUTS FOR THE NEXT PIXEL CLOCK EDGE
+    bit         drive_valid = 0;
+    bit [191:0] drive_data = '0;
+    bit         drive_sof = 0;
+    bit         drive_eol = 0;
+    bit         drive_ready = 1;
+
+    // RUN SETTINGS
+    string  test_name = "workload";
+    int     seed = 1;
+    int     minimum_width = 128;   // W_min in pixels
+    real    pix_period = 7.936;
+    real    apb_period = 20.0;
+    real    drive_delay = 1.0;
+    real    config_margin = 800.0; // a configuration set lands well within this
+    real    watchdog_ns = 1.0e6;
+    localparam int MINIMUM_RESET_NS = 200;
+    localparam int READ_SLACK = 16;
+    localparam int UNJUSTIFIED_LIMIT = 8;
+    localparam int GAP_GRACE = 8;
+
+    // CHECK BOOKKEEPING
+    localparam int GROUP_PACKETS  = 0;
+    localparam int GROUP_DECODE   = 1;
+    localparam int GROUP_INPUT    = 2;
+    localparam int GROUP_OUTPUT   = 3;
+    localparam int GROUP_APB      = 4;
+    localparam int GROUP_COUNTERS = 5;
+    localparam int GROUP_RESETS   = 6;
+    localparam int GROUP_CASES    = 7;
+    localparam int GROUP_BENCH    = 8;
+    localparam int GROUPS         = 9;
+
+    string group_name[GROUPS] = '{"packets", "decode", "input", "output", "apb", "counters", "resets", "cases", "bench"};
+    int    checks[GROUPS];
+    int    errors[GROUPS];
+    int    total_errors = 0;
+
+    function void fail(int group, string message);
+      errors[group]++;
+      total_errors++;
+      if (errors[group] <= 12)
+        $display("[%0.3f ns] ERROR %s: %s", $realtime, group_name[group], message);
+      else if (errors[group] == 13)
+        $display("[%0.3f ns] further %s errors are counted but not printed", $realtime, group_name[group]);
+    endfunction
+
+    function void note(string message);
+      $display("[%0.3f ns] %s", $realtime, message);
+    endfunction
+
+    function void finish_run();
+      $display("SUMMARY test=%s seed=%0d engines=%0d", test_name, seed, engines);
+      for (int group = 0; group < GROUPS; group++)
+        if (checks[group] > 0 || errors[group] > 0)
+          $display("CHECK %-8s %8d checked %6d errors", group_name[group], checks[group], errors[group]);
+      if (total_errors == 0)
+        $display("BENCH PASS");
+      else
+        $display("BENCH FAIL (%0d errors)", total_errors);
+      $finish;
+    endfunction
+
+    // MODEL AND SCOREBOARD STATE
+    lce_pixel_model model;
+    lce_decoder     decoder;
+    lce_packet      expected[$];
+    lce_packet      current = null;
+    beat_t          observed[$];
+    bit             in_packet = 0;
+    bit             mismatch_shown = 0;
+    int             lines_sent = 0;
+    int             packets_checked = 0;
+    int             body_total[int];
+    int             body_out[int];
+
+    // REGISTER SIDE STATE
+    bit [31:0] reg_ctrl = 32'h0;
+    bit [31:0] reg_geometry = GEOMETRY_RESET;
+
+    typedef struct {
+      real     time_ns;
+      config_t value;
+    } config_record_t;
+
+    config_record_t config_log[$];
+    real            last_config_change = 0.0;
+
+    function void log_config();
+      config_record_t record;
+      record.time_ns = $realtime;
+      record.value = config_from_registers(reg_ctrl, reg_geometry);
+      config_log.push_back(record);
+      last_config_change = $realtime;
+    endfunction
+
+    // The set pending on the pixel side at time now. Sets sent within the margin are a bench fault.
+    function config_t pending_config(real now);
+      config_t result = config_from_registers(32'h0, GEOMETRY_RESET);
+      int      settled = -1;
+      foreach (config_log[i])
+        if (config_log[i].time_ns <= now - config_margin) begin
+          result = config_log[i].value;
+          settled = i;
+        end
+      foreach (config_log[i])
+        if (i > settled && config_log[i].value != result)
+          fail(GROUP_BENCH, $sformatf("a configuration set was sent at %0.1f ns, less than the margin before in_sof",
+                                      config_log[i].time_ns));
+      for (int i = 0; i < settled; i++)
+        void'(config_log.pop_front());
+      return result;
+    endfunction
+
+    // PIXEL SOURCE
+    typedef struct {
+      bit [191:0] data;
+      bit         sof;
+      bit         eol;
+      int         gap;
+    } source_beat_t;
+
+    source_beat_t source_queue[$];
+    source_beat_t source_next;
+    bit           source_holding = 0;
+    int           source_wait = 0;
+    int           source_gap_percent = 0;
+    int           source_gap_limit = 3;
+
+    function bit source_busy();
+      return source_queue.size() > 0 || source_holding || vif.in_valid;
+    endfunction
+
+    function void push_beat(bit [191:0] data, bit sof, bit eol, int gap = 0);
+      source_beat_t beat;
+      beat.data = data;
+      beat.sof = sof;
+      beat.eol = eol;
+      beat.gap = gap;
+      source_queue.push_back(beat);
+    endfunction
+
+    // The line being built, shared by the content generators and push_line.
+    pixel_t line_pixels[$];
+
+    function bit [191:0] beat_of(int beat);
+      bit [191:0] data;
+      for (int k = 0; k < 8; k++)
+        data[24*k +: 24] = line_pixels[8 * beat + k];
+      return data;
+    endfunction
+
+    function void push_line(bit sof, bit eol = 1);
+      int beats = line_pixels.size() / 8;
+      for (int beat = 0; beat < beats; beat++)
+        push_beat(beat_of(beat), sof && beat == 0, eol && beat == beats - 1);
+    endfunction
+
+    // PACKET SINK
+    int ready_percent = 100;
+    int stall_cycles = 0;
+
+    // PIXEL SIDE MONITOR STATE
+    longint pix_cycle = 0;
+    bit     pix_reset_acted = 0;
+    int     edges_since_release = 0;
+    bit     configured = 0;
+    real    pix_fall_time = 0.0;
+    real    pix_rise_time = 0.0;
+    bit     accepted_previous = 0;
+    int     unjustified = 0;
+    bit     strict_ready = 0;
+    int     strict_from_line = 0;
+    int     cycles_since_ready_low = 1000;
+    bit     ready_ever_low = 0;             // out_ready has been low since the run began
+    bit     sample_valid = 0;
+    bit     last_valid = 0;
+    bit     last_ready = 0;
+    beat_t  last_data = '0;
+    bit     last_sop = 0;
+    bit     last_eop = 0;
+    longint first_accept_cycle = -1;
+    longint last_accept_cycle = -1;
+    longint beats_accepted = 0;
+    longint beats_delivered = 0;
+    longint last_progress_cycle = 0;
+    int     ready_low_cycles = 0;
+
+    // Whether the output side may still hold words that beat index of line sequence_number would overwrite.
+    function bit read_pending(int sequence_number, int index);
+      int older = sequence_number - 2;
+      if (older < 0 || !body_total.exists(older))
+        return 0;
+      return body_out[older] < body_total[older] && body_out[older] <= index;
+    endfunction
+
+    function string header_text(beat_t header);
+      return $sformatf("frame %0d line %0d pixels %0d first %0d error %0d sync %h L0 %0d L1 %0d",
+                       header[15:0], header[31:16], header[47:32], header[48], header[49], header[63:56],
+                       header[95:64], header[127:96]);
+    endfunction
+
+    function void finish_packet();
+      string fault;
+      checks[GROUP_DECODE]++;
+      fault = decoder.decode(observed);
+      if (fault != "") begin
+        fail(GROUP_DECODE, $sformatf("packet %0d does not decode: %s", packets_checked, fault));
+        if (current != null)
+          decoder.line.above = current.pixels;
+      end else if (current != null) begin
+        int first_wrong = -1;
+        if (decoder.line.pixels.size() != current.pixels.size())
+          first_wrong = 0;
+        else
+          foreach (current.pixels[i])
+            if (first_wrong < 0 && decoder.line.pixels[i] != current.pixels[i])
+              first_wrong = i;
+        if (first_wrong >= 0)
+          fail(GROUP_DECODE, $sformatf("packet %0d decodes to other pixels than its line, first at pixel %0d",
+                                       packets_checked, first_wrong));
+      end
+      if (current != null && observed.size() < current.beats.size())
+        fail(GROUP_PACKETS, $sformatf("packet %0d has %0d beats, expected %0d", packets_checked, observed.size(),
+                                      current.beats.size()));
+      packets_checked++;
+      lines_sent++;
+      current = null;
+      in_packet = 0;
+    endfunction
+
+    function void output_beat(beat_t data, bit sop, bit eop);
+      int index;
+      beats_delivered++;
+      if (!in_packet) begin
+        if (!sop) begin
+          fail(GROUP_OUTPUT, "beat outside a packet without out_sop");
+          return;
+        end
+        in_packet = 1;
+        mismatch_shown = 0;
+        observed.delete();
+        current = (expected.size() > 0) ? expected.pop_front() : null;
+        if (current == null)
+          fail(GROUP_PACKETS, $sformatf("packet with no line behind it: %s", header_text(data)));
+      end else if (sop) begin
+        fail(GROUP_OUTPUT, "out_sop inside a packet");
+      end
+
+      index = observed.size();
+      observed.push_back(data);
+      if (current != null) begin
+        checks[GROUP_PACKETS]++;
+        if (index >= current.beats.size()) begin
+          if (!mismatch_shown)
+            fail(GROUP_PACKETS, $sformatf("packet %0d is longer than %0d beats", packets_checked, current.beats.size()));
+          mismatch_shown = 1;
+        end else begin
+          if (data != current.beats[index] && !mismatch_shown) begin
+            mismatch_shown = 1;
+            if (index == 0)
+              fail(GROUP_PACKETS, $sformatf("packet %0d header: %s, expected %s", packets_checked, header_text(data),
+                                            header_text(current.beats[0])));
+            else if (index == current.beats.size() - 1)
+              fail(GROUP_PACKETS, $sformatf("packet %0d (frame %0d line %0d) trailer %h, expected %h", packets_checked,
+                                            current.frame, current.line, data[31:0], current.beats[index][31:0]));
+            else
+              fail(GROUP_PACKETS, $sformatf("packet %0d (frame %0d line %0d) body word %0d of %0d differs: lane 1 %h/%h lane 0 %h/%h",
+                                            packets_checked, current.frame, current.line, index - 1, current.body_beats,
+                                            data[255:128], current.beats[index][255:128], data[127:0],
+                                            current.beats[index][127:0]));
+          end
+          if (eop != (index == current.beats.size() - 1))
+            fail(GROUP_OUTPUT, $sformatf("out_eop %0d on beat %0d of a %0d-beat packet", eop, index,
+                                         current.beats.size()));
+          if (index >= 1 && index <= current.body_beats)
+            body_out[current.sequence_number]++;
+        end
+      end
+      if (eop)
+        finish_packet();
+    endfunction
+
+    function void input_beat(bit [191:0] data, bit sof, bit eol);
+      config_t   pending;
+      int        sequence_number;
+      int        index;
+      bit        coded;
+      lce_packet packet;
+
+      beats_accepted++;
+      if (first_accept_cycle < 0)
+        first_accept_cycle = pix_cycle;
+      last_accept_cycle = pix_cycle;
+
+      pending = (sof && !model.in_line) ? pending_config($realtime) : model.active;
+      model.next_position(sequence_number, index);
+      packet = model.accept(data, sof, eol, pending, coded);
+      checks[GROUP_INPUT]++;
+
+      if (coded && read_pending(sequence_number, index)) begin
+        int older = sequence_number - 2;
+        if (body_out[older] + READ_SLACK <= index && body_total[older] - body_out[older] > READ_SLACK)
+          fail(GROUP_INPUT, $sformatf("beat %0d of line %0d accepted while only %0d of %0d words of line %0d were out",
+                                      index, sequence_number, body_out[older], body_total[older], older));
+      end
+
+      if (packet != null) begin
+        expected.push_back(packet);
+        if (recording)
+          case_record.push_back(packet);
+        body_total[packet.sequence_number] = packet.body_beats;
+        body_out[packet.sequence_number] = 0;
+        if (body_total.exists(packet.sequence_number - 4)) begin
+          body_total.delete(packet.sequence_number - 4);
+          body_out.delete(packet.sequence_number - 4);
+        end
+      end
+    endfunction
+
+    // PIXEL SIDE RESET
+    function void pix_reset_fell();
+      pix_fall_time = $realtime;
+      model.reset();
+      expected.delete();
+      observed.delete();
+      current = null;
+      in_packet = 0;
+      decoder.forget();
+      body_total.delete();
+      body_out.delete();
+      lines_sent = 0;
+      configured = 0;
+      edges_since_release = 0;
+      sample_valid = 0;
+      unjustified = 0;
+      accepted_previous = 0;
+    endfunction
+
+    function void pix_reset_rose();
+      pix_rise_time = $realtime;
+    endfunction
+
+    // PIXEL CLOCK EDGE
+    // Samples the ports before the edge takes effect and sets the next values of the bench's outputs.
+    function void pix_edge();
+      bit accepted;
+      bit delivered;
+
+      pix_cycle++;
+      accepted  = vif.pix_rst_n_port && vif.in_valid && vif.in_ready;
+      delivered = vif.pix_rst_n_port && vif.out_valid && vif.out_ready;
+
+      if (!vif.pix_rst_n_port) begin
+        if (pix_reset_acted) begin
+          checks[GROUP_RESETS]++;
+          if (vif.in_ready !== 1'b0)
+            fail(GROUP_RESETS, "in_ready is not low while pix_rst_n is asserted");
+          if (vif.out_valid !== 1'b0)
+            fail(GROUP_RESETS, "out_valid is not low while pix_rst_n is asserted");
+        end
+        pix_reset_acted = 1;
+      end else if (pix_reset_acted) begin
+        edges_since_release++;
+
+        // unknown outputs
+        if ($isunknown({vif.in_ready, vif.out_valid}))
+          fail(GROUP_OUTPUT, "in_ready or out_valid unknown after reset");
+        if (vif.out_valid === 1'b1 && $isunknown({vif.out_data, vif.out_sop, vif.out_eop}))
+          fail(GROUP_OUTPUT, "out_data or flags unknown while out_valid");
+
+        // output side
+        checks[GROUP_OUTPUT]++;
+        if (sample_valid && last_valid && !last_ready)
+          if (!vif.out_valid || vif.out_data != last_data || vif.out_sop != last_sop || vif.out_eop != last_eop)
+            fail(GROUP_OUTPUT, "out_data or flags changed while out_valid was high and out_ready low");
+        // A packet may pause while a later line is written into the half it is read
+        // from, which needs an earlier out_ready stall. With out_ready held high
+        // every packet must leave without a gap.
+        if (in_packet && !vif.out_valid && !ready_ever_low && cycles_since_ready_low > GAP_GRACE)
+          fail(GROUP_OUTPUT, $sformatf("gap after beat %0d of packet %0d (frame %0d line %0d), out_ready high for %0d cycles",
+                                       observed.size() - 1, packets_checked, (current != null) ? current.frame : -1,
+                                       (current != null) ? current.line : -1, cycles_since_ready_low));
+        if (delivered) begin
+          output_beat(vif.out_data, vif.out_sop, vif.out_eop);
+          last_progress_cycle = pix_cycle;
+        end
+
+        // in_ready rules
+        if (edges_since_release <= 3 && vif.in_ready)
+          fail(GROUP_RESETS, $sformatf("in_ready high %0d pix_clk edges after pix_rst_n rose", edges_since_release));
+        if (vif.in_ready)
+          configured = 1;
+        if (engines == 1 && accepted_previous && vif.in_ready)
+          fail(GROUP_INPUT, "in_ready high in the cycle after an accepted beat with one engine");
+        if (strict_ready && model.lines_coded > strict_from_line && source_busy())
+          if (!vif.in_ready && (engines == 2 || !accepted_previous))
+            fail(GROUP_INPUT, $sformatf("in_ready low at cycle %0d with out_ready high and a line of at least W_min",
+                                        pix_cycle));
+        if (configured && !vif.in_ready) begin
+          int sequence_number;
+          int index;
+          model.next_position(sequence_number, index);
+          if ((engines == 1 && accepted_previous) || read_pending(sequence_number, index))
+            unjustified = 0;
+          else begin
+            unjustified++;
+            if (unjustified == UNJUSTIFIED_LIMIT)
+              fail(GROUP_INPUT, $sformatf("in_ready low for %0d cycles with no reason (next beat %0d of line %0d)",
+                                          UNJUSTIFIED_LIMIT, index, sequence_number));
+          end
+        end else begin
+          unjustified = 0;
+        end
+        if (!vif.in_ready && vif.out_ready === 1'b0)
+          ready_low_cycles++;
+
+        if (accepted) begin
+          input_beat(vif.in_data, vif.in_sof, vif.in_eol);
+          last_progress_cycle = pix_cycle;
+        end
+      end
+
+      sample_valid = vif.pix_rst_n_port;
+      last_valid = vif.out_valid;
+      last_ready = vif.out_ready;
+      last_data = vif.out_data;
+      last_sop = vif.out_sop;
+      last_eop = vif.out_eop;
+      accepted_previous = accepted;
+      cycles_since_ready_low = vif.out_ready ? cycles_since_ready_low + 1 : 0;
+      if (!vif.out_ready)
+        ready_ever_low = 1;
+
+      // source
+      if (accepted || !vif.in_valid) begin
+        if (!source_holding && source_queue.size() > 0) begin
+          source_next = source_queue.pop_front();
+          source_holding = 1;
+          source_wait = source_next.gap;
+          if (source_gap_percent > 0 && $urandom_range(99) < source_gap_percent)
+            source_wait += $urandom_range(source_gap_limit, 1);
+        end
+        if (source_holding && source_wait == 0) begin
+          drive_valid = 1'b1;
+          drive_data = source_next.data;
+          drive_sof = source_next.sof;
+          drive_eol = source_next.eol;
+          source_holding = 0;
+        end else begin
+          drive_valid = 1'b0;
+          drive_data = {$urandom, $urandom, $urandom, $urandom, $urandom, $urandom};
+          drive_sof = 1'($urandom);
+          drive_eol = 1'($urandom);
+          if (source_holding)
+            source_wait--;
+        end
+      end
+
+      // sink
+      if (stall_cycles > 0) begin
+        drive_ready = 1'b0;
+        stall_cycles--;
+      end else if (ready_percent >= 100) begin
+        drive_ready = 1'b1;
+      end else begin
+        drive_ready = ($urandom_range(99) < ready_percent);
+      end
+
+      if (pix_cycle - last_progress_cycle > 40000 && (source_busy() || expected.size() > 0 || in_packet)) begin
+        fail(GROUP_BENCH, "no beat moved for 40000 cycles");
+        finish_run();
+      end
+    endfunction
+
+    // APB CLOCK EDGE
+    bit  apb_reset_acted = 0;
+    int  apb_edges_since_release = 0;
+    real apb_fall_time = 0.0;
+    real apb_rise_time = 0.0;
+
+    function void apb_reset_fell();
+      apb_fall_time = $realtime;
+      apb_edges_since_release = 0;
+      reg_ctrl = 32'h0;
+      reg_geometry = GEOMETRY_RESET;
+    endfunction
+
+    function void apb_reset_rose();
+      apb_rise_time = $realtime;
+      log_config();
+    endfunction
+
+    function void apb_edge();
+      if (!vif.apb_rst_n_port) begin
+        if (apb_reset_acted) begin
+          checks[GROUP_RESETS]++;
+          if (vif.apb_pready !== 1'b0)
+            fail(GROUP_RESETS, "apb_pready is not low while apb_rst_n is asserted");
+        end
+        apb_reset_acted = 1;
+      end else if (apb_reset_acted) begin
+        apb_edges_since_release++;
+        if (apb_edges_since_release <= 3 && vif.apb_pready === 1'b1)
+          fail(GROUP_RESETS, $sformatf("apb_pready high %0d apb_clk edges after apb_rst_n rose", apb_edges_since_release));
+        if ($isunknown({vif.apb_pready, vif.apb_pslverr}))
+          fail(GROUP_APB, "apb_pready or apb_pslverr unknown after reset");
+        if (vif.apb_psel && vif.apb_penable && vif.apb_pready && $isunknown(vif.apb_prdata))
+          fail(GROUP_APB, "apb_prdata unknown at the end of a transfer");
+      end
+    endfunction
+
+    // APB MASTER
+    // 1 when the pixel side is surely in reset at time now, 0 when surely out of it, -1 near either edge.
+    function int pixel_side_state(real now);
+      real window = 5.0 * apb_period;
+      if (!vif.pix_rst_n_port)
+        return (now - pix_fall_time > window) ? 1 : -1;
+      return (now - pix_rise_time > window) ? 0 : -1;
+    endfunction
+
+    // Drives the setup phase at once, so the caller places it.
+    task apb_transfer(bit write, bit [11:0] address, bit [31:0] data, output bit [31:0] read_data,
+                                output bit error);
+      int  waits = 0;
+      int  state;
+      real done;
+      vif.apb_psel = 1'b1;
+      vif.apb_penable = 1'b0;
+      vif.apb_pwrite = write;
+      vif.apb_paddr = address;
+      vif.apb_pwdata = write ? data : $urandom;
+      @(posedge vif.apb_clk);
+      #(drive_delay);
+      vif.apb_penable = 1'b1;
+      forever begin
+        @(posedge vif.apb_clk);
+        if (vif.apb_pready === 1'b1)
+          break;
+        waits++;
+        if (waits > 200) begin
+          fail(GROUP_APB, $sformatf("transfer to %h never completed", address));
+          break;
+        end
+      end
+      done = $realtime;
+      read_data = vif.apb_prdata;
+      error = vif.apb_pslverr;
+      #(drive_delay);
+      vif.apb_psel = 1'b0;
+      vif.apb_penable = 1'b0;
+      vif.apb_pwrite = 1'($urandom);
+      vif.apb_paddr = 12'($urandom);
+      vif.apb_pwdata = $urandom;
+
+      checks[GROUP_APB]++;
+      if (waits > 0 && done - apb_rise_time > 6.0 * apb_period)
+        fail(GROUP_APB, $sformatf("transfer to %h took %0d wait states out of reset", address, waits));
+      state = pixel_side_state(done);
+      if (write || !is_pixel_register(address)) begin
+        if (error)
+          fail(GROUP_APB, $sformatf("apb_pslverr on a %s of %h", write ? "write" : "read", address));
+      end else begin
+        if (error && read_data != 0)
+          fail(GROUP_APB, $sformatf("apb_prdata %h with apb_pslverr on a read of %h", read_data, address));
+        if (state == 1 && !error)
+          fail(GROUP_APB, $sformatf("read of %h during pix_rst_n ended without apb_pslverr", address));
+        if (state == 0 && error)
+          fail(GROUP_APB, $sformatf("read of %h out of pixel reset ended with apb_pslverr", address));
+      end
+
+      if (write) begin
+        bit [11:0] word = {address[11:2], 2'b00};
+        if (word == ADDR_CTRL)
+          reg_ctrl = data & 32'h1;
+        if (word == ADDR_GEOMETRY)
+          reg_geometry = data & GEOMETRY_MASK;
+        if (word == ADDR_CTRL || word == ADDR_GEOMETRY)
+          log_config();
+      end
+    endtask
+
+    task apb_write(bit [11:0] address, bit [31:0] data);
+      bit [31:0] ignored;
+      bit        error;
+      @(posedge vif.apb_clk);
+      #(drive_delay);
+      apb_transfer(1'b1, address, data, ignored, error);
+    endtask
+
+    task apb_read(bit [11:0] address, output bit [31:0] data, output bit error);
+      @(posedge vif.apb_clk);
+      #(drive_delay);
+      apb_transfer(1'b0, address, 32'h0, data, error);
+    endtask
+
+    task apb_expect(bit [11:0] address, bit [31:0] value, bit [31:0] mask = 32'hFFFF_FFFF,
+                              int group = GROUP_APB);
+      bit [31:0] data;
+      bit        error;
+      apb_read(address, data, error);
+      checks[group]++;
+      if ((data & mask) != (value & mask) || error)
+        fail(group, $sformatf("read of %h gave %h (apb_pslverr %0d), expected %h", address, data & mask, error,
+                              value & mask));
+    endtask
+
+    // WAITING
+    task wait_cycles(int count);
+      repeat (count) @(posedge vif.pix_clk);
+    endtask
+
+    task wait_source_idle();
+      while (source_busy())
+        @(posedge vif.pix_clk);
+    endtask
+
+    task wait_drained(int limit = 200000);
+      longint start = pix_cycle;
+      wait_source_idle();
+      while (expected.size() > 0 || in_packet) begin
+        @(posedge vif.pix_clk);
+        if (pix_cycle - start > limit) begin
+          fail(GROUP_PACKETS, $sformatf("%0d packets still missing after %0d cycles", expected.size() + in_packet, limit));
+          expected.delete();
+          in_packet = 0;
+          current = null;
+          break;
+        end
+      end
+      wait_cycles(4);
+    endtask
+
+    task wait_configured();
+      int count = 0;
+      while (!configured) begin
+        @(posedge vif.pix_clk);
+        count++;
+        if (count == 2000) begin
+          fail(GROUP_RESETS, "in_ready did not rise after pix_rst_n");
+          break;
+        end
+      end
+    endtask
+
+    // Holds back a frame start until every set sent has landed.
+    task wait_settled();
+      #(1.0);
+      while ($realtime < last_config_change + config_margin + 20.0)
+        #(50.0);
+    endtask
+
+    // CONFIGURATION AND COUNTERS
+    function bit [31:0] geometry_value(int width, int lines);
+      return {4'b0, 12'(lines - 1), 7'b0, 9'(width / 8 - 1)};
+    endfunction
+
+    task configure(bit enable, int width, int lines);
+      apb_write(ADDR_GEOMETRY, geometry_value(width, lines));
+      apb_write(ADDR_CTRL, {31'b0, enable});
+      wait_settled();
+    endtask
+
+    task check_counters();
+      wait_drained();
+      #(60.0 * apb_period);
+      apb_expect(ADDR_STATUS, 32'h1, 32'h1, GROUP_COUNTERS);
+      apb_expect(ADDR_FRAME_COUNT, model.frame_count, 32'hFFFF_FFFF, GROUP_COUNTERS);
+      apb_expect(ADDR_LINE_COUNT, lines_sent, 32'hFFFF_FFFF, GROUP_COUNTERS);
+      apb_expect(ADDR_ERROR_COUNT, model.error_count, 32'hFFFF_FFFF, GROUP_COUNTERS);
+      apb_expect(ADDR_PALETTE_GROUPS, model.mode_groups[MODE_PALETTE], 32'hFFFF_FFFF, GROUP_COUNTERS);
+      apb_expect(ADDR_RICE_GROUPS, model.mode_groups[MODE_RICE], 32'hFFFF_FFFF, GROUP_COUNTERS);
+      apb_expect(ADDR_RAW_GROUPS, model.mode_groups[MODE_RAW], 32'hFFFF_FFFF, GROUP_COUNTERS);
+    endtask
+
+    // STATUS comes from a snapshot that may be about 20 apb_clk cycles old.
+    task expect_status(bit [31:0] value);
+      #(60.0 * apb_period);
+      apb_expect(ADDR_STATUS, value, 32'h3);
+    endtask
+
+    task check_register_defaults();
+      apb_expect(ADDR_ID, ID_VALUE);
+      apb_expect(ADDR_CTRL, 32'h0);
+      apb_expect(ADDR_GEOMETRY, GEOMETRY_RESET);
+    endtask
+
+    // RESETS
+    // Both resets low from the start, released apart so neither clock edge lines up.
+    task power_on();
+      vif.pix_rst_n = 1'b1;
+      vif.apb_rst_n = 1'b1;
+      #0.5;
+      vif.pix_rst_n = 1'b0;
+      vif.apb_rst_n = 1'b0;
+      #(300.0);
+      vif.apb_rst_n = 1'b1;
+      #(23.3);
+      vif.pix_rst_n = 1'b1;
+      wait_configured();
+      #(config_margin);
+      check_register_defaults();
+      expect_status(32'h1);
+      apb_expect(ADDR_FRAME_COUNT, 32'h0);
+      apb_expect(ADDR_LINE_COUNT, 32'h0);
+    endtask
+
+    task pulse_pix_reset(real length);
+      vif.pix_rst_n = 1'b0;
+      #(length);
+      vif.pix_rst_n = 1'b1;
+    endtask
+
+    task pulse_apb_reset(real length);
+      vif.apb_rst_n = 1'b0;
+      #(length);
+      vif.apb_rst_n = 1'b1;
+    endtask
+
+    task pulse_both_resets(real length, real skew);
+      vif.apb_rst_n = 1'b0;
+      #(skew);
+      vif.pix_rst_n = 1'b0;
+      #(length);
+      vif.apb_rst_n = 1'b1;
+      #(skew);
+      vif.pix_rst_n = 1'b1;
+    endtask
+
+    // LINE CONTENT
+    localparam int CONTENT_NOISE    = 0;
+    localparam int CONTENT_GRADIENT = 1;
+    localparam int CONTENT_TEXT     = 2;
+    localparam int CONTENT_FLAT     = 3;
+    localparam int CONTENT_NATURAL  = 4;
+    localparam int CONTENT_MIXED    = 5;
+    localparam int CONTENT_EDGES    = 6;
+    localparam int CONTENT_CHURN    = 7;
+    localparam int CONTENT_KINDS    = 8;
+
+    function pixel_t colour(int r, int g, int b);
+      return {8'(b), 8'(g), 8'(r)};
+    endfunction
+
+    function pixel_t noisy(pixel_t base, int spread);
+      pixel_t result;
+      for (int component = 0; component < 3; component++)
+        result[8*component +: 8] = base[8*component +: 8] + 8'($urandom_range(2 * spread) - spread);
+      return result;
+    endfunction
+
+    function pixel_t content_pixel(int kind, int x, int line, pixel_t ink, pixel_t paper);
+      case (kind)
+        CONTENT_NOISE:    return pixel_t'($urandom);
+        CONTENT_GRADIENT: return colour(3 * x + 5 * line, x / 2 + 2 * line, 200 - x / 4 + line);
+        CONTENT_TEXT:     return ($urandom_range(99) < 22) ? ink : paper;
+        CONTENT_FLAT:     return ((x / 64 + line / 4) % 3 == 0) ? ink : paper;
+        CONTENT_NATURAL:  return noisy(colour(x / 3 + line, 90 + x / 5, 160 - x / 7 + line / 2), 3);
+        default:          return pixel_t'($urandom);
+      endcase
+    endfunction
+
+    function void make_line(int kind, int count, int line);
+      pixel_t ink = pixel_t'($urandom);
+      pixel_t paper = pixel_t'($urandom);
+      line_pixels.delete();
+      if (kind == CONTENT_CHURN) begin
+        make_churn_line(count);
+        return;
+      end
+      for (int x = 0; x < count; x++)
+        if (kind == CONTENT_EDGES)
+          line_pixels.push_back(edge_pixel(x, line));
+        else if (kind == CONTENT_MIXED)
+          line_pixels.push_back(content_pixel((x / 256 + line) % 5, x, line, ink, paper));
+        else
+          line_pixels.push_back(content_pixel(kind, x, line, ink, paper));
+    endfunction
+
+    // Edges and steps placed on and beside group and beat boundaries, moving by one column a line.
+    pixel_t edge_high = 24'hF0E0D0;
+    pixel_t edge_low = 24'h102030;
+
+    function pixel_t edge_pixel(int x, int line);
+      int shift = line % 8;
+      case ((line / 8 + line) % 8)
+        0: return ((x / 4) % 2) ? edge_high : edge_low;
+        1: return (((x + shift) / 8) % 2) ? edge_high : edge_low;
+        2: return colour(37 * x + line, 91 * x, 255 - 13 * x);
+        3: return colour(40 * line + x % 3, 255 - 40 * line, 128);
+        4: return (x % 8 == shift) ? 24'hFFFFFF : colour(line, 2 * line, 3 * line);
+        5: return (((x + line) % 16) < 8) ? edge_high : edge_low;
+        6: return (x % 2) ? 24'h00FF00 : 24'hFF00FF;
+        default: return noisy(((x + shift) % 4 == 0) ? edge_high : edge_low, 1);
+      endcase
+    endfunction
+
+    // PALETTE HISTORY CHURN
+    // A shadow history per lane steers each group at fresh, surviving or just evicted colours.
+    function void make_churn_line(int count);
+      lane_state shadow[2];
+      pixel_t    evicted[2][$];
+      int        zero[12];
+      shadow[0] = new();
+      shadow[1] = new();
+      foreach (zero[j])
+        zero[j] = 0;
+      for (int g = 0; g < count / 4; g++) begin
+        int        lane = g % 2;
+        int        step = (g / 2) % 12;
+        pixel_t    chosen[$];
+        pixel_t    group[4];
+        pixel_t    misses[$];
+        pixel_t    seen[$];
+        int        pattern = $urandom_range(3);
+        case (step)
+          5: begin
+            chosen.push_back(pick_evicted(evicted[lane]));
+            chosen.push_back(pick_survivor(shadow[lane]));
+          end
+          6: begin
+            chosen.push_back(pick_survivor(shadow[lane]));
+            chosen.push_back(pick_survivor(shadow[lane]));
+          end
+          7:
+            chosen.push_back(pixel_t'($urandom));
+          8: begin
+            for (int n = 0; n < 3; n++)
+              chosen.push_back(pick_survivor(shadow[lane]));
+            chosen.push_back(pixel_t'($urandom));
+          end
+          10, 11: begin
+            int colours = $urandom_range(4, 1);
+            for (int n = 0; n < colours; n++) begin
+              int choice = $urandom_range(3);
+              if (choice == 0)
+                chosen.push_back(pick_evicted(evicted[lane]));
+              else if (choice == 1)
+                chosen.push_back(pixel_t'($urandom));
+              else
+                chosen.push_back(pick_survivor(shadow[lane]));
+            end
+          end
+          default:
+            for (int n = 0; n < 4; n++)
+              chosen.push_back(pixel_t'($urandom));
+        endcase
+        for (int i = 0; i < 4; i++) begin
+          int pick;
+          case (pattern)
+            0: pick = i;
+            1: pick = i / 2;
+            2: pick = i % 2;
+            default: pick = 3 - i;
+          endcase
+          group[i] = chosen[pick % chosen.size()];
+          line_pixels.push_back(group[i]);
+        end
+
+        // shadow update
+        for (int i = 0; i < 4; i++) begin
+          bit known = 0;
+          foreach (seen[n])
+            if (seen[n] == group[i])
+              known = 1;
+          if (!known) begin
+            seen.push_back(group[i]);
+            if (shadow[lane].find(group[i]) < 0)
+              misses.push_back(group[i]);
+          end
+        end
+        foreach (misses[n]) begin
+          int slot = (shadow[lane].pointer + n) % 16;
+          if (shadow[lane].used[slot])
+            evicted[lane].push_back(shadow[lane].colour[slot]);
+        end
+        if (evicted[lane].size() > 24)
+          void'(evicted[lane].pop_front());
+        shadow[lane].update(zero, misses);
+      end
+    endfunction
+
+    function pixel_t pick_evicted(pixel_t evicted[$]);
+      if (evicted.size() == 0)
+        return pixel_t'($urandom);
+      return evicted[$urandom_range(evicted.size() - 1)];
+    endfunction
+
+    function pixel_t pick_survivor(lane_state shadow);
+      int used[$];
+      for (int s = 0; s < 16; s++)
+        if (shadow.used[s])
+          used.push_back(s);
+      if (used.size() == 0)
+        return pixel_t'($urandom);
+      return shadow.colour[used[$urandom_range(used.size() - 1)]];
+    endfunction
+
+    // FRAMES
+    task send_frame(int width, int lines, int kind);
+      for (int line = 0; line < lines; line++) begin
+        make_line(kind, width, line);
+        push_line(line == 0);
+      end
+    endtask
+
+    // Sends frames at one width with out_ready high, checking in_ready from the second line on.
+    task run_steady(int width, int frames, int lines, int kind, bit strict);
+      configure(1'b1, width, lines);
+      ready_percent = 100;
+      strict_from_line = model.lines_coded;
+      strict_ready = strict;
+      for (int frame = 0; frame < frames; frame++)
+        send_frame(width, lines, kind);
+      wait_drained();
+      strict_ready = 0;
+    endtask
+
+    // TESTS
+    task test_workload();
+      real pixels_per_cycle;
+      power_on();
+      configure(1'b1, 4096, 8);
+      strict_from_line = model.lines_coded;
+      strict_ready = 1;
+      first_accept_cycle = -1;
+      beats_accepted = 0;
+      for (int frame = 0; frame < 2; frame++)
+        send_frame(4096, 8, CONTENT_MIXED);
+      wait_drained();
+      strict_ready = 0;
+      pixels_per_cycle = 8.0 * real'(beats_accepted) / real'(last_accept_cycle - first_accept_cycle + 1);
+      note($sformatf("%0d beats accepted in %0d cycles", beats_accepted, last_accept_cycle - first_accept_cycle + 1));
+      $display("FIGURE pixels_per_cycle %0.3f", pixels_per_cycle);
+      check_counters();
+    endtask
+
+    task test_resets();
+      bit [31:0] data;
+      bit        error;
+      power_on();
+
+      // pixel reset alone in mid-frame
+      configure(1'b1, 1024, 6);
+      ready_percent = 70;
+      send_frame(1024, 6, CONTENT_MIXED);
+      send_frame(1024, 6, CONTENT_NATURAL);
+      while (!(model.frame_number == 1 && model.line_number == 2 && model.beat_index >= 40))
+        @(posedge vif.pix_clk);
+      #(1.3);
+      note("pix_rst_n alone in mid-frame");
+      vif.pix_rst_n = 1'b0;
+      #(150.0);
+      apb_expect(ADDR_GEOMETRY, geometry_value(1024, 6));
+      apb_read(ADDR_STATUS, data, error);
+      apb_read(ADDR_ERROR_COUNT, data, error);
+      #(150.0);
+      vif.pix_rst_n = 1'b1;
+      wait_source_idle();
+      wait_configured();
+      apb_expect(ADDR_GEOMETRY, geometry_value(1024, 6));
+      expect_status(32'h1);
+      send_frame(1024, 6, CONTENT_TEXT);
+      send_frame(1024, 6, CONTENT_GRADIENT);
+      check_counters();
+
+      // register reset alone in mid-frame
+      configure(1'b1, 512, 8);
+      ready_percent = 100;
+      send_frame(512, 8, CONTENT_MIXED);
+      while (!(model.line_number == 2 && model.in_line))
+        @(posedge vif.pix_clk);
+      #(3.7);
+      note("apb_rst_n alone in mid-frame");
+      pulse_apb_reset(300.0);
+      check_register_defaults();
+      wait_source_idle();
+      wait_settled();
+      note("frame after the register reset, discarded with the defaults");
+      send_frame(512, 3, CONTENT_NOISE);
+      wait_drained();
+      configure(1'b1, 256, 3);
+      send_frame(256, 3, CONTENT_TEXT);
+      check_counters();
+    endtask
+
+    // An access in the first apb_clk cycle after each reset ends, at several phases between the clocks.
+    task test_reset_access();
+      bit [31:0] data;
+      bit        error;
+      power_on();
+      configure(1'b1, 256, 2);
+      for (int phase = 0; phase < 8; phase++) begin
+        real offset = 0.4 + 2.37 * phase;
+        int  width = 64 + 64 * (phase % 4);
+
+        // pixel reset alone
+        @(posedge vif.apb_clk);
+        #(offset);
+        vif.pix_rst_n = 1'b0;
+        #(10.0 * apb_period);
+        vif.pix_rst_n = 1'b1;
+        #(0.1);
+        if (phase % 2 == 0)
+          apb_transfer(1'b1, ADDR_GEOMETRY, geometry_value(width, 2), data, error);
+        else begin
+          apb_transfer(1'b0, ADDR_STATUS, 32'h0, data, error);
+          apb_write(ADDR_GEOMETRY, geometry_value(width, 2));
+        end
+        wait_configured();
+        wait_settled();
+        apb_expect(ADDR_GEOMETRY, geometry_value(width, 2));
+        send_frame(width, 2, CONTENT_MIXED);
+        wait_drained();
+
+        // register reset alone
+        @(posedge vif.apb_clk);
+        #(offset);
+        vif.apb_rst_n = 1'b0;
+        #(10.0 * apb_period);
+        vif.apb_rst_n = 1'b1;
+        #(0.1);
+        if (phase % 2 == 0)
+          apb_transfer(1'b1, ADDR_CTRL, 32'h1, data, error);
+        else begin
+          apb_transfer(1'b0, ADDR_ID, 32'h0, data, error);
+          checks[GROUP_APB]++;
+          if (data != ID_VALUE)
+            fail(GROUP_APB, $sformatf("ID read in the first cycle after apb_rst_n gave %h", data));
+          apb_write(ADDR_CTRL, 32'h1);
+        end
+        apb_expect(ADDR_CTRL, 32'h1);
+        apb_expect(ADDR_GEOMETRY, GEOMETRY_RESET);
+        apb_write(ADDR_GEOMETRY, geometry_value(width, 2));
+        wait_settled();
+        send_frame(width, 2, CONTENT_TEXT);
+        wait_drained();
+
+        // both resets
+        @(posedge vif.apb_clk);
+        #(offset);
+        vif.apb_rst_n = 1'b0;
+        vif.pix_rst_n = 1'b0;
+        #(10.0 * apb_period);
+        vif.pix_rst_n = 1'b1;
+        #(0.3 * phase);
+        vif.apb_rst_n = 1'b1;
+        #(0.1);
+        apb_transfer(1'b1, ADDR_GEOMETRY, geometry_value(width, 2), data, error);
+        apb_write(ADDR_CTRL, 32'h1);
+        wait_configured();
+        wait_settled();
+        send_frame(width, 2, CONTENT_NATURAL);
+        wait_drained();
+      end
+      check_counters();
+    endtask
+
+    // Resets at their minimum length, and asserted in each cycle of a configuration transfer.
+    task recover_and_check(int kind, int width);
+      wait_configured();
+      wait_settled();
+      if (kind != 0) begin
+        // The defaults carry ENABLE low, so this frame is discarded.
+        send_frame(width, 2, CONTENT_NOISE);
+        wait_drained();
+        apb_expect(ADDR_CTRL, 32'h0);
+        apb_expect(ADDR_GEOMETRY, GEOMETRY_RESET);
+        configure(1'b1, width, 2);
+      end
+      send_frame(width, 2, CONTENT_MIXED);
+      wait_drained();
+    endtask
+
+    task reset_of_kind(int kind, real length);
+      case (kind)
+        0: pulse_pix_reset(length);
+        1: pulse_apb_reset(length);
+        default: pulse_both_resets(length, 0.0);
+      endcase
+    endtask
+
+    task test_reset_min();
+      power_on();
+      configure(1'b1, 128, 2);
+      for (int kind = 0; kind < 3; kind++) begin
+        note($sformatf("reset kind %0d at the minimum length", kind));
+        #(1.7 * kind + 0.9);
+        reset_of_kind(kind, MINIMUM_RESET_NS);
+        recover_and_check(kind, 128);
+      end
+      note("both resets at the minimum length, overlapping by half");
+      vif.apb_rst_n = 1'b0;
+      #(100.0);
+      vif.pix_rst_n = 1'b0;
+      #(100.0);
+      vif.apb_rst_n = 1'b1;
+      #(100.0);
+      vif.pix_rst_n = 1'b1;
+      recover_and_check(2, 128);
+
+      for (int step = 0; step < 16; step++)
+        for (int kind = 0; kind < 3; kind++) begin
+          int width = 64 + 8 * ((step + kind) % 8);
+          apb_write(ADDR_GEOMETRY, geometry_value(width, 2));
+          #(10.0 * step + 1.3 * kind);
+          reset_of_kind(kind, MINIMUM_RESET_NS);
+          recover_and_check(kind, width);
+        end
+      check_counters();
+    endtask
+
+    task wait_line_start();
+      while (model.in_line)
+        @(posedge vif.pix_clk);
+      while (!model.in_line && source_busy())
+        @(posedge vif.pix_clk);
+    endtask
+
+    task test_backpressure();
+      power_on();
+      configure(1'b1, 4096, 8);
+      note("full-width lines with out_ready high 55% of cycles");
+      ready_percent = 55;
+      send_frame(4096, 4, CONTENT_NOISE);
+      wait_source_idle();
+      ready_percent = 100;
+
+      note("long out_ready stalls right after a line starts");
+      send_frame(4096, 8, CONTENT_MIXED);
+      for (int stall = 0; stall < 3; stall++) begin
+        int low_before;
+        wait_line_start();
+        checks[GROUP_BENCH]++;
+        if (!model.in_line) begin
+          fail(GROUP_BENCH, "the frame ended before every stall was placed");
+          break;
+        end
+        while (model.beat_index < 2)
+          @(posedge vif.pix_clk);
+        low_before = ready_low_cycles;
+        stall_cycles = 1200 + 300 * stall;
+        while (stall_cycles != 0)
+          @(posedge vif.pix_clk);
+        checks[GROUP_INPUT]++;
+        if (ready_low_cycles == low_before)
+          fail(GROUP_INPUT, "in_ready never fell during a long out_ready stall");
+      end
+      wait_drained();
+
+      note("random out_ready and source gaps at 512 pixels");
+      configure(1'b1, 512, 6);
+      ready_percent = 35;
+      source_gap_percent = 20;
+      send_frame(512, 6, CONTENT_MIXED);
+      send_frame(512, 6, CONTENT_NOISE);
+      wait_drained();
+      source_gap_percent = 0;
+      ready_percent = 100;
+      check_counters();
+    endtask
+
+    task test_widths();
+      power_on();
+      note($sformatf("width %0d", minimum_width));
+      run_steady(minimum_width, 2, 16, CONTENT_NOISE, 1);
+      run_steady(minimum_width, 1, 8, CONTENT_MIXED, 1);
+      note($sformatf("width %0d", minimum_width + 8));
+      run_steady(minimum_width + 8, 2, 16, CONTENT_NOISE, 1);
+      note("width 4096");
+      run_steady(4096, 1, 5, CONTENT_NOISE, 1);
+      check_counters();
+    endtask
+
+    task test_back_to_back();
+      power_on();
+      note("full-width lines of random data");
+      run_steady(4096, 1, 8, CONTENT_NOISE, 1);
+      note("8-pixel lines of random data");
+      run_steady(8, 2, 48, CONTENT_NOISE, 0);
+      note($sformatf("%0d-pixel lines of random data", minimum_width));
+      run_steady(minimum_width, 1, 32, CONTENT_NOISE, 1);
+      check_counters();
+    endtask
+
+    task test_edges();
+      power_on();
+      edge_high = 24'hF0E0D0;
+      edge_low = 24'h102030;
+      run_steady(512, 2, 16, CONTENT_EDGES, 1);
+      edge_high = 24'h00FF80;
+      edge_low = 24'hFF0001;
+      run_steady(64, 2, 16, CONTENT_EDGES, 0);
+      run_steady(4096, 1, 3, CONTENT_EDGES, 1);
+      check_counters();
+    endtask
+
+    task test_palette();
+      power_on();
+      run_steady(1024, 1, 6, CONTENT_CHURN, 1);
+      run_steady(64, 2, 8, CONTENT_CHURN, 0);
+      run_steady(4096, 1, 2, CONTENT_CHURN, 1);
+      check_counters();
+    endtask
+
+    // MARKER HELPERS
+    task push_pixels_line(int width, int line, bit sof, bit eol);
+      make_line(CONTENT_NATURAL, width, line);
+      push_line(sof, eol);
+    endtask
+
+    // Unmapped addresses, read-only registers, unwritten bits and address bits 1:0.
+    task check_register_map();
+      apb_expect(12'h028, 32'h0);
+      apb_expect(12'h0FC, 32'h0);
+      apb_expect(12'h800, 32'h0);
+      apb_expect(12'hFFC, 32'h0);
+      apb_write(12'h040, 32'hFFFF_FFFF);
+      apb_expect(12'h040, 32'h0);
+      apb_write(ADDR_ID, 32'h1234_5678);
+      apb_expect(ADDR_ID, ID_VALUE);
+      apb_write(ADDR_STATUS, 32'hFFFF_FFFF);
+      apb_write(ADDR_FRAME_COUNT, 32'hFFFF_FFFF);
+      apb_write(ADDR_RAW_GROUPS, 32'hFFFF_FFFF);
+      apb_write(ADDR_GEOMETRY, 32'hFFFF_FFFF);
+      apb_expect(ADDR_GEOMETRY, GEOMETRY_MASK);
+      apb_write(ADDR_CTRL, 32'hFFFF_FFFE);
+      apb_expect(ADDR_CTRL, 32'h0);
+      apb_write(ADDR_CTRL | 12'h3, 32'h1);
+      apb_expect(ADDR_CTRL | 12'h2, 32'h1);
+      apb_write(ADDR_GEOMETRY | 12'h1, geometry_value(256, 6));
+      apb_expect(ADDR_GEOMETRY | 12'h3, geometry_value(256, 6));
+      apb_expect(ADDR_ID | 12'h1, ID_VALUE);
+      wait_settled();
+    endtask
+
+    task test_markers();
+      power_on();
+      note("register map");
+      check_register_map();
+      configure(1'b1, 256, 6);
+
+      note("short, long and unterminated lines, in_sof mid-line, lines over the frame height");
+      push_pixels_line(256, 0, 1, 1);
+      push_pixels_line(72, 1, 0, 1);
+      push_pixels_line(256, 2, 0, 1);
+      push_pixels_line(256, 3, 0, 0);
+      push_pixels_line(8, 4, 0, 1);
+      make_line(CONTENT_TEXT, 256, 5);
+      for (int beat = 0; beat < 32; beat++)
+        push_beat(beat_of(beat), beat == 5, beat == 31);
+      push_pixels_line(256, 6, 0, 1);
+      push_pixels_line(128, 7, 0, 1);
+      wait_drained();
+
+      note("status inside a frame");
+      push_pixels_line(256, 0, 1, 1);
+      push_pixels_line(8, 1, 0, 1);
+      push_pixels_line(256, 2, 0, 1);
+      wait_drained();
+      expect_status(32'h3);
+      push_pixels_line(256, 3, 0, 1);
+      push_beat(beat_of(0), 1, 1);
+      push_pixels_line(256, 1, 0, 1);
+      wait_drained();
+
+      note("beats before the first in_sof after a pixel reset");
+      #(2.1);
+      pulse_pix_reset(250.0);
+      push_pixels_line(256, 0, 0, 1);
+      push_pixels_line(64, 1, 0, 0);
+      push_pixels_line(256, 2, 0, 1);
+      wait_drained();
+      expect_status(32'h1);
+      send_frame(256, 3, CONTENT_MIXED);
+      wait_drained();
+
+      note("coding disabled");
+      configure(1'b0, 256, 6);
+      send_frame(256, 3, CONTENT_NOISE);
+      push_pixels_line(256, 3, 0, 1);
+      wait_drained();
+      configure(1'b1, 256, 6);
+      send_frame(256, 2, CONTENT_TEXT);
+      wait_drained();
+
+      note("configuration written during a frame");
+      send_frame(256, 6, CONTENT_NATURAL);
+      while (!(model.line_number == 1 && model.in_line))
+        @(posedge vif.pix_clk);
+      apb_write(ADDR_GEOMETRY, geometry_value(128, 3));
+      wait_source_idle();
+      wait_settled();
+      // in_sof in mid-line does not take the new set
+      make_line(CONTENT_GRADIENT, 256, 6);
+      for (int beat = 0; beat < 32; beat++)
+        push_beat(beat_of(beat), beat == 9, beat == 31);
+      wait_drained();
+      send_frame(128, 3, CONTENT_GRADIENT);
+      while (!(model.line_number == 1 && model.in_line))
+        @(posedge vif.pix_clk);
+      apb_write(ADDR_GEOMETRY, geometry_value(512, 2));
+      apb_write(ADDR_GEOMETRY, geometry_value(192, 4));
+      wait_source_idle();
+      wait_settled();
+      send_frame(192, 4, CONTENT_MIXED);
+      check_counters();
+    endtask
+
+    // DIRECTED CASES
+    int        case_count = 0;
+    bit        recording = 0;
+    lce_packet case_record[$];
+
+    bit [263:0] file_values[$];
+
+    function bit read_values(string path, int digits);
+      int         file;
+      string      text;
+      bit [263:0] value;
+      file_values.delete();
+      file = $fopen(path, "r");
+      if (file == 0)
+        return 0;
+      while ($fgets(text, file)) begin
+        if (text.len() < digits || text.substr(0, 1) == "//")
+          continue;
+        value = '0;
+        for (int i = 0; i < digits; i++) begin
+          byte character = text[i];
+          int  digit;
+          if (character >= "0" && character <= "9")
+            digit = character - "0";
+          else if (character >= "a" && character <= "f")
+            digit = character - "a" + 10;
+          else if (character >= "A" && character <= "F")
+            digit = character - "A" + 10;
+          else
+            break;
+          value = (value << 4) | 264'(digit);
+        end
+        file_values.push_back(value);
+      end
+      $fclose(file);
+      return 1;
+    endfunction
+
+    task run_case(int index);
+      string      name = case_name(index);
+      bit [263:0] head[$];
+      bit [263:0] stimulus[$];
+      bit [263:0] response[$];
+      bit [263:0] statistics[$];
+      beat_t      file_beats[$];
+      int         packets_before;
+
+      bit         readable = 1;
+      readable &= read_values({"tests/cases/", name, "_head.hex"}, 8);
+      head = file_values;
+      readable &= read_values({"tests/cases/", name, "_in.hex"}, 50);
+      stimulus = file_values;
+      readable &= read_values({"tests/cases/", name, "_out.hex"}, 66);
+      response = file_values;
+      readable &= read_values({"tests/cases/", name, "_stats.hex"}, 24);
+      statistics = file_values;
+      if (!readable || head.size() < 11) begin
+        fail(GROUP_CASES, $sformatf("case %s cannot be read", name));
+        return;
+      end
+      note($sformatf("case %s: %0d beats in, %0d out", name, stimulus.size(), response.size()));
+      case_count++;
+
+      #(1.9);
+      pulse_pix_reset(250.0);
+      wait_configured();
+      apb_write(ADDR_GEOMETRY, 32'(head[1]));
+      apb_write(ADDR_CTRL, 32'(head[0]));
+      wait_settled();
+
+      ready_percent = 100;
+      case_record.delete();
+      packets_before = packets_checked;
+      foreach (stimulus[i])
+        push_beat(stimulus[i][191:0], stimulus[i][192], stimulus[i][193]);
+      wait_drained();
+
+      // model against the file
+      foreach (response[i])
+        file_beats.push_back(response[i][255:0]);
+      checks[GROUP_CASES]++;
+      if (int'(head[2]) != stimulus.size() || int'(head[3]) != response.size())
+        fail(GROUP_CASES, $sformatf("case %s: head counts differ from its files", name));
+      check_case_packets(name, file_beats, response, statistics);
+      checks[GROUP_CASES]++;
+      if (packets_checked - packets_before != int'(head[4]))
+        fail(GROUP_CASES, $sformatf("case %s: %0d packets out, file has %0d", name, packets_checked - packets_before,
+                                    int'(head[4])));
+
+      #(60.0 * apb_period);
+      apb_expect(ADDR_FRAME_COUNT, 32'(head[5]), 32'hFFFF_FFFF, GROUP_CASES);
+      apb_expect(ADDR_LINE_COUNT, 32'(head[6]), 32'hFFFF_FFFF, GROUP_CASES);
+      apb_expect(ADDR_ERROR_COUNT, 32'(head[7]), 32'hFFFF_FFFF, GROUP_CASES);
+      apb_expect(ADDR_PALETTE_GROUPS, 32'(head[8]), 32'hFFFF_FFFF, GROUP_CASES);
+      apb_expect(ADDR_RICE_GROUPS, 32'(head[9]), 32'hFFFF_FFFF, GROUP_CASES);
+      apb_expect(ADDR_RAW_GROUPS, 32'(head[10]), 32'hFFFF_FFFF, GROUP_CASES);
+      checks[GROUP_CASES]++;
+      if (model.frame_count != int'(head[5]) || model.error_count != int'(head[7]) ||
+          model.mode_groups[MODE_PALETTE] != int'(head[8]) || model.mode_groups[MODE_RICE] != int'(head[9]) ||
+          model.mode_groups[MODE_RAW] != int'(head[10]))
+        fail(GROUP_CASES, $sformatf("case %s: bench model counts %0d %0d %0d %0d %0d differ from the file", name,
+                                    model.frame_count, model.error_count, model.mode_groups[MODE_PALETTE],
+                                    model.mode_groups[MODE_RICE], model.mode_groups[MODE_RAW]));
+    endtask
+
+    // Compares the bench model's packets of this case with the file.
+    function void check_case_packets(string name, beat_t file_beats[$], bit [263:0] response[$],
+                                               bit [263:0] statistics[$]);
+      int position = 0;
+      checks[GROUP_CASES]++;
+      foreach (case_record[p]) begin
+        lce_packet packet = case_record[p];
+        for (int i = 0; i < packet.beats.size(); i++) begin
+          if (position >= file_beats.size()) begin
+            fail(GROUP_CASES, $sformatf("case %s: the file ends inside packet %0d", name, p));
+            return;
+          end
+          if (packet.beats[i] != file_beats[position] || response[position][256] != (i == 0) ||
+              response[position][257] != (i == packet.beats.size() - 1)) begin
+            fail(GROUP_CASES, $sformatf("case %s: packet %0d beat %0d differs between the bench model and the file (%s / %s)",
+                                        name, p, i, header_text(packet.beats[0]), header_text(file_beats[position - i])));
+            return;
+          end
+          position++;
+        end
+        if (p < statistics.size()) begin
+          bit [95:0] counts = statistics[p][95:0];
+          if (int'(counts[15:0]) + int'(counts[63:48]) != packet.mode_groups[MODE_PALETTE] ||
+              int'(counts[31:16]) + int'(counts[79:64]) != packet.mode_groups[MODE_RICE] ||
+              int'(counts[47:32]) + int'(counts[95:80]) != packet.mode_groups[MODE_RAW])
+            fail(GROUP_CASES, $sformatf("case %s: packet %0d group modes differ from the file", name, p));
+        end
+      end
+      if (position != file_beats.size())
+        fail(GROUP_CASES, $sformatf("case %s: the bench model gives %0d beats, the file %0d", name, position,
+                                    file_beats.size()));
+      case_record.delete();
+    endfunction
+
+    function string case_name(int index);
+      case (index)
+        0: return "markers";
+        1: return "edges";
+        2: return "churn";
+        3: return "mixed";
+        default: return "noise";
+      endcase
+    endfunction
+
+    task test_cases();
+      power_on();
+      recording = 1;
+      for (int index = 0; index < 5; index++)
+        run_case(index);
+      recording = 0;
+      checks[GROUP_CASES]++;
+      if (case_count == 0)
+        fail(GROUP_CASES, "no directed case was run");
+    endtask
+
+    // RANDOM MIX
+    task test_random();
+      int widths[8] = '{8, 16, 64, 128, 136, 512, 1024, 4096};
+      power_on();
+      for (int frame = 0; frame < 14; frame++) begin
+        int width = widths[$urandom_range(7)];
+        int lines = $urandom_range(5, 1);
+        int kind = $urandom_range(CONTENT_KINDS - 1);
+        bit enable = ($urandom_range(9) != 0);
+        if (width == 4096)
+          lines = 2;
+        configure(enable, width, lines);
+        ready_percent = ($urandom_range(2) == 0) ? 100 : $urandom_range(95, 30);
+        source_gap_percent = $urandom_range(1) ? 0 : $urandom_range(30, 5);
+        for (int line = 0; line < lines + $urandom_range(1); line++) begin
+          int marker = $urandom_range(11);
+          make_line(kind, width, line);
+          if (marker == 0 && width > 8) begin
+            int cut = 8 * $urandom_range(width / 8 - 1, 1);
+            while (line_pixels.size() > cut)
+              void'(line_pixels.pop_back());
+            push_line(line == 0, 1);
+          end else if (marker == 1) begin
+            push_line(line == 0, 0);
+          end else if (marker == 2 && width > 8) begin
+            for (int beat = 0; beat < width / 8; beat++)
+              push_beat(beat_of(beat), line == 0 || beat == 1, beat == width / 8 - 1);
+          end else begin
+            push_line(line == 0, 1);
+          end
+        end
+        if (frame == 6) begin
+          while (!(model.in_line || !source_busy()))
+            @(posedge vif.pix_clk);
+          #(5.3);
+          note("pix_rst_n during the random mix");
+          pulse_pix_reset(MINIMUM_RESET_NS + 40.0);
+        end
+        if (frame == 10) begin
+          wait_source_idle();
+          note("apb_rst_n during the random mix");
+          pulse_apb_reset(MINIMUM_RESET_NS);
+        end
+        wait_drained();
+      end
+      source_gap_percent = 0;
+      ready_percent = 100;
+      check_counters();
+    endtask
+
+    // MAIN
+    function new(virtual lce_bench_if bus, int engines);
+      vif = bus;
+      this.engines = engines;
+      model = new();
+      decoder = new();
+      for (int group = 0; group < GROUPS; group++) begin
+        checks[group] = 0;
+        errors[group] = 0;
+      end
+      void'($value$plusargs("period_ns=%f", pix_period));
+      void'($value$plusargs("test=%s", test_name));
+      void'($value$plusargs("seed=%d", seed));
+      void'($value$plusargs("wmin=%d", minimum_width));
+      void'($value$plusargs("watchdog_ns=%f", watchdog_ns));
+    endfunction
+
+    task run();
+      vif.apb_psel = 1'b0;
+      vif.apb_penable = 1'b0;
+      vif.apb_pwrite = 1'b0;
+      vif.apb_paddr = '0;
+      vif.apb_pwdata = '0;
+      vif.pix_rst_n = 1'b1;
+      vif.apb_rst_n = 1'b1;
+      void'($urandom(seed));
+      $display("RUN test=%s seed=%0d engines=%0d period %0.3f ns W_min %0d", test_name, seed, engines, pix_period,
+               minimum_width);
+
+      case (test_name)
+        "workload":     test_workload();
+        "resets":       test_resets();
+        "reset_access": test_reset_access();
+        "reset_min":    test_reset_min();
+        "backpressure": test_backpressure();
+        "widths":       test_widths();
+        "back_to_back": test_back_to_back();
+        "edges":        test_edges();
+        "palette":      test_palette();
+        "markers":      test_markers();
+        "cases":        test_cases();
+        "random":       test_random();
+        default:        fail(GROUP_BENCH, {"unknown test ", test_name});
+      endcase
+
+      wait_drained();
+      checks[GROUP_PACKETS]++;
+      if (expected.size() != 0 || in_packet)
+        fail(GROUP_PACKETS, "packets left undelivered at the end");
+      finish_run();
+    endtask
+
+    // WATCHDOG
+    task watchdog();
+      #(watchdog_ns);
+      fail(GROUP_BENCH, $sformatf("watchdog after %0.0f ns", watchdog_ns));
+      finish_run();
+    endtask
+
+  endclass
+
+endpackage
