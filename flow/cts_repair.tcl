@@ -7,6 +7,13 @@ set_routing_layers -signal $min_signal_layer-$max_signal_layer
 estimate_parasitics -placement
 report_slack "after the tree"
 
+# PORT BUFFERS
+# Every port that switches gets a buffer of its own, which the placement stages leave out. Clock
+# ports already drive the roots of their trees.
+buffer_ports -inputs -outputs
+check_port_buffers
+report_slack "port buffers"
+
 # DESIGN RULES
 repair_design
 report_slack "design rules"

@@ -34,6 +34,7 @@ set channel [open [need_file $drc_report]]
 set violations [regexp -all -line {^\s*violation type:} [read $channel]]
 close $channel
 set antennas [check_antennas -report_file [file join $reports final_antennas.rpt]]
+check_port_buffers
 puts "final: $violations rule violations, $antennas antenna violations"
 
 # OUTPUTS

@@ -46,6 +46,30 @@ repair_antennas $antenna_diode -ratio_margin $antenna_ratio_margin
 check_placement
 check_antennas -report_file [file join $reports global_route_antennas.rpt]
 
+# CONGESTION MAP
+# The guides, and the grid that the picture needs to read them: die, gcells, the layers with their
+# direction, track pitch and reserve, and the macros.
+set block [ord::get_db_block]
+write_guides [file join $reports global_route.guide]
+set channel [open [file join $reports global_route_grid.txt] w]
+set die [$block getDieArea]
+puts $channel "die [$die xMin] [$die yMin] [$die xMax] [$die yMax]"
+set columns [[$block getGCellGrid] getGridX]
+set rows [[$block getGCellGrid] getGridY]
+puts $channel "gcell [expr {[lindex $columns 1] - [lindex $columns 0]}] [expr {[lindex $rows 1] - [lindex $rows 0]}]"
+foreach grid [$block getTrackGrids] {
+    set layer [[$grid getTechLayer] getName]
+    if {![dict exists $grt_adjustments $layer]} continue
+    set direction [[$grid getTechLayer] getDirection]
+    set pattern [expr {$direction eq "HORIZONTAL" ? [$grid getGridPatternY 0] : [$grid getGridPatternX 0]}]
+    puts $channel "layer $layer $direction [lindex $pattern 2] [dict get $grt_adjustments $layer]"
+}
+foreach inst [sram_instances] {
+    set box [$inst getBBox]
+    puts $channel "macro [$box xMin] [$box yMin] [$box xMax] [$box yMax]"
+}
+close $channel
+
 # TIMING
 estimate_parasitics -global_routing
 report_slack "repaired"

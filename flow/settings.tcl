@@ -147,8 +147,8 @@ set max_utilization  0.70
 set cts_buffers      {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set cts_root_buffer  sg13g2_buf_16
 set cts_cluster_size 8              ;# Liberty fanout limit of 8
-# The bound keeps the tree balanced. Without it the tree builder skews registers on purpose, which
-# moves registers on port paths away from the mean arrival.
+# Without a bound the tree builder spends skew on timing. The bound keeps the tree balanced, so that
+# registers on port paths stay near the mean clock arrival.
 set cts_max_skew     0.15
 # Hold into the SRAMs needs margin at the fast corner.
 set hold_slack_margin 0.1

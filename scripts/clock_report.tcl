@@ -14,6 +14,8 @@ proc fail_item {message} {
 
 # DESIGN AND TIMING
 open_stage $stage
+set reports [file join $layout_dir reports]
+file mkdir $reports
 read_libraries $slew_corners
 read_mode_constraints
 switch -- $parasitics {
@@ -21,7 +23,7 @@ switch -- $parasitics {
     global_routing { estimate_parasitics -global_routing }
     extracted {
         extract_parasitics -ext_model_file [need_file $rcx_rules]
-        set spef [file join $layout_dir $stage.spef]
+        set spef [file join $reports clock_$stage.spef]
         write_spef $spef
         read_spef $spef
     }
@@ -80,8 +82,6 @@ proc mean {values} {
     return [expr {[tcl::mathop::+ {*}$values] / double([llength $values])}]
 }
 
-set reports [file join $layout_dir reports]
-file mkdir $reports
 set channel [open [file join $reports clock_$stage.rpt] w]
 proc out {text} {
     puts $text
@@ -91,12 +91,18 @@ proc out {text} {
 out "Clock report of $stage, parasitics from $parasitics"
 
 # INSERTION AND SKEW
+# Registers only: macros are told apart by their LEF class, since the timer does not mark them.
+set block_masters {}
+foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] isBlock]} { lappend block_masters [[$inst getMaster] getName] }
+}
+set block_masters [lsort -unique $block_masters]
 foreach clock [lmap object [all_clocks] { get_name $object }] {
     set network($clock) [clock_network $clock]
     set registers {}
     foreach edge {rise fall} {
         foreach pin [all_registers -${edge}_clock $clock -edge_triggered -clock_pins] {
-            if {![get_property [get_cells -of_objects $pin] is_macro]} { lappend registers [list $pin $edge] }
+            if {[get_property [get_cells -of_objects $pin] ref_name] ni $block_masters} { lappend registers [list $pin $edge] }
         }
     }
     if {![llength $registers]} {

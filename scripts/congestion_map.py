@@ -1,6 +1,5 @@
 #!/usr/bin/env python3
 import argparse
-import re
 import struct
 import sys
 import zlib
@@ -11,40 +10,29 @@ def fail(message):
     sys.exit(1)
 
 
-def read_layers(path):
-    layers = {}
+def read_grid(path):
+    die = None
     gcell = None
+    layers = {}
+    macros = []
     with open(path) as channel:
         for line in channel:
             words = line.split()
             if not words:
                 continue
-            if words[0] == "gcell" and len(words) == 3:
+            if words[0] == "die" and len(words) == 5:
+                die = tuple(int(value) for value in words[1:])
+            elif words[0] == "gcell" and len(words) == 3:
                 gcell = (int(words[1]), int(words[2]))
             elif words[0] == "layer" and len(words) == 5 and words[2] in ("HORIZONTAL", "VERTICAL"):
                 layers[words[1]] = (words[2], int(words[3]), float(words[4]))
+            elif words[0] == "macro" and len(words) == 5:
+                macros.append(tuple(int(value) for value in words[1:]))
             else:
                 fail(f"unread line in {path}: {line.strip()}")
-    if gcell is None or not layers:
-        fail(f"{path} gives no gcell size or no layer")
-    return gcell, layers
-
-
-def read_def(path, macro_master):
-    die = None
-    macros = []
-    pattern = re.compile(r"^\s*-\s+(\S+)\s+" + re.escape(macro_master) + r"\s+.*?\(\s*(-?\d+)\s+(-?\d+)\s*\)\s*(\S+)")
-    with open(path) as channel:
-        for line in channel:
-            if line.startswith("DIEAREA"):
-                numbers = [int(value) for value in re.findall(r"-?\d+", line)]
-                die = (min(numbers[0::2]), min(numbers[1::2]), max(numbers[0::2]), max(numbers[1::2]))
-            match = pattern.match(line)
-            if match:
-                macros.append((int(match.group(2)), int(match.group(3)), match.group(4)))
-    if die is None:
-        fail(f"no DIEAREA in {path}")
-    return die, macros
+    if die is None or gcell is None or not layers:
+        fail(f"{path} gives no die, gcell size or layer")
+    return die, gcell, layers, macros
 
 
 def read_guides(path, layers):
@@ -125,16 +113,12 @@ def write_png(path, pixels):
 def main():
     parser = argparse.ArgumentParser(description="Draws the global routes' use of each gcell edge as a picture.")
     parser.add_argument("--guides", required=True)
-    parser.add_argument("--layers", required=True)
-    parser.add_argument("--def", dest="def_file", required=True)
-    parser.add_argument("--macro", default="RM_IHPSG13_1P_512x64_c2_bm_bist")
-    parser.add_argument("--macro-size", default="191340,784480", help="macro width,height in database units, unturned")
+    parser.add_argument("--grid", required=True, help="die, gcells, layers and macros as the global route stage writes them")
     parser.add_argument("--scale", type=int, default=3, help="pixels a gcell")
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
 
-    gcell, layers = read_layers(args.layers)
-    die, macros = read_def(args.def_file, args.macro)
+    die, gcell, layers, macros = read_grid(args.grid)
     boxes = read_guides(args.guides, layers)
     columns = -(-(die[2] - die[0]) // gcell[0])
     rows = -(-(die[3] - die[1]) // gcell[1])
@@ -145,11 +129,9 @@ def main():
     scale = args.scale
     pixels = [[colour(worst[rows - 1 - (y // scale)][x // scale]) for x in range(columns * scale)]
               for y in range(rows * scale)]
-    macro_width, macro_height = (int(value) for value in args.macro_size.split(","))
-    for x, y, orientation in macros:
-        width, height = (macro_height, macro_width) if orientation in ("E", "W", "FE", "FW") else (macro_width, macro_height)
-        left, right = x * scale // gcell[0], min(columns * scale - 1, (x + width) * scale // gcell[0])
-        bottom, top = y * scale // gcell[1], min(rows * scale - 1, (y + height) * scale // gcell[1])
+    for x0, y0, x1, y1 in macros:
+        left, right = x0 * scale // gcell[0], min(columns * scale - 1, x1 * scale // gcell[0])
+        bottom, top = y0 * scale // gcell[1], min(rows * scale - 1, y1 * scale // gcell[1])
         for px in range(left, right + 1):
             for py in (bottom, top):
                 pixels[rows * scale - 1 - py][px] = (160, 160, 160)
