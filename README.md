@@ -22,7 +22,7 @@ list every open item.
 | Hold buffers | under 2% of cell area | 1.61% (2,693 buffers) | r2 |
 | Router DRC, antennas | none | 0 and 0 | r2 |
 | Cells | about 105,000 (estimate) | 70,486 synthesized at NUM_ENGINES = 2 | r2 |
-| Throughput | at least 7.5 pixels a cycle | not yet measured | |
+| Throughput | at least 7.5 pixels a cycle | 8.000 (bench run workload, in sign-off's bench check) | bench |
 | Static IR drop | 3% per rail | not yet measured | |
 | Outline | 3:2, 63% starting utilization | 3,200 x 2,130 um core, 53% (fixed at RTL freeze) | r2 |
 | Signals Metal1 to Metal5, TopMetal2 empty | | held by the layout settings | r2 |
