@@ -86,7 +86,7 @@ $(LAYOUT_DIR)/9_cts_repair.odb: $(LAYOUT_DIR)/8_cts.odb flow/cts_repair.tcl $(LA
 	$(call layout_stage,cts_repair)
 $(LAYOUT_DIR)/10_global_route.odb: $(LAYOUT_DIR)/9_cts_repair.odb flow/global_route.tcl $(LAYOUT_SDC) $(LAYOUT_COMMON)
 	$(call layout_stage,global_route)
-$(LAYOUT_DIR)/11_detail_route.odb: $(LAYOUT_DIR)/10_global_route.odb flow/detail_route.tcl $(LAYOUT_COMMON)
+$(LAYOUT_DIR)/11_detail_route.odb: $(LAYOUT_DIR)/10_global_route.odb flow/detail_route.tcl $(LAYOUT_SDC) $(LAYOUT_COMMON)
 	$(call layout_stage,detail_route)
 $(LAYOUT_DIR)/final.odb $(LAYOUT_DIR)/final.def $(LAYOUT_DIR)/final.v &: $(LAYOUT_DIR)/11_detail_route.odb flow/finish.tcl $(LAYOUT_SDC) $(LAYOUT_COMMON)
 	$(call layout_stage,finish)
@@ -94,6 +94,9 @@ $(LAYOUT_DIR)/final.odb $(LAYOUT_DIR)/final.def $(LAYOUT_DIR)/final.v &: $(LAYOU
 .PHONY: route-estimate clock-report
 route-estimate: $(LAYOUT_DIR)/placed.odb
 	$(call layout_stage,route_estimate)
+clock-report: $(LAYOUT_DIR)/final.odb scripts/clock_report.tcl
+	STAGE=8_cts LAYOUT_DIR=$(LAYOUT_DIR) $(LAYPNR) -no_splash -threads $(LAYOUT_THREADS) -exit scripts/clock_report.tcl > $(LAYOUT_DIR)/clock_report_cts.log 2>&1 || { tail -30 $(LAYOUT_DIR)/clock_report_cts.log; exit 1; }
+	STAGE=final PARASITICS=extracted LAYOUT_DIR=$(LAYOUT_DIR) $(LAYPNR) -no_splash -threads $(LAYOUT_THREADS) -exit scripts/clock_report.tcl > $(LAYOUT_DIR)/clock_report_final.log 2>&1 || { tail -30 $(LAYOUT_DIR)/clock_report_final.log; exit 1; }
 
 tools-check:
 	@for tool in $(GATESYN) $(LAYPNR) $(POPPY) $(EQCHECK); do command -v $$tool > /dev/null || { echo "missing tool: $$tool"; exit 1; }; done
