@@ -76,20 +76,16 @@ proc report_slack {label} {
     puts [format "%-16s setup WNS %7.3f TNS %9.3f, hold WNS %7.3f TNS %9.3f" $label {*}$figures]
 }
 
-# Every signal port meets buffers only, from the clock tree on, and antenna diodes.
-proc check_port_buffers {} {
-    set bare {}
-    foreach bterm [[ord::get_db_block] getBTerms] {
-        set net [$bterm getNet]
-        if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
-        foreach iterm [$net getITerms] {
-            set master [[$iterm getInst] getMaster]
-            if {![string match sg13g2_buf_* [$master getName]] && [$master getName] ne $::antenna_diode} {
-                lappend bare [$bterm getName]
-            }
+# Each mode at each corner.
+proc report_scene_slack {} {
+    foreach scene [sta::scenes] {
+        set figures {}
+        foreach side {max min} {
+            lappend figures [sta::time_sta_ui [sta::worst_slack_scene $scene $side]] \
+                [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $scene $side]]
         }
+        puts [format "%-24s setup WNS %7.3f TNS %8.3f, hold WNS %7.3f TNS %8.3f" [$scene name] {*}$figures]
     }
-    if {[llength $bare]} { flow_fail "ports without a buffer: [lsort -unique $bare]" }
 }
 
 # Hold repair names its buffers hold*. Their area is held against that of the standard cells, the

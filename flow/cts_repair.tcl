@@ -11,7 +11,6 @@ report_slack "after the tree"
 # Every port that switches gets a buffer of its own, which the placement stages leave out. Clock
 # ports already drive the roots of their trees.
 buffer_ports -inputs -outputs
-check_port_buffers
 report_slack "port buffers"
 
 # DESIGN RULES

@@ -51,10 +51,7 @@ foreach corner $timing_corners {
     report_checks -path_delay min -corner $corner -group_path_count 5 -fields {slew cap fanout} -digits 3 \
         > [file join $reports detail_route_hold_$corner.rpt]
 }
-foreach scene [sta::scenes] {
-    puts [format "%-24s setup WNS %7.3f, hold WNS %7.3f" [$scene name] \
-        [sta::time_sta_ui [sta::worst_slack_scene $scene max]] [sta::time_sta_ui [sta::worst_slack_scene $scene min]]]
-}
+report_scene_slack
 report_check_types -max_slew -max_capacitance -max_fanout -violators > [file join $reports detail_route_limits.rpt]
 report_hold_buffers
 report_design_area

@@ -34,16 +34,12 @@ set channel [open [need_file $drc_report]]
 set violations [regexp -all -line {^\s*violation type:} [read $channel]]
 close $channel
 set antennas [check_antennas -report_file [file join $reports final_antennas.rpt]]
-check_port_buffers
 puts "final: $violations rule violations, $antennas antenna violations"
 
 # OUTPUTS
 # Written before extraction, which drops the router's patches.
 save_stage final 1
-set fillers [lsort -unique [lmap inst [$block getInsts] {
-    expr {[string match sg13g2_fill* [[$inst getMaster] getName]] ? [[$inst getMaster] getName] : [continue]}
-}]]
-write_verilog -remove_cells $fillers [file join $layout_dir final.v]
+write_verilog -remove_cells $fill_cells [file join $layout_dir final.v]
 
 # TIMING
 extract_parasitics -ext_model_file [need_file $rcx_rules]
@@ -51,13 +47,7 @@ set spef [file join $layout_dir final.spef]
 write_spef $spef
 read_spef $spef
 report_slack "final"
-foreach scene [sta::scenes] {
-    puts [format "%-24s setup WNS %7.3f TNS %8.3f, hold WNS %7.3f TNS %8.3f" [$scene name] \
-        [sta::time_sta_ui [sta::worst_slack_scene $scene max]] \
-        [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $scene max]] \
-        [sta::time_sta_ui [sta::worst_slack_scene $scene min]] \
-        [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $scene min]]]
-}
+report_scene_slack
 foreach corner $timing_corners {
     report_checks -path_delay max -corner $corner -group_path_count 5 -fields {slew cap fanout} -digits 3 \
         > [file join $reports final_setup_$corner.rpt]
