@@ -73,10 +73,10 @@ check-floorplan: $(LAYOUT_DIR)/placed.def
 	DEF=$< openroad -no_splash -exit scripts/check_floorplan.tcl
 
 # SIGN-OFF
-early: $(LAYOUT_DIR)/placed.def
+early: $(LAYOUT_DIR)/placed.def build/kit/approved.txt
 	signoff run $(SIGNOFF_CONFIG) --early $<
 
-signoff-ci:
+signoff-ci: build/kit/approved.txt
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench
 
 ci: tools-check model-test signoff-ci check-masters equivalence placed check-floorplan early routed
