@@ -61,30 +61,25 @@ says = "not on the approved list"
 [decks]
 extra_rules = false
 
-# CROSSINGS (TO BE COMPLETED)
-# Draft from a crossings run on the synthesized netlist of the current RTL,
-# where these four entries passed.
-# Register names follow lce_cdc_bridge and lce_reset_sync, so check them
-# against crossings/unlisted.toml of a run on the layout before enabling.
-#
-# [[crossing]]
-# scheme = "synchroniser"
-# from = ["u_bridge.config_request", "u_bridge.config_ack", "u_bridge.config_ask", "u_bridge.statistics_request", "u_bridge.statistics_ack"]
-# reason = "toggle handshake between pix_clk and apb_clk"
-#
-# [[crossing]]
-# scheme = "qualified"
-# from = ["u_bridge.config_hold", "u_bridge.statistics_hold"]
-# reason = "held stable from before the toggle until the receiving side acknowledges it"
-#
-# [[crossing]]
-# scheme = "reset"
-# from = ["pix_rst_n", "apb_rst_n"]
-# modes = ["func"]
-# reason = "asserted asynchronously, released through a synchronizer in each domain that it clears"
-#
-# [[crossing]]
-# scheme = "other"
-# from = ["pix_rst_n", "apb_rst_n"]
-# modes = ["shift"]
-# reason = "test_mode bypasses the reset synchronizers, so in shift the resets come straight from the tester"
+# CROSSINGS
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_bridge.config_request", "u_bridge.config_ack", "u_bridge.config_ask", "u_bridge.statistics_request", "u_bridge.statistics_ack", "pix_rst_n", "apb_rst_n"]
+reason = "toggle handshake between pix_clk and apb_clk, and each raw reset read as a signal by the other domain"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_bridge.config_hold", "u_bridge.statistics_hold"]
+reason = "held stable from before the toggle until the receiving side acknowledges it"
+
+[[crossing]]
+scheme = "reset"
+from = ["pix_rst_n", "apb_rst_n"]
+modes = ["func"]
+reason = "asserted asynchronously, released through a synchronizer in each domain that it clears"
+
+[[crossing]]
+scheme = "other"
+from = ["pix_rst_n", "apb_rst_n"]
+modes = ["shift"]
+reason = "test_mode bypasses the reset synchronizers, so in shift the resets come straight from the tester"
