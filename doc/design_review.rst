@@ -1,10 +1,10 @@
 Design review
 =============
 
-The plan was reviewed before design work by reviewers who had no part in it,
-working concrete cases through it. Two rounds were held on the plan and the
-requirements. The table keeps each fault found, its fix and what covers it.
-Bench runs are those of the top-level testbench (tb/lce_tb.sv), named by their
+The plan was reviewed twice before and during design work, each time by
+reviewers who had no part in it and who worked concrete cases through the plan
+and the requirements. The tables keep each fault found, its fix and what
+covers it. Bench runs are those of the top-level testbench, named by their
 plusargs.
 
 First round
@@ -56,7 +56,7 @@ First round
      - high
      - After its reset the pixel side asks for the whole set, the register
        side sends it, and in_ready stays low until it has landed.
-     - Bench run ``test=reset_alone``.
+     - Bench run ``test=resets``.
    * - R5
      - 4.0 mm2 as placed cannot hold the cell mix of the approved subset
        (20,000 scan flops at 65.3 um2 and 80,000 cells at about 11 um2 are
@@ -98,7 +98,7 @@ First round
      - Fixed slots with a round-robin pointer; the loop stage cancels hits on
        the slots that the previous group wrote and turns its new colours into
        hits.
-     - Bench run ``test=churn`` and the directed case from the model.
+     - Bench run ``test=palette`` and the directed case from the model.
    * - R10
      - Handshake flops reset by either domain's reset: a pixel-side reset
        released on a pix_clk edge reaches apb_clk flops without a

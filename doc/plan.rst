@@ -140,12 +140,20 @@ Hold into the macros
     select may feed it.
 
 Outline
-    The first core is 3,200 x 2,130 um (6.8 mm2, 3:2, long edge north). The
-    4.0 mm2 placed estimate does not hold on the approved subset: 20,000 scan
-    flops at 65.3 um2 are 1.31 mm2, 80,000 other cells at about 11 um2 are
-    0.9 mm2, and the macros 2.10 mm2, so about 4.3 mm2 is placed, 63% of the
-    first core. The core is set again from the first synthesis (cells after
-    scan plus macros, over 0.63) and fixed at RTL freeze.
+    The first core was 3,200 x 2,130 um (6.8 mm2), from an estimate before
+    synthesis: 20,000 scan flops at 65.3 um2 and 80,000 other cells at about
+    11 um2 would have placed 4.3 mm2 with the macros, 63% of that core. The
+    4.0 mm2 placed estimate of the requirements does not hold on the
+    approved subset. At RTL freeze the outline is set from the design as it
+    places: the standard cells after the scan swap, taps and port buffers
+    take 1.456 mm2 and the fourteen macros 2.101 mm2, so 3.557 mm2 over 0.63
+    asks for a core of 5.646 mm2. At 3:2 that is 2,910 x 1,940 um. On the
+    site grid (0.48 um) and rows (3.78 um) the core is 6,063 sites by 513
+    rows, 2,910.24 x 1,939.14 um (5.643 mm2), and the die, with 30.72 and
+    30.24 um for the supply ring on each side, is 2,971.68 x 1,999.62 um,
+    a die area of 5,942,231 um2. The macro columns take 1,589 um of the
+    height, which leaves a north band of 350 um for the port logic and the
+    119 west pins at a pitch of 2.52 um.
 
 Clocks and resets
 -----------------

@@ -60,14 +60,14 @@ foreach inst [sram_instances] { set band_bottom [expr {max($band_bottom, [[$inst
 set band_bottom [microns $band_bottom]
 set band_top [microns [$core yMax]]
 set west [dict get $order west]
-set span [expr {([llength $west] - 1) * $pin_pitch}]
+set span [expr {([llength $west] - 1) * $west_pin_pitch}]
 if {$span > $band_top - $band_bottom} { flow_fail "west pins span $span um, more than the north band" }
 
 set die_west [microns [$die xMin]]
 set y [expr {round((($band_bottom + $band_top) / 2 - $span / 2) / $track_pitch_y) * $track_pitch_y}]
 foreach pin $west {
     place_pin -pin_name $pin -layer $west_pin_layer -location [list $die_west $y] -force_to_die_boundary
-    set y [expr {$y + $pin_pitch}]
+    set y [expr {$y + $west_pin_pitch}]
 }
 
 foreach clock $west_band_clocks {

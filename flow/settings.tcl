@@ -34,13 +34,13 @@ set rcx_rules    [file join $::env(PDK_ROOT) ihp-sg13g2 libs.tech librelane open
 set layout_dont_use {sg13g2_sdf* sg13g2_slgcp* sg13g2_tie* sg13g2_antennanp sg13g2_fill* sg13g2_decap*}
 
 # FLOORPLAN
-# Core of about 3,200 x 2,130 um (3:2, long edge north), the placed-area estimate over 0.63 as
-# derived in the Lodos-LCE plan, Sizes and budgets (Outline). Held until RTL freeze.
+# Core of 2,910 x 1,939 um (3:2, long edge north): the placed area at RTL freeze, cells after scan
+# and macros, over 0.63, as derived in the Lodos-LCE plan, Sizes and budgets (Outline).
 set site          CoreSite
 set site_width    0.48
 set row_height    3.78
-set core_sites    6667              ;# 3200.16 um
-set core_rows     564               ;# 2131.92 um
+set core_sites    6063              ;# 2910.24 um
+set core_rows     513               ;# 1939.14 um
 # Margin for the supply ring, kept on the site and track grid.
 set core_margin_x 30.72             ;# 64 sites
 set core_margin_y 30.24             ;# 8 rows, 72 Metal1 tracks
@@ -82,7 +82,9 @@ set pin_order_file   flow/pin_order.txt
 set north_window     1600.0         ;# centred on the north edge
 set north_pin_layer  Metal4         ;# vertical
 set west_pin_layer   Metal3         ;# horizontal
-set pin_pitch        3.36           ;# 7 vertical or 8 horizontal tracks
+set pin_pitch        3.36           ;# 7 vertical tracks
+# The 119 west pins must fit the north band, 350 um high above the SRAM columns.
+set west_pin_pitch   2.52           ;# 6 horizontal tracks
 set north_group_gap  6.72           ;# between the in_ and out_ groups
 set west_band_clocks {pix_clk apb_clk}
 
@@ -138,7 +140,9 @@ set place_timing_driven 1
 set place_routability_driven 1
 set place_seed       1
 set max_port_fanout  8              ;# Liberty default_max_fanout
-# The tree and timing repair add several points, and a block over about 70% after them did not route.
+# The outline is sized for this share at placement. The tree and timing repair add several points,
+# and a block over about 70% after them did not route.
+set start_utilization 0.63
 set max_utilization  0.70
 
 # CLOCK TREE

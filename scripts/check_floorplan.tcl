@@ -76,10 +76,12 @@ guarded utilization {
     }
     set core_area [expr {double([$core dx]) * [$core dy]}]
     set used [expr {($cell_area + $macro_area) / $core_area}]
-    result [expr {$used <= $max_utilization}] utilization [format \
-        "%.1f%% of the core (cells %.3f mm2, macros %.3f mm2), at most %.0f%%" \
+    # Placement may add a little to the area that sized the outline, never take from it.
+    set least [expr {$start_utilization - 0.01}]
+    result [expr {$used >= $least && $used <= $max_utilization}] utilization [format \
+        "%.1f%% of the core (cells %.3f mm2, macros %.3f mm2), from %.0f%% to %.0f%%" \
         [expr {100 * $used}] [expr {$cell_area / $units / $units / 1e6}] \
-        [expr {$macro_area / $units / $units / 1e6}] [expr {100 * $max_utilization}]]
+        [expr {$macro_area / $units / $units / 1e6}] [expr {100 * $least}] [expr {100 * $max_utilization}]]
 }
 
 # MACROS
