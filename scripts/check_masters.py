@@ -3,6 +3,7 @@
 
 import argparse
 import collections
+import os
 import re
 import sys
 
@@ -19,6 +20,12 @@ INSTANCE = re.compile(
 )
 MODULE = re.compile(r"\bmodule\s+(" + IDENTIFIER + r")")
 KLAYOUT_SUFFIX = re.compile(r"\$\d+$")
+LAYER_MAP = os.path.join(os.environ.get("PDK_ROOT", "/opt/pdk"), "ihp-sg13g2", "libs.tech", "klayout", "tech", "sg13g2.map")
+
+
+def stop(message):
+    print(f"FAIL masters: {message}")
+    sys.exit(1)
 
 
 def read_list(path):
@@ -26,9 +33,9 @@ def read_list(path):
         with open(path) as handle:
             names = {line.split()[0] for line in handle if line.strip() and not line.startswith("#")}
     except OSError as error:
-        sys.exit(f"check_masters: cannot read the approved list: {error}")
+        stop(f"cannot read the approved list: {error}")
     if not names:
-        sys.exit(f"check_masters: {path} names no cell")
+        stop(f"{path} names no cell")
     return names
 
 
@@ -38,7 +45,7 @@ def netlist_masters(path):
         with open(path, errors="replace") as handle:
             text = handle.read()
     except OSError as error:
-        sys.exit(f"check_masters: cannot read {path}: {error}")
+        stop(f"cannot read {path}: {error}")
 
     # Escaped names end at white space, so strip comments and attributes outside them only.
     text = re.sub(r"/\*.*?\*/", " ", text, flags=re.S)
@@ -47,7 +54,7 @@ def netlist_masters(path):
 
     defined = set(MODULE.findall(text))
     if not defined:
-        sys.exit(f"check_masters: {path} holds no module")
+        stop(f"{path} holds no module")
     counts = collections.Counter()
     for statement in re.split(r";|\bendmodule\b", text):
         match = INSTANCE.match(statement)
@@ -57,29 +64,63 @@ def netlist_masters(path):
     for name in defined:
         counts.pop(name.lstrip("\\"), None)
     if not counts:
-        sys.exit(f"check_masters: {path} instantiates no cell")
+        stop(f"{path} instantiates no cell")
     return counts
 
 
-def gds_masters(path, macros):
+def routing_layers(path):
+    """Return the (layer, datatype) pairs of the kit's layer map, which covers Metal1 and up."""
+    try:
+        with open(path) as handle:
+            lines = handle.read().splitlines()
+    except OSError as error:
+        stop(f"cannot read the layer map: {error}")
+    pairs = set()
+    for number, line in enumerate(lines, 1):
+        fields = line.split("#", 1)[0].split()
+        if not fields:
+            continue
+        if len(fields) != 4 or not fields[2].isdigit() or not fields[3].isdigit():
+            stop(f"{path}:{number}: can't read '{line}'")
+        pairs.add((int(fields[2]), int(fields[3])))
+    return pairs
+
+
+def gds_masters(path, macros, layer_map):
     """Return {master: count} of the cells placed in the layout, down to library cells and macros."""
     try:
         import klayout.db as kdb
     except ImportError as error:
-        sys.exit(f"check_masters: a GDS check needs the klayout module: {error}")
+        stop(f"a GDS check needs the klayout module: {error}")
     layout = kdb.Layout()
     try:
         layout.read(path)
     except RuntimeError as error:
-        sys.exit(f"check_masters: cannot read {path}: {error}")
+        stop(f"cannot read {path}: {error}")
     tops = list(layout.top_cells())
     if len(tops) != 1:
-        sys.exit(f"check_masters: {path} has {len(tops)} top cells, expected one")
+        stop(f"{path} has {len(tops)} top cells, expected one")
+
+    # Cells that the flow writes itself (vias, fill, blocks) are opened up. They may draw on the
+    # routing layers only, so that a device under a name outside the library can't pass unseen.
+    allowed_layers = routing_layers(layer_map)
+    layers = {index: layout.get_info(index) for index in layout.layer_indexes()}
+    off_map = {}
+
+    def off_map_label(cell):
+        for layer, info in layers.items():
+            if (info.layer, info.datatype) not in allowed_layers and not cell.shapes(layer).is_empty():
+                return f"{KLAYOUT_SUFFIX.sub('', cell.name)} (no library cell, draws on {info.layer}/{info.datatype})"
+        return None
 
     counts = collections.Counter()
     pending = [(tops[0].cell_index(), 1)]
     while pending:
         index, multiplicity = pending.pop()
+        if index not in off_map:
+            off_map[index] = off_map_label(layout.cell(index))
+        if off_map[index]:
+            counts[off_map[index]] += multiplicity
         for instance in layout.cell(index).each_inst():
             child = layout.cell(instance.cell_index)
             name = KLAYOUT_SUFFIX.sub("", child.name)
@@ -87,10 +128,9 @@ def gds_masters(path, macros):
             if name.startswith("sg13g2_") or name in macros or name.startswith("RM_IHPSG13"):
                 counts[name] += placed
             else:
-                # Cells that the flow writes itself (vias, fill, blocks) are opened up.
                 pending.append((instance.cell_index, placed))
     if not counts:
-        sys.exit(f"check_masters: {path} places no library cell")
+        stop(f"{path} places no library cell")
     return counts
 
 
@@ -100,6 +140,7 @@ def main():
     parser.add_argument("--gds", action="append", default=[], help="a layout to check as well")
     parser.add_argument("--approved", default="build/kit/approved.txt")
     parser.add_argument("--macro", action="append", default=["RM_IHPSG13_1P_512x64_c2_bm_bist"])
+    parser.add_argument("--layer-map", default=LAYER_MAP, help="the kit's KLayout layer map, for a GDS")
     arguments = parser.parse_args()
     if not arguments.netlists and not arguments.gds:
         parser.error("name a netlist or a GDS file")
@@ -107,7 +148,9 @@ def main():
     allowed = read_list(arguments.approved) | set(arguments.macro)
     failed = False
     sources = [(path, netlist_masters) for path in arguments.netlists]
-    sources += [(path, lambda path: gds_masters(path, set(arguments.macro))) for path in arguments.gds]
+    sources += [(path, lambda path: gds_masters(path, set(arguments.macro), arguments.layer_map))
+                for path in arguments.gds]
+    figures = []
     for path, reader in sources:
         counts = reader(path)
         offending = {name: count for name, count in counts.items() if name not in allowed}
@@ -117,8 +160,11 @@ def main():
             print(f"{path}: {len(offending)} masters not on the approved list:")
             for name in sorted(offending):
                 print(f"  {name}: {offending[name]} placed")
+            figures.append(f"{path} {sum(offending.values())} of {total} instances not approved")
         else:
             print(f"{path}: {total} instances of {len(counts)} masters, all approved")
+            figures.append(f"{path} {total} instances of {len(counts)} masters")
+    print(f"{'FAIL' if failed else 'PASS'} masters: {', '.join(figures)}, against {arguments.approved}")
     return 1 if failed else 0
 
 

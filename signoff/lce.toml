@@ -1,10 +1,13 @@
 include = "signoff/lce.limits.toml"
 design = "design.json"
 
+[vars]
+layout = "build/lce"                  # another layout folder: -D layout=FOLDER
+
 [files]
 synth = "build/synth/lce.v"
-def = "build/lce/final.def"
-gds = "build/lce/final.gds"
+def = "$layout/final.def"
+gds = "$layout/final.gds"
 
 # CORNERS
 # The approved subset, written from the kit's Liberty by scripts/approved_cells.tcl.
@@ -47,6 +50,14 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the layout flow swaps in scan flops and stitches the chains after global placement, and the RTL ties scan_out low"
 
+# UNREAD INPUTS
+[[allow]]
+what = "unread_input"
+names = ["apb_paddr[0]", "apb_paddr[1]", "apb_pwdata[9]", "apb_pwdata[10]", "apb_pwdata[11]", "apb_pwdata[12]",
+         "apb_pwdata[13]", "apb_pwdata[14]", "apb_pwdata[15]", "apb_pwdata[28]", "apb_pwdata[29]",
+         "apb_pwdata[30]", "apb_pwdata[31]"]
+reason = "registers are word-aligned, so the byte address bits are not decoded, and these write-data bits fall outside every register field"
+
 # APPROVED CELLS
 [[fault]]
 name = "removed_cell_in_netlist"
@@ -83,3 +94,40 @@ scheme = "other"
 from = ["pix_rst_n", "apb_rst_n"]
 modes = ["shift"]
 reason = "test_mode bypasses the reset synchronizers, so in shift the resets come straight from the tester"
+
+# LAYOUT CHECKS
+# Each of the project's own layout checks, seen failing on a damaged copy.
+[[fault]]
+name = "layout_hold_buffers_over_budget"
+build = "sh tests/faults/layout_hold_upsize.sh build/lce/final.def build/lce/final.def"
+needs = ["build/lce/final.def"]
+command = "openroad -no_splash -exit scripts/check_hold_buffers.tcl"
+says = "FAIL hold buffers"
+
+[[fault]]
+name = "layout_current_over_limit"
+build = "python3 tests/faults/layout_current_raised.py tests/faults/layout_ir/VDD.current.csv tests/faults/layout_ir/VDD.current.csv"
+needs = ["build/lce/final.def"]
+command = "python3 scripts/check_current_density.py --ir-dir tests/faults/layout_ir --def build/lce/final.def VDD"
+says = "over the limit"
+
+[[fault]]
+name = "layout_top_metal_lines"
+build = "python3 tests/faults/layout_top_metal_lines.py build/lce/final.gds build/lce/final.gds"
+needs = ["build/lce/final.gds"]
+command = "python3 scripts/check_top_metal.py build/lce/final.gds"
+says = "shapes on TopMetal2"
+
+[[fault]]
+name = "layout_removed_cell_in_gds"
+build = "python3 tests/faults/layout_renamed_cell.py build/lce/final.gds build/lce/final.gds"
+needs = ["build/lce/final.gds", "build/lce/final.v"]
+command = "python3 scripts/check_masters.py build/lce/final.v --gds build/lce/final.gds"
+says = "not on the approved list"
+
+[[fault]]
+name = "layout_pin_out_of_order"
+build = "python3 tests/faults/layout_pin_moved.py build/lce/final.def build/lce/final.def"
+needs = ["build/lce/final.def"]
+command = "openroad -no_splash -exit scripts/check_pins.tcl"
+says = "out of order"
