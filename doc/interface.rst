@@ -308,7 +308,7 @@ Resets
 
 Each reset is asserted asynchronously and released through a synchronizer in
 each clock domain that it clears. Each must be held low for at least 200 ns
-(10 apb_clk cycles, 26 pix_clk cycles), alone or together, which clears every
+(10 apb_clk cycles and at least 25 pix_clk rising edges), alone or together, which clears every
 synchronizer and handshake of both domains.
 
 pix_rst_n alone

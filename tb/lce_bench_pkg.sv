@@ -747,6 +747,7 @@ package lce_bench_pkg;
     localparam int CONTENT_EDGES    = 6;
     localparam int CONTENT_CHURN    = 7;
     localparam int CONTENT_KINDS    = 8;
+    localparam int CONTENT_TAIL     = 8;   // outside the random mix
 
     function pixel_t colour(int r, int g, int b);
       return {8'(b), 8'(g), 8'(r)};
@@ -778,6 +779,10 @@ package lce_bench_pkg;
         make_churn_line(count);
         return;
       end
+      if (kind == CONTENT_TAIL) begin
+        make_tail_line(count);
+        return;
+      end
       for (int x = 0; x < count; x++)
         if (kind == CONTENT_EDGES)
           line_pixels.push_back(edge_pixel(x, line));
@@ -803,6 +808,52 @@ package lce_bench_pkg;
         6: return (x % 2) ? 24'h00FF00 : 24'hFF00FF;
         default: return noisy(((x + shift) % 4 == 0) ? edge_high : edge_low, 1);
       endcase
+    endfunction
+
+    // RICE CODES WITH LONG TAILS
+    // A pair of groups that repeats the pixel on its left sets k to 0 in both lanes. In the next pair every group
+    // steps down by one over three pixels and jumps by 8 or more in each component on the fourth, so it is
+    // coded Rice in 86 to 92 bits, 73 or 74 of them in its last four residuals. Its four colours are new, which
+    // puts the palette code at 112 bits. The steps assume line 0 of a frame, where the left pixel predicts.
+    function pixel_t shifted(pixel_t base, int red, int green, int blue);
+      return colour(int'(base[7:0]) + red, int'(base[15:8]) + green, int'(base[23:16]) + blue);
+    endfunction
+
+    int tail_groups = 0;   // Rice groups of the tail lines with over 69 bits in their last four residuals
+
+    function void make_tail_line(int count);
+      pixel_t left = '0;
+      for (int g = 0; g < count / 4; g++) begin
+        if ((g / 2) % 2 == 0) begin
+          repeat (4) line_pixels.push_back(left);
+        end else begin
+          for (int i = 0; i < 3; i++) begin
+            left = shifted(left, -1, -int'($urandom_range(1)), -int'($urandom_range(1)));
+            line_pixels.push_back(left);
+          end
+          left = shifted(left, 8 + $urandom_range(239), 8 + $urandom_range(239), 8 + $urandom_range(239));
+          line_pixels.push_back(left);
+        end
+      end
+      tail_groups += count_tail_groups(line_pixels);
+    endfunction
+
+    function int count_tail_groups(pixel_t pixels[$]);
+      lce_encoder coder = new();
+      int         count = 0;
+      coder.line.pixels = pixels;
+      for (int g = 0; g < pixels.size() / 4; g++) begin
+        int m[12];
+        int tail = 0;
+        int rice_before = coder.mode_groups[MODE_RICE];
+        coder.line.residuals(g, m);
+        for (int j = 8; j < 12; j++)
+          tail += rice_length(m[j], coder.state[g % 2].k[j % 3]);
+        coder.code_group(g);
+        if (coder.mode_groups[MODE_RICE] > rice_before && tail > 69)
+          count++;
+      end
+      return count;
     endfunction
 
     // PALETTE HISTORY CHURN
@@ -1202,6 +1253,12 @@ package lce_bench_pkg;
       edge_low = 24'hFF0001;
       run_steady(64, 2, 16, CONTENT_EDGES, 0);
       run_steady(4096, 1, 3, CONTENT_EDGES, 1);
+      note("Rice codes with long tails, one line a frame");
+      tail_groups = 0;
+      run_steady(1024, 3, 1, CONTENT_TAIL, 1);
+      checks[GROUP_BENCH]++;
+      if (tail_groups != 3 * 128)
+        fail(GROUP_BENCH, $sformatf("the tail lines hold %0d Rice groups with long tails, expected 384", tail_groups));
       check_counters();
     endtask
 
