@@ -98,5 +98,48 @@ clock-report: $(LAYOUT_DIR)/final.odb scripts/clock_report.tcl
 	STAGE=8_cts LAYOUT_DIR=$(LAYOUT_DIR) $(LAYPNR) -no_splash -threads $(LAYOUT_THREADS) -exit scripts/clock_report.tcl > $(LAYOUT_DIR)/clock_report_cts.log 2>&1 || { tail -30 $(LAYOUT_DIR)/clock_report_cts.log; exit 1; }
 	STAGE=final PARASITICS=extracted LAYOUT_DIR=$(LAYOUT_DIR) $(LAYPNR) -no_splash -threads $(LAYOUT_THREADS) -exit scripts/clock_report.tcl > $(LAYOUT_DIR)/clock_report_final.log 2>&1 || { tail -30 $(LAYOUT_DIR)/clock_report_final.log; exit 1; }
 
+# EQUIVALENCE, RTL AGAINST THE ROUTED NETLIST
+# Same job as for synthesis, on the netlist after scan stitching, the tree, repair and antenna diodes.
+# Fill is already left out of final.v, and the checker lets off cells that only load a net.
+EQCHECK_ROUTED_DIR := $(LAYOUT_DIR)/eqcheck_routed
+$(EQCHECK_ROUTED_DIR)/pass: $(LAYOUT_DIR)/final.v build/synth/lce.v tools/eqcheck.job.in tools/drop_output.tcl
+	rm -rf $@ $(EQCHECK_ROUTED_DIR)/in
+	mkdir -p $(EQCHECK_ROUTED_DIR)/in
+	$(GATESYN) ref --top lce_top $(addprefix --lib ,$(SYNTH_LIBS)) -G NUM_ENGINES=$(NUM_ENGINES) \
+	    --remove-port scan_out --findings $(EQCHECK_ROUTED_DIR)/in/ref.findings -o $(EQCHECK_ROUTED_DIR)/in/ref.v \
+	    $(RTL_FILES) > $(EQCHECK_ROUTED_DIR)/ref.log 2>&1 || { tail -20 $(EQCHECK_ROUTED_DIR)/ref.log; exit 1; }
+	cp -r $(EQCHECK_DIR)/in/stages $(EQCHECK_ROUTED_DIR)/in/stages
+	tclsh tools/drop_output.tcl scan_out $(LAYOUT_DIR)/final.v $(EQCHECK_ROUTED_DIR)/in/lce.v
+	sed -e "s|@LIBERTY@|$(foreach lib,$(SYNTH_LIBS),'$(realpath $(lib))',)|; s|,]|]|" \
+	    -e "s|@THREADS@|$(TOOL_THREADS)|" tools/eqcheck.job.in > $(EQCHECK_ROUTED_DIR)/job.yaml
+	cd "$$(realpath $(EQCHECK_ROUTED_DIR))" && $(EQCHECK) --config job.yaml > eqcheck.out 2>&1; \
+	    status=$$?; tail -15 eqcheck.out; exit $$status
+	touch $@
+
+.PHONY: equivalence-routed flow-gate
+equivalence-routed: $(EQCHECK_ROUTED_DIR)/pass
+
+# FLOW GATE
+# Phony, so that it runs again when only the pending rows or the constraints change.
+flow-gate: $(LAYOUT_DIR)/final.odb
+	LAYOUT_DIR=$(LAYOUT_DIR) $(LAYPNR) -no_splash -threads $(LAYOUT_THREADS) -exit flow/gate.tcl > $(LAYOUT_DIR)/gate.log 2>&1; \
+	    status=$$?; sed -n '/^flow gate$$/,$$p' $(LAYOUT_DIR)/gate.log | grep . || tail -20 $(LAYOUT_DIR)/gate.log; exit $$status
+
 tools-check:
 	@for tool in $(GATESYN) $(LAYPNR) $(POPPY) $(EQCHECK); do command -v $$tool > /dev/null || { echo "missing tool: $$tool"; exit 1; }; done
+
+# HAND-OFF VIEWS
+# One router session a corner, so that each timing view has its own corner's delays alone.
+VIEW_CORNERS := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
+VIEW_FILES := $(foreach corner,$(VIEW_CORNERS),$(LAYOUT_DIR)/views/lce_$(corner).lib)
+.PHONY: views
+views: $(VIEW_FILES) $(LAYOUT_DIR)/views/lce.gds
+$(LAYOUT_DIR)/views/lce_%.lib: $(LAYOUT_DIR)/final.odb flow/views.tcl $(LAYOUT_SDC) $(LAYOUT_COMMON)
+	mkdir -p $(LAYOUT_DIR)/views
+	LAYOUT_DIR=$(LAYOUT_DIR) VIEW_CORNER=$* $(LAYPNR) -no_splash -threads $(LAYOUT_THREADS) -exit flow/views.tcl \
+	    > $(LAYOUT_DIR)/views_$*.log 2>&1 || { tail -30 $(LAYOUT_DIR)/views_$*.log; exit 1; }
+$(LAYOUT_DIR)/views/lce.gds: $(LAYOUT_DIR)/final.gds
+	mkdir -p $(LAYOUT_DIR)/views
+	cp $< $@
+
+include tools/sim.mk

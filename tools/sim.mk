@@ -1,0 +1,46 @@
+# SIMULATION
+SIM_THREADS ?= 4
+SIM_SEED ?= 1
+SIM_DIR := build/sim
+SIM_TIME_LIMIT := 900
+SIM_LOG_LIMIT := 20000000
+KIT_CELL_MODEL = $(KIT_REF)/sg13g2_stdcell/verilog/sg13g2_stdcell.v
+# The SRAM model needs FUNCTIONAL, or its delayed pins stay undriven.
+SIM_KIT_MODELS = -DFUNCTIONAL $(KIT_REF)/sg13g2_sram/verilog/$(SRAM_NAME).v \
+                  $(KIT_REF)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
+                  -v $(KIT_CELL_MODEL) -v $(KIT_REF)/sg13g2_stdcell/verilog/sg13g2_udp.v
+POPPY_SIM = timeout $(SIM_TIME_LIMIT) $(POPPY) sim --threads $(SIM_THREADS) --build-threads $(SIM_THREADS) \
+             --timescale 1ns/1ps --seed $(SIM_SEED)
+
+# $(call sim_run,LOG,VERDICT,ARGUMENTS) runs the simulator in four states. Only
+# exit 0 with the bench's own PASS line passes, so a time-out, a crash or a log
+# cut at the size limit fails.
+define sim_run
+$(POPPY_SIM) $(3) 2>&1 | head -c $(SIM_LOG_LIMIT) > $(1); status=$${PIPESTATUS[0]}; \
+tail -25 $(1); \
+[ $$status -eq 0 ] && grep -q '^$(2) PASS' $(1) || { echo "simulation failed with exit $$status, log in $(1)"; exit 1; }
+endef
+
+.PHONY: scan-shift four-state
+
+# SCAN SHIFT ON THE ROUTED NETLIST
+# SCAN_NETLIST may name a damaged copy, which then runs without the layout.
+SCAN_NETLIST ?= $(LAYOUT_DIR)/final.v
+SCAN_CHAINS ?= $(LAYOUT_DIR)/scan_chains.txt
+SCAN_SHIFT_DIR ?= $(SIM_DIR)/scan_shift
+
+scan-shift: $(SCAN_NETLIST) scripts/scan_shift_data.py tb/lce_scan_shift_tb.sv
+	mkdir -p $(SCAN_SHIFT_DIR)
+	python3 scripts/scan_shift_data.py --netlist $(SCAN_NETLIST) --chains $(SCAN_CHAINS) --cells $(KIT_CELL_MODEL) \
+	    --out $(SCAN_SHIFT_DIR)/scan_chains.svh > $(SCAN_SHIFT_DIR)/chains.log 2>&1 || { cat $(SCAN_SHIFT_DIR)/chains.log; exit 1; }
+	tail -1 $(SCAN_SHIFT_DIR)/chains.log
+	$(call sim_run,$(SCAN_SHIFT_DIR)/sim.log,SCAN SHIFT,--top lce_scan_shift_tb -nospecify +incdir+$(SCAN_SHIFT_DIR) \
+	    $(SIM_KIT_MODELS) $(SCAN_NETLIST) tb/lce_scan_shift_tb.sv)
+
+# FOUR-STATE RTL RUN FROM AN UNKNOWN START
+FOUR_STATE_DIR ?= $(SIM_DIR)/four_state
+
+four-state: $(RTL_FILES) tb/lce_four_state_tb.sv
+	mkdir -p $(FOUR_STATE_DIR)
+	$(call sim_run,$(FOUR_STATE_DIR)/sim.log,FOUR STATE,--top lce_four_state_tb -G NUM_ENGINES=$(NUM_ENGINES) \
+	    $(SIM_KIT_MODELS) $(RTL_FILES) tb/lce_four_state_tb.sv)
