@@ -72,14 +72,52 @@ check-masters: build/synth/lce.v build/kit/approved.txt
 check-floorplan: $(LAYOUT_DIR)/placed.def
 	DEF=$< openroad -no_splash -exit scripts/check_floorplan.tcl
 
+# LAYOUT CHECKS
+# They run after the sign-off command and read the files of its IR run.
+IR_DIR ?= build/signoff/lce/ir
+CHECKS_DIR := build/checks
+LAYOUT_CHECKS := check-hold-buffers check-current-density check-top-metal check-layout-masters check-pins
+.PHONY: layout-checks own-checks $(LAYOUT_CHECKS)
+layout-checks: $(LAYOUT_CHECKS)
+
+# OpenROAD prints its reading of the DEF, so its log is kept and only the verdict is shown.
+define openroad_check
+	@mkdir -p $(CHECKS_DIR)
+	@DEF=$< openroad -no_splash -exit $(1) > $(CHECKS_DIR)/$(2).log 2>&1; status=$$?; \
+	    grep -E '^(PASS|FAIL) ' $(CHECKS_DIR)/$(2).log || tail -5 $(CHECKS_DIR)/$(2).log; \
+	    [ $$status -eq 0 ] && grep -q '^PASS ' $(CHECKS_DIR)/$(2).log
+endef
+
+check-hold-buffers: $(LAYOUT_DIR)/final.def
+	$(call openroad_check,scripts/check_hold_buffers.tcl,hold_buffers)
+
+check-pins: $(LAYOUT_DIR)/final.def flow/pin_order.txt
+	$(call openroad_check,scripts/check_pins.tcl,pins)
+
+check-current-density: $(LAYOUT_DIR)/final.def
+	python3 scripts/check_current_density.py --ir-dir $(IR_DIR) --def $<
+
+check-top-metal: $(LAYOUT_DIR)/final.gds
+	$(PYTHON_EXE) scripts/check_top_metal.py $<
+
+check-layout-masters: $(LAYOUT_DIR)/final.v $(LAYOUT_DIR)/final.gds build/kit/approved.txt
+	$(PYTHON_EXE) scripts/check_masters.py $(LAYOUT_DIR)/final.v --gds $(LAYOUT_DIR)/final.gds
+
+# The project's own scripts on the final layout, after the sign-off command.
+own-checks: check-floorplan layout-checks clock-report scan-shift four-state
+
 # SIGN-OFF
 early: $(LAYOUT_DIR)/placed.def build/kit/approved.txt
 	signoff run $(SIGNOFF_CONFIG) --early $<
 
+# Mutants and coverage run from RTL freeze on.
 signoff-ci: build/kit/approved.txt
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage -j 6
 
-ci: tools-check model-test signoff-ci check-masters equivalence placed check-floorplan early routed
+ci: tools-check model-test signoff-ci check-masters equivalence placed check-floorplan early routed \
+    flow-gate equivalence-routed
 
-signoff: gds
-	signoff run $(SIGNOFF_CONFIG)
+# Every script runs, whatever the command's verdict, and the target fails if any of them failed.
+signoff: gds views picture
+	signoff run $(SIGNOFF_CONFIG); status=$$?; \
+	    $(MAKE) --no-print-directory -k own-checks || status=1; exit $$status

@@ -131,3 +131,25 @@ build = "python3 tests/faults/layout_pin_moved.py build/lce/final.def build/lce/
 needs = ["build/lce/final.def"]
 command = "openroad -no_splash -exit scripts/check_pins.tcl"
 says = "out of order"
+
+# SIMULATION CHECKS
+[[fault]]
+name = "swapped_scan_inputs"
+build = "python3 tests/faults/swap_scan_inputs.py build/lce/final.v build/lce/scan_chains.txt build/lce/final.v"
+needs = ["build/lce/final.v", "build/lce/scan_chains.txt"]
+command = "make -o build/lce/final.v scan-shift"
+says = "SCAN SHIFT FAIL"
+
+[[fault]]
+name = "merger_reading_no_reset"
+patch = "tests/faults/merger_reading_no_reset.patch"
+command = "make four-state"
+says = "FOUR STATE FAIL"
+
+# FLOW GATE
+[[fault]]
+name = "flow_unmatched_port"
+patch = "tests/faults/flow_unmatched_port.patch"
+needs = ["build/lce/final.odb", "build/lce/final.spef"]
+command = "make -o build/lce/final.odb flow-gate"
+says = "get_ports in_strobe"
