@@ -10,7 +10,7 @@ SIGNOFF_CONFIG := signoff/lce.toml
 
 include tools/tools.mk
 
-.PHONY: all kit synth placed routed gds views picture check-masters check-floorplan \
+.PHONY: all kit synth placed routed gds picture congestion check-masters check-floorplan \
         model-test early bench test-one-engine signoff-ci ci signoff
 all: gds picture
 
@@ -29,9 +29,14 @@ $(LAYOUT_DIR)/final.gds: $(LAYOUT_DIR)/final.def scripts/gds_merge.py
 	$(PYTHON_EXE) scripts/gds_merge.py --def $< --out $@ --tech-dir $(LAYOUT_DIR)/gds_tech > $(LAYOUT_DIR)/gds.log 2>&1 || { tail -20 $(LAYOUT_DIR)/gds.log; exit 1; }
 
 # PICTURES
-picture: $(LAYOUT_DIR)/placed.png $(LAYOUT_DIR)/final.png
+picture: $(LAYOUT_DIR)/placed.png $(LAYOUT_DIR)/final.png $(LAYOUT_DIR)/congestion.png
 $(LAYOUT_DIR)/%.png: $(LAYOUT_DIR)/%.def scripts/layout_picture.tcl
 	QT_QPA_PLATFORM=offscreen DEF=$< PNG=$@ openroad -no_splash -exit scripts/layout_picture.tcl > $(LAYOUT_DIR)/$*_picture.log 2>&1 || { tail -20 $(LAYOUT_DIR)/$*_picture.log; exit 1; }
+# Use of each gcell edge by the global routes, against its adjusted capacity.
+congestion: $(LAYOUT_DIR)/congestion.png
+$(LAYOUT_DIR)/congestion.png: $(LAYOUT_DIR)/10_global_route.odb scripts/congestion_map.py
+	python3 scripts/congestion_map.py --guides $(LAYOUT_DIR)/reports/global_route.guide \
+	    --grid $(LAYOUT_DIR)/reports/global_route_grid.txt --out $@
 flow/pin_order.txt: flow/pin_order.tcl
 	tclsh flow/pin_order.tcl
 

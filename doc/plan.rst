@@ -139,6 +139,15 @@ Hold into the macros
     rising-to-falling hop leaves about 3.7 ns, so only a register and a 2:1
     select may feed it.
 
+Cell count and engine count
+    The first synthesis of the full RTL gave 70,486 cells (11,954
+    registers) with NUM_ENGINES = 2 and 49,054 with NUM_ENGINES = 1. The
+    estimate is about 105,000, and 2 is the largest setting, so 2 is the
+    count nearest it and the one built. The sign-off command counts 70,472
+    synthesized cells, or 63,722 without buffers and ties (run s1). The gap
+    to the estimate is not filled: the design holds only the logic that its
+    function needs.
+
 Outline
     The first core was 3,200 x 2,130 um (6.8 mm2), from an estimate before
     synthesis: 20,000 scan flops at 65.3 um2 and 80,000 other cells at about
@@ -225,3 +234,19 @@ Six valid bits come on top, 2,303 registers in all with one lane and 2,716 with
 two. In a synthesis of the engine alone, built for speed, the loop came to about
 3.3 ns at the slow corner (estimate with wire loads from the cell count, no
 layout).
+
+Levels and flat timing
+----------------------
+
+The block is one flat level with no hardened partition, so sign-off's timing
+already sees every path and no separate flat-timing script across a hierarchy
+is needed. Should the design be split into partitions, such a script becomes
+part of the flow.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit d19bc19, the last commit that changed rtl/. The
+outline above was derived from it and fixed in the layout settings (run r3).
+Later RTL changes need a reason from a report, a review or a failing test,
+named in their commit.

@@ -12,7 +12,17 @@ Run Commit   Stage        WNS     TNS     Hold   Overflow DRC   Area      Record
 === ======== ============ ======= ======= ====== ======== ===== ========= =====================================
 r1  15c9e37  final        -0.474  -2.429  0.077  n/r      0     1,535,233 r1_reset_recovery.rst
 r2  d19bc19  final, GDS   +0.307  0.000   0.077  4        0     1,523,949 r1_reset_recovery.rst
+r3  e52ae77  final, GDS   +0.400  0.000   0.067  8        0     1,522,942 r3_outline_and_signoff.rst
+s1  e52ae77  sign-off     +0.398  0.000   0.060  n/a      0     1,522,940 r3_outline_and_signoff.rst
 === ======== ============ ======= ======= ====== ======== ===== ========= =====================================
+
+s1 is the whole sign-off of r3's layout; its slack and area are the sign-off
+command's own (runs/signoff.csv). It read r3's layout. Its configuration
+took the layout folder as a variable, which was committed with the layout
+checks, and the bench change of that period (more content in the edges run,
+the design untouched) reached its mutants check but not its bench check. Overflow is
+given as gcell edges over the router's adjusted capacity, which is a reserve
+and not a hard limit: the routes there still had free tracks.
 
 n/r: not recorded. r1's global route log was overwritten by r2 before its
 final overflow was read; it showed an overflow of 125 during incremental
