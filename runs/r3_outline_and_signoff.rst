@@ -1,7 +1,7 @@
 r3 and s1: outline at RTL freeze, and the first whole sign-off
 =============================================================
 
-r3 took the outline from the design as it places (doc/plan.rst, Outline).
+r3 took the outline from the design as it places (Lodos-LCE plan, Sizes and budgets, Outline).
 Cells after the scan swap, taps and port buffers take 1.456 mm2 and the
 fourteen macros 2.101 mm2, so at 63% the core is 2,910.24 x 1,939.14 um
 against 3,200.16 x 2,131.92 um in r2, where placement filled 52%.

@@ -16,7 +16,7 @@ the one that failed, structure, wanted the unread APB inputs listed, which
 they now are, and that check passes on its own rerun. A whole sign-off that
 ends in SIGNOFF PASS has not been run since, so the block is **not yet signed
 off**. The project's own checks, which `make signoff` runs after the command,
-are described in doc/verification.rst.
+are described in the Verification notes in doc/.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -38,9 +38,12 @@ are described in doc/verification.rst.
 | Throughput | at least 7.5 pixels a cycle | 8.000 (bench run workload) | s1 |
 | Coverage, mutants | 90% lines and branches | 100% lines, 99.7% branches; mutants 30 of 30, control 16 of 20 | s1 |
 
-Runs r1 to r3 and s1 are described in runs/. s1 left out the kit's optional
-extra DRC rules, which run on a single core, and density; doc/plan.rst gives
-the reason.
+Runs r1 to r3 and s1 are described in runs/, where the run table gives the
+commit of each. r3 and s1 come from the layout of commit e52ae77 on the frozen
+RTL. The DRC of s1 ran the kit's standard rule deck in full but left out its
+optional extra rules, which run on a single core and were left out for run
+time at this size, and the density rules, which are judged after metal fill:
+the block has none, and the chip level fills. The SRAM macros are black boxes to DRC and LVS.
 
 ## Layout of the repository
 
@@ -55,7 +58,7 @@ the reason.
 | scripts/ | approved cell subset, the project's own checks, GDS merge, pictures |
 | tools/ | everything that names the team's synthesis, layout, simulation and equivalence tools; see tools/README.rst |
 | signoff/ | sign-off configuration and the specification's locked limits |
-| doc/ | plan, interface specification, design review, verification |
+| doc/ | plan, interface specification, design review, verification and integration notes |
 | runs/ | run table and records |
 
 ## Building
