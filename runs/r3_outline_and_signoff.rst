@@ -31,6 +31,18 @@ gcell edges over the reserve    4          8
 router and antenna violations   0, 0       0, 0
 =============================== ========== ==========
 
+At placement the router's estimate gave a worst setup slack of +0.31 ns,
+on the recovery path from the pixel reset synchronizer to a falling-edge
+write enable of the line store. The project's clock report on the routed
+layout (extracted parasitics)::
+
+    pix_clk: 11465 registers, 15522 pins in the tree
+      slow_1p08V_125C        1.633     1.741     1.830     0.198
+      fast_1p32V_m40C        0.790     0.843     0.895     0.105
+    apb_clk: 489 registers, 640 pins in the tree
+      slow_1p08V_125C        0.620     0.626     0.633     0.013
+    SRAM clock pins against their capture registers: 1 to 53 ps ahead
+
 s1 was the whole sign-off on r3, in both modes at the three corners, recorded
 with --record into runs/signoff.csv. It took 39 minutes on eight cores. 29
 checks passed and one failed::
