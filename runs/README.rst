@@ -14,6 +14,7 @@ r1  15c9e37  final        -0.474  -2.429  0.077  n/r      0     1,535,233 r1_res
 r2  d19bc19  final, GDS   +0.307  0.000   0.077  4        0     1,523,949 r1_reset_recovery.rst
 r3  e52ae77  final, GDS   +0.400  0.000   0.067  8        0     1,522,942 r3_outline_and_signoff.rst
 s1  e52ae77  sign-off     +0.398  0.000   0.060  n/a      0     1,522,940 r3_outline_and_signoff.rst
+s2  b886ed5  sign-off     +0.398  0.000   0.060  n/a      0     1,522,940 r3_outline_and_signoff.rst
 === ======== ============ ======= ======= ====== ======== ===== ========= =====================================
 
 s1 is the whole sign-off of r3's layout; its slack and area are the sign-off

@@ -1,5 +1,5 @@
-r3 and s1: outline at RTL freeze, and the first whole sign-off
-=============================================================
+r3, s1 and s2: outline at RTL freeze, and the whole sign-off
+==========================================================
 
 r3 took the outline from the design as it places (Lodos-LCE plan, Sizes and budgets, Outline).
 Cells after the scan swap, taps and port buffers take 1.456 mm2 and the
@@ -77,3 +77,24 @@ Not run in s1: the kit's optional extra DRC rules (single core, left out by
 the configuration at this size) and the density rules. The macros are black
 boxes to DRC and LVS. Activity for power comes from a zero-delay run, so
 glitch power is left out.
+
+s2 was ``make signoff`` on the same layout, with the unread inputs listed: the
+whole sign-off, then the project's own checks. Its figures equal s1's, and
+the record check found all 16 within their tolerance::
+
+    PASS  structure    7 of 7 items passed, 127 s
+    PASS  faults       9 of 9 items passed, 133 s
+    PASS  record       16 of 16 items passed, 0 s
+    SIGNOFF PASS lce: 31 passed; not applicable: frozen, rebuilt, levels
+
+    PASS utilization  63.0% of the core (cells 1.456 mm2, macros 2.101 mm2), from 62% to 70%
+    PASS hold buffers: 2175 (sg13g2_buf_2 2149, sg13g2_buf_4 26), 19873.1 um2, 1.30% of 1522942.0 um2 ...
+    PASS current density: 1346207 segments of VDD, VSS, worst Metal1 at 37.7% of its limit
+    PASS top metal: no shape on TopMetal2; TM2.bR on 0 drawn polygons
+    PASS masters: final.v 81637 instances of 33 masters, final.gds 240827 instances of 37 masters
+    PASS pins: 575 ports, north span 1532.16 um in the 1600 um window
+    clock report: no failures
+    SCAN SHIFT PASS: 16 chains, 829 shift cycles
+    FOUR STATE PASS
+
+The run took 44 minutes on eight cores, drc and lvs about 40 of them.
