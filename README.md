@@ -36,12 +36,13 @@ d19bc19. The own checks are described in the Verification notes in doc/.
 | Throughput | at least 7.5 pixels a cycle | 8.000 (bench run workload) | s2 |
 | Coverage, mutants | 90% lines and branches | 100% lines, 99.7% branches; mutants 30 of 30, control 16 of 20 | s2 |
 
-Runs r1 to r3, s1 and s2 are described in runs/, where the run table gives the
-commit of each. r3, s1 and s2 come from the layout of commit e52ae77 on the
-frozen RTL; s1 and s2 gave the same figures. The DRC of s2 ran the kit's
-standard rule deck in full but left out its optional extra rules, which run on a single core and were left out for run
-time at this size, and the density rules, which are judged after metal fill:
-the block has none, and the chip level fills. The SRAM macros are black
+Runs r1 to r3, s1 and s2 are described in runs/, where the run table gives
+the commit of each. r3, s1 and s2 come from the layout of commit e52ae77 on
+the frozen RTL, and s1 and s2 gave the same figures. The DRC of s2 ran the
+kit's standard rule deck in full. It left out the optional extra rules, which
+run on a single core and which the sign-off command's release run also leaves
+out at this size, and the density rules, which are judged after metal fill
+(the block has none, and the chip level fills). The SRAM macros are black
 boxes to DRC and LVS.
 
 ## Layout of the repository
