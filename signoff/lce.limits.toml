@@ -2,7 +2,8 @@
 
 kind = "block"
 kit = "ihp-sg13g2"
-cells = 210000                 # ceiling: twice the estimate of 105,000 synthesized cells
+cells = 141000                 # ceiling: twice the 70,472 cells of the first synthesis at NUM_ENGINES = 2,
+                               # which replaced the estimate of 105,000
 
 [limits]
 ir_drop_pct = 3                # static drop on each supply rail
@@ -99,3 +100,10 @@ load_ff = 10
 [[goal]]
 figure = "bench_pixels_per_cycle"   # FIGURE pixels_per_cycle from the workload run
 min = 7.5                           # 12.6 Mpixel at 75 frames/s, at 126 MHz
+
+# Outline fixed at RTL freeze: die 2,971.68 x 1,999.62 um (3:2, long edge north), from the cells
+# after scan plus the fourteen macros over 0.63 starting utilization.
+[[goal]]
+figure = "die_area_um2"
+min = 5940000
+max = 5944500
