@@ -74,8 +74,29 @@ SRAM wrapper
     ``write_data[63:0]`` and ``read_data[63:0]``. Address, request, write and
     write data are launched from falling-edge registers inside the wrapper, so
     they must come from rising-edge registers in the user with at most a 2:1
-    select in front. Read data is captured in a register at the macro's pins
-    and is valid two cycles after the request, held until the next read.
+    select in front. The line store's request is the one exception: it also
+    takes the input stage's 10-bit compare of the column against the line
+    above (about 1.2 ns of the 3.7 ns hop, see Hold into the macros). Read data
+    is captured in a register at the macro's pins and is valid two cycles
+    after the request, held until the next read.
+
+Macro selection
+    A macro is selected (A_MEN high) only in a cycle that writes it or whose
+    read data is taken, and then with exactly one of A_WEN and A_REN high.
+    In every other cycle A_MEN, A_WEN and A_REN are all low. This is the
+    block's SRAM power behaviour, and it is also what keeps reads off a half
+    that is being written.
+
+    * Line store: every accepted beat writes its column of the current line
+      into bank A (even lines of the frame) or bank B (odd lines) of all three
+      word lanes. In the same cycle and at the same address the other bank is
+      read, only where the line above is used: not on the first line of a
+      frame, and only for columns within the line above. Each word is read at
+      most once.
+    * Rate buffers: the packer writes each word of a lane once. The merger
+      reads each written word of a lane's half exactly once, in the body beat
+      that carries it. A lane with fewer words than the other is not read past
+      its own last word, and a half is never read in a cycle that writes it.
 
 Sizes and budgets
 -----------------
@@ -146,7 +167,9 @@ Cell count and engine count
     count nearest it and the one built. The sign-off command counts 70,472
     synthesized cells, or 63,722 without buffers and ties (run s1). The gap
     to the estimate is not filled: the design holds only the logic that its
-    function needs.
+    function needs. The planned size is therefore 70,472 synthesized cells,
+    and the specification's cell ceiling is twice that, 141,000, in place of
+    twice the estimate.
 
 Outline
     The first core was 3,200 x 2,130 um (6.8 mm2), from an estimate before

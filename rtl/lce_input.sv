@@ -29,6 +29,7 @@ module lce_input #(
   output logic                        record_error,
 
   output logic                        store_request,
+  output logic                        store_read,        // the line above is read for this beat
   output logic                        store_write_bank,
   output logic [8:0]                  store_address,
   output logic [191:0]                store_data,
@@ -229,6 +230,7 @@ module lce_input #(
   // Line n is written to bank n mod 2 while line n-1 is read from the other
   // bank at the same address, so a bank never sees a read and a write together.
   assign store_request = beat_valid;
+  assign store_read = above_valid;
   assign store_write_bank = beat_bank;
   assign store_address = beat_column;
   assign store_data = beat_data;

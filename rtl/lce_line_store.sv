@@ -3,6 +3,7 @@ module lce_line_store (
   input  logic         clock,
   input  logic         reset_n,
   input  logic         request,
+  input  logic         read,          // read the other bank too
   input  logic         write_bank,
   input  logic [8:0]   address,
   input  logic [191:0] write_data,
@@ -10,14 +11,21 @@ module lce_line_store (
 );
 
   // BANKS
-  // Every request writes one bank and reads the same address of the other.
+  // Every request writes one bank. The same address of the other bank is read
+  // only where the line above is used, so no macro is selected for data that
+  // nothing takes.
+  logic bank_a_request;
+  logic bank_b_request;
+
+  assign bank_a_request = request & (~write_bank | read);
+  assign bank_b_request = request & (write_bank | read);
   logic [191:0] bank_a_data;
   logic [191:0] bank_b_data;
 
   lce_sram_512x64 u_bank_a_w0 (
     .clock      (clock),
     .reset_n    (reset_n),
-    .request    (request),
+    .request    (bank_a_request),
     .write      (~write_bank),
     .address    (address),
     .write_data (write_data[63:0]),
@@ -27,7 +35,7 @@ module lce_line_store (
   lce_sram_512x64 u_bank_a_w1 (
     .clock      (clock),
     .reset_n    (reset_n),
-    .request    (request),
+    .request    (bank_a_request),
     .write      (~write_bank),
     .address    (address),
     .write_data (write_data[127:64]),
@@ -37,7 +45,7 @@ module lce_line_store (
   lce_sram_512x64 u_bank_a_w2 (
     .clock      (clock),
     .reset_n    (reset_n),
-    .request    (request),
+    .request    (bank_a_request),
     .write      (~write_bank),
     .address    (address),
     .write_data (write_data[191:128]),
@@ -47,7 +55,7 @@ module lce_line_store (
   lce_sram_512x64 u_bank_b_w0 (
     .clock      (clock),
     .reset_n    (reset_n),
-    .request    (request),
+    .request    (bank_b_request),
     .write      (write_bank),
     .address    (address),
     .write_data (write_data[63:0]),
@@ -57,7 +65,7 @@ module lce_line_store (
   lce_sram_512x64 u_bank_b_w1 (
     .clock      (clock),
     .reset_n    (reset_n),
-    .request    (request),
+    .request    (bank_b_request),
     .write      (write_bank),
     .address    (address),
     .write_data (write_data[127:64]),
@@ -67,7 +75,7 @@ module lce_line_store (
   lce_sram_512x64 u_bank_b_w2 (
     .clock      (clock),
     .reset_n    (reset_n),
-    .request    (request),
+    .request    (bank_b_request),
     .write      (write_bank),
     .address    (address),
     .write_data (write_data[191:128]),

@@ -26,7 +26,7 @@ module lce_merger (
   input  logic         lane1_write_half_next,
 
   // RATE BUFFER READ
-  output logic         read_request,
+  output logic [1:0]   read_request,  // per lane, only for words within the lane
   output logic         read_half,
   output logic [8:0]   read_address,
   input  logic [127:0] lane0_read_data,
@@ -164,7 +164,7 @@ module lce_merger (
       line_words1  <= '0;
       head         <= '0;
       reserved     <= '0;
-      read_request <= 1'b0;
+      read_request <= '0;
       read_half    <= 1'b0;
       read_address <= '0;
     end else begin
@@ -184,7 +184,7 @@ module lce_merger (
         read_index <= '0;
         head       <= head + 2'd1;
       end
-      read_request <= issue_body;
+      read_request <= {issue_body & (read_index < line_words1), issue_body & (read_index < line_words0)};
       reserved     <= reserved + 3'(issue_header | issue_body) - 3'(pop);
     end
   end

@@ -127,6 +127,7 @@ module lce_top #(
   logic                        record_first;
   logic                        record_error;
   logic                        store_request;
+  logic                        store_read;
   logic                        store_write_bank;
   logic [8:0]                  store_address;
   logic [191:0]                store_data;
@@ -174,6 +175,7 @@ module lce_top #(
     .record_first       (record_first),
     .record_error       (record_error),
     .store_request      (store_request),
+    .store_read         (store_read),
     .store_write_bank   (store_write_bank),
     .store_address      (store_address),
     .store_data         (store_data),
@@ -196,6 +198,7 @@ module lce_top #(
     .clock      (pix_clk),
     .reset_n    (pix_reset_n),
     .request    (store_request),
+    .read       (store_read),
     .write_bank (store_write_bank),
     .address    (store_address),
     .write_data (store_data),
@@ -275,7 +278,7 @@ module lce_top #(
   logic [1:0]        line_done;
   logic [1:0][15:0]  line_bits;
   logic [1:0][8:0]   line_words;
-  logic              read_request;
+  logic [1:0]        read_request;
   logic              read_half;
   logic [8:0]        read_address;
   logic [1:0][127:0] read_data;
@@ -323,7 +326,7 @@ module lce_top #(
     .write_half    (write_half[0]),
     .write_address (write_address[0]),
     .write_data    (write_data[0]),
-    .read_request  (read_request),
+    .read_request  (read_request[0]),
     .read_half     (read_half),
     .read_address  (read_address),
     .read_data     (read_data[0])
@@ -336,7 +339,7 @@ module lce_top #(
     .write_half    (write_half[1]),
     .write_address (write_address[1]),
     .write_data    (write_data[1]),
-    .read_request  (read_request),
+    .read_request  (read_request[1]),
     .read_half     (read_half),
     .read_address  (read_address),
     .read_data     (read_data[1])
