@@ -295,8 +295,18 @@ snapshot has been taken, so a read returns values at most about 20 apb_clk
 cycles old. A read of a pixel-side register while the pixel side is in reset
 ends with apb_pslverr high and apb_prdata zero; the register side learns of
 that reset through its own synchronizer, so a read within 3 apb_clk cycles of
-the reset's start or end may see either outcome. After a register-side reset
-the counters read 0 until the next snapshot arrives.
+the reset's start or end may see either outcome.
+
+After a register-side reset alone, with the pixel side running, STATUS and the
+counters read 0 until the first snapshot lands. The register side commits a
+snapshot only once it has seen the pixel side out of reset for five apb_clk
+cycles, so the snapshot that is in flight when apb_rst_n rises is dropped and
+the one after it is the first to land. Counting as edge 1 the first rising
+edge of apb_clk at which apb_rst_n is high, the first snapshot is written at
+edge 16 or 17, depending on the phase of pix_clk (apb_clk at 20 ns and
+pix_clk at 7.936 ns). A read of STATUS or a counter whose access phase ends at
+edge 16 or earlier returns 0, and one whose access phase ends at edge 19 or
+later returns the snapshot.
 
 A write takes effect on the pixel side at the next beat with in_sof after the
 set lands, as in Configuration. Two writes in one frame: the last set to land

@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
 import argparse
+import math
 import sys
 import unittest
 import zlib
@@ -648,6 +649,59 @@ def decode_stream(beats):
         above = decoded.pixels
         lines.append(decoded)
     return lines
+
+
+# REGISTER SIDE AFTER ITS OWN RESET
+# Edges of apb_clk count from 1, the first rising edge at which apb_rst_n is high. Both handshake
+# sides restart with the reset: the pixel side toggles its snapshot request on its third pix_clk
+# edge after apb_rst_n rises, and the register side takes each toggle through two flops, captures
+# it on the next edge and commits it four edges later, unless the pixel side has been seen out of
+# reset for fewer than five edges by then. The acknowledge reaches the pixel side through two
+# pix_clk flops, and the next toggle follows on the third pix_clk edge.
+APB_PERIOD_NS = 20.0
+PIX_PERIOD_NS = 7.936
+SNAPSHOT_SYNC_EDGES = 2
+SNAPSHOT_WINDOW_EDGES = 4
+PIXEL_SEEN_EDGE = 4                     # the register side sees the pixel side out of reset after it
+PIXEL_QUIET_EDGES = 5
+PIXEL_TOGGLE_EDGES = 3
+HANDSHAKE_RELEASE_EDGE = 2
+
+
+def first_snapshot_edge(rise_lead_ns, pix_phase_ns, apb_period=APB_PERIOD_NS, pix_period=PIX_PERIOD_NS,
+                        quiet_edges=PIXEL_QUIET_EDGES):
+    """Edge at which the first snapshot lands after apb_rst_n rises rise_lead_ns before edge 1."""
+    def apb_time(edge):
+        return edge * apb_period
+
+    def pix_toggle_after(time):
+        first = math.floor((time - pix_phase_ns) / pix_period) + 1
+        return pix_phase_ns + (first + PIXEL_TOGGLE_EDGES - 1) * pix_period
+
+    request_time = pix_toggle_after(apb_time(1) - rise_lead_ns)
+    while True:
+        sample = HANDSHAKE_RELEASE_EDGE + 1
+        while apb_time(sample) <= request_time:
+            sample += 1
+        capture = sample + SNAPSHOT_SYNC_EDGES
+        commit = capture + SNAPSHOT_WINDOW_EDGES
+        seen_edges = min(7, max(0, commit - 1 - PIXEL_SEEN_EDGE))
+        if seen_edges >= quiet_edges:
+            return commit
+        request_time = pix_toggle_after(apb_time(commit))
+
+
+def snapshot_read_window(steps=40):
+    """Last access-end edge at which a read still returns 0, and first at which it returns the snapshot.
+
+    The read data register loads on the edge that ends the setup phase, one edge before the access
+    phase ends, so a read ending on the commit edge still returns 0, and one ending two edges after
+    the latest commit returns the snapshot. Reads in between may return either."""
+    edges = set()
+    for rise in range(1, steps + 1):
+        for phase in range(steps):
+            edges.add(first_snapshot_edge(APB_PERIOD_NS * rise / steps, PIX_PERIOD_NS * phase / steps))
+    return min(edges), max(edges) + 2
 
 
 # COMMAND LINE

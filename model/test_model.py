@@ -473,3 +473,17 @@ class CaseFileTest(unittest.TestCase):
 
 if __name__ == "__main__":
     unittest.main()
+
+
+class RegisterResetTest(unittest.TestCase):
+    def test_first_snapshot_lands_on_edge_16_or_17(self):
+        edges = {model.first_snapshot_edge(rise * 0.5, phase * 0.25)
+                 for rise in range(1, 41) for phase in range(32)}
+        self.assertEqual(edges, {16, 17})
+
+    def test_read_window(self):
+        self.assertEqual(model.snapshot_read_window(), (16, 19))
+
+    def test_without_quiet_wait_the_first_snapshot_lands_early(self):
+        self.assertEqual(model.first_snapshot_edge(10.0, 3.0, quiet_edges=0), 9)
+
