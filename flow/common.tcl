@@ -16,6 +16,7 @@ proc need_file {path} {
 # stages name their corners, and each is read with its own SRAM view.
 proc read_libraries {{corners {}}} {
     set scoped [llength $corners]
+    set ::corners_scoped $scoped
     if {$scoped} {
         define_corners {*}$corners
     } else {
@@ -42,6 +43,34 @@ proc read_libraries {{corners {}}} {
     set cells {}
     foreach pattern $dont_use { lappend cells {*}[get_lib_cells -quiet */$pattern] }
     set_dont_use $cells
+}
+
+# One extraction of the routed layout, read at each corner of the session with that corner's
+# capacitance. The nominal file is kept beside the corner files.
+proc read_corner_parasitics {base} {
+    extract_parasitics -ext_model_file [need_file $::rcx_rules]
+    write_spef $base.spef
+    set channel [open $base.spef]
+    set nominal [read $channel]
+    close $channel
+    dict for {corner lib_files} $::corner_libs {
+        set scale [dict get $::rc_spread $corner]
+        if {[regsub {\*C_UNIT 1 PF} $nominal "*C_UNIT $scale PF" scaled] != 1} {
+            flow_fail "no capacitance unit in $base.spef"
+        }
+        set channel [open ${base}_$corner.spef w]
+        puts -nonewline $channel $scaled
+        close $channel
+        unset scaled
+        # Each mode has its own scene at the corner: func takes the corner's name, shift a prefix.
+        if {$::corners_scoped} {
+            foreach scene [sta::scenes] {
+                if {[string match *$corner [$scene name]]} { read_spef -corner [$scene name] ${base}_$corner.spef }
+            }
+        } else {
+            read_spef ${base}_$corner.spef
+        }
+    }
 }
 
 proc read_timing_constraints {} {

@@ -40,10 +40,7 @@ puts "detailed route: $violations router violations, $antennas antenna violation
 save_stage 11_detail_route 1
 
 # TIMING
-extract_parasitics -ext_model_file [need_file $rcx_rules]
-set spef [file join $layout_dir 11_detail_route.spef]
-write_spef $spef
-read_spef $spef
+read_corner_parasitics [file join $layout_dir 11_detail_route]
 report_slack "extracted"
 foreach corner $timing_corners {
     report_checks -path_delay max -corner $corner -group_path_count 5 -fields {slew cap fanout} -digits 3 \

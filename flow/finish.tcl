@@ -1,6 +1,6 @@
 source [file join [file dirname [info script]] common.tcl]
 
-open_stage 11_detail_route
+open_stage 12_eco
 read_libraries $timing_corners
 read_mode_constraints
 set block [ord::get_db_block]
@@ -42,10 +42,7 @@ save_stage final 1
 write_verilog -remove_cells $fill_cells [file join $layout_dir final.v]
 
 # TIMING
-extract_parasitics -ext_model_file [need_file $rcx_rules]
-set spef [file join $layout_dir final.spef]
-write_spef $spef
-read_spef $spef
+read_corner_parasitics [file join $layout_dir final]
 report_slack "final"
 report_scene_slack
 foreach corner $timing_corners {

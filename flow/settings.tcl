@@ -28,6 +28,9 @@ set sram_libs [dict create \
 set timing_corners [list $slow_corner $fast_corner]
 set shift_sdc    [setting SHIFT_SDC constraints/lce.shift.sdc]
 set rcx_rules    [file join $::env(PDK_ROOT) ihp-sg13g2 libs.tech librelane openrcx IHP_rcx_patterns.rules]
+# The kit's extraction rules are nominal. Sign-off times the slow corner at maximum and the fast one
+# at minimum RC, with the capacitance 12% either side of nominal, so the flow reads its extraction so.
+set rc_spread [dict create $slow_corner 1.12 $typical_corner 1.0 $fast_corner 0.88]
 
 # The approved subset leaves the removed cells out of its Liberty, so repair can't pick them.
 # These are kept away from repair on top of the subset's own dont-use list.
@@ -163,6 +166,15 @@ set grt_adjustments  {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
 set antenna_diode    sg13g2_antennanp
 set antenna_ratio_margin 10         ;# percent kept below the LEF's antenna ratios
 set antenna_rounds   3
+
+# ECO
+# Targets of the repair on the routed layout, timed at sign-off's corners with its RC spread. On the
+# layout of run r3 the flow's slack came within 32 ps of sign-off's in setup (shift mode) and within
+# 4 ps in hold, so setup is held 50 ps and hold 20 ps clear of zero, on top of the SDC's uncertainty.
+set eco_setup_margin [setting ECO_SETUP_MARGIN 0.05]
+set eco_hold_margin  [setting ECO_HOLD_MARGIN 0.02]
+set eco_slew_margin  0
+set eco_cap_margin   0
 
 # FINISH
 set fill_cells       {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}

@@ -21,12 +21,7 @@ read_mode_constraints
 switch -- $parasitics {
     placement      { estimate_parasitics -placement }
     global_routing { estimate_parasitics -global_routing }
-    extracted {
-        extract_parasitics -ext_model_file [need_file $rcx_rules]
-        set spef [file join $reports clock_$stage.spef]
-        write_spef $spef
-        read_spef $spef
-    }
+    extracted { read_corner_parasitics [file join $reports clock_$stage] }
     default { flow_fail "PARASITICS is $parasitics, not placement, global_routing or extracted" }
 }
 
