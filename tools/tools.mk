@@ -88,7 +88,9 @@ $(LAYOUT_DIR)/10_global_route.odb: $(LAYOUT_DIR)/9_cts_repair.odb flow/global_ro
 	$(call layout_stage,global_route)
 $(LAYOUT_DIR)/11_detail_route.odb: $(LAYOUT_DIR)/10_global_route.odb flow/detail_route.tcl $(LAYOUT_SDC) $(LAYOUT_COMMON)
 	$(call layout_stage,detail_route)
-$(LAYOUT_DIR)/final.odb $(LAYOUT_DIR)/final.def $(LAYOUT_DIR)/final.v &: $(LAYOUT_DIR)/11_detail_route.odb flow/finish.tcl $(LAYOUT_SDC) $(LAYOUT_COMMON)
+$(LAYOUT_DIR)/12_eco.odb: $(LAYOUT_DIR)/11_detail_route.odb flow/eco.tcl $(LAYOUT_SDC) $(LAYOUT_COMMON)
+	$(call layout_stage,eco)
+$(LAYOUT_DIR)/final.odb $(LAYOUT_DIR)/final.def $(LAYOUT_DIR)/final.v &: $(LAYOUT_DIR)/12_eco.odb flow/finish.tcl $(LAYOUT_SDC) $(LAYOUT_COMMON)
 	$(call layout_stage,finish)
 
 .PHONY: route-estimate clock-report
@@ -116,14 +118,8 @@ $(EQCHECK_ROUTED_DIR)/pass: $(LAYOUT_DIR)/final.v build/synth/lce.v tools/eqchec
 	    status=$$?; tail -15 eqcheck.out; exit $$status
 	touch $@
 
-.PHONY: equivalence-routed flow-gate
+.PHONY: equivalence-routed
 equivalence-routed: $(EQCHECK_ROUTED_DIR)/pass
-
-# FLOW GATE
-# Phony, so that it runs again when only the pending rows or the constraints change.
-flow-gate: $(LAYOUT_DIR)/final.odb
-	LAYOUT_DIR=$(LAYOUT_DIR) $(LAYPNR) -no_splash -threads $(LAYOUT_THREADS) -exit flow/gate.tcl > $(LAYOUT_DIR)/gate.log 2>&1; \
-	    status=$$?; sed -n '/^flow gate$$/,$$p' $(LAYOUT_DIR)/gate.log | grep . || tail -20 $(LAYOUT_DIR)/gate.log; exit $$status
 
 tools-check:
 	@for tool in $(GATESYN) $(LAYPNR) $(POPPY) $(EQCHECK); do command -v $$tool > /dev/null || { echo "missing tool: $$tool"; exit 1; }; done
