@@ -11,7 +11,7 @@ SIGNOFF_CONFIG := signoff/lce.toml
 include tools/tools.mk
 
 .PHONY: all kit synth placed routed gds picture congestion check-masters check-floorplan \
-        model-test early bench test-one-engine signoff-ci ci signoff
+        model-test early bench test-one-engine signoff-ci signoff-layout ci signoff
 all: gds picture
 
 # APPROVED CELLS
@@ -119,8 +119,14 @@ early: $(LAYOUT_DIR)/placed.def build/kit/approved.txt
 signoff-ci: build/kit/approved.txt
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage -j 6
 
+# The command's own constraint, layout and timing checks on the layout that CI routed. A negative
+# slack or a router violation passes only where signoff/pending lists it.
+SIGNOFF_LAYOUT_CHECKS := sdc,constrained,exceptions,corners,macros,placement,grid,routing,antenna,parasitics,slack
+signoff-layout: $(LAYOUT_DIR)/final.def build/kit/approved.txt
+	signoff run $(SIGNOFF_CONFIG) --only $(SIGNOFF_LAYOUT_CHECKS) --out build/signoff_layout -j 6
+
 ci: tools-check model-test signoff-ci check-masters equivalence placed check-floorplan early routed \
-    flow-gate equivalence-routed
+    signoff-layout equivalence-routed
 
 # Every script runs, whatever the command's verdict, and the target fails if any of them failed.
 signoff: gds views picture

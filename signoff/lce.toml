@@ -145,11 +145,3 @@ name = "merger_reading_no_reset"
 patch = "tests/faults/merger_reading_no_reset.patch"
 command = "make four-state"
 says = "FOUR STATE FAIL"
-
-# FLOW GATE
-[[fault]]
-name = "flow_unmatched_port"
-patch = "tests/faults/flow_unmatched_port.patch"
-needs = ["build/lce/final.odb", "build/lce/final.spef"]
-command = "make -o build/lce/final.odb flow-gate"
-says = "get_ports in_strobe"

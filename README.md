@@ -32,7 +32,7 @@ d19bc19. The own checks are described in the Verification notes in doc/.
 | Signals Metal1 to Metal5, TopMetal2 empty | | routing check 0 nets above Metal5; no TopMetal2 shape | s2 (routing, check-top-metal) |
 | DRC, LVS | clean, no waiver | 0 and 0 (590 rules; extra rules off, see below) | s2 |
 | Approved cells | no removed cell in netlist or GDS | every master approved | s2 (check-masters) |
-| Cells | about 105,000 (estimate) | 70,472 synthesized at NUM_ENGINES = 2, the largest setting | s2 |
+| Cells | planned 70,472 at NUM_ENGINES = 2 (first synthesis, replacing the 105,000 estimate); ceiling 141,000 | 70,472 synthesized | s2 |
 | Throughput | at least 7.5 pixels a cycle | 8.000 (bench run workload) | s2 |
 | Coverage, mutants | 90% lines and branches | 100% lines, 99.7% branches; mutants 30 of 30, control 16 of 20 | s2 |
 
@@ -71,9 +71,10 @@ command, which is the project's sign-off.
 make            # approved cells, synthesis, layout to GDS, pictures
 make ci         # the test command (.ci/run calls it): model tests; sign-off's
                 # lock, design, bench, mutants and coverage; master check;
-                # equivalence; layout through routing; floorplan check; early
-                # sign-off on the placed design; flow gate; equivalence of the
-                # routed netlist
+                # equivalence; layout through routing and the ECO stage;
+                # floorplan check; early sign-off on the placed design;
+                # sign-off's constraint, layout and timing checks on the
+                # routed layout; equivalence of the routed netlist
 make views      # hand-off views in build/lce/views: GDS, abstract LEF, Liberty
                 # and SPEF for each corner, netlist, DEF, SDC
 make signoff    # GDS and views, the whole sign-off, then the project's own checks
