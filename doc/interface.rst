@@ -344,10 +344,12 @@ Shared resources
 Line store banks
     Line n is written to bank ``n mod 2`` and line n - 1 is read from the other
     bank, beat j's read in the same cycle as its write. The two never meet on
-    one bank.
+    one bank. Here n counts the coded lines since the pixel-side reset, across
+    frames, so a frame's first line may fall in either bank.
 
 Rate buffer halves
-    Line n goes to half ``n mod 2`` of each lane's rate buffer. A half is a
+    Line n (counted as for the line store) goes to half ``n mod 2`` of each
+    lane's rate buffer. A half is a
     pair of single-port macros, written by its lane's packer and read by the
     output side. When both want one half in the same cycle the write goes first
     and the read waits a cycle; the in_ready rule in Back-pressure keeps every

@@ -81,22 +81,28 @@ SRAM wrapper
     after the request, held until the next read.
 
 Macro selection
-    A macro is selected (A_MEN high) only in a cycle that writes it or whose
-    read data is taken, and then with exactly one of A_WEN and A_REN high.
-    In every other cycle A_MEN, A_WEN and A_REN are all low. This is the
-    block's SRAM power behaviour, and it is also what keeps reads off a half
-    that is being written.
+    In functional mode (scan_en and test_mode low) a macro is selected (A_MEN
+    high) only in a cycle that writes it or whose read data is taken, and then
+    with exactly one of A_WEN and A_REN high. In every other cycle A_MEN, A_WEN
+    and A_REN are all low. This is the block's SRAM power behaviour, and it is
+    also what keeps reads off a half that is being written. In scan shift and
+    capture the wrapper's enable flops are on the chains, so the macro pins
+    carry chain data and the macro contents are not kept.
 
-    * Line store: every accepted beat writes its column of the current line
-      into bank A (even lines of the frame) or bank B (odd lines) of all three
-      word lanes. In the same cycle and at the same address the other bank is
-      read, only where the line above is used: not on the first line of a
-      frame, and only for columns within the line above. Each word is read at
-      most once.
+    * Line store: every coded beat (not a discarded one) writes its column of
+      the current line into bank A or B of all three word lanes, by the parity
+      of the coded lines since the pixel-side reset, counted across frames. In
+      the same cycle and at the same address the other bank is read, only
+      where the line above is used: not on the first line of a frame, and only
+      for columns within the line above. Each word is read at most once. The
+      macro's rising edge that takes a beat's write is two pix_clk cycles after
+      the beat is accepted at the port.
     * Rate buffers: the packer writes each word of a lane once. The merger
       reads each written word of a lane's half exactly once, in the body beat
-      that carries it. A lane with fewer words than the other is not read past
-      its own last word, and a half is never read in a cycle that writes it.
+      that carries it, except the words that a pixel-side reset drops. A lane
+      with fewer words than the other is not read past its own last word, and
+      a half is never read in a cycle that writes it. Read data is taken two
+      cycles after the macro's request.
 
 Sizes and budgets
 -----------------
