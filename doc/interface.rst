@@ -295,7 +295,10 @@ snapshot has been taken, so a read returns values at most about 20 apb_clk
 cycles old. A read of a pixel-side register while the pixel side is in reset
 ends with apb_pslverr high and apb_prdata zero; the register side learns of
 that reset through its own synchronizer, so a read within 3 apb_clk cycles of
-the reset's start or end may see either outcome.
+the reset's start or end may see either outcome. After a register-side reset
+that synchronizer starts from "in reset", so a read of a pixel-side register
+whose access phase ends at edge 5 or earlier (edges counted as below) also
+ends with apb_pslverr high and apb_prdata zero, with the pixel side running.
 
 After a register-side reset alone, with the pixel side running, STATUS and the
 counters read 0 until the first snapshot lands. The register side commits a

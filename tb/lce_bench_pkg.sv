@@ -3,6 +3,70 @@
 package lce_bench_pkg;
   import lce_tb_pkg::*;
 
+  // MACRO PINS
+  // A probe bound into every SRAM macro copies the pins here at each rising A_CLK edge, and the bench reads them
+  // once a cycle. Roles 0 to 5 are the line store (3 * bank + word lane), 6 to 13 the rate buffers
+  // (6 + 4 * lane + 2 * half + part). The role comes from the instance path, which the netlists keep as one
+  // escaped name.
+  localparam int MACROS = 14;
+  localparam int STORE_MACROS = 6;
+  localparam int RATE_MACROS = 8;
+  localparam int MACRO_WORDS = 512;
+
+  typedef struct {
+    bit         clocked;
+    logic       select;
+    logic       write;
+    logic       read;
+    logic [8:0] address;
+  } macro_pins_t;
+
+  macro_pins_t macro_pins[MACROS];
+  int          macro_probes[MACROS] = '{default: 0};
+  string       macro_strays[$];
+
+  function automatic bit path_has(string path, string part);
+    for (int i = 0; i + part.len() <= path.len(); i++)
+      if (path.substr(i, i + part.len() - 1) == part)
+        return 1;
+    return 0;
+  endfunction
+
+  function automatic string macro_name(int role);
+    if (role < STORE_MACROS)
+      return $sformatf("line store bank %s W%0d", (role / 3 == 0) ? "A" : "B", role % 3);
+    role -= STORE_MACROS;
+    return $sformatf("rate buffer %0d half %0d part %0d", role / 4, (role / 2) % 2, role % 2);
+  endfunction
+
+  function automatic int macro_role(string path);
+    for (int bank = 0; bank < 2; bank++)
+      for (int word = 0; word < 3; word++)
+        if (path_has(path, $sformatf("u_line_store.u_bank_%s_w%0d.", (bank == 0) ? "a" : "b", word))) begin
+          macro_probes[3 * bank + word]++;
+          return 3 * bank + word;
+        end
+    for (int lane = 0; lane < 2; lane++)
+      for (int half = 0; half < 2; half++)
+        for (int part = 0; part < 2; part++)
+          if (path_has(path, $sformatf("u_rate_buffer_%0d.g_half[%0d].g_part[%0d].", lane, half, part))) begin
+            macro_probes[STORE_MACROS + 4 * lane + 2 * half + part]++;
+            return STORE_MACROS + 4 * lane + 2 * half + part;
+          end
+    macro_strays.push_back(path);
+    return -1;
+  endfunction
+
+  function automatic void macro_sample(int role, logic select, logic write, logic read, logic [8:0] address);
+    if (role < 0)
+      return;
+    macro_pins[role].clocked = 1;
+    macro_pins[role].select = select;
+    macro_pins[role].write = write;
+    macro_pins[role].read = read;
+    macro_pins[role].address = address;
+  endfunction
+
   class lce_bench;
 
     virtual lce_bench_if vif;
@@ -39,9 +103,11 @@ package lce_bench_pkg;
     localparam int GROUP_RESETS   = 6;
     localparam int GROUP_CASES    = 7;
     localparam int GROUP_BENCH    = 8;
-    localparam int GROUPS         = 9;
+    localparam int GROUP_MACROS   = 9;
+    localparam int GROUPS         = 10;
 
-    string group_name[GROUPS] = '{"packets", "decode", "input", "output", "apb", "counters", "resets", "cases", "bench"};
+    string group_name[GROUPS] = '{"packets", "decode", "input", "output", "apb", "counters", "resets", "cases", "bench",
+                                  "macros"};
     int    checks[GROUPS];
     int    errors[GROUPS];
     int    total_errors = 0;
@@ -60,14 +126,17 @@ package lce_bench_pkg;
     endfunction
 
     function void finish_run();
+      macro_final_checks();
       $display("SUMMARY test=%s seed=%0d engines=%0d", test_name, seed, engines);
       for (int group = 0; group < GROUPS; group++)
         if (checks[group] > 0 || errors[group] > 0)
           $display("CHECK %-8s %8d checked %6d errors", group_name[group], checks[group], errors[group]);
       if (total_errors == 0)
         $display("BENCH PASS");
-      else
+      else begin
         $display("BENCH FAIL (%0d errors)", total_errors);
+        $fatal(1, "bench failed");
+      end
       $finish;
     endfunction
 
@@ -307,6 +376,8 @@ package lce_bench_pkg;
       model.next_position(sequence_number, index);
       packet = model.accept(data, sof, eol, pending, coded);
       checks[GROUP_INPUT]++;
+      if (coded)
+        expect_store_access(sequence_number);
 
       if (coded && read_pending(sequence_number, index)) begin
         int older = sequence_number - 2;
@@ -331,6 +402,7 @@ package lce_bench_pkg;
     // PIXEL SIDE RESET
     function void pix_reset_fell();
       pix_fall_time = $realtime;
+      macro_reset();
       model.reset();
       expected.delete();
       observed.delete();
@@ -483,11 +555,186 @@ package lce_bench_pkg;
       end
     endfunction
 
+    // MACRO SELECTION
+    typedef struct {
+      int sequence_number;
+      bit first;
+      int column;
+      int above_beats;
+    } store_access_t;
+
+    store_access_t store_expected[$];
+    int            store_line = -1;
+    int            store_bank = 0;
+    bit            rate_unread[RATE_MACROS][MACRO_WORDS];
+    bit            macros_armed = 0;
+    longint        macro_accesses = 0;
+
+    // Every coded beat writes its column into one bank and reads the other bank at the same address where the line
+    // above reaches that column. The bank alternates from line to line. The RTL keeps alternating across frames,
+    // which the ports cannot tell from a return to bank A, so a frame's first line may take either bank.
+    function void expect_store_access(int sequence_number);
+      store_access_t access;
+      access.sequence_number = sequence_number;
+      access.first = model.line_first;
+      access.column = model.beat_column;
+      access.above_beats = model.above_beats;
+      store_expected.push_back(access);
+    endfunction
+
+    function void macro_reset();
+      store_expected.delete();
+      store_line = -1;
+      foreach (rate_unread[macro, word])
+        rate_unread[macro][word] = 0;
+      for (int role = 0; role < MACROS; role++)
+        macro_pins[role].clocked = 0;
+      macros_armed = 1;
+    endfunction
+
+    // Called at each falling pix_clk edge, after every probe has sampled its rising edge.
+    function void macro_cycle();
+      bit writes[MACROS];
+      bit reads[MACROS];
+      int address[MACROS];
+
+      for (int role = 0; role < MACROS; role++) begin
+        macro_pins_t pins = macro_pins[role];
+        writes[role] = 0;
+        reads[role] = 0;
+        address[role] = 0;
+        if (!pins.clocked)
+          continue;
+        macro_pins[role].clocked = 0;
+        if (!macros_armed)
+          continue;
+        macro_accesses++;
+        checks[GROUP_MACROS]++;
+        if ($isunknown({pins.select, pins.write, pins.read}) || (pins.select === 1'b1 && $isunknown(pins.address))) begin
+          fail(GROUP_MACROS, $sformatf("%s: unknown pins A_MEN %b A_WEN %b A_REN %b A_ADDR %h", macro_name(role),
+                                       pins.select, pins.write, pins.read, pins.address));
+          continue;
+        end
+        if (!pins.select && (pins.write || pins.read))
+          fail(GROUP_MACROS, $sformatf("%s: A_WEN %0d and A_REN %0d with A_MEN low", macro_name(role), pins.write,
+                                       pins.read));
+        if (pins.select && pins.write == pins.read)
+          fail(GROUP_MACROS, $sformatf("%s: A_MEN high with A_WEN %0d and A_REN %0d", macro_name(role), pins.write,
+                                       pins.read));
+        writes[role] = pins.select && pins.write;
+        reads[role] = pins.select && pins.read;
+        address[role] = int'(pins.address);
+      end
+
+      if (macros_armed) begin
+        store_cycle(writes, reads, address);
+        rate_cycle(writes, reads, address);
+      end
+    endfunction
+
+    function void store_cycle(bit writes[MACROS], bit reads[MACROS], int address[MACROS]);
+      store_access_t access;
+      bit            written = 0;
+
+      for (int role = 0; role < STORE_MACROS; role++)
+        written |= writes[role];
+      if (!written) begin
+        for (int role = 0; role < STORE_MACROS; role++)
+          if (reads[role])
+            fail(GROUP_MACROS, $sformatf("%s read at %0d with no line store write in the cycle", macro_name(role),
+                                         address[role]));
+        return;
+      end
+      if (store_expected.size() == 0) begin
+        fail(GROUP_MACROS, "line store written with no accepted beat left to write");
+        return;
+      end
+
+      access = store_expected.pop_front();
+      if (access.sequence_number != store_line) begin
+        if (access.first)
+          store_bank = writes[0] ? 0 : 1;
+        else if (store_line >= 0)
+          store_bank = 1 - store_bank;
+        store_line = access.sequence_number;
+      end
+      for (int role = 0; role < STORE_MACROS; role++) begin
+        bit own_bank = (role / 3 == store_bank);
+        bit read_due = !own_bank && access.column < access.above_beats;
+        if (writes[role] != own_bank || (own_bank && address[role] != access.column))
+          fail(GROUP_MACROS, $sformatf("%s: write %0d at %0d for beat %0d of a line in bank %s", macro_name(role),
+                                       writes[role], address[role], access.column, (store_bank == 0) ? "A" : "B"));
+        if (reads[role] && own_bank)
+          fail(GROUP_MACROS, $sformatf("%s read in the cycle that writes it", macro_name(role)));
+        else if (reads[role] && !read_due && access.above_beats == 0)
+          fail(GROUP_MACROS, $sformatf("%s read at %0d for beat %0d of the first line of a frame", macro_name(role),
+                                       address[role], access.column));
+        else if (reads[role] && !read_due)
+          fail(GROUP_MACROS, $sformatf("%s read at %0d for beat %0d, where the line above has %0d beats",
+                                       macro_name(role), address[role], access.column, access.above_beats));
+        else if (read_due && (!reads[role] || address[role] != access.column))
+          fail(GROUP_MACROS, $sformatf("%s: read %0d at %0d for beat %0d, which needs the line above",
+                                       macro_name(role), reads[role], address[role], access.column));
+      end
+    endfunction
+
+    function void rate_cycle(bit writes[MACROS], bit reads[MACROS], int address[MACROS]);
+      for (int half = 0; half < RATE_MACROS; half += 2) begin
+        int first = STORE_MACROS + half;
+        if ((writes[first] || writes[first + 1]) && (reads[first] || reads[first + 1]))
+          fail(GROUP_MACROS, $sformatf("rate buffer %0d half %0d read in a cycle that writes it", half / 4,
+                                       (half / 2) % 2));
+      end
+      for (int macro = 0; macro < RATE_MACROS; macro++) begin
+        int role = STORE_MACROS + macro;
+        int word = address[role];
+        if (writes[role]) begin
+          if (rate_unread[macro][word])
+            fail(GROUP_MACROS, $sformatf("%s: word %0d written again before it was read", macro_name(role), word));
+          rate_unread[macro][word] = 1;
+        end else if (reads[role]) begin
+          if (!rate_unread[macro][word])
+            fail(GROUP_MACROS, $sformatf("%s: word %0d read, but not written since its last read", macro_name(role),
+                                         word));
+          rate_unread[macro][word] = 0;
+        end
+      end
+    endfunction
+
+    // A probe that is missing or has no role would leave macros unwatched.
+    function void macro_final_checks();
+      int unread = 0;
+      checks[GROUP_MACROS]++;
+      for (int role = 0; role < MACROS; role++)
+        if (macro_probes[role] != 1)
+          fail(GROUP_MACROS, $sformatf("%0d probes on %s", macro_probes[role], macro_name(role)));
+      foreach (macro_strays[i])
+        fail(GROUP_MACROS, $sformatf("no macro role for the probe at %s", macro_strays[i]));
+      if (macro_accesses == 0)
+        fail(GROUP_MACROS, "no macro clock edge was seen");
+      if (!macros_armed)
+        return;
+      if (store_expected.size() > 0)
+        fail(GROUP_MACROS, $sformatf("%0d accepted beats were never written to the line store",
+                                     store_expected.size()));
+      foreach (rate_unread[macro, word])
+        unread += rate_unread[macro][word];
+      if (unread > 0)
+        fail(GROUP_MACROS, $sformatf("%0d rate buffer words were written and never read", unread));
+    endfunction
+
     // APB CLOCK EDGE
     bit  apb_reset_acted = 0;
     int  apb_edges_since_release = 0;
     real apb_fall_time = 0.0;
     real apb_rise_time = 0.0;
+    real apb_first_edge_time = 0.0;
+    real transfer_end = 0.0;
+
+    // Edge 1 is the first rising apb_clk edge with apb_rst_n high.
+    function int apb_edge_number(real time_ns);
+      return 1 + $rtoi((time_ns - apb_first_edge_time) / apb_period + 0.5);
+    endfunction
 
     function void apb_reset_fell();
       apb_fall_time = $realtime;
@@ -511,6 +758,8 @@ package lce_bench_pkg;
         apb_reset_acted = 1;
       end else if (apb_reset_acted) begin
         apb_edges_since_release++;
+        if (apb_edges_since_release == 1)
+          apb_first_edge_time = $realtime;
         if (apb_edges_since_release <= 3 && vif.apb_pready === 1'b1)
           fail(GROUP_RESETS, $sformatf("apb_pready high %0d apb_clk edges after apb_rst_n rose", apb_edges_since_release));
         if ($isunknown({vif.apb_pready, vif.apb_pslverr}))
@@ -524,6 +773,10 @@ package lce_bench_pkg;
     // 1 when the pixel side is surely in reset at time now, 0 when surely out of it, -1 near either edge.
     function int pixel_side_state(real now);
       real window = 5.0 * apb_period;
+      // A register-side reset also clears the register side's view of pix_rst_n, and the RTL ends reads at edges 4
+      // and 5 after apb_rst_n rises with apb_pslverr. Those are let through.
+      if (apb_reset_acted && now - apb_rise_time < PIXEL_VIEW_EDGE * apb_period)
+        return -1;
       if (!vif.pix_rst_n_port)
         return (now - pix_fall_time > window) ? 1 : -1;
       return (now - pix_rise_time > window) ? 0 : -1;
@@ -554,6 +807,7 @@ package lce_bench_pkg;
         end
       end
       done = $realtime;
+      transfer_end = done;
       read_data = vif.apb_prdata;
       error = vif.apb_pslverr;
       #(drive_delay);
@@ -693,6 +947,80 @@ package lce_bench_pkg;
       apb_expect(ADDR_ID, ID_VALUE);
       apb_expect(ADDR_CTRL, 32'h0);
       apb_expect(ADDR_GEOMETRY, GEOMETRY_RESET);
+    endtask
+
+    // FIRST SNAPSHOT AFTER A REGISTER RESET
+    localparam int FIRST_TRANSFER_EDGE = 4;
+    localparam int PIXEL_VIEW_EDGE = 5;
+    localparam int SNAPSHOT_ZERO_EDGE = 16;
+    localparam int SNAPSHOT_EDGE = 19;
+    localparam int STATISTICS = 7;
+    localparam bit [11:0] STATISTICS_ADDRESS[STATISTICS] = '{ADDR_STATUS, ADDR_FRAME_COUNT, ADDR_LINE_COUNT,
+                                                             ADDR_ERROR_COUNT, ADDR_PALETTE_GROUPS,
+                                                             ADDR_RICE_GROUPS, ADDR_RAW_GROUPS};
+
+    function void statistics_now(bit [31:0] status, output bit [31:0] values[STATISTICS]);
+      values[0] = status;
+      values[1] = model.frame_count;
+      values[2] = lines_sent;
+      values[3] = model.error_count;
+      values[4] = model.mode_groups[MODE_PALETTE];
+      values[5] = model.mode_groups[MODE_RICE];
+      values[6] = model.mode_groups[MODE_RAW];
+    endfunction
+
+    // The caller releases apb_rst_n just before. The reads go back to back from the first transfer, or from edge 4
+    // when first is odd so that they end on odd edges, and each is judged by the edge that ends its access phase:
+    // 0 up to edge 16, the snapshot from edge 19 on, either in between. The snapshot must lie between low and the
+    // model's values at the read. The model counts a line's groups at its last beat, so the group counters may run
+    // ahead of it by group_slack while a line is being coded.
+    task check_first_snapshot(bit [31:0] status, bit [31:0] low[STATISTICS], int group_slack, int first);
+      int index = first;
+      int zero_reads = 0;
+      int snapshot_reads = 0;
+      int last_edge = 0;
+      if (first % 2 == 1) begin
+        repeat (FIRST_TRANSFER_EDGE - 1)
+          @(posedge vif.apb_clk);
+        #(drive_delay);
+      end
+      while (last_edge < SNAPSHOT_EDGE + 2 * STATISTICS) begin
+        bit [31:0] data;
+        bit        error;
+        bit [31:0] high[STATISTICS];
+        bit        in_range;
+        string     read_text;
+
+        apb_transfer(1'b0, STATISTICS_ADDRESS[index], 32'h0, data, error);
+        last_edge = apb_edge_number(transfer_end);
+        statistics_now(status, high);
+        for (int i = 4; i < STATISTICS; i++)
+          high[i] += group_slack;
+        in_range = !error && data >= low[index] && data <= high[index];
+        read_text = $sformatf("read of %h ending at edge %0d after apb_rst_n rose gave %h", STATISTICS_ADDRESS[index],
+                              last_edge, data);
+
+        checks[GROUP_COUNTERS]++;
+        if (last_edge <= SNAPSHOT_ZERO_EDGE) begin
+          zero_reads++;
+          if (data != 0 || (error && last_edge > PIXEL_VIEW_EDGE))
+            fail(GROUP_COUNTERS, {read_text, ", expected 0 before the first snapshot"});
+        end else if (last_edge >= SNAPSHOT_EDGE) begin
+          snapshot_reads++;
+          if (!in_range && low[index] == high[index])
+            fail(GROUP_COUNTERS, $sformatf("%s, expected the snapshot %h", read_text, low[index]));
+          else if (!in_range)
+            fail(GROUP_COUNTERS, $sformatf("%s, expected a snapshot from %h to %h", read_text, low[index], high[index]));
+        end else if (!in_range && (data != 0 || error)) begin
+          fail(GROUP_COUNTERS, {read_text, ", expected 0 or the snapshot"});
+        end
+        index = (index + 1) % STATISTICS;
+      end
+
+      checks[GROUP_BENCH]++;
+      if (zero_reads == 0 || snapshot_reads < STATISTICS)
+        fail(GROUP_BENCH, $sformatf("%0d reads before the first snapshot and %0d after it", zero_reads,
+                                    snapshot_reads));
     endtask
 
     // RESETS
@@ -999,6 +1327,7 @@ package lce_bench_pkg;
     task test_resets();
       bit [31:0] data;
       bit        error;
+      bit [31:0] low[STATISTICS];
       power_on();
 
       // pixel reset alone in mid-frame
@@ -1031,9 +1360,12 @@ package lce_bench_pkg;
       send_frame(512, 8, CONTENT_MIXED);
       while (!(model.line_number == 2 && model.in_line))
         @(posedge vif.pix_clk);
-      #(3.7);
-      note("apb_rst_n alone in mid-frame");
+      @(posedge vif.apb_clk);
+      #(6.3);
+      note("apb_rst_n alone in mid-frame, then STATUS and the counters from the first cycle");
+      statistics_now(32'h3, low);
       pulse_apb_reset(300.0);
+      check_first_snapshot(32'h3, low, 512 / 4, 0);
       check_register_defaults();
       wait_source_idle();
       wait_settled();
@@ -1049,6 +1381,7 @@ package lce_bench_pkg;
     task test_reset_access();
       bit [31:0] data;
       bit        error;
+      bit [31:0] low[STATISTICS];
       power_on();
       configure(1'b1, 256, 2);
       for (int phase = 0; phase < 8; phase++) begin
@@ -1096,6 +1429,13 @@ package lce_bench_pkg;
         wait_settled();
         send_frame(width, 2, CONTENT_TEXT);
         wait_drained();
+
+        // register reset alone, then STATUS and the counters from the first cycle
+        @(posedge vif.apb_clk);
+        #(offset);
+        statistics_now(32'h1, low);
+        pulse_apb_reset(10.0 * apb_period);
+        check_first_snapshot(32'h1, low, 0, phase % STATISTICS);
 
         // both resets
         @(posedge vif.apb_clk);

@@ -558,6 +558,8 @@ package lce_tb_pkg;
     int         frame_number;
     bit         frame_seen;
     int         next_sequence;
+    int         beat_column;    // beat index in its line of the last coded beat
+    int         above_beats;    // beats of the line above it, 0 on the first line
     pixel_t     current[$];
     pixel_t     previous[$];
 
@@ -584,6 +586,8 @@ package lce_tb_pkg;
       frame_number = 0;
       frame_seen = 0;
       next_sequence = 0;
+      beat_column = 0;
+      above_beats = 0;
       current.delete();
       previous.delete();
       frame_count = 0;
@@ -642,6 +646,8 @@ package lce_tb_pkg;
         marker_fault = 1;
       end
 
+      beat_column = beat_index;
+      above_beats = previous.size() / 8;
       for (int k = 0; k < 8; k++)
         current.push_back(data[24*k +: 24]);
       last = (beat_index == int'(active.line_beats));
