@@ -125,17 +125,40 @@ tools-check:
 	@for tool in $(GATESYN) $(LAYPNR) $(POPPY) $(EQCHECK); do command -v $$tool > /dev/null || { echo "missing tool: $$tool"; exit 1; }; done
 
 # HAND-OFF VIEWS
-# One router session a corner, so that each timing view has its own corner's delays alone.
+# One router session a corner, so that each timing view has its own corner's delays alone. Each
+# session writes the corner's SPEF, both modes' timing views and SDC, and at the slow corner the
+# abstract, the netlist and the DEF.
 VIEW_CORNERS := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
-VIEW_FILES := $(foreach corner,$(VIEW_CORNERS),$(LAYOUT_DIR)/views/lce_$(corner).lib)
-.PHONY: views
+VIEW_MODES := func shift
+VIEW_FILES := $(foreach corner,$(VIEW_CORNERS),$(foreach mode,$(VIEW_MODES),$(LAYOUT_DIR)/views/lce_$(mode)_$(corner).lib))
+.PHONY: views view-correlation
 views: $(VIEW_FILES) $(LAYOUT_DIR)/views/lce.gds
-$(LAYOUT_DIR)/views/lce_%.lib: $(LAYOUT_DIR)/final.odb flow/views.tcl $(LAYOUT_SDC) $(LAYOUT_COMMON)
+$(LAYOUT_DIR)/views/lce_func_%.lib $(LAYOUT_DIR)/views/lce_shift_%.lib \
+$(LAYOUT_DIR)/views/lce_func_%.sdc $(LAYOUT_DIR)/views/lce_shift_%.sdc $(LAYOUT_DIR)/views/lce_%.spef: \
+    $(LAYOUT_DIR)/final.odb flow/views.tcl flow/view_sdc.tcl $(LAYOUT_SDC) $(LAYOUT_COMMON)
 	mkdir -p $(LAYOUT_DIR)/views
 	LAYOUT_DIR=$(LAYOUT_DIR) VIEW_CORNER=$* $(LAYPNR) -no_splash -threads $(LAYOUT_THREADS) -exit flow/views.tcl \
 	    > $(LAYOUT_DIR)/views_$*.log 2>&1 || { tail -30 $(LAYOUT_DIR)/views_$*.log; exit 1; }
 $(LAYOUT_DIR)/views/lce.gds: $(LAYOUT_DIR)/final.gds
 	mkdir -p $(LAYOUT_DIR)/views
 	cp $< $@
+
+# Slack of each port group in the functional timing view against flat timing of the routed layout,
+# at the slow and the fast corner. A report: it fails only on a session that fails or a group
+# without paths.
+CORRELATION_CORNERS := slow_1p08V_125C fast_1p32V_m40C
+CORRELATION_DIR := $(LAYOUT_DIR)/view_correlation
+view-correlation: $(foreach corner,$(CORRELATION_CORNERS),$(LAYOUT_DIR)/views/lce_func_$(corner).lib) \
+                  scripts/view_correlation.tcl scripts/view_wrapper.tcl
+	mkdir -p $(CORRELATION_DIR)
+	for corner in $(CORRELATION_CORNERS); do \
+	    for role in flat model; do \
+	        CORRELATION_ROLE=$$role LAYOUT_DIR=$(LAYOUT_DIR) VIEW_CORNER=$$corner $(LAYPNR) -no_splash \
+	            -threads $(LAYOUT_THREADS) -exit scripts/view_correlation.tcl > $(CORRELATION_DIR)/$${role}_$$corner.log 2>&1 \
+	            || { tail -30 $(CORRELATION_DIR)/$${role}_$$corner.log; exit 1; }; \
+	    done; \
+	done
+	CORRELATION_ROLE=table LAYOUT_DIR=$(LAYOUT_DIR) tclsh scripts/view_correlation.tcl > $(CORRELATION_DIR)/table.txt; \
+	    status=$$?; cat $(CORRELATION_DIR)/table.txt; exit $$status
 
 include tools/sim.mk
