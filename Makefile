@@ -40,6 +40,32 @@ $(LAYOUT_DIR)/congestion.png: $(LAYOUT_DIR)/10_global_route.odb scripts/congesti
 flow/pin_order.txt: flow/pin_order.tcl
 	tclsh flow/pin_order.tcl
 
+# HAND-OFF VIEWS
+# The router's sessions are in tools/tools.mk. Beside them go the pin order with its generator and
+# the approved-list script, and each SDC must load in a fresh timer with the views and the kit alone.
+VIEW_COPIES := $(LAYOUT_DIR)/views/pin_order.txt $(LAYOUT_DIR)/views/pin_order.tcl $(LAYOUT_DIR)/views/approved_cells.tcl
+VIEW_CHECK_DIR := $(LAYOUT_DIR)/view_sdc_check
+.PHONY: view-sdc-check
+views: $(VIEW_COPIES) view-sdc-check
+$(LAYOUT_DIR)/views/pin_order.txt $(LAYOUT_DIR)/views/pin_order.tcl: $(LAYOUT_DIR)/views/%: flow/%
+	mkdir -p $(@D)
+	cp $< $@
+$(LAYOUT_DIR)/views/approved_cells.tcl: scripts/approved_cells.tcl
+	mkdir -p $(@D)
+	cp $< $@
+
+view-sdc-check: $(VIEW_FILES) scripts/view_sdc_check.tcl scripts/view_wrapper.tcl
+	@mkdir -p $(VIEW_CHECK_DIR)
+	@for corner in $(VIEW_CORNERS); do \
+	    for mode in $(VIEW_MODES); do \
+	        log=$(VIEW_CHECK_DIR)/$${mode}_$$corner.log; \
+	        VIEWS_DIR=$(LAYOUT_DIR)/views CHECK_DIR=$(VIEW_CHECK_DIR) VIEW_CORNER=$$corner VIEW_MODE=$$mode \
+	            sta -no_splash -exit scripts/view_sdc_check.tcl > $$log 2>&1; status=$$?; \
+	        grep -E '^(PASS|FAIL) ' $$log || tail -5 $$log; \
+	        [ $$status -eq 0 ] && grep -q '^PASS ' $$log || failed=1; \
+	    done; \
+	done; [ -z "$$failed" ]
+
 # MODEL
 model-test:
 	python3 model/lce_model.py --selftest

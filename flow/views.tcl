@@ -1,37 +1,64 @@
 source [file join [file dirname [info script]] common.tcl]
+source [file join $flow_dir view_sdc.tcl]
 
 # One corner a session: with several corners loaded, the fast timing view takes the slow corner's
 # clock-to-output and hides hold misses at the chip level.
 set corner [setting VIEW_CORNER $slow_corner]
 set views_dir [file join $layout_dir views]
-file mkdir $views_dir
+set work_dir [file join $layout_dir views_$corner]
+file mkdir $views_dir $work_dir
 
 open_stage final
 read_libraries [list $corner]
-set ::clock_tree_built 1
-read_timing_constraints
-set_propagated_clock [all_clocks]
+read_mode_constraints
 
 # PARASITICS
-extract_parasitics -ext_model_file [need_file $rcx_rules]
+# The view's SPEF carries the corner's capacitance spread. The nominal extraction stays behind.
+read_corner_parasitics [file join $work_dir extracted]
 set spef [file join $views_dir lce_$corner.spef]
-write_spef $spef
-read_spef $spef
-report_slack "views $corner"
+file rename -force [file join $work_dir extracted_$corner.spef] $spef
+report_scene_slack
 
-# TIMING VIEW
-# Without the SDC's driving cell, which names the slow library and would be counted into every
-# input arc; the chip level gives its own drivers.
-set_drive 0 [all_inputs]
-write_timing_model -library_name lce_$corner -cell_name $top_module [file join $views_dir lce_$corner.lib]
+# SDC
+# Each mode's constraints with port delays against the clocks at the block's pins, measured at
+# this corner. The copy without driving cells serves the timing view below.
+set mode_scenes [dict create func $corner shift shift_$corner]
+set mode_files [dict create func $func_sdc shift $shift_sdc]
+dict for {mode scene} $mode_scenes {
+    set_mode $mode
+    set insertion {}
+    set figures {}
+    foreach clock [lsort [lmap clock [all_clocks] { get_name $clock }]] {
+        set times [clock_insertion $clock $scene]
+        dict set insertion $clock $times
+        lappend figures [format "%s %.3f to %.3f ns" $clock {*}$times]
+    }
+    puts "insertion $mode $corner: [join $figures {, }]"
+    set header [list \
+        "Mode $mode at $corner, for lce_${mode}_$corner.lib, or for lce.v with lce_$corner.spef." \
+        "Port delays count from the clock edge at the block's pins and include the mean clock" \
+        "insertion at the block's registers, early to late: [join $figures {, }]." ""]
+    write_view_sdc [dict get $mode_files $mode] [file join $views_dir lce_${mode}_$corner.sdc] $insertion $header
+    write_view_sdc [dict get $mode_files $mode] [file join $work_dir model_$mode.sdc] $insertion {} 0
+}
+
+# TIMING VIEWS
+# Without the SDC's driving cells, which would be counted into every input arc; the chip level
+# gives its own drivers.
+dict for {mode scene} $mode_scenes {
+    read_sdc -mode model_$mode [file join $work_dir model_$mode.sdc]
+    define_scene model_${mode}_$corner -mode model_$mode -liberty [dict get $corner_libs $corner]
+    read_spef -corner model_${mode}_$corner $spef
+    write_timing_model -scene model_${mode}_$corner -library_name lce_${mode}_$corner -cell_name $top_module \
+        [file join $views_dir lce_${mode}_$corner.lib]
+}
+set_mode func
 
 # CORNER-FREE VIEWS
 if {$corner eq $slow_corner} {
     write_abstract_lef -bloat_occupied_layers [file join $views_dir lce.lef]
     write_verilog -remove_cells $fill_cells [file join $views_dir lce.v]
     file copy -force [file join $layout_dir final.def] [file join $views_dir lce.def]
-    file copy -force $func_sdc [file join $views_dir lce.func.sdc]
-    file copy -force $shift_sdc [file join $views_dir lce.shift.sdc]
-    file copy -force [file join [file dirname $func_sdc] lce.shared.sdc] [file join $views_dir lce.shared.sdc]
 }
+file delete [file join $work_dir extracted.spef]
 report_stage_use views_$corner

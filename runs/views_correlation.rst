@@ -1,0 +1,124 @@
+Views: timing models against flat timing
+========================================
+
+We ran ``make views`` and ``make view-correlation`` on a copy of the routed
+layout of run r3 (its ``final.odb``, ``final.def``, ``final.gds`` and
+``final.v``, with make told to take them as they were). The figures will be
+taken again on the release layout.
+
+The correlation times each port group in two sessions a corner. The model
+session loads the abstract LEF, the functional timing view and the view's
+SDC, with the block as the one instance of a wrapper. The flat session reads
+``final.odb``, one extraction with the corner's capacitance spread, and the
+project's functional SDC, in that order as sign-off does. Flat timing gave
++0.398 ns setup and +0.187 ns hold at slow and +0.063 ns hold at fast, against
++0.398, +0.186 and +0.060 in sign-off s2.
+
+Results
+-------
+
+Worst slack of the paths that start at a group's inputs or end at its
+outputs, in ns, and the difference (model minus flat) in ps:
+
+================= ======= ====== ====== ===== ====== ====== =====
+Corner            Group   Setup         Diff  Hold          Diff
+----------------- ------- ------------- ----- ------------- -----
+\                         model  flat         model  flat
+================= ======= ====== ====== ===== ====== ====== =====
+slow_1p08V_125C   in_*    1.729  1.718  +11   0.274  0.281  -7
+slow_1p08V_125C   out_*   0.772  0.760  +12   0.338  0.430  -92
+slow_1p08V_125C   apb_p*  6.531  6.524  +7    0.325  0.334  -9
+slow_1p08V_125C   scan_*  0.079  0.607  -529  0.343  0.352  -9
+fast_1p32V_m40C   in_*    3.370  3.365  +5    0.059  0.069  -10
+fast_1p32V_m40C   out_*   2.469  2.463  +6    0.093  0.118  -25
+fast_1p32V_m40C   apb_p*  9.075  9.071  +5    0.097  0.104  -6
+fast_1p32V_m40C   scan_*  1.218  1.213  +5    0.085  0.091  -6
+================= ======= ====== ====== ===== ====== ====== =====
+
+Three differences are over 20 ps, and the model is the pessimistic side in
+each.
+
+- Output hold on ``out_*``, -92 ps at slow and -25 ps at fast. The flat check
+  captures against the reference register, whose clock path shares its first
+  buffers with the launching register, and gets that common path back as
+  clock reconvergence credit::
+
+      0.0500    1.9707   clock uncertainty
+     -0.1043    1.8665   clock reconvergence pessimism
+
+  at slow on ``out_data[246]``, and 0.031 ns at fast on ``out_eop``. The model
+  captures at the block's clock pin and has no common path to credit.
+- Setup on ``scan_*`` at slow, -529 ps. The two sessions' worst paths differ.
+  The model's is ``scan_out[14]`` from a ``pix_clk`` register against the
+  ``apb_clk`` output delay, which the crossing bound (``set_max_delay
+  -ignore_clock_latency`` between the two clocks) times. Flat timing leaves
+  both clock latencies out of that path and gives it 1.275 ns. The model's
+  clock-to-output arc holds the block's clock insertion, which no exception
+  can take out, and its output delay holds the early ``apb_clk`` insertion,
+  so the same path reads 0.079 ns::
+
+      3.4584    3.4584 ^ u_block/scan_out[14] (lce_top)
+      7.9360    7.9360   max_delay
+     -4.3990    3.5370   output external delay
+                0.0786   slack (MET)
+
+  The flat worst path, ``scan_in[13]`` to a falling-edge register, reads
+  0.618 ns in the model against 0.607 ns flat.
+
+The remaining groups agree within 12 ps. The view's SDC was also read with
+``lce.v`` and the slow SPEF in place of the model, and gave exactly the flat
+figures (+0.398 ns setup, +0.187 ns hold), so the port delays carry the
+reference register's timing over to the block's pins.
+
+Changes to the views
+--------------------
+
+The views written before this change counted the SDC's driving cell into every
+input arc, because setting a drive resistance of 0 does not remove a driving
+cell, and every SPEF held the nominal capacitance. The views are now written
+against a mode of the view's own SDC with the driving cells left out, and each
+corner's SPEF has sign-off's capacitance spread. The earlier functional views
+timed with the new SDC:
+
+================= ======= ============ ============
+Corner            Group   Setup diff   Hold diff
+                          before/after before/after
+================= ======= ============ ============
+slow_1p08V_125C   in_*    +30 / +11    +26 / -7
+slow_1p08V_125C   out_*   +9 / +12     -174 / -92
+slow_1p08V_125C   apb_p*  +107 / +7    -10 / -9
+fast_1p32V_m40C   in_*    +1 / +5      -27 / -10
+fast_1p32V_m40C   apb_p*  -35 / +5     -11 / -6
+================= ======= ============ ============
+
+Before the change the APB input setup was 107 ps optimistic at slow.
+
+The flat session reads the parasitics before the SDC, so the reference
+register is chosen on extracted timing. Its late arrival at slow was 1.921 ns
+against a mean of 1.918 ns. The layout stages read the SDC first, and there
+the register chosen was 25 ps off the mean.
+
+Checks seen to fail
+-------------------
+
+- The SDC load check failed on copies of the slow functional SDC with a
+  misspelt bus (``in_dta[*]``), a misspelt port (``in_redy``), an unknown
+  driving cell, a reference pin on a register, a ``source`` of the sign-off
+  helper, and with the file missing. It also failed on the project's own
+  functional SDC, which the views used to copy, since that sources the shared
+  file and the sign-off helper.
+- The SDC writer stopped on a constraint it does not know
+  (``set_clock_sense``) and on a port delay with its own reference pin.
+- The correlation table failed with one corner's model figures missing, and
+  when the model session read an SDC without the APB port delays (no setup or
+  hold paths in ``apb_p*``).
+
+Not checked
+-----------
+
+- The shift-mode views were loaded by the SDC check but not correlated.
+- The typical views were written and loaded, and not correlated.
+- The release layout. The r3 copy's RTL is older than the current one.
+- The SPEF files carry the corner's spread as their capacitance unit
+  (``*C_UNIT 1.12 PF`` at slow). OpenSTA and the router read them so, and no
+  other SPEF reader was tried.
