@@ -155,6 +155,8 @@ ci: tools-check model-test signoff-ci check-masters equivalence placed check-flo
     signoff-layout equivalence-routed
 
 # Every script runs, whatever the command's verdict, and the target fails if any of them failed.
+# SIGNOFF_ARGS=--record renews runs/signoff.csv after a change that moves the main figures.
+SIGNOFF_ARGS ?=
 signoff: gds views picture
-	signoff run $(SIGNOFF_CONFIG); status=$$?; \
+	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_ARGS); status=$$?; \
 	    $(MAKE) --no-print-directory -k own-checks || status=1; exit $$status
