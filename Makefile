@@ -72,17 +72,16 @@ model-test:
 	python3 model/make_cases.py --check
 
 # BENCH OUTSIDE SIGN-OFF
-# The SRAM model needs FUNCTIONAL, or its delayed pins stay undriven.
-KIT_MODELS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_1P_512x64_c2_bm_bist.v \
-              $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
+# The SRAM is the project's model, as in sign-off's runs, since the bench reads the pins it records.
+KIT_MODELS := tb/lce_sram_model.sv \
               -v $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
               -v $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_udp.v
-BENCH_PACKAGES := tb/lce_bench_if.sv tb/lce_tb_pkg.sv tb/lce_bench_pkg.sv tb/lce_harness.sv
+BENCH_PACKAGES := tb/lce_macro_pins_pkg.sv tb/lce_bench_if.sv tb/lce_tb_pkg.sv tb/lce_bench_pkg.sv tb/lce_harness.sv
 BENCH_RUNS := workload resets reset_access reset_min backpressure widths back_to_back edges palette markers cases random
 VERILATOR_BENCH := verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -Wno-ZERODLY -Wno-SPECIFYIGN \
                    --timescale 1ns/1ps -DFUNCTIONAL -j 4
 
-build/one_engine/Vlce_tb_one_engine: $(shell cat rtl/files.f) $(BENCH_PACKAGES) tests/lce_tb_one_engine.sv
+build/one_engine/Vlce_tb_one_engine: $(shell cat rtl/files.f) tb/lce_sram_model.sv $(BENCH_PACKAGES) tests/lce_tb_one_engine.sv
 	$(VERILATOR_BENCH) --top-module lce_tb_one_engine -Mdir build/one_engine -o Vlce_tb_one_engine \
 	    -f rtl/files.f $(KIT_MODELS) $(BENCH_PACKAGES) tests/lce_tb_one_engine.sv > build/one_engine.log 2>&1 || { tail -20 build/one_engine.log; exit 1; }
 

@@ -51,6 +51,7 @@
   "bench": {
     "top": "lce_tb",
     "files": [
+      "tb/lce_macro_pins_pkg.sv",
       "tb/lce_bench_if.sv",
       "tb/lce_tb_pkg.sv",
       "tb/lce_bench_pkg.sv",

@@ -23,8 +23,11 @@ lib = "build/kit/lib/sg13g2_stdcell_typ_1p20V_25C.lib"
 name = "fast_1p32V_m40C"
 lib = "build/kit/lib/sg13g2_stdcell_fast_1p32V_m40C.lib"
 
+# The project's model of the SRAM records its pins for the testbench's macro selection checks, in
+# every run on the RTL, the netlists and the mutants, without the bench reaching into the design.
 [[macro]]
 name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+model = "tb/lce_sram_model.sv"
 
 # VIEWS
 # The layout is made with the kit's own technology and cell LEF files, whose

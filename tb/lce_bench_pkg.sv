@@ -2,70 +2,8 @@
 
 package lce_bench_pkg;
   import lce_tb_pkg::*;
+  import lce_macro_pins_pkg::*;
 
-  // MACRO PINS
-  // A probe bound into every SRAM macro copies the pins here at each rising A_CLK edge, and the bench reads them
-  // once a cycle. Roles 0 to 5 are the line store (3 * bank + word lane), 6 to 13 the rate buffers
-  // (6 + 4 * lane + 2 * half + part). The role comes from the instance path, which the netlists keep as one
-  // escaped name.
-  localparam int MACROS = 14;
-  localparam int STORE_MACROS = 6;
-  localparam int RATE_MACROS = 8;
-  localparam int MACRO_WORDS = 512;
-
-  typedef struct {
-    bit         clocked;
-    logic       select;
-    logic       write;
-    logic       read;
-    logic [8:0] address;
-  } macro_pins_t;
-
-  macro_pins_t macro_pins[MACROS];
-  int          macro_probes[MACROS] = '{default: 0};
-  string       macro_strays[$];
-
-  function automatic bit path_has(string path, string part);
-    for (int i = 0; i + part.len() <= path.len(); i++)
-      if (path.substr(i, i + part.len() - 1) == part)
-        return 1;
-    return 0;
-  endfunction
-
-  function automatic string macro_name(int role);
-    if (role < STORE_MACROS)
-      return $sformatf("line store bank %s W%0d", (role / 3 == 0) ? "A" : "B", role % 3);
-    role -= STORE_MACROS;
-    return $sformatf("rate buffer %0d half %0d part %0d", role / 4, (role / 2) % 2, role % 2);
-  endfunction
-
-  function automatic int macro_role(string path);
-    for (int bank = 0; bank < 2; bank++)
-      for (int word = 0; word < 3; word++)
-        if (path_has(path, $sformatf("u_line_store.u_bank_%s_w%0d.", (bank == 0) ? "a" : "b", word))) begin
-          macro_probes[3 * bank + word]++;
-          return 3 * bank + word;
-        end
-    for (int lane = 0; lane < 2; lane++)
-      for (int half = 0; half < 2; half++)
-        for (int part = 0; part < 2; part++)
-          if (path_has(path, $sformatf("u_rate_buffer_%0d.g_half[%0d].g_part[%0d].", lane, half, part))) begin
-            macro_probes[STORE_MACROS + 4 * lane + 2 * half + part]++;
-            return STORE_MACROS + 4 * lane + 2 * half + part;
-          end
-    macro_strays.push_back(path);
-    return -1;
-  endfunction
-
-  function automatic void macro_sample(int role, logic select, logic write, logic read, logic [8:0] address);
-    if (role < 0)
-      return;
-    macro_pins[role].clocked = 1;
-    macro_pins[role].select = select;
-    macro_pins[role].write = write;
-    macro_pins[role].read = read;
-    macro_pins[role].address = address;
-  endfunction
 
   class lce_bench;
 
@@ -592,7 +530,7 @@ package lce_bench_pkg;
       macros_armed = 1;
     endfunction
 
-    // Called at each falling pix_clk edge, after every probe has sampled its rising edge.
+    // Called at each falling pix_clk edge, after every SRAM model has sampled its rising edge.
     function void macro_cycle();
       bit writes[MACROS];
       bit reads[MACROS];
@@ -701,15 +639,15 @@ package lce_bench_pkg;
       end
     endfunction
 
-    // A probe that is missing or has no role would leave macros unwatched.
+    // An SRAM model that is missing or has no role would leave macros unwatched.
     function void macro_final_checks();
       int unread = 0;
       checks[GROUP_MACROS]++;
       for (int role = 0; role < MACROS; role++)
-        if (macro_probes[role] != 1)
-          fail(GROUP_MACROS, $sformatf("%0d probes on %s", macro_probes[role], macro_name(role)));
+        if (macro_models[role] != 1)
+          fail(GROUP_MACROS, $sformatf("%0d SRAM models on %s", macro_models[role], macro_name(role)));
       foreach (macro_strays[i])
-        fail(GROUP_MACROS, $sformatf("no macro role for the probe at %s", macro_strays[i]));
+        fail(GROUP_MACROS, $sformatf("no macro role for the SRAM model at %s", macro_strays[i]));
       if (macro_accesses == 0)
         fail(GROUP_MACROS, "no macro clock edge was seen");
       if (!macros_armed)

@@ -152,30 +152,3 @@ module lce_harness
   end
 
 endmodule
-
-// The macro inputs come from falling-edge registers, so they are stable at the rising edge.
-module lce_macro_probe (
-  input logic       clock,
-  input logic       select,
-  input logic       write,
-  input logic       read,
-  input logic [8:0] address
-);
-
-  int role;
-
-  initial
-    role = lce_bench_pkg::macro_role($sformatf("%m"));
-
-  always @(posedge clock)
-    lce_bench_pkg::macro_sample(role, select, write, read, address);
-
-endmodule
-
-bind RM_IHPSG13_1P_512x64_c2_bm_bist lce_macro_probe macro_probe (
-  .clock   (A_CLK),
-  .select  (A_MEN),
-  .write   (A_WEN),
-  .read    (A_REN),
-  .address (A_ADDR)
-);
