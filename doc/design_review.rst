@@ -175,3 +175,82 @@ keeps about 0.5 ns; the 256-bit CRC-32 step is about 4 ns; port budgets leave
 at least 1.7 ns; Metal5 over a column has about 1,400 free tracks against at
 most 140 needed. Scan chain order, the reset bypass, clock gates and shift
 clocks showed no fault.
+
+Closure review
+--------------
+
+A third round read the signed-off result of runs r3 and s2 as a hand-off, and
+a review of the macro selection change (C6) followed it. Runs r4 and s3 are
+described in runs/.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 6 30 30
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - C1
+     - The outline was fixed at RTL freeze but was not among the
+       specification's limits, and the cell ceiling still stood at twice the
+       105,000-cell estimate, which the first synthesis (70,472) replaced.
+     - medium
+     - The locked limits hold the die area from 5,940,000 to 5,944,500 um2 and
+       a ceiling of 141,000 cells. The plan records 70,472 cells as the
+       planned size.
+     - Sign-off's goals, size and lock checks (run s3).
+   * - C2
+     - CI judged the routed layout with a 650-line script of the project's
+       own that traced wires, supply pins and constraint lookups again, a
+       copy of checks that the sign-off command makes.
+     - medium
+     - CI runs the command's sdc, constrained, exceptions, corners, macros,
+       placement, grid, routing, antenna, parasitics and slack checks on the
+       layout that it routed. The script and its fault entry are removed.
+     - CI on a clean clone, 29 min 41 s.
+   * - C3
+     - The flow extracted every corner at nominal RC, while sign-off times
+       the slow corner at 1.12 and the fast corner at 0.88 times the
+       capacitance, so repair aimed at figures that sign-off does not judge.
+     - medium
+     - The detailed-route, ECO and finish stages, the clock report and the
+       views read one extraction per corner with sign-off's spread.
+     - Run record r4, table of the flow's slack against sign-off's.
+   * - C4
+     - The flow went from detailed routing to fill with no post-route repair
+       stage, though the hand-off lists ECO scripts.
+     - medium
+     - ECO stage on the routed database: timing in both modes at the sign-off
+       corners, repair to +50 ps setup and +20 ps hold, placement and routing
+       of what changed, rule and antenna checks, a list of every change.
+     - Run r4 (no change needed) and a trial on the r3 layout at +80 ps hold
+       (1,685 buffers, routed clean).
+   * - C5
+     - The specification let the first statistics snapshot after a
+       register-side reset appear anywhere from about 10 to 17 apb_clk cycles,
+       so a change of that behaviour (control mutant 104) passed every test.
+     - low
+     - The interface specification and the model give edge 16 or 17, the
+       read windows around it and the apb_pslverr window after that reset.
+     - Bench runs ``test=resets`` and ``test=reset_access``.
+   * - C6
+     - No rule said when a macro may be selected. The RTL read the line store
+       on a frame's first line and past the line above, and read the shorter
+       rate-buffer lane past its own words, data that nothing took. Control
+       mutants 96, 101 and 105 added such reads and survived.
+     - medium
+     - The plan states the macro selection rule. The line store reads only
+       where the line above is used, and each lane has its own read request.
+     - Macro pin monitor in every bench run, on the RTL and both netlists.
+   * - C7
+     - Review of C6: the plan placed a frame's first line in bank A, while the
+       bank follows the parity of coded lines across frames; the rule was not
+       limited to functional mode; discarded beats, words dropped by a pixel
+       reset and the pin latencies were not stated.
+     - medium
+     - Plan and interface specification corrected. The RTL change itself
+       showed no fault, and the new request path keeps +0.71 ns at slow.
+     - Macro pin monitor (banks alternate within a frame; a frame's first
+       line may take either).
