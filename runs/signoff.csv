@@ -1,15 +1,15 @@
 name,figure,value
 lce,bench_pixels_per_cycle,8
-lce,cell_area_um2,1.52294e+06
+lce,cell_area_um2,1.51173e+06
 lce,core_area_um2,5.64336e+06
 lce,die_area_um2,5.94223e+06
-lce,excepted_endpoints,1524
+lce,excepted_endpoints,1522
 lce,exceptions,10
-lce,hold_slack_ns,0.060256
+lce,hold_slack_ns,0.055948
 lce,max_delays_ns,47.936
 lce,period_ns,7.936
-lce,power_mw,172.901
-lce,setup_slack_ns,0.398042
-lce,synth_cells,70472
-lce,timed_endpoints,72511
-lce,wire_length_um,5.62645e+06
+lce,power_mw,169.853
+lce,setup_slack_ns,0.360809
+lce,synth_cells,70893
+lce,timed_endpoints,72516
+lce,wire_length_um,5.69715e+06
