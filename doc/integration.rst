@@ -2,7 +2,7 @@ Integration notes
 =================
 
 These notes are for the chip level that places the ``lce`` block. The figures
-come from the layout of run r3 and its sign-off s1.
+come from the release layout (run r4) and its sign-off s3.
 
 Views
 -----
@@ -28,7 +28,10 @@ approved_cells.tcl               script that writes the approved cell subset
 
 CORNER is one of the sign-off corners below. The kit's extraction rules are
 nominal, so each SPEF takes sign-off's spread of the capacitance from one
-extraction.
+extraction. The spread stands in the file's unit line (``*C_UNIT 1.12 PF`` at
+slow, ``0.88 PF`` at fast), as in the sign-off command's own files. OpenSTA
+and the router read it so. A reader that accepts only 1, 10 or 100 there needs
+the values scaled instead.
 
 ================= ============ ============
 Corner            RC           Capacitance
@@ -72,16 +75,16 @@ make it early or late, and each delay takes the side that the timer reads at
 the reference register: the late insertion for the input ``-max`` and output
 ``-min`` delays, the early one for the input ``-min`` and output ``-max``
 delays. A 3.2 ns input budget at slow thus becomes an input delay of
-3.2 + 1.918 = 5.118 ns against ``pix_clk`` at the block's pin. Because the
+3.2 + 2.017 = 5.217 ns against ``pix_clk`` at the block's pin. Because the
 insertion differs by corner, there is one file for each mode and corner, and
-its first lines give the insertion it used. On the layout of run r3:
+its first lines give the insertion it used. On the release layout:
 
 ================= ================= =================
 Corner            pix_clk (ns)      apb_clk (ns)
 ================= ================= =================
-slow_1p08V_125C   1.692 to 1.918    0.601 to 0.685
-typ_1p20V_25C     1.096 to 1.250    0.378 to 0.433
-fast_1p32V_m40C   0.754 to 0.867    0.254 to 0.293
+slow_1p08V_125C   1.782 to 2.017    0.679 to 0.770
+typ_1p20V_25C     1.143 to 1.303    0.426 to 0.486
+fast_1p32V_m40C   0.778 to 0.892    0.284 to 0.326
 ================= ================= =================
 
 Both modes have the same insertion. The port budgets assume that the chip's
@@ -89,14 +92,17 @@ registers facing the block see the clock about this long after the block's
 clock pin, so the chip's tree should allow for it.
 
 Timing of the models against flat timing of the routed layout is compared by
-``make view-correlation``. The model is pessimistic in two places: it gets no
+``make view-correlation``. The model is pessimistic in two places. It gets no
 clock reconvergence credit between a launching register and the reference
-register (up to 92 ps on output hold at slow), and the clock crossing bounds
+register (70 ps on output hold at slow). And the clock crossing bounds
 (``set_max_delay -ignore_clock_latency``) cannot take the block's clock
-insertion out of its clock-to-output arcs. The latter reaches the scan ports,
-which are timed against both clocks, and the model reads ``scan_out`` to an
-``apb_clk`` port delay 1.2 ns tighter than flat timing at slow. The figures
-are in the run record Views: timing models against flat timing.
+insertion out of its clock-to-output arcs. That reaches the scan ports, which
+are timed against both clocks: in the functional model ``scan_out`` against an
+``apb_clk`` port delay reads -0.238 ns at slow, where flat timing of the same
+layout has +0.598 ns. The chip level should time those ports on the netlist
+with its SPEF, or raise the bound on them by the late ``pix_clk`` insertion of
+the corner. The figures are in the run record Views: timing models against
+flat timing.
 
 Outline and pins
 ----------------
@@ -116,23 +122,59 @@ Power
 
 The block's VDD and VSS pins are its TopMetal1 straps, north to south at a
 30 um pitch. TopMetal2 carries nothing in the block and is free for the chip's
-grid, which should drop onto every TopMetal1 strap. Fed over all straps the
-block's own static drop is 0.11% on each rail at 172.9 mW (typical corner,
-workload run), so nearly all of the 3% budget is left for the chip's grid.
+grid, which should drop onto every TopMetal1 strap with TopVia2 arrays. The
+block's own static drop, fed over all straps, is 0.131% on VDD and 0.100%
+on VSS at 169.9 mW (typical corner, workload run of sign-off run s4). The 3%
+budget of each rail is shared between the levels, since their drops add, so
+the chip's grid and package have the rest, about 2.9%.
 
-Clocks, resets and timing
--------------------------
+Clocks and insertion delays
+---------------------------
 
-- Clock insertion delay at the slow corner is about 1.8 ns for pix_clk and
-  0.64 ns for apb_clk (mean at the registers, see SDC of the views). Port
-  budgets are met at the specification's delays with those latencies counted.
-- Each reset must be held low for at least 200 ns (Lodos-LCE interface specification, Resets).
-- Scan shift runs at 25 MHz with test_mode and scan_en high. There are 16
-  chains of up to 765 flops; chain 15 holds the 489 apb_clk flops.
+pix_clk and apb_clk enter on the west edge and each drives its own tree. The
+mean insertion delays at the block's registers are in the SDC of the views
+table above. The chip's registers that face the block's ports should be
+clocked about that long after the block's clock pins, since the port budgets
+count from the block's mean register clock.
 
-Not included
-------------
+Resets
+------
 
-- Metal fill and the density rules: the block has no metal fill, and the
-  density rules are judged after the chip's fill.
-- The kit's optional extra DRC rules were not run on the block.
+pix_rst_n and apb_rst_n are active low, asserted asynchronously and released
+through synchronizers inside the block. Each must be held low for at least
+200 ns (10 apb_clk cycles and 25 pix_clk edges), alone or together
+(Lodos-LCE interface specification, Resets). No port accepts a transfer while
+the logic behind it is in reset.
+
+Scan and test
+-------------
+
+=========== ==================================================================
+Port        Use
+=========== ==================================================================
+test_mode   0 in functional mode; 1 in scan, where it bypasses the reset
+            synchronizers so that the resets come straight from the tester
+scan_en     shift enable of every scan flop, and test enable of the clock gates
+scan_in,    16 chains: 15 of 764 or 765 pix_clk flops, falling-edge flops at
+scan_out    the head of their chain, and one of 489 apb_clk flops (chain 15)
+=========== ==================================================================
+
+Shift runs at 25 MHz with test_mode and scan_en high, both clocks at 40 ns.
+The SRAM macros are not on the chains, and their contents are not kept in
+scan. The chain order is the one written by the scan stitching stage
+(build/lce/scan_chains.txt).
+
+Not run
+-------
+
+- Metal fill and the density rules. The block has no fill, and density is
+  judged after the chip's fill.
+- Capture patterns and ATPG. The chains were shifted in a zero-delay
+  simulation of the routed netlist, and shift timing is signed off in the
+  shift mode, but no fault coverage was computed.
+- Glitch power. Power comes from the zero-delay workload activity.
+- Current density on signal nets. Only the supply nets were checked against
+  the technology LEF's DC limits.
+
+The kit's extra DRC rules were run once on the release layout (run x1 in
+runs/): 862 rules, no marker, in 79 minutes.

@@ -278,4 +278,7 @@ RTL freeze
 The RTL is frozen at commit d19bc19, the last commit that changed rtl/. The
 outline above was derived from it and fixed in the layout settings (run r3).
 Later RTL changes need a reason from a report, a review or a failing test,
-named in their commit.
+named in their commit. One has been made: commit 5faf084 selects a macro only
+for a write or a read whose data is taken (Macro selection above), after the
+frozen RTL was read against that rule. It left the outline as it was (63.2%
+at placement in run r4).

@@ -1,6 +1,43 @@
 Views: timing models against flat timing
 ========================================
 
+Release layout
+--------------
+
+``make views view-correlation`` on the release layout (run r4, the layout that
+sign-off s3 judged) gave the table below. Flat timing there read +0.355 ns
+setup and +0.284 ns hold at slow and +0.058 ns hold at fast.
+
+================= ======= ====== ====== ===== ====== ====== =====
+Corner            Group   Setup         Diff  Hold          Diff
+----------------- ------- ------------- ----- ------------- -----
+\                         model  flat         model  flat
+================= ======= ====== ====== ===== ====== ====== =====
+slow_1p08V_125C   in_*    1.684  1.684  -0    0.277  0.284  -6
+slow_1p08V_125C   out_*   1.135  1.136  -1    0.283  0.352  -70
+slow_1p08V_125C   apb_p*  6.709  6.701  +7    0.322  0.332  -11
+slow_1p08V_125C   scan_*  -0.238 0.598  -836  0.385  0.395  -10
+fast_1p32V_m40C   in_*    3.374  3.371  +3    0.057  0.058  -1
+fast_1p32V_m40C   out_*   2.619  2.616  +3    0.073  0.106  -33
+fast_1p32V_m40C   apb_p*  9.176  9.173  +4    0.092  0.101  -9
+fast_1p32V_m40C   scan_*  1.161  1.159  +2    0.125  0.133  -8
+================= ======= ====== ====== ===== ====== ====== =====
+
+The differences over 20 ps have the causes found on the r3 layout below:
+clock reconvergence credit on output hold (-70 ps at slow, -33 ps at fast),
+and the crossing bound on ``scan_out`` at slow (-836 ps). The latter now reads
+as a violation in the model, -0.238 ns, while flat timing of the same layout
+has +0.598 ns on that group and sign-off passed every slack item. The bound
+(``set_max_delay -ignore_clock_latency`` from ``pix_clk`` registers to the
+``scan_out`` ports timed against ``apb_clk`` in functional mode) cannot take
+the block's own clock insertion out of the model's clock-to-output arc. At the
+chip level the path must be judged on the netlist with its SPEF, or the bound
+on those ports raised by the late ``pix_clk`` insertion at the corner
+(2.017 ns at slow). The view SDC does not yet do that.
+
+First run, on the r3 layout
+---------------------------
+
 We ran ``make views`` and ``make view-correlation`` on a copy of the routed
 layout of run r3 (its ``final.odb``, ``final.def``, ``final.gds`` and
 ``final.v``, with make told to take them as they were). The figures will be
@@ -14,8 +51,8 @@ project's functional SDC, in that order as sign-off does. Flat timing gave
 +0.398 ns setup and +0.187 ns hold at slow and +0.063 ns hold at fast, against
 +0.398, +0.186 and +0.060 in sign-off s2.
 
-Results
--------
+Results on r3
+~~~~~~~~~~~~~
 
 Worst slack of the paths that start at a group's inputs or end at its
 outputs, in ns, and the difference (model minus flat) in ps:
@@ -71,7 +108,7 @@ figures (+0.398 ns setup, +0.187 ns hold), so the port delays carry the
 reference register's timing over to the block's pins.
 
 Changes to the views
---------------------
+~~~~~~~~~~~~~~~~~~~~
 
 The views written before this change counted the SDC's driving cell into every
 input arc, because setting a drive resistance of 0 does not remove a driving
