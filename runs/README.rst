@@ -15,6 +15,10 @@ r2  d19bc19  final, GDS   +0.307  0.000   0.077  4        0     1,523,949 r1_res
 r3  e52ae77  final, GDS   +0.400  0.000   0.067  8        0     1,522,942 r3_outline_and_signoff.rst
 s1  e52ae77  sign-off     +0.398  0.000   0.060  n/a      0     1,522,940 r3_outline_and_signoff.rst
 s2  b886ed5  sign-off     +0.398  0.000   0.060  n/a      0     1,522,940 r3_outline_and_signoff.rst
+r4  69a8d7b  final, GDS   +0.355  0.000   0.064  6        0     1,511,734 r4_closure_review.rst
+x1  69a8d7b  DRC, extra   n/a     n/a     n/a    n/a      0     n/a       r4_closure_review.rst
+s3  f692b6a  sign-off     +0.361  0.000   0.056  n/a      0     1,511,734 r4_closure_review.rst
+s4  24a33e9  release      +0.361  0.000   0.056  n/a      0     1,511,734 r4_closure_review.rst
 === ======== ============ ======= ======= ====== ======== ===== ========= =====================================
 
 s1 is the whole sign-off of r3's layout; its slack and area are the sign-off
@@ -28,3 +32,11 @@ and not a hard limit: the routes there still had free tracks.
 n/r: not recorded. r1's global route log was overwritten by r2 before its
 final overflow was read; it showed an overflow of 125 during incremental
 repair.
+
+x1 is the sign-off command's drc check alone, with the kit's extra rules
+switched on in a copy of the configuration, on r4's GDS (862 rules, no
+marker, 79 minutes). s3 and s4 are ``make signoff`` from fresh clones with
+an empty build folder; both rebuilt r4's layout exactly (same DEF and
+netlist). s3 wrote the record and failed one fault item; s4 is the release
+run (``SIGNOFF_ARGS=--release``).
+

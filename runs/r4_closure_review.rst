@@ -18,6 +18,51 @@ r4 stayed at about 1.3%, so the check rightly passed and the fault did not
 bite. The fault now draws them as sg13g2_buf_16 (about 2.9%), and the faults
 check passed 8 of 8 on the same build. The release run s4 followed.
 
+Release run s4
+--------------
+
+s4 is ``make signoff SIGNOFF_ARGS=--release`` from a fresh clone with an empty
+build folder at commit 24a33e9 (release 1.0). It rebuilt the same layout,
+compared its figures with s3's record, and took 46 minutes. Every own check
+after it passed (scan shift over 16 chains, four-state, floorplan, hold
+buffers, current density, top metal, masters, pins, clock report)::
+
+    PASS  lock         2 of 2 items passed, 0 s
+    N/A   rebuilt      no [[rebuilt]] view is listed
+    N/A   frozen       the configuration freezes nothing
+    PASS  design       14 of 14 items passed, 4 s
+    PASS  size         2 of 2 items passed, 36 s
+    PASS  bench        16 of 16 items passed, 53 s
+    PASS  placement    3 of 3 items passed, 105 s
+    PASS  structure    7 of 7 items passed, 127 s
+    PASS  coverage     3 of 3 items passed, 169 s
+    PASS  antenna      1 of 1 items passed, 216 s
+    PASS  grid         7 of 7 items passed, 282 s
+    PASS  mutants      2 of 2 items passed, 314 s
+    PASS  macros       7 of 7 items passed, 322 s
+    PASS  crossings    6 of 6 items passed, 356 s
+    PASS  equiv        6 of 6 items passed, 402 s
+    PASS  parasitics   3 of 3 items passed, 566 s
+    PASS  electrical   19 of 19 items passed, 568 s
+    PASS  gatesim      24 of 24 items passed, 581 s
+    PASS  slack        42 of 42 items passed, 596 s
+    PASS  corners      17 of 17 items passed, 610 s
+    PASS  exceptions   3 of 3 items passed, 1246 s
+    PASS  constrained  19 of 19 items passed, 1252 s
+    PASS  clocks       16 of 16 items passed, 1253 s
+    PASS  sdc          21 of 21 items passed, 1265 s
+    PASS  power        4 of 4 items passed, 1265 s
+    PASS  routing      6 of 6 items passed, 1376 s
+    PASS  rtl          7 of 7 items passed, 1514 s
+    PASS  ir           2 of 2 items passed, 1662 s
+    PASS  drc          3 of 3 items passed, 2155 s
+    PASS  lvs          10 of 10 items passed, 2176 s
+    N/A   levels       no macro is a hardened block with a gds and no netlist
+    PASS  goals        3 of 3 items passed, 0 s
+    PASS  faults       8 of 8 items passed, 39 s
+    PASS  record       16 of 16 items passed, 0 s
+    SIGNOFF PASS lce: 31 passed; not applicable: frozen, rebuilt, levels
+
 RC corners
 ----------
 

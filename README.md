@@ -10,40 +10,49 @@ a yield-approved subset of the standard cells and fourteen 512x64 SRAMs.
 
 ![Routed layout](doc/images/lce_routed.png)
 
-The block is **signed off**: on the layout of run r3, `make signoff` (run s2)
-gave SIGNOFF PASS, 31 checks passed and 3 not applicable (frozen, rebuilt,
-levels: no ECO, no committed views, no hardened partition), and every one of
-the project's own checks after it passed. The RTL is frozen at commit
-d19bc19. The own checks are described in the Verification notes in doc/.
+**Release 1.0** is commit 24a33e9. From a fresh clone with an empty build
+folder, `make signoff SIGNOFF_ARGS=--release` at that commit (run s4) rebuilt
+the block from RTL to GDS, and the sign-off command's release run gave
+SIGNOFF PASS (31 checks passed; frozen, rebuilt and levels not applicable: no ECO database, no committed views, no hardened partition), with nothing open; every one of the project's own checks after it passed. The run
+before it, s3, wrote runs/signoff.csv. The RTL was frozen at commit d19bc19
+and changed once after it, at 5faf084, to select an SRAM only for a write or
+a read whose data is taken (design review C6). The own checks are described
+in the Verification notes in doc/, and the tools that the flow needs beside
+the `signoff` command in tools/README.rst.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| pix_clk setup, slow 1.08 V 125 C | met at 7.936 ns | +0.398 ns | s2 |
-| hold, slow and fast | met | +0.186 ns slow, +0.060 ns fast | s2 |
-| apb_clk 50 MHz | met | met in every setup and hold item, which cover both clocks | s2 |
-| scan shift 25 MHz | met | +8.63 ns setup, +0.186 ns hold at slow | s2 |
-| Uncertainty, derates | 0.25 ns setup, 50 ps hold, 5% OCV | in both modes' SDC; sdc check 21 of 21 | s2 |
-| Port budgets | in_ 3.2 ns, out_ 4.0 ns, APB 9 ns | constrained 19 of 19, skew at port registers 0.072 ns worst | s2 |
-| Hold buffers | under 2% of cell area | 1.30% (2,175 buffers) | s2 (check-hold-buffers) |
-| Static IR drop | 3% per rail | 0.108% VDD, 0.110% VSS, at 172.9 mW | s2 |
-| Current density | technology LEF DC limits | worst 37.7% of the Metal1 limit | s2 (check-current-density) |
-| Outline | 3:2, 63% starting utilization | core 2,910.24 x 1,939.14 um, die 2,971.68 x 1,999.62 um (5,942,231 um2); 63.0% at placement | r3 |
-| North edge | both buses in bit order within 1.6 mm | 456 pins over 1,532 um | s2 (check-pins) |
-| Signals Metal1 to Metal5, TopMetal2 empty | | routing check 0 nets above Metal5; no TopMetal2 shape | s2 (routing, check-top-metal) |
-| DRC, LVS | clean, no waiver | 0 and 0 (590 rules; extra rules off, see below) | s2 |
-| Approved cells | no removed cell in netlist or GDS | every master approved | s2 (check-masters) |
-| Cells | planned 70,472 at NUM_ENGINES = 2 (first synthesis, replacing the 105,000 estimate); ceiling 141,000 | 70,472 synthesized | s2 |
-| Throughput | at least 7.5 pixels a cycle | 8.000 (bench run workload) | s2 |
-| Coverage, mutants | 90% lines and branches | 100% lines, 99.7% branches; mutants 30 of 30, control 16 of 20 | s2 |
+| pix_clk setup, slow 1.08 V 125 C | met at 7.936 ns | +0.361 ns | s4 |
+| hold, slow and fast | met | +0.272 ns slow, +0.056 ns fast | s4 |
+| apb_clk 50 MHz | met | met in every setup and hold item, which cover both clocks | s4 |
+| scan shift 25 MHz | met | +5.895 ns setup, +0.056 ns hold (fast) | s4 |
+| Uncertainty, derates | 0.25 ns setup, 50 ps hold, 5% OCV | in both modes' SDC; sdc check 21 of 21 | s4 |
+| Port budgets | in_ 3.2 ns, out_ 4.0 ns, APB 9 ns | constrained 19 of 19, skew at port registers 0.075 ns worst | s4 |
+| Hold buffers | under 2% of cell area | 0.59% (973 buffers) | s4 (check-hold-buffers) |
+| Static IR drop | 3% per rail | 0.131% VDD, 0.100% VSS, at 169.9 mW | s4 |
+| Current density | technology LEF DC limits | worst 39.8% of the Metal1 limit | s4 (check-current-density) |
+| Outline | 3:2, 63% starting utilization, fixed at RTL freeze | die 2,971.68 x 1,999.62 um (5,942,231 um2, the specification's goal); 63.2% at placement | s4 (goals, check-floorplan) |
+| North edge | both buses in bit order within 1.6 mm | 456 pins over 1,532 um | s4 (check-pins) |
+| Signals Metal1 to Metal5, TopMetal2 empty | | routing check passed; no TopMetal2 shape | s4 (routing, check-top-metal) |
+| DRC, LVS | clean, no waiver | 0 and 0 (590 rules); with the extra rules 862 rules, 0 markers | s4, x1 |
+| Approved cells | no removed cell in netlist or GDS | every master approved | s4 (check-masters) |
+| Cells | planned 70,472 at NUM_ENGINES = 2 (first synthesis); ceiling 141,000 | 70,893 synthesized | s4 |
+| Throughput | at least 7.5 pixels a cycle | 8.000 (bench run workload) | s4 |
+| Coverage, mutants | 90% lines and branches; 85% and 70% of mutants | 100% lines, 99.7% branches; mutants 30 of 30, control 20 of 20 | s4 |
 
-Runs r1 to r3, s1 and s2 are described in runs/, where the run table gives
-the commit of each. r3, s1 and s2 come from the layout of commit e52ae77 on
-the frozen RTL, and s1 and s2 gave the same figures. The DRC of s2 ran the
-kit's standard rule deck in full. It left out the optional extra rules, which
-run on a single core and which the sign-off command's release run also leaves
-out at this size, and the density rules, which are judged after metal fill
-(the block has none, and the chip level fills). The SRAM macros are black
-boxes to DRC and LVS.
+Open or not run, with the reasons in the documents named:
+
+- The functional timing model reads the `scan_out` ports against `apb_clk` at
+  -0.238 ns at slow, where flat timing has +0.598 ns, because a crossing bound
+  cannot take the block's clock insertion out of the model's arcs (run record
+  Views: timing models against flat timing). Time those ports on the netlist
+  with its SPEF at the chip level.
+- Metal fill and the density rules, capture patterns and ATPG, glitch power
+  and current density on signal nets were not run (Integration notes, Not
+  run).
+- Recovery after a long out_ready stall is slow (Verification notes).
+
+Runs are described in runs/, where the run table gives the commit of each.
 
 ## Layout of the repository
 
@@ -76,7 +85,9 @@ make ci         # the test command (.ci/run calls it): model tests; sign-off's
                 # sign-off's constraint, layout and timing checks on the
                 # routed layout; equivalence of the routed netlist
 make views      # hand-off views in build/lce/views: GDS, abstract LEF, Liberty
-                # and SPEF for each corner, netlist, DEF, SDC
+                # per mode and SPEF per corner, self-contained SDC per mode and
+                # corner, netlist, DEF, pin order, approved-list script
+make view-correlation  # timing models against flat timing at slow and fast
 make signoff    # GDS and views, the whole sign-off, then the project's own checks
 ```
 
