@@ -81,6 +81,22 @@ BENCH_RUNS := workload resets reset_access reset_min backpressure widths back_to
 VERILATOR_BENCH := verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -Wno-ZERODLY -Wno-SPECIFYIGN \
                    --timescale 1ns/1ps -DFUNCTIONAL -j 4
 
+# The two-engine bench outside sign-off. BENCH_RUNS=edges picks one run and
+# BENCH_DIR moves the build. A failed run shows its first errors.
+BENCH_DIR ?= build/bench
+
+$(BENCH_DIR)/Vlce_tb: $(shell cat rtl/files.f) tb/lce_sram_model.sv $(BENCH_PACKAGES) tb/lce_tb.sv
+	$(VERILATOR_BENCH) --top-module lce_tb -Mdir $(BENCH_DIR) -o Vlce_tb \
+	    -f rtl/files.f $(KIT_MODELS) $(BENCH_PACKAGES) tb/lce_tb.sv > $(BENCH_DIR).log 2>&1 || { tail -20 $(BENCH_DIR).log; exit 1; }
+
+bench: $(BENCH_DIR)/Vlce_tb
+	@for run in $(BENCH_RUNS); do \
+	    $(BENCH_DIR)/Vlce_tb +test=$$run +wmin=128 +period_ns=7.936 > $(BENCH_DIR)/$$run.log 2>&1; \
+	    result=$$(grep -E '^BENCH (PASS|FAIL)' $(BENCH_DIR)/$$run.log | tail -1); \
+	    echo "$$run: $${result:-no verdict}"; \
+	    [ "$$result" = "BENCH PASS" ] || { grep -m 5 ' ERROR ' $(BENCH_DIR)/$$run.log; failed=1; }; \
+	done; [ -z "$$failed" ]
+
 build/one_engine/Vlce_tb_one_engine: $(shell cat rtl/files.f) tb/lce_sram_model.sv $(BENCH_PACKAGES) tests/lce_tb_one_engine.sv
 	$(VERILATOR_BENCH) --top-module lce_tb_one_engine -Mdir build/one_engine -o Vlce_tb_one_engine \
 	    -f rtl/files.f $(KIT_MODELS) $(BENCH_PACKAGES) tests/lce_tb_one_engine.sv > build/one_engine.log 2>&1 || { tail -20 build/one_engine.log; exit 1; }

@@ -148,3 +148,12 @@ name = "merger_reading_no_reset"
 patch = "tests/faults/merger_reading_no_reset.patch"
 command = "make four-state"
 says = "FOUR STATE FAIL"
+
+# Every packet stays correct with the bank parity restarting at each frame, so only the bench's line store
+# checks catch it. The edges run has frames of odd height.
+[[fault]]
+name = "line_store_parity_per_frame"
+patch = "tests/faults/line_store_parity_per_frame.patch"
+command = "make bench BENCH_RUNS=edges"
+says = "which belongs in bank"
+

@@ -496,25 +496,22 @@ package lce_bench_pkg;
     // MACRO SELECTION
     typedef struct {
       int sequence_number;
-      bit first;
       int column;
       int above_beats;
     } store_access_t;
 
     store_access_t store_expected[$];
-    int            store_line = -1;
-    int            store_bank = 0;
     bit            rate_unread[RATE_MACROS][MACRO_WORDS];
     bit            macros_armed = 0;
     longint        macro_accesses = 0;
 
-    // Every coded beat writes its column into one bank and reads the other bank at the same address where the line
-    // above reaches that column. The bank alternates from line to line. The RTL keeps alternating across frames,
-    // which the ports cannot tell from a return to bank A, so a frame's first line may take either bank.
+    // Every coded beat writes its column into bank n mod 2, where n is the sequence number of its line, and reads the
+    // other bank at the same address where the line above reaches that column. The sequence restarts at pix_rst_n
+    // alone, not at in_sof, and discarded beats start no line, so a frame starts in bank B when an odd number of
+    // coded lines came before it.
     function void expect_store_access(int sequence_number);
       store_access_t access;
       access.sequence_number = sequence_number;
-      access.first = model.line_first;
       access.column = model.beat_column;
       access.above_beats = model.above_beats;
       store_expected.push_back(access);
@@ -522,7 +519,6 @@ package lce_bench_pkg;
 
     function void macro_reset();
       store_expected.delete();
-      store_line = -1;
       foreach (rate_unread[macro, word])
         rate_unread[macro][word] = 0;
       for (int role = 0; role < MACROS; role++)
@@ -572,6 +568,7 @@ package lce_bench_pkg;
 
     function void store_cycle(bit writes[MACROS], bit reads[MACROS], int address[MACROS]);
       store_access_t access;
+      int            bank;
       bit            written = 0;
 
       for (int role = 0; role < STORE_MACROS; role++)
@@ -589,19 +586,14 @@ package lce_bench_pkg;
       end
 
       access = store_expected.pop_front();
-      if (access.sequence_number != store_line) begin
-        if (access.first)
-          store_bank = writes[0] ? 0 : 1;
-        else if (store_line >= 0)
-          store_bank = 1 - store_bank;
-        store_line = access.sequence_number;
-      end
+      bank = access.sequence_number % 2;
       for (int role = 0; role < STORE_MACROS; role++) begin
-        bit own_bank = (role / 3 == store_bank);
+        bit own_bank = (role / 3 == bank);
         bit read_due = !own_bank && access.column < access.above_beats;
         if (writes[role] != own_bank || (own_bank && address[role] != access.column))
-          fail(GROUP_MACROS, $sformatf("%s: write %0d at %0d for beat %0d of a line in bank %s", macro_name(role),
-                                       writes[role], address[role], access.column, (store_bank == 0) ? "A" : "B"));
+          fail(GROUP_MACROS, $sformatf("%s: write %0d at %0d for beat %0d of line %0d since reset, which belongs in bank %s",
+                                       macro_name(role), writes[role], address[role], access.column,
+                                       access.sequence_number, (bank == 0) ? "A" : "B"));
         if (reads[role] && own_bank)
           fail(GROUP_MACROS, $sformatf("%s read in the cycle that writes it", macro_name(role)));
         else if (reads[role] && !read_due && access.above_beats == 0)
