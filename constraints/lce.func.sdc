@@ -32,21 +32,6 @@ set_input_delay {*}$apb_outside -min 0.0 $apb_inputs
 set_output_delay {*}$apb_outside -max 9.0 $apb_outputs
 set_output_delay {*}$apb_outside -min 0.0 $apb_outputs
 
-# SCAN
-# Chains are stitched per clock domain after placement, so each scan port is
-# timed against both clocks, at a quarter of each period. Every line adds its
-# delay, so that sourcing the file again after the tree keeps both.
-set scan_inputs [get_ports {scan_en scan_in[*]}]
-set scan_outputs [get_ports {scan_out[*]}]
-set_input_delay {*}$pix_outside -max 1.984 -add_delay $scan_inputs
-set_input_delay {*}$pix_outside -min 0.0 -add_delay $scan_inputs
-set_output_delay {*}$pix_outside -max 1.984 -add_delay $scan_outputs
-set_output_delay {*}$pix_outside -min 0.0 -add_delay $scan_outputs
-set_input_delay {*}$apb_outside -max 5.0 -add_delay $scan_inputs
-set_input_delay {*}$apb_outside -min 0.0 -add_delay $scan_inputs
-set_output_delay {*}$apb_outside -max 5.0 -add_delay $scan_outputs
-set_output_delay {*}$apb_outside -min 0.0 -add_delay $scan_outputs
-
 # RESETS
 # pix_rst_n and apb_rst_n assert asynchronously and reach only the reset
 # synchronizers here, so they get no port delay. Their paths are bounded to one

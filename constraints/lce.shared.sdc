@@ -22,6 +22,25 @@ source /opt/signoff/sdc.tcl
 set pix_outside [at_mean_arrival pix_clk]
 set apb_outside [at_mean_arrival apb_clk]
 
+# SCAN
+# Each chain holds the flops of one clock, so its ports are timed against that
+# clock alone, at a quarter of its period. scan_en reaches both domains and is
+# timed against both clocks. Its lines add their delay, so that sourcing the
+# file again after the tree keeps both.
+source [file join [file dirname [info script]] lce.scan_chains.tcl]
+dict for {clock chains} $scan_chains_of_clock {
+    set outside [at_mean_arrival $clock]
+    set quarter [expr {[get_property [get_clocks $clock] period] / 4.0}]
+    set chain_inputs [get_ports [lmap chain $chains { format {scan_in[%d]} $chain }]]
+    set chain_outputs [get_ports [lmap chain $chains { format {scan_out[%d]} $chain }]]
+    set_input_delay {*}$outside -max $quarter $chain_inputs
+    set_input_delay {*}$outside -min 0.0 $chain_inputs
+    set_output_delay {*}$outside -max $quarter $chain_outputs
+    set_output_delay {*}$outside -min 0.0 $chain_outputs
+    set_input_delay {*}$outside -max $quarter -add_delay [get_ports scan_en]
+    set_input_delay {*}$outside -min 0.0 -add_delay [get_ports scan_en]
+}
+
 # CLOCK CROSSINGS
 # pix_clk and apb_clk are asynchronous. Every path between them ends in a
 # synchronizer or in data that a toggle handshake holds stable for at least two

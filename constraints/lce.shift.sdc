@@ -27,16 +27,3 @@ set_input_delay {*}$apb_outside -max 10.0 $apb_inputs
 set_input_delay {*}$apb_outside -min 0.0 $apb_inputs
 set_output_delay {*}$apb_outside -max 10.0 $apb_outputs
 set_output_delay {*}$apb_outside -min 0.0 $apb_outputs
-
-# SCAN
-# Chains are stitched per clock domain after placement, so each scan port is
-# timed against both clocks. Every line adds its delay, so that sourcing the
-# file again after the tree keeps both.
-set scan_inputs [get_ports {scan_en scan_in[*]}]
-set scan_outputs [get_ports {scan_out[*]}]
-foreach outside [list $pix_outside $apb_outside] {
-    set_input_delay {*}$outside -max 10.0 -add_delay $scan_inputs
-    set_input_delay {*}$outside -min 0.0 -add_delay $scan_inputs
-    set_output_delay {*}$outside -max 10.0 -add_delay $scan_outputs
-    set_output_delay {*}$outside -min 0.0 -add_delay $scan_outputs
-}

@@ -147,6 +147,24 @@ dict for {clock count} $chain_counts {
     }
 }
 
+# STATED CHAINS
+# The constraints time each chain's scan ports against one clock, so the chains
+# must be the ones they state.
+source [file join [file dirname $func_sdc] lce.scan_chains.tcl]
+set built [dict create]
+set index 0
+foreach entry $chains {
+    dict lappend built [lindex $entry 0] $index
+    incr index
+}
+foreach clock [lsort -unique [concat [dict keys $built] [dict keys $scan_chains_of_clock]]] {
+    set have [expr {[dict exists $built $clock] ? [dict get $built $clock] : {}}]
+    set stated [expr {[dict exists $scan_chains_of_clock $clock] ? [dict get $scan_chains_of_clock $clock] : {}}]
+    if {[lsort -integer $have] ne [lsort -integer $stated]} {
+        flow_fail "$clock chains are {$have}, the constraints state {$stated}"
+    }
+}
+
 # SCAN OUTPUTS
 # The RTL ties the scan outputs low. Their drivers go, with whatever fed only them.
 proc remove_unloaded {inst} {

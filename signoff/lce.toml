@@ -157,3 +157,11 @@ patch = "tests/faults/line_store_parity_per_frame.patch"
 command = "make bench BENCH_RUNS=edges"
 says = "which belongs in bank"
 
+# LAYOUT STAGES
+# The stitching stage stops when its chains differ from those that the constraints state.
+[[fault]]
+name = "scan_chains_against_constraints"
+build = "sed -i 's/pix_clk {0 1 /pix_clk {1 /; s/apb_clk {15}/apb_clk {0 15}/' constraints/lce.scan_chains.tcl"
+needs = ["build/lce/6_global_place.odb"]
+command = "make -o build/lce/6_global_place.odb build/lce/7_scan_stitch.odb"
+says = "the constraints state"
