@@ -25,7 +25,7 @@ SYNTH_SDC := constraints/lce.func.sdc
 EQCHECK_DIR := build/synth/eqcheck
 
 # SYNTHESIS
-build/synth/lce.v: $(RTL_FILES) $(SYNTH_SDC) constraints/lce.shared.sdc tools/synth.tcl build/kit/approved.txt
+build/synth/lce.v: $(RTL_FILES) $(SYNTH_SDC) constraints/lce.shared.sdc constraints/lce.scan_chains.tcl tools/synth.tcl build/kit/approved.txt
 	mkdir -p build/synth $(EQCHECK_DIR)/in
 	rm -rf $(EQCHECK_DIR)/in/stages
 	$(GATESYN) tools/synth.tcl top lce_top sources "$(RTL_FILES)" parameters "NUM_ENGINES=$(NUM_ENGINES)" \
@@ -58,7 +58,7 @@ equivalence: $(EQCHECK_DIR)/pass
 # its own, so a change reruns only the stages after it.
 LAYOUT_DIR ?= build/lce
 LAYOUT_COMMON := flow/common.tcl flow/settings.tcl flow/rc.tcl
-LAYOUT_SDC := constraints/lce.func.sdc constraints/lce.shift.sdc constraints/lce.shared.sdc
+LAYOUT_SDC := constraints/lce.func.sdc constraints/lce.shift.sdc constraints/lce.shared.sdc constraints/lce.scan_chains.tcl
 define layout_stage
 mkdir -p $(LAYOUT_DIR)/reports
 LAYOUT_DIR=$(LAYOUT_DIR) $(LAYPNR) -no_splash -threads $(LAYOUT_THREADS) -exit flow/$(1).tcl > $(LAYOUT_DIR)/$(1).log 2>&1 || { tail -30 $(LAYOUT_DIR)/$(1).log; exit 1; }
@@ -76,7 +76,7 @@ $(LAYOUT_DIR)/5_power_grid.odb: $(LAYOUT_DIR)/4_scan_swap.odb flow/power_grid.tc
 	$(call layout_stage,power_grid)
 $(LAYOUT_DIR)/6_global_place.odb: $(LAYOUT_DIR)/5_power_grid.odb flow/global_place.tcl $(LAYOUT_SDC) $(LAYOUT_COMMON)
 	$(call layout_stage,global_place)
-$(LAYOUT_DIR)/7_scan_stitch.odb: $(LAYOUT_DIR)/6_global_place.odb flow/scan_stitch.tcl $(LAYOUT_COMMON)
+$(LAYOUT_DIR)/7_scan_stitch.odb: $(LAYOUT_DIR)/6_global_place.odb flow/scan_stitch.tcl constraints/lce.scan_chains.tcl $(LAYOUT_COMMON)
 	$(call layout_stage,scan_stitch)
 $(LAYOUT_DIR)/placed.odb $(LAYOUT_DIR)/placed.def &: $(LAYOUT_DIR)/7_scan_stitch.odb flow/detail_place.tcl $(LAYOUT_SDC) $(LAYOUT_COMMON)
 	$(call layout_stage,detail_place)
@@ -143,22 +143,26 @@ $(LAYOUT_DIR)/views/lce.gds: $(LAYOUT_DIR)/final.gds
 	mkdir -p $(LAYOUT_DIR)/views
 	cp $< $@
 
-# Slack of each port group in the functional timing view against flat timing of the routed layout,
-# at the slow and the fast corner. A report: it fails only on a session that fails or a group
-# without paths.
-CORRELATION_CORNERS := slow_1p08V_125C fast_1p32V_m40C
+# Slack of each port group in each mode's timing view against flat timing of the routed layout, at
+# every corner. Flat and model timing of each mode and corner run in sessions of their own, one after
+# another. A report: it fails on a missing file, a failed session or a group without paths, and never
+# on a difference.
 CORRELATION_DIR := $(LAYOUT_DIR)/view_correlation
-view-correlation: $(foreach corner,$(CORRELATION_CORNERS),$(LAYOUT_DIR)/views/lce_func_$(corner).lib) \
-                  scripts/view_correlation.tcl scripts/view_wrapper.tcl
+view-correlation: $(VIEW_FILES) scripts/view_correlation.tcl scripts/view_wrapper.tcl
+	rm -rf $(CORRELATION_DIR)
 	mkdir -p $(CORRELATION_DIR)
-	for corner in $(CORRELATION_CORNERS); do \
-	    for role in flat model; do \
-	        CORRELATION_ROLE=$$role LAYOUT_DIR=$(LAYOUT_DIR) VIEW_CORNER=$$corner $(LAYPNR) -no_splash \
-	            -threads $(LAYOUT_THREADS) -exit scripts/view_correlation.tcl > $(CORRELATION_DIR)/$${role}_$$corner.log 2>&1 \
-	            || { tail -30 $(CORRELATION_DIR)/$${role}_$$corner.log; exit 1; }; \
+	for mode in $(VIEW_MODES); do \
+	    for corner in $(VIEW_CORNERS); do \
+	        for role in flat model; do \
+	            log=$(CORRELATION_DIR)/$${role}_$${mode}_$$corner.log; \
+	            CORRELATION_ROLE=$$role CORRELATION_DIR=$(CORRELATION_DIR) LAYOUT_DIR=$(LAYOUT_DIR) VIEW_MODE=$$mode \
+	                VIEW_CORNER=$$corner $(LAYPNR) -no_splash -threads $(LAYOUT_THREADS) -exit scripts/view_correlation.tcl \
+	                > $$log 2>&1 || { tail -30 $$log; exit 1; }; \
+	            grep '^stage correlation_' $$log || { echo "$$log has no closing line"; exit 1; }; \
+	        done; \
 	    done; \
 	done
-	CORRELATION_ROLE=table LAYOUT_DIR=$(LAYOUT_DIR) tclsh scripts/view_correlation.tcl > $(CORRELATION_DIR)/table.txt; \
-	    status=$$?; cat $(CORRELATION_DIR)/table.txt; exit $$status
+	CORRELATION_ROLE=table CORRELATION_DIR=$(CORRELATION_DIR) LAYOUT_DIR=$(LAYOUT_DIR) tclsh scripts/view_correlation.tcl \
+	    > $(CORRELATION_DIR)/table.txt; status=$$?; cat $(CORRELATION_DIR)/table.txt; exit $$status
 
 include tools/sim.mk
