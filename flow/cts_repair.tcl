@@ -23,7 +23,7 @@ report_slack "setup"
 
 # HOLD
 # Buffers only, since the approved subset has no delay cells.
-repair_timing -hold -hold_margin $hold_slack_margin
+repair_timing -hold -hold_margin $cts_hold_margin
 report_slack "hold"
 report_hold_buffers
 

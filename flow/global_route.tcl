@@ -32,7 +32,7 @@ report_slack "global route"
 global_route -start_incremental
 repair_design
 repair_timing -setup
-repair_timing -hold -hold_margin $hold_slack_margin
+repair_timing -hold -hold_margin $global_route_hold_margin
 detailed_placement
 if {[catch {global_route -end_incremental -congestion_report_file $congestion_report} message]} {
     flow_fail "incremental global route: $message"

@@ -155,10 +155,17 @@ set cts_buffers      {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set cts_root_buffer  sg13g2_buf_16
 set cts_cluster_size 8              ;# Liberty fanout limit of 8
 # Without a bound the tree builder spends skew on timing. The bound keeps the tree balanced, so that
-# registers on port paths stay near the mean clock arrival.
-set cts_max_skew     0.15
-# Hold into the SRAMs needs margin at the fast corner.
-set hold_slack_margin 0.1
+# registers on port paths stay near the mean clock arrival. Hold buffers go mostly where one gated
+# branch is clocked later than the branch that feeds it: at 150 ps such skew reached 224 ps at the fast
+# corner in run r5 and took 3,679 buffers. At 100 ps the tree's own skew fell from 114 to 84 ps and
+# run r7 took 1,639.
+set cts_max_skew     0.10
+# Hold is repaired 100 ps clear of zero behind the tree, because the global
+# routes took the worst fast-corner hold 50 to 94 ps lower in runs r4 and r5.
+# At global route the margin covers only the move to extracted wires (36 to
+# 61 ps in the same runs), and the ECO stage repairs what still misses.
+set cts_hold_margin 0.1
+set global_route_hold_margin 0.05
 
 # ROUTING
 # A crowded Metal2 slows detailed routing most, so it keeps the largest reserve.
