@@ -90,8 +90,11 @@ Macro selection
     carry chain data and the macro contents are not kept.
 
     * Line store: every coded beat (not a discarded one) writes its column of
-      the current line into bank A or B of all three word lanes, by the parity
-      of the coded lines since the pixel-side reset, counted across frames. In
+      the current line into bank n mod 2 of all three word lanes (bank A for
+      0), where n numbers the coded lines from 0 at the first coded line after
+      pix_rst_n is released. n does not restart at in_sof or when coding is
+      disabled, so a frame starts in bank B when an odd number of coded lines
+      came before it. In
       the same cycle and at the same address the other bank is read, only
       where the line above is used: not on the first line of a frame, and only
       for columns within the line above. Each word is read at most once. The
@@ -222,10 +225,25 @@ Scan
 ~~~~
 
 Every flop is a scan flop (sg13g2_sdfrbp_2 or sdfrbpq_2 after the swap). The
-16 chains are stitched by location after global placement and balanced. The
-apb_clk flops have a chain of their own. Falling-edge flops stand at the head
-of their chain, since the approved list has no lockup latch. No chain ends on
-a synchronizer's first stage.
+16 chains are stitched by location after global placement and balanced. Each
+chain holds the flops of one clock, and each clock has chains in proportion to
+its flops:
+
+======== ======= ======================================
+Chains   Clock   Flops
+======== ======= ======================================
+0 to 14  pix_clk 764 or 765 each
+15       apb_clk 489
+======== ======= ======================================
+
+Falling-edge flops stand at the head of their chain, since the approved list
+has no lockup latch. No chain ends on a synchronizer's first stage.
+
+The constraints hold the same assignment. scan_in[k] and scan_out[k] are timed
+against the clock of chain k alone, at a quarter of its period, in both modes,
+and scan_en against both clocks. The scan stitching stage stops when the
+chains it builds differ from the assignment, so the constraints and the layout
+cannot drift apart.
 
 Slice engine pipeline
 ---------------------
@@ -263,6 +281,55 @@ Six valid bits come on top, 2,303 registers in all with one lane and 2,716 with
 two. In a synthesis of the engine alone, built for speed, the loop came to about
 3.3 ns at the slow corner (estimate with wire loads from the cell count, no
 layout).
+
+Power grid
+----------
+
+The core has Metal1 rails under a ring on Metal5 and TopMetal1. TopMetal1
+straps, 5 um wide at a 30 um pitch, run north to south over the whole core
+and are the block's supply pins. They cross the turned macros' Metal4 supply
+stripes, which run east to west, and a via stack from Metal4 to TopMetal1
+joins the two at each crossing. Over each macro, Metal5 straps (2 um wide,
+98.28 um pitch for each net) run east to west and tie the TopMetal1 straps
+together. TopMetal2 carries nothing.
+
+The grid stage reports 1,474 of the 12,376 crossings without a stack. The
+macro's abstract is not the cause. It has no shapes on Metal5, TopMetal1 or
+any cut layer, and its Metal4 obstructions keep 0.26 um from every supply
+stripe, over the Metal4 spacing of 0.24 um. The stacks are blocked by the
+grid's own Metal5 straps, since a stack needs a Metal5 landing:
+
+* 810 crossings lie under a Metal5 strap of the other net or closer to one
+  than the Metal5 spacing, so a landing would short to it or break spacing.
+* 536 lie under or 0.08 um beside a Metal5 strap of their own net. At every
+  one of them the strap's own via array to TopMetal1 already stands.
+* 128 are in column 6, where a VDD TopMetal1 strap overlaps the inner ends
+  of the short VDD! stripes by only 0.045 um (the PDN-0110 warnings).
+
+Every supply pin of every macro is still reached. Each of the fourteen
+macros has a stack on the stripes below, and the stripes without one are
+joined to the others of their pin inside the macro, in Metal1 to Metal4 of
+its layout (the abstract gives each stripe as a port of its own). VDD! and
+VDDARRAY! are separate nets in the macro and meet only in the grid.
+
+========== ======================= ========================= ===============
+Pin        Stripes with a stack    Stripes with a stack,     Worst static
+           of all, each macro      all 14 macros             drop (run s4)
+========== ======================= ========================= ===============
+VDD!       59 of 68                826 of 952                41 uV
+VDDARRAY!  56 of 64                784 of 896                26 uV
+VSS!       62 of 68                868 of 952                45 uV
+========== ======================= ========================= ===============
+
+Sign-off's static analysis gives one voltage for each supply pin of each
+instance, the macros' VDD!, VDDARRAY! and VSS! included, taken at one point
+of the pin. VDDARRAY! is analysed as part of VDD. The worst drops at the
+macro pins are at u_line_store.u_bank_a_w0 (VDD!, VDDARRAY!) and
+u_line_store.u_bank_a_w2 (VSS!), against 1.57 mV on VDD and 1.20 mV on VSS
+at standard cells, the block's worst. The split of a macro's current between
+VDD! and VDDARRAY! is not known to the analysis, and the drop along a pin's
+stripes inside the macro is not analysed. The counts are those of layout r4;
+the grid is built before placement and is the same in every later layout.
 
 Levels and flat timing
 ----------------------
