@@ -180,6 +180,9 @@ set antenna_rounds   3
 # 4 ps in hold, so setup is held 50 ps and hold 20 ps clear of zero, on top of the SDC's uncertainty.
 set eco_setup_margin [setting ECO_SETUP_MARGIN 0.05]
 set eco_hold_margin  [setting ECO_HOLD_MARGIN 0.02]
+# Smallest drive of a buffer or inverter on a tie net into a macro: half the resistance of the buf_2
+# that reached 0.63 ns.
+set tied_macro_drive {buf 4 inv 4}
 set eco_slew_margin  0
 set eco_cap_margin   0
 
