@@ -254,3 +254,73 @@ described in runs/.
        showed no fault, and the new request path keeps +0.71 ns at slow.
      - Macro pin monitor (banks alternate within a frame; a frame's first
        line may take either).
+
+Release review
+--------------
+
+A fourth round read release 1.0 as a chip team loading its views would, with
+the runs of that release. Items 1 to 4 came from it, and item 5 was found
+while the layout was rebuilt for item 1. The runs are described in runs/.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 6 30 30
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 1
+     - The functional timing model read ``scan_out`` against ``apb_clk`` at
+       -0.238 ns at slow where flat timing had +0.598 ns. Every scan port was
+       timed against both clocks, so the scan outputs of the 15 pix_clk
+       chains made paths to apb_clk that only the crossing bound covered, and
+       the bound cannot take the clock insertion out of the model's arcs.
+     - medium
+     - scan_in[k] and scan_out[k] are timed against the clock of chain k
+       alone in both modes, and scan_en against both. The assignment stands
+       once in the constraints and in the plan, and the scan stitching stage
+       stops when its chains differ from it. No false path was added.
+     - View correlation on layout r8 (scan group within 7 ps in every mode
+       and corner); fault ``scan_chains_against_constraints``; sign-off runs
+       s5 and s6.
+   * - 2
+     - The views were correlated for the functional mode at slow and fast
+       only, so the shift model and the typical corner went unchecked.
+     - low
+     - ``make view-correlation`` times both modes at all three corners and
+       lists every difference over 20 ps with both sides' worst paths.
+     - View correlation on layout r8: one difference over 20 ps, out_* hold
+       at slow (26 ps, model pessimistic, no reconvergence credit).
+   * - 3
+     - The macro monitor let a frame's first line take either line store
+       bank, so an RTL whose bank parity restarts at each frame passed every
+       run. Its packets are correct, but it breaks the plan's rule.
+     - low
+     - The monitor holds every line to bank n mod 2, with n counted from the
+       pixel-side reset across frames, in RTL, netlist and mutant runs.
+     - Fault ``line_store_parity_per_frame`` (the edges run fails); bench and
+       gate-level runs of s5 and s6.
+   * - 4
+     - The grid stage reports 1,474 blocked via stacks over the SRAMs and
+       stripe counts below the totals, and nothing said whether every macro
+       supply pin is still reached or what drop the macros see.
+     - low
+     - The plan's power grid section gives the cause (the grid's own Metal5
+       straps), that every supply pin of every macro is reached, and the
+       worst static drop at the macro pins from sign-off's per-pin voltages.
+     - Sign-off's grid, macros and ir checks.
+   * - 5
+     - With the new scan constraints the layout came out with 3,679 hold
+       buffers (2.19%, over the 2% budget), because the tree clocked some
+       gated branches up to 224 ps after the branches that feed them. The
+       rebuilt layout then broke the macros' slew limit on three tied A_BM
+       pins (0.63 ns against 0.595 ns), which the flow's timer does not see
+       because it treats constant nets as ideal.
+     - medium
+     - Tree skew bound of 100 ps in place of 150 (1,639 buffers, 0.97%). The
+       ECO stage gives every buffer or inverter of a tie tree that drives a
+       macro pin at least the drive of buf_4 or inv_4.
+     - Runs r5 to r8; hold-buffer check and sign-off's electrical check in
+       s5 and s6.
