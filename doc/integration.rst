@@ -75,16 +75,16 @@ make it early or late, and each delay takes the side that the timer reads at
 the reference register: the late insertion for the input ``-max`` and output
 ``-min`` delays, the early one for the input ``-min`` and output ``-max``
 delays. A 3.2 ns input budget at slow thus becomes an input delay of
-3.2 + 2.017 = 5.217 ns against ``pix_clk`` at the block's pin. Because the
+3.2 + 2.006 = 5.206 ns against ``pix_clk`` at the block's pin. Because the
 insertion differs by corner, there is one file for each mode and corner, and
 its first lines give the insertion it used. On the release layout:
 
 ================= ================= =================
 Corner            pix_clk (ns)      apb_clk (ns)
 ================= ================= =================
-slow_1p08V_125C   1.782 to 2.017    0.679 to 0.770
-typ_1p20V_25C     1.143 to 1.303    0.426 to 0.486
-fast_1p32V_m40C   0.778 to 0.892    0.284 to 0.326
+slow_1p08V_125C   1.770 to 2.006    0.654 to 0.744
+typ_1p20V_25C     1.146 to 1.307    0.410 to 0.469
+fast_1p32V_m40C   0.787 to 0.904    0.272 to 0.313
 ================= ================= =================
 
 Both modes have the same insertion. The port budgets assume that the chip's
@@ -92,17 +92,16 @@ registers facing the block see the clock about this long after the block's
 clock pin, so the chip's tree should allow for it.
 
 Timing of the models against flat timing of the routed layout is compared by
-``make view-correlation``. The model is pessimistic in two places. It gets no
-clock reconvergence credit between a launching register and the reference
-register (70 ps on output hold at slow). And the clock crossing bounds
-(``set_max_delay -ignore_clock_latency``) cannot take the block's clock
-insertion out of its clock-to-output arcs. That reaches the scan ports, which
-are timed against both clocks: in the functional model ``scan_out`` against an
-``apb_clk`` port delay reads -0.238 ns at slow, where flat timing of the same
-layout has +0.598 ns. The chip level should time those ports on the netlist
-with its SPEF, or raise the bound on them by the late ``pix_clk`` insertion of
-the corner. The figures are in the run record Views: timing models against
-flat timing.
+``make view-correlation``, for both modes at all three corners. Every port
+group agrees within 20 ps except output hold on ``out_*``, where the model is
+pessimistic by 21 ps at slow and 39 ps at typical (13 ps at fast). The flat
+check captures against the reference register, whose clock path shares its
+first buffers with the launching register, and gets that common path back as
+clock reconvergence credit. The model captures at the block's clock pin and
+has no common path to credit. The scan ports are timed against the clock of
+their own chain (Scan and test below), so no scan path depends on a clock
+crossing bound, and the scan group agrees within 10 ps in both modes. The
+figures are in the run record Views: timing models against flat timing.
 
 Outline and pins
 ----------------
@@ -160,6 +159,11 @@ scan_out    the head of their chain, and one of 489 apb_clk flops (chain 15)
 =========== ==================================================================
 
 Shift runs at 25 MHz with test_mode and scan_en high, both clocks at 40 ns.
+Chains 0 to 14 are clocked by pix_clk and chain 15 by apb_clk, so scan_in[k]
+and scan_out[k] are timed against the clock of chain k alone, at a quarter of
+its period, in both modes. scan_en reaches both domains and is timed against
+both clocks. The chip's scan controller should drive and sample each chain in
+the domain of its clock.
 The SRAM macros are not on the chains, and their contents are not kept in
 scan. The chain order is the one written by the scan stitching stage
 (build/lce/scan_chains.txt).

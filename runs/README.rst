@@ -19,6 +19,11 @@ r4  69a8d7b  final, GDS   +0.355  0.000   0.064  6        0     1,511,734 r4_clo
 x1  69a8d7b  DRC, extra   n/a     n/a     n/a    n/a      0     n/a       r4_closure_review.rst
 s3  f692b6a  sign-off     +0.361  0.000   0.056  n/a      0     1,511,734 r4_closure_review.rst
 s4  24a33e9  release      +0.361  0.000   0.056  n/a      0     1,511,734 r4_closure_review.rst
+r5  a0a00d0  final        +0.338  0.000   0.039  10       0     1,544,161 r5_release_1_1.rst
+r6  a0a00d0  final        +0.344  0.000   0.039  7        0     1,543,550 r5_release_1_1.rst
+r7  0c7d0e7  final, GDS   +0.234  0.000   0.059  13       0     1,541,160 r5_release_1_1.rst
+r8  86a18af  final, GDS   +0.233  0.000   0.059  13       0     1,544,386 r5_release_1_1.rst
+s5  318f4e6  sign-off     +0.256  0.000   0.081  n/a      0     1,544,390 r5_release_1_1.rst
 === ======== ============ ======= ======= ====== ======== ===== ========= =====================================
 
 s1 is the whole sign-off of r3's layout; its slack and area are the sign-off

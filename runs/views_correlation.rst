@@ -1,8 +1,92 @@
 Views: timing models against flat timing
 ========================================
 
-Release layout
---------------
+Release 1.1 layout
+------------------
+
+``make views view-correlation`` on layout r8, the layout that sign-off runs
+s5 and s6 rebuilt and judged, timed both modes at all three corners. Worst
+slack of the paths that start at a group's inputs or end at its outputs, in
+ns, and the difference (model minus flat) in ps:
+
+================= ======= ====== ====== ===== ====== ====== =====
+Functional        Group   Setup         Diff  Hold          Diff
+----------------- ------- ------------- ----- ------------- -----
+\                         model  flat         model  flat
+================= ======= ====== ====== ===== ====== ====== =====
+slow_1p08V_125C   in_*    1.778  1.766  +12   0.291  0.301  -10
+slow_1p08V_125C   out_*   0.851  0.840  +11   0.209  0.230  -21
+slow_1p08V_125C   apb_p*  7.282  7.273  +9    0.314  0.325  -11
+slow_1p08V_125C   scan_*  0.426  0.414  +12   0.309  0.320  -11
+typ_1p20V_25C     in_*    2.827  2.817  +10   0.156  0.164  -8
+typ_1p20V_25C     out_*   1.915  1.906  +9    0.097  0.136  -39
+typ_1p20V_25C     apb_p*  8.627  8.619  +8    0.169  0.178  -10
+typ_1p20V_25C     scan_*  0.938  0.928  +10   0.169  0.179  -10
+fast_1p32V_m40C   in_*    3.414  3.404  +9    0.071  0.079  -8
+fast_1p32V_m40C   out_*   2.526  2.517  +9    0.042  0.055  -13
+fast_1p32V_m40C   apb_p*  9.402  9.394  +8    0.084  0.093  -9
+fast_1p32V_m40C   scan_*  1.211  1.202  +10   0.083  0.093  -9
+================= ======= ====== ====== ===== ====== ====== =====
+
+================= ======= ====== ====== ===== ====== ====== =====
+Shift             Group   Setup         Diff  Hold          Diff
+----------------- ------- ------------- ----- ------------- -----
+\                         model  flat         model  flat
+================= ======= ====== ====== ===== ====== ====== =====
+slow_1p08V_125C   in_*    27.042 27.030 +12   0.291  0.301  -10
+slow_1p08V_125C   out_*   26.915 26.904 +11   0.210  0.230  -21
+slow_1p08V_125C   apb_p*  26.282 26.273 +9    0.314  0.325  -11
+slow_1p08V_125C   scan_*  8.442  8.430  +12   0.309  0.320  -11
+typ_1p20V_25C     in_*    28.091 28.081 +10   0.156  0.164  -8
+typ_1p20V_25C     out_*   27.979 27.970 +9    0.097  0.137  -39
+typ_1p20V_25C     apb_p*  27.627 27.619 +8    0.169  0.178  -10
+typ_1p20V_25C     scan_*  8.954  8.944  +10   0.169  0.179  -10
+fast_1p32V_m40C   in_*    28.678 28.668 +9    0.071  0.079  -8
+fast_1p32V_m40C   out_*   28.590 28.581 +9    0.042  0.055  -13
+fast_1p32V_m40C   apb_p*  28.402 28.394 +8    0.084  0.093  -9
+fast_1p32V_m40C   scan_*  9.227  9.218  +10   0.083  0.093  -9
+================= ======= ====== ====== ===== ====== ====== =====
+
+The scan group now agrees within 12 ps in both modes at every corner. In
+release 1.0 it read -836 ps in the functional model at slow, from the
+``pix_clk`` chains' ``scan_out`` ports timed against ``apb_clk`` through the
+crossing bound. Those ports are now timed against ``pix_clk`` alone, so no
+scan path depends on a crossing bound, and the worst scan setup path on both
+sides is ``scan_in[13]`` into a falling-edge register at the head of its
+chain.
+
+Setup is 8 to 12 ps optimistic in the model in every group, within the 20 ps
+allowed. The only differences over 20 ps are on output hold, in both modes,
+and the model is the pessimistic side:
+
+================= ========= ======== ======= ====================================
+Corner            Model     Flat     Diff    Worst paths
+================= ========= ======== ======= ====================================
+slow_1p08V_125C   0.209     0.230    -21     ``out_data[94]`` on both sides
+typ_1p20V_25C     0.097     0.136    -39     model ``out_data[94]``, flat
+                                             ``out_data[67]``
+================= ========= ======== ======= ====================================
+
+The flat check captures against the reference register, whose clock path
+shares its first buffers with the launching merger register, and gets that
+common path back as clock reconvergence credit. The model captures at the
+block's clock pin and has no common path. On ``out_data[94]`` the credit is
+33 ps at slow::
+
+     -0.0325    2.0249   clock reconvergence pessimism
+                0.2302   slack (MET)
+
+and 89 ps at typical, where flat timing gives that port +0.176 ns against the
+model's +0.097 ns; without the credit the flat figure would be 10 ps under
+the model's. At typical the flat group's worst path is another output,
+``out_data[67]`` (credit 21 ps), so the group difference is smaller than on
+the single port.
+
+The sessions took 8 to 16 s each for flat timing and under a second for the
+models (make view-correlation, 74 s in all).
+
+Release 1.0 layout
+------------------
 
 ``make views view-correlation`` on the release layout (run r4, the layout that
 sign-off s3 judged) gave the table below. Flat timing there read +0.355 ns
