@@ -314,7 +314,7 @@ VDDARRAY! are separate nets in the macro and meet only in the grid.
 
 ========== ======================= ========================= ===============
 Pin        Stripes with a stack    Stripes with a stack,     Worst static
-           of all, each macro      all 14 macros             drop (run s4)
+           of all, each macro      all 14 macros             drop (run s5)
 ========== ======================= ========================= ===============
 VDD!       59 of 68                826 of 952                41 uV
 VDDARRAY!  56 of 64                784 of 896                26 uV
@@ -325,11 +325,12 @@ Sign-off's static analysis gives one voltage for each supply pin of each
 instance, the macros' VDD!, VDDARRAY! and VSS! included, taken at one point
 of the pin. VDDARRAY! is analysed as part of VDD. The worst drops at the
 macro pins are at u_line_store.u_bank_a_w0 (VDD!, VDDARRAY!) and
-u_line_store.u_bank_a_w2 (VSS!), against 1.57 mV on VDD and 1.20 mV on VSS
+u_line_store.u_bank_a_w2 (VSS!), against 1.60 mV on VDD and 1.41 mV on VSS
 at standard cells, the block's worst. The split of a macro's current between
 VDD! and VDDARRAY! is not known to the analysis, and the drop along a pin's
-stripes inside the macro is not analysed. The counts are those of layout r4;
-the grid is built before placement and is the same in every later layout.
+stripes inside the macro is not analysed. The counts are those of layouts r4
+and r8, whose grid stage reports the same stacks, since the grid is built
+before placement.
 
 Levels and flat timing
 ----------------------

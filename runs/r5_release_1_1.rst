@@ -80,3 +80,77 @@ r8  86a18af  +0.233  +0.059 1,639 (0.97%) 13       1,544,386
 Slack is the flow's own, in ns, with sign-off's corners and RC spread;
 overflow counts gcell edges over the adjusted capacity after global route.
 r6 ran with the global-route margin of 0c7d0e7 and the skew bound of a0a00d0.
+
+Sign-off (s5, s6)
+-----------------
+
+s5 is ``make signoff SIGNOFF_ARGS=--record`` from a fresh clone at 318f4e6
+with an empty build folder. It rebuilt layout r8 exactly (same DEF and
+netlist), gave SIGNOFF PASS with 30 checks passed, wrote runs/signoff.csv,
+and every own check after it passed, in 53 minutes. The two new faults were
+caught::
+
+   scan_chains_against_constraints | the command exited with 2 and printed 'the constraints state'
+   line_store_parity_per_frame     | the command exited with 2 and printed 'which belongs in bank'
+
+s6 is the release run, ``make signoff SIGNOFF_ARGS=--release`` from a fresh
+clone at @RELEASE@, on the same layout (@S6RESULT@).
+
+============================ ============== ==============
+Figure                       Release 1.0    Release 1.1
+                             (s4, r4)       (s5, r8)
+============================ ============== ==============
+Recovery, func slow          +0.791         +0.256
+Setup, func slow             +0.361         +0.330
+Hold, func slow              +0.272         +0.285
+Hold, fast (both modes)      +0.056         +0.081
+Setup, shift slow            +8.612         +8.435
+Recovery, shift slow         +5.896         +5.247
+Port skew, pix_clk, func     0.066          0.061
+Hold buffers                 973 (0.59%)    1,639 (0.97%)
+Standard-cell area (um2)     1,511,734      1,544,390
+Power (mW)                   169.9          175.4
+IR drop VDD / VSS            0.131 / 0.100% 0.133 / 0.117%
+Current density, Metal1      39.8%          40.2%
+Faults                       8 of 8         10 of 10
+============================ ============== ==============
+
+Slack in ns, port skew at slow. The worst setup-side item of release 1.1 is
+the recovery check from the pixel-side reset synchronizer into a
+falling-edge enable flop of the line store, on the same path as in release
+1.0 (+0.791 ns there). The move with the new tree was not traced further. The
+data paths keep +0.330 ns.
+
+Views
+-----
+
+The run record Views: timing models against flat timing gives the tables on
+r8. Before and after, for the groups that moved most:
+
+======================= ============== ==============
+Group, check            Release 1.0    Release 1.1
+                        model - flat   model - flat
+======================= ============== ==============
+scan_*, setup, func slow -836 ps       +12 ps
+out_*, hold, slow        -70 ps        -21 ps
+out_*, hold, typical     not run       -39 ps
+out_*, hold, fast        -33 ps        -13 ps
+any group, shift mode    not run       -39 to +12 ps
+======================= ============== ==============
+
+The layout pictures in doc/images are ``make picture`` output of r8
+(scripts/layout_picture.tcl at a width of 800, and scripts/congestion_map.py).
+
+Extra DRC rules (x2)
+--------------------
+
+The layout changed, so the sign-off command's drc check ran once more with
+the kit's extra rules switched on in a copy of the configuration, on r8's
+GDS: @X2RESULT@.
+
+Not checked
+-----------
+
+- The 250 ps skew bound was tried at 4 threads only, so its count is not one
+  the flow would repeat at 8.
+- Capture patterns, ATPG, fill and glitch power, as in release 1.0.
