@@ -282,7 +282,7 @@ while the layout was rebuilt for item 1. The runs are described in runs/.
        alone in both modes, and scan_en against both. The assignment stands
        once in the constraints and in the plan, and the scan stitching stage
        stops when its chains differ from it. No false path was added.
-     - View correlation on layout r8 (scan group within 7 ps in every mode
+     - View correlation on layout r8 (scan group within 12 ps in every mode
        and corner); fault ``scan_chains_against_constraints``; sign-off runs
        s5 and s6.
    * - 2
@@ -291,8 +291,9 @@ while the layout was rebuilt for item 1. The runs are described in runs/.
      - low
      - ``make view-correlation`` times both modes at all three corners and
        lists every difference over 20 ps with both sides' worst paths.
-     - View correlation on layout r8: one difference over 20 ps, out_* hold
-       at slow (26 ps, model pessimistic, no reconvergence credit).
+     - View correlation on layout r8: the only differences over 20 ps are
+       out_* hold at slow (21 ps) and typical (39 ps) in both modes, with
+       the model pessimistic (no reconvergence credit).
    * - 3
      - The macro monitor let a frame's first line take either line store
        bank, so an RTL whose bank parity restarts at each frame passed every

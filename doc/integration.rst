@@ -100,7 +100,7 @@ first buffers with the launching register, and gets that common path back as
 clock reconvergence credit. The model captures at the block's clock pin and
 has no common path to credit. The scan ports are timed against the clock of
 their own chain (Scan and test below), so no scan path depends on a clock
-crossing bound, and the scan group agrees within 10 ps in both modes. The
+crossing bound, and the scan group agrees within 12 ps in both modes. The
 figures are in the run record Views: timing models against flat timing.
 
 Outline and pins

@@ -348,7 +348,8 @@ Line store banks
     Line n is written to bank ``n mod 2`` and line n - 1 is read from the other
     bank, beat j's read in the same cycle as its write. The two never meet on
     one bank. Here n counts the coded lines since the pixel-side reset, across
-    frames, so a frame's first line may fall in either bank.
+    frames, so a frame's first line is in bank B whenever an odd number of
+    coded lines came before it.
 
 Rate buffer halves
     Line n (counted as for the line store) goes to half ``n mod 2`` of each
