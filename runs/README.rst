@@ -24,6 +24,8 @@ r6  a0a00d0  final        +0.344  0.000   0.039  7        0     1,543,550 r5_rel
 r7  0c7d0e7  final, GDS   +0.234  0.000   0.059  13       0     1,541,160 r5_release_1_1.rst
 r8  86a18af  final, GDS   +0.233  0.000   0.059  13       0     1,544,386 r5_release_1_1.rst
 s5  318f4e6  sign-off     +0.256  0.000   0.081  n/a      0     1,544,390 r5_release_1_1.rst
+x2  86a18af  DRC, extra   n/a     n/a     n/a    n/a      0     n/a       r5_release_1_1.rst
+s6  3c4b7b1  release      +0.256  0.000   0.081  n/a      0     1,544,390 r5_release_1_1.rst
 === ======== ============ ======= ======= ====== ======== ===== ========= =====================================
 
 s1 is the whole sign-off of r3's layout; its slack and area are the sign-off
@@ -45,3 +47,6 @@ an empty build folder; both rebuilt r4's layout exactly (same DEF and
 netlist). s3 wrote the record and failed one fault item; s4 is the release
 run (``SIGNOFF_ARGS=--release``).
 
+x2 repeats x1 on r8's GDS, which s5 and s6 rebuilt exactly. s5 wrote the
+record and s6 is the release run, both from fresh clones with an empty build
+folder. r5 to r8 were run in the working folder.

@@ -94,7 +94,7 @@ caught::
    line_store_parity_per_frame     | the command exited with 2 and printed 'which belongs in bank'
 
 s6 is the release run, ``make signoff SIGNOFF_ARGS=--release`` from a fresh
-clone at @RELEASE@, on the same layout (@S6RESULT@).
+clone at 3c4b7b1, on the same layout (SIGNOFF PASS with 31 checks passed, lock included, and frozen, rebuilt and levels not applicable; the record check passed 16 of 16 against s5, every own check passed, and the DEF and netlist were those of r8, in 49 minutes).
 
 ============================ ============== ==============
 Figure                       Release 1.0    Release 1.1
@@ -146,7 +146,7 @@ Extra DRC rules (x2)
 
 The layout changed, so the sign-off command's drc check ran once more with
 the kit's extra rules switched on in a copy of the configuration, on r8's
-GDS: @X2RESULT@.
+GDS: 862 rules ran with no marker, in 86 minutes.
 
 Not checked
 -----------
