@@ -93,12 +93,16 @@ $(LAYOUT_DIR)/12_eco.odb: $(LAYOUT_DIR)/11_detail_route.odb flow/eco.tcl $(LAYOU
 $(LAYOUT_DIR)/final.odb $(LAYOUT_DIR)/final.def $(LAYOUT_DIR)/final.v &: $(LAYOUT_DIR)/12_eco.odb flow/finish.tcl $(LAYOUT_SDC) $(LAYOUT_COMMON)
 	$(call layout_stage,finish)
 
-.PHONY: route-estimate clock-report
+.PHONY: route-estimate clock-report hold-classes
 route-estimate: $(LAYOUT_DIR)/placed.odb
 	$(call layout_stage,route_estimate)
 clock-report: $(LAYOUT_DIR)/final.odb scripts/clock_report.tcl
 	STAGE=8_cts LAYOUT_DIR=$(LAYOUT_DIR) $(LAYPNR) -no_splash -threads $(LAYOUT_THREADS) -exit scripts/clock_report.tcl > $(LAYOUT_DIR)/clock_report_cts.log 2>&1 || { tail -30 $(LAYOUT_DIR)/clock_report_cts.log; exit 1; }
 	STAGE=final PARASITICS=extracted LAYOUT_DIR=$(LAYOUT_DIR) $(LAYPNR) -no_splash -threads $(LAYOUT_THREADS) -exit scripts/clock_report.tcl > $(LAYOUT_DIR)/clock_report_final.log 2>&1 || { tail -30 $(LAYOUT_DIR)/clock_report_final.log; exit 1; }
+
+hold-classes: $(LAYOUT_DIR)/final.odb scripts/hold_buffer_classes.tcl
+	STAGE=final LAYOUT_DIR=$(LAYOUT_DIR) $(LAYPNR) -no_splash -threads $(LAYOUT_THREADS) -exit scripts/hold_buffer_classes.tcl > $(LAYOUT_DIR)/hold_classes_final.log 2>&1 || { tail -30 $(LAYOUT_DIR)/hold_classes_final.log; exit 1; }
+	sed -n '/^Hold buffers of/,/^An endpoint/p' $(LAYOUT_DIR)/reports/hold_classes_final.rpt
 
 # EQUIVALENCE, RTL AGAINST THE ROUTED NETLIST
 # Same job as for synthesis, on the netlist after scan stitching, the tree, repair and antenna diodes.
