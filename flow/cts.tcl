@@ -5,11 +5,238 @@ read_libraries $timing_corners
 read_timing_constraints
 set_routing_layers -signal $min_signal_layer-$max_signal_layer
 estimate_parasitics -placement
+set block [ord::get_db_block]
+set core [$block getCoreArea]
 
-# CLOCK TREES
-clock_tree_synthesis -buf_list $cts_buffers -root_buf $cts_root_buffer \
-    -sink_clustering_size $cts_cluster_size -max_skew $cts_max_skew
+proc place_clock_cell {name master x y} {
+    set inst [odb::dbInst_create [ord::get_db_block] [[ord::get_db] findMaster $master] $name]
+    if {$inst eq "NULL"} { flow_fail "can't make $name" }
+    set width [[$inst getMaster] getWidth]
+    set height [[$inst getMaster] getHeight]
+    $inst setLocation [expr {int($x - $width / 2)}] [expr {int($y - $height / 2)}]
+    $inst setPlacementStatus PLACED
+    return $inst
+}
+
+# A net takes its driver's name and a suffix, since a netlist can't hold a wire and an instance of
+# one name.
+proc new_net {name} {
+    set net [odb::dbNet_create [ord::get_db_block] ${name}_clock]
+    if {$net eq "NULL"} { flow_fail "can't make net $name" }
+    $net setSigType CLOCK
+    return $net
+}
+
+proc connect {inst pin net} {
+    set iterm [$inst findITerm $pin]
+    if {$iterm eq "NULL"} { flow_fail "[$inst getName] has no pin $pin" }
+    $iterm disconnect
+    $iterm connect $net
+}
+
+proc center {iterms} {
+    set sum_x 0.0
+    set sum_y 0.0
+    foreach iterm $iterms {
+        lassign [$iterm getAvgXY] found x y
+        if {!$found} { lassign [[$iterm getInst] getLocation] x y }
+        set sum_x [expr {$sum_x + $x}]
+        set sum_y [expr {$sum_y + $y}]
+    }
+    set count [llength $iterms]
+    return [list [expr {$sum_x / $count}] [expr {$sum_y / $count}]]
+}
+
+proc iterm_x {iterm} {
+    lassign [$iterm getAvgXY] found x y
+    if {!$found} { lassign [[$iterm getInst] getLocation] x y }
+    return $x
+}
+
+# STRIPS
+# The SRAM columns cut the core into strips of logic. Each space between two columns that is wider
+# than clock_strip_min_space gets a strip, which reaches halfway across the macros on either side
+# and up through the north band. Narrow spaces go with their neighbours.
+set column_spans {}
+foreach inst [sram_instances] {
+    set box [$inst getBBox]
+    dict set column_spans [$box xMin] [$box xMax]
+}
+set columns [lsort -integer -index 0 [lmap {west east} $column_spans { list $west $east }]]
+set spaces {}
+for {set index 0} {$index < [llength $columns] - 1} {incr index} {
+    set west [lindex $columns $index 1]
+    set east [lindex $columns [expr {$index + 1}] 0]
+    if {$east - $west >= [dbu $clock_strip_min_space]} { lappend spaces [list $west $east] }
+}
+if {[llength $spaces] < 2} { flow_fail "found [llength $spaces] clock strips between the SRAM columns" }
+set bounds [list [$core xMin]]
+for {set index 0} {$index < [llength $spaces] - 1} {incr index} {
+    lappend bounds [expr {([lindex $spaces $index 1] + [lindex $spaces [expr {$index + 1}] 0]) / 2}]
+}
+lappend bounds [$core xMax]
+set strip_count [llength $spaces]
+proc strip_of {x} {
+    for {set strip 0} {$strip < $::strip_count} {incr strip} {
+        if {$x < [lindex $::bounds [expr {$strip + 1}]]} { return $strip }
+    }
+    return [expr {$::strip_count - 1}]
+}
+
+# PIX_CLK SINKS
+# The port drives every sink before the tree. The falling-edge registers hang on one inverter
+# that synthesis shares across the die, which is split into one copy a strip below.
+set pix_net [[$block findBTerm pix_clk] getNet]
+set sram_clock_pins {}
+set inverters {}
+for {set strip 0} {$strip < $strip_count} {incr strip} {
+    set strip_sinks($strip) {}
+    set strip_early($strip) {}
+}
+foreach iterm [$pix_net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if {[[$inst getMaster] isBlock]} {
+        lappend sram_clock_pins $iterm
+    } elseif {[string match sg13g2_inv_* $master]} {
+        lappend inverters $inst
+    } else {
+        lappend strip_sinks([strip_of [iterm_x $iterm]]) $iterm
+    }
+}
+if {[llength $sram_clock_pins] != [llength [sram_instances]]} {
+    flow_fail "pix_clk reaches [llength $sram_clock_pins] SRAM clock pins of [llength [sram_instances]]"
+}
+
+# FALLING-EDGE COPIES
+set falling_nets {}
+foreach inverter $inverters {
+    set output [lindex [lmap iterm [$inverter getITerms] { if {[$iterm isOutputSignal]} { set iterm } else continue }] 0]
+    for {set strip 0} {$strip < $strip_count} {incr strip} { set loads($strip) {} }
+    foreach iterm [[$output getNet] getITerms] {
+        if {[$iterm isInputSignal]} { lappend loads([strip_of [iterm_x $iterm]]) $iterm }
+    }
+    for {set strip 0} {$strip < $strip_count} {incr strip} {
+        if {![llength $loads($strip)]} continue
+        lassign [center $loads($strip)] x y
+        set copy [place_clock_cell clk_fall_$strip [[$inverter getMaster] getName] $x $y]
+        set net [new_net clk_fall_$strip]
+        connect $copy Y $net
+        foreach iterm $loads($strip) { connect [$iterm getInst] [[$iterm getMTerm] getName] $net }
+        lappend strip_sinks($strip) [$copy findITerm A]
+        lappend falling_nets $net
+    }
+    set old_net [$output getNet]
+    odb::dbInst_destroy $inverter
+    odb::dbNet_destroy $old_net
+}
+
+# TRUNK
+# Root at the port, one buffer at the middle of the north band's south edge, one branch buffer for
+# each group of strips west, middle and east of it, and a tap at the centre of each strip's sinks.
+# Every strip is four trunk cells from the port.
+set port_box [[lindex [[$block findBTerm pix_clk] getBPins] 0] getBBox]
+set trunk_y [expr {[lindex [lsort -integer [lmap inst [sram_instances] { [$inst getBBox] yMax }]] end] + [dbu $clock_trunk_offset]}]
+set middle_x [expr {([$core xMin] + [$core xMax]) / 2}]
+set root [place_clock_cell clk_root $clock_trunk_cell [expr {[$core xMin] + [dbu 5]}] [$port_box yMin]]
+connect $root A $pix_net
+set root_net [new_net clk_root]
+connect $root X $root_net
+set middle [place_clock_cell clk_trunk $clock_trunk_cell $middle_x $trunk_y]
+connect $middle A $root_net
+set middle_net [new_net clk_trunk]
+connect $middle X $middle_net
+set trunk_nets [list $root_net $middle_net]
+
+set tap_nets {}
+for {set strip 0} {$strip < $strip_count} {incr strip} {
+    lassign [center $strip_sinks($strip)] x y
+    set tap_x($strip) $x
+    set tap_y($strip) $y
+    if {$x < $middle_x - [dbu $clock_middle_width] / 2} {
+        dict lappend groups west $strip
+    } elseif {$x > $middle_x + [dbu $clock_middle_width] / 2} {
+        dict lappend groups east $strip
+    } else {
+        dict lappend groups middle $strip
+    }
+}
+dict for {group strips} $groups {
+    set x [expr {[tcl::mathop::+ {*}[lmap strip $strips { set tap_x($strip) }]] / [llength $strips]}]
+    set branch [place_clock_cell clk_branch_$group $clock_trunk_cell $x $trunk_y]
+    connect $branch A $middle_net
+    set branch_net [new_net clk_branch_$group]
+    connect $branch X $branch_net
+    lappend trunk_nets $branch_net
+    foreach strip $strips {
+        set tap [place_clock_cell clk_tap_$strip $clock_trunk_cell $tap_x($strip) $tap_y($strip)]
+        connect $tap A $branch_net
+        set net [new_net clk_tap_$strip]
+        connect $tap X $net
+        foreach iterm $strip_sinks($strip) { connect [$iterm getInst] [[$iterm getMTerm] getName] $net }
+        lappend tap_nets $net
+        set branch_of_strip($strip) $branch_net
+    }
+}
+foreach iterm $sram_clock_pins {
+    lappend strip_early([strip_of [iterm_x $iterm]]) $iterm
+}
+set early_nets {}
+for {set strip 0} {$strip < $strip_count} {incr strip} {
+    if {![llength $strip_early($strip)]} continue
+    lassign [center $strip_early($strip)] x y
+    set tap [place_clock_cell clk_early_$strip $clock_trunk_cell $x $trunk_y]
+    connect $tap A $branch_of_strip($strip)
+    set net [new_net clk_early_$strip]
+    connect $tap X $net
+    foreach iterm $strip_early($strip) { connect [$iterm getInst] [[$iterm getMTerm] getName] $net }
+    lappend early_nets $net
+}
+
+# TRUNK WIRES
+# Double width and spacing on every trunk net, for less resistance and less coupling on the
+# longest clock wires.
+create_ndr -name clock_trunk -width *2 -spacing *2
+foreach net $trunk_nets { assign_ndr -ndr clock_trunk -net [$net getName] }
+
+# LEGALIZE TRUNK
+detailed_placement
+foreach net [concat $trunk_nets $tap_nets $early_nets] {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} { [$iterm getInst] setPlacementStatus FIRM }
+    }
+}
+
+# TREES
+# Each strip is a clock of its own for the tree builder, from its tap's output, so that each strip
+# gets one tree that balances its gated and falling-edge branches against its free registers. Each
+# early net gets a small tree to its SRAM clock pins the same way. The trunk is kept as built.
+# These clocks live only in this session.
+foreach net [concat [list $pix_net] $trunk_nets] {
+    set_dont_touch [get_nets [$net getName]]
+}
+foreach net [concat $trunk_nets $tap_nets $early_nets] {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} { set_dont_touch [get_cells [[$iterm getInst] getName]] }
+    }
+}
+set strip_clocks {}
+foreach net [concat $tap_nets $early_nets] {
+    set name [regsub {_clock$} [$net getName] {}]
+    create_generated_clock -name pix_clk_$name -source [get_ports pix_clk] -divide_by 1 \
+        -combinational [get_pins $name/X]
+    lappend strip_clocks pix_clk_$name
+}
+estimate_parasitics -placement
+clock_tree_synthesis -buf_list $cts_buffers -root_buf $cts_root_buffer -sink_clustering_size $cts_cluster_size \
+    -max_skew $cts_max_skew -max_slew $cts_max_slew
+foreach name $strip_clocks { delete_generated_clock [get_clocks $name] }
 set_propagated_clock [all_clocks]
+
+# BALANCE
+source [file join $flow_dir clock_balance.tcl]
+balance_strips cts placement $clock_balance_rounds
 
 # REPORTS
 # Latency and skew only: port delays still count from the ideal clocks, and the next stage reads

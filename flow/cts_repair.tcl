@@ -22,8 +22,9 @@ repair_timing -setup
 report_slack "setup"
 
 # HOLD
-# Buffers only, since the approved subset has no delay cells.
-repair_timing -hold -hold_margin $cts_hold_margin
+# Buffers only, since the approved subset has no delay cells. Ends that already meet the margin
+# get no padding: the margin is the reserve for the wires to come.
+repair_timing -hold -hold_margin $cts_hold_margin -hold_missed_only
 report_slack "hold"
 report_hold_buffers
 

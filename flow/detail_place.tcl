@@ -15,6 +15,65 @@ proc fanout_of {port} {
     return $count
 }
 
+# TIE CELLS
+# Synthesis leaves one tie cell of each kind, and placement buffers their nets across the die, with
+# inverters in pairs. Each tree goes: every pin that it ends on is tied again to a cell of its own
+# constant, and then each tied pin gets a tie cell of its own beside it, so that no constant net
+# carries a buffer or an inverter.
+set tie_cells [dict create]
+foreach tie_pin $tie_pins {
+    lassign [split $tie_pin /] cell pin
+    dict set tie_cells $cell $pin
+}
+set tie_of_value [dict create]
+set tree_cells {}
+set tied_ends {}
+foreach inst [$block getInsts] {
+    set cell [[$inst getMaster] getName]
+    if {![dict exists $tie_cells $cell]} continue
+    set high [string match *tiehi $cell]
+    dict set tie_of_value $high $inst
+    set front [list [list [$inst findITerm [dict get $tie_cells $cell]] $high]]
+    while {[llength $front]} {
+        set front [lassign $front entry]
+        lassign $entry output value
+        if {[$output getNet] eq "NULL"} continue
+        foreach load [[$output getNet] getITerms] {
+            if {![$load isInputSignal]} continue
+            set cell_name [[[$load getInst] getMaster] getName]
+            if {[regexp {^sg13g2_(buf|inv)_} $cell_name -> family]} {
+                lappend tree_cells [$load getInst]
+                set onward [expr {$family eq "inv" ? !$value : $value}]
+                lappend front [list [[$load getInst] findITerm [expr {$family eq "inv" ? "Y" : "X"}]] $onward]
+            } else {
+                lappend tied_ends [list $load $value]
+            }
+        }
+    }
+}
+foreach value {0 1} {
+    if {![dict exists $tie_of_value $value]} { flow_fail "no tie cell for the constant $value" }
+    set tie_net($value) [[[dict get $tie_of_value $value] findITerm [dict get $tie_cells [[[dict get $tie_of_value $value] getMaster] getName]]] getNet]
+}
+foreach entry $tied_ends {
+    lassign $entry load value
+    $load disconnect
+    $load connect $tie_net($value)
+}
+foreach inst [lsort -unique $tree_cells] {
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} { set net [$iterm getNet] }
+    }
+    odb::dbInst_destroy $inst
+    if {[llength [$net getITerms]] == 0} { odb::dbNet_destroy $net }
+}
+puts "tie trees: [llength [lsort -unique $tree_cells]] buffers and inverters removed, [llength $tied_ends] pins tied again"
+foreach tie_pin $tie_pins {
+    lassign [split $tie_pin /] cell pin
+    set library [get_name [get_property [lindex [get_lib_cells */$cell] 0] library]]
+    repair_tie_fanout -separation $tie_separation $library/$cell/$pin
+}
+
 # REPAIR
 # Slew, load and fanout, which also builds the trees of scan_en and the resets. The functional
 # constraints hold scan_en at 0, and repair leaves a constant net alone, so the case is lifted

@@ -48,55 +48,6 @@ set nets_before [instance_nets]
 # Margins at the sign-off corners and RC spread, as derived in the layout notes.
 global_route -start_incremental
 
-# TIED MACRO PINS
-# The timer takes a net that carries a constant as ideal and gives it no slew, but sign-off times it.
-# Synthesis leaves one tie cell of each kind, so a buffered tie net can run along a macro's pin edge
-# and past it: in run r7 one buf_2 drove eight pins over 345 um and reached 0.63 ns at the slow corner
-# against the macro's 0.595 ns. Every buffer or inverter of a tie tree that drives a macro pin gets
-# the drive of its family's tied_macro_drive cell.
-proc tie_tree_drivers {} {
-    set block [ord::get_db_block]
-    set front {}
-    foreach inst [$block getInsts] {
-        if {[string match sg13g2_tie* [[$inst getMaster] getName]]} { lappend front $inst }
-    }
-    set found {}
-    set seen [dict create]
-    while {[llength $front]} {
-        set next {}
-        foreach inst $front {
-            foreach iterm [$inst getITerms] {
-                if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
-                set into_macro 0
-                foreach load [[$iterm getNet] getITerms] {
-                    if {![$load isInputSignal]} continue
-                    set cell [$load getInst]
-                    if {[[$cell getMaster] isBlock]} { set into_macro 1; continue }
-                    if {[dict exists $seen [$cell getName]]} continue
-                    if {[regexp {^sg13g2_(buf|inv)_} [[$cell getMaster] getName]]} {
-                        dict set seen [$cell getName] 1
-                        lappend next $cell
-                    }
-                }
-                if {$into_macro} { lappend found $inst }
-            }
-        }
-        set front $next
-    }
-    return $found
-}
-
-set tied_resized 0
-foreach inst [tie_tree_drivers] {
-    set master [[$inst getMaster] getName]
-    if {![regexp {^sg13g2_(buf|inv)_(\d+)$} $master -> family drive]} continue
-    if {$drive >= [dict get $tied_macro_drive $family]} continue
-    set stronger [[ord::get_db] findMaster sg13g2_${family}_[dict get $tied_macro_drive $family]]
-    if {$stronger eq "NULL" || ![$inst swapMaster $stronger]} { flow_fail "can't resize [$inst getName]" }
-    incr tied_resized
-}
-puts "eco: $tied_resized drivers of tied macro pins resized"
-
 repair_design -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin
 repair_timing -setup -setup_margin $eco_setup_margin -skip_cell_moves -skip_placing_again
 # Ends that already meet the margin get no padding, so a layout that needs no repair is left as it was.

@@ -30,9 +30,17 @@ if {[catch {global_route -congestion_report_file $congestion_report} message]} {
 estimate_parasitics -global_routing
 report_slack "global route"
 global_route -start_incremental
+
+# CLOCK BALANCE
+# The routes move each strip's insertion delay by a different amount, so the strips are balanced
+# again on the global routes, in one round, before hold is repaired.
+source [file join $flow_dir clock_balance.tcl]
+balance_strips global_route global_routing 1
+estimate_parasitics -global_routing
+
 repair_design
 repair_timing -setup
-repair_timing -hold -hold_margin $global_route_hold_margin
+repair_timing -hold -hold_margin $global_route_hold_margin -hold_missed_only
 detailed_placement
 if {[catch {global_route -end_incremental -congestion_report_file $congestion_report} message]} {
     flow_fail "incremental global route: $message"

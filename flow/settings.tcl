@@ -34,7 +34,7 @@ set rc_spread [dict create $slow_corner 1.12 $typical_corner 1.0 $fast_corner 0.
 
 # The approved subset leaves the removed cells out of its Liberty, so repair can't pick them.
 # These are kept away from repair on top of the subset's own dont-use list.
-set layout_dont_use {sg13g2_sdf* sg13g2_slgcp* sg13g2_tie* sg13g2_antennanp sg13g2_fill* sg13g2_decap*}
+set layout_dont_use {sg13g2_sdf* sg13g2_slgcp* sg13g2_antennanp sg13g2_fill* sg13g2_decap*}
 
 # FLOORPLAN
 # Core of 2,910 x 1,939 um (3:2, long edge north): the placed area at RTL freeze, cells after scan
@@ -143,29 +143,49 @@ set place_timing_driven 1
 set place_routability_driven 1
 set place_seed       1
 set max_port_fanout  8              ;# Liberty default_max_fanout
+set tie_pins         {sg13g2_tiehi/L_HI sg13g2_tielo/L_LO}
+set tie_separation   0.5            ;# um between a tie cell and its load
 # The outline is sized for this share at placement. The tree and timing repair add several points,
 # and a block over about 70% after them did not route.
 set start_utilization 0.63
 set max_utilization  0.70
 
 # CLOCK TREE
-# No buffer distance is given: the tree builder raises any value under 40 rows to 151 um, and a
-# tree built with it came out three levels deeper and 0.2 ns later than one without.
+# The structure is derived in the Lodos-LCE plan, Clock distribution. The SRAM columns cut the core
+# into strips, and a trunk along the north band's south edge feeds a tap in each strip.
+set clock_strip_min_space 60.0      ;# um, narrower spaces join a neighbour strip
+set clock_trunk_offset 20.0         ;# um above the column tops
+set clock_middle_width 400.0        ;# um, strips whose tap lies this near the middle form a group
+set clock_trunk_cell sg13g2_buf_16
+
+# The tree builder builds each strip from its tap. No buffer distance is given: the builder raises
+# any value under 40 rows to 151 um, and a tree built with it came out three levels deeper. Its
+# own slew aim of 92 ps at the registers sized 1,141 of r8's 2,244 tree cells as buf_8 and 338 as
+# buf_16. At 250 ps most leaves are buf_4, and the clock network took 28.2 mW at sign-off in run q1
+# against 33.4 mW in run s6.
 set cts_buffers      {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set cts_root_buffer  sg13g2_buf_16
 set cts_cluster_size 8              ;# Liberty fanout limit of 8
-# Without a bound the tree builder spends skew on timing. The bound keeps the tree balanced, so that
-# registers on port paths stay near the mean clock arrival. Hold buffers go mostly where one gated
-# branch is clocked later than the branch that feeds it: at 150 ps such skew reached 224 ps at the fast
-# corner in run r5 and took 3,679 buffers. At 100 ps the tree's own skew fell from 114 to 84 ps and
-# run r7 took 1,639.
+set cts_max_slew     0.25
+# Without a bound the tree builder spends skew on timing. It bounds each strip's own tree.
 set cts_max_skew     0.10
-# Hold is repaired 100 ps clear of zero behind the tree, because the global
-# routes took the worst fast-corner hold 50 to 94 ps lower in runs r4 and r5.
-# At global route the margin covers only the move to extracted wires (36 to
-# 61 ps in the same runs), and the ECO stage repairs what still misses.
-set cts_hold_margin 0.1
-set global_route_hold_margin 0.05
+
+# Strips are padded to the latest strip's mean insertion delay at the fast corner, where hold is
+# decided, and the SRAMs are clocked ahead of their strip by clock_sram_lead.
+set clock_balance_corner $fast_corner
+set clock_sram_lead  0.15           ;# ns at the balance corner
+set clock_pad_cell   sg13g2_buf_2
+set clock_pad_delay  [dict create $slow_corner 0.105 $fast_corner 0.048]   ;# ns, one pad into the next
+set clock_balance_tolerance 0.02    ;# ns
+set clock_balance_samples 40        ;# registers timed in each strip
+set clock_balance_rounds 4
+
+# Hold repair pads only the ends that miss its margin. Each margin covers the move to the next
+# stage's wires at the fast corner, as seen in the runs of the designed tree: 31 ps from the tree
+# to the global routes, 10 ps from the global routes to extraction. The ECO stage then repairs
+# what still misses 20 ps.
+set cts_hold_margin 0.05
+set global_route_hold_margin 0.03
 
 # ROUTING
 # A crowded Metal2 slows detailed routing most, so it keeps the largest reserve.
@@ -180,9 +200,6 @@ set antenna_rounds   3
 # 4 ps in hold, so setup is held 50 ps and hold 20 ps clear of zero, on top of the SDC's uncertainty.
 set eco_setup_margin [setting ECO_SETUP_MARGIN 0.05]
 set eco_hold_margin  [setting ECO_HOLD_MARGIN 0.02]
-# Smallest drive of a buffer or inverter on a tie net into a macro: half the resistance of the buf_2
-# that reached 0.63 ns.
-set tied_macro_drive {buf 4 inv 4}
 set eco_slew_margin  0
 set eco_cap_margin   0
 

@@ -1,0 +1,110 @@
+# Balance between the clock strips, run behind the tree and again on the global routes. Each
+# strip's tap is padded with a chain of buffers up to the latest strip's mean register insertion
+# delay at the balance corner, and each strip's early net up to clock_sram_lead ahead of that.
+
+proc strip_root {iterm} {
+    while 1 {
+        set driver ""
+        foreach other [[$iterm getNet] getITerms] { if {[$other isOutputSignal]} { set driver $other } }
+        if {$driver eq ""} { return "" }
+        set inst [$driver getInst]
+        set name [$inst getName]
+        set master [[$inst getMaster] getName]
+        if {[string match clk_tap_* $name] || [string match clk_early_* $name]} { return $name }
+        if {[string match sg13g2_slgcp_* $master]} {
+            set iterm [$inst findITerm CLK]
+        } elseif {[regexp {^sg13g2_(buf|inv)_} $master]} {
+            set iterm [$inst findITerm A]
+        } else {
+            return ""
+        }
+    }
+}
+
+proc clock_arrival {pin_name corner} {
+    with_output_to_variable text [list report_arrival -scene $corner -digits 5 [get_pins $pin_name]]
+    foreach line [split $text \n] {
+        set line [string trim $line]
+        if {![regexp {^\(pix_clk ([\^v])\)} $line -> edge]} continue
+        foreach {side times} [lrange $line 2 end] {
+            if {[scan $times %f:%f early late] == 2} {
+                set offset [expr {$edge eq "^" ? 0.0 : [sta::time_sta_ui [lindex [[lindex [get_clocks pix_clk] 0] waveform] 1]]}]
+                return [expr {($early + $late) / 2.0 - $offset}]
+            }
+        }
+    }
+    flow_fail "no pix_clk arrival at $pin_name: $text"
+}
+
+# Mean insertion delay of each strip's registers and each early net's SRAM clock pins, from a
+# sample of clock_balance_samples pins.
+proc measure_strips {corner} {
+    set pins [dict create]
+    foreach inst [[ord::get_db_block] getInsts] {
+        set master [$inst getMaster]
+        if {[$master isBlock]} {
+            set clock_pin [$inst findITerm A_CLK]
+        } elseif {[string match sg13g2_sdf* [$master getName]]} {
+            set clock_pin [$inst findITerm CLK]
+        } else continue
+        if {[$clock_pin getNet] eq "NULL"} continue
+        set root [strip_root $clock_pin]
+        if {$root ne ""} { dict lappend pins $root "[$inst getName]/[[$clock_pin getMTerm] getName]" }
+    }
+    set means [dict create]
+    dict for {root names} $pins {
+        set step [expr {max(1, [llength $names] / $::clock_balance_samples)}]
+        set times {}
+        for {set index 0} {$index < [llength $names]} {incr index $step} {
+            lappend times [clock_arrival [lindex $names $index] $corner]
+        }
+        dict set means $root [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+    }
+    return $means
+}
+
+proc pad_root {root count} {
+    set block [ord::get_db_block]
+    set inst [$block findInst $root]
+    set feed [get_nets -of_objects [get_pins $root/A]]
+    unset_dont_touch [get_cells $root]
+    unset_dont_touch $feed
+    lassign [$inst getLocation] x y
+    for {set index 0} {$index < $count} {incr index} {
+        insert_buffer -buffer_cell $::clock_pad_cell -load_pins [get_pins $root/A] \
+            -buffer_name clk_pad -net_name clk_pad_clock -location [list [microns $x] [microns $y]]
+    }
+    set_dont_touch [get_cells $root]
+    set_dont_touch $feed
+}
+
+# Pads are counted low and topped up in later rounds. Returns the pads added.
+proc balance_strips {label estimate rounds} {
+    set corner $::clock_balance_corner
+    set delay [dict get $::clock_pad_delay $corner]
+    set padded 0
+    for {set round 1} {$round <= $rounds} {incr round} {
+        estimate_parasitics -$estimate
+        set means [measure_strips $corner]
+        if {$round == 1} {
+            set target 0.0
+            dict for {root mean} $means { if {[string match clk_tap_* $root] && $mean > $target} { set target $mean } }
+        }
+        set changed 0
+        foreach root [lsort [dict keys $means]] {
+            set mean [dict get $means $root]
+            set aim [expr {[string match clk_early_* $root] ? $target - $::clock_sram_lead : $target}]
+            set short [expr {$aim - $mean}]
+            set count [expr {$short < $::clock_balance_tolerance ? 0 : max(1, int(floor($short / $delay)))}]
+            puts [format "%s balance %d: %-14s mean %.3f ns, aim %.3f ns, %d pads" $label $round $root $mean $aim $count]
+            if {!$count} continue
+            pad_root $root $count
+            incr padded $count
+            incr changed
+        }
+        if {!$changed} break
+        detailed_placement
+    }
+    puts "$label balance: $padded pads in front of taps"
+    return $padded
+}
