@@ -122,7 +122,7 @@ check-floorplan: $(LAYOUT_DIR)/placed.def
 # They run after the sign-off command and read the files of its IR run.
 IR_DIR ?= build/signoff/lce/ir
 CHECKS_DIR := build/checks
-LAYOUT_CHECKS := check-hold-buffers check-current-density check-top-metal check-layout-masters check-pins
+LAYOUT_CHECKS := check-hold-buffers check-tie-nets check-current-density check-top-metal check-layout-masters check-pins
 .PHONY: layout-checks own-checks $(LAYOUT_CHECKS)
 layout-checks: $(LAYOUT_CHECKS)
 
@@ -137,6 +137,9 @@ endef
 check-hold-buffers: $(LAYOUT_DIR)/final.def
 	$(call openroad_check,scripts/check_hold_buffers.tcl,hold_buffers)
 
+check-tie-nets: $(LAYOUT_DIR)/final.def
+	$(call openroad_check,scripts/check_tie_nets.tcl,tie_nets)
+
 check-pins: $(LAYOUT_DIR)/final.def flow/pin_order.txt
 	$(call openroad_check,scripts/check_pins.tcl,pins)
 
@@ -150,7 +153,7 @@ check-layout-masters: $(LAYOUT_DIR)/final.v $(LAYOUT_DIR)/final.gds build/kit/ap
 	$(PYTHON_EXE) scripts/check_masters.py $(LAYOUT_DIR)/final.v --gds $(LAYOUT_DIR)/final.gds
 
 # The project's own scripts on the final layout, after the sign-off command.
-own-checks: check-floorplan layout-checks clock-report scan-shift four-state
+own-checks: check-floorplan layout-checks clock-report hold-classes scan-shift four-state
 
 # SIGN-OFF
 early: $(LAYOUT_DIR)/placed.def build/kit/approved.txt

@@ -40,7 +40,7 @@ proc clock_network {port} {
             lappend pins $load
             foreach output [get_pins -of_objects [get_cells -of_objects $load] -filter "direction == output"] {
                 set onward [get_nets -quiet -of_objects $output]
-                if {$onward ne "" && [sta::is_clock $output]} {
+                if {$onward ni {"" NULL} && [sta::is_clock $output]} {
                     lappend pins $output
                     lappend nets $onward
                 }
@@ -53,10 +53,14 @@ proc clock_network {port} {
 # ARRIVALS
 # Midway between the early and late arrival, which takes the derates out, of the pin's edge that
 # the source edge brings. The source edge time is taken off, so a falling-edge register counts from
-# the falling edge.
+# the falling edge. Each pin is read once a clock, edge and corner, and the SRAM table reuses it.
+set arrivals [dict create]
 proc arrival {pin clock source_edge corner} {
+    set key [list [get_full_name $pin] $clock $source_edge $corner]
+    if {[dict exists $::arrivals $key]} { return [dict get $::arrivals $key] }
     set mark [expr {$source_edge eq "rise" ? "^" : "v"}]
     with_output_to_variable text [list report_arrival -scene $corner -digits 5 $pin]
+    set time ""
     foreach line [split $text \n] {
         set line [string trim $line]
         if {![string match "($clock $mark)*" $line]} continue
@@ -67,10 +71,32 @@ proc arrival {pin clock source_edge corner} {
         if {[llength $found] != 1} break
         set waveform [[lindex [get_clocks $clock] 0] waveform]
         set offset [sta::time_sta_ui [lindex $waveform [expr {$source_edge eq "rise" ? 0 : 1}]]]
-        return [expr {[lindex $found 0] - $offset}]
+        set time [expr {[lindex $found 0] - $offset}]
+        break
     }
-    fail_item "[get_full_name $pin]: no single $source_edge arrival of $clock at $corner in: [string map {\n { | }} $text]"
-    return ""
+    if {$time eq ""} {
+        fail_item "[get_full_name $pin]: no single $source_edge arrival of $clock at $corner in: [string map {\n { | }} $text]"
+    }
+    dict set ::arrivals $key $time
+    return $time
+}
+
+# A clock gate opens on a rising CLK, so it is timed from the source edge that brings one.
+proc gate_source_edge {pin clock corner} {
+    with_output_to_variable text [list report_arrival -scene $corner -digits 5 $pin]
+    set edges {}
+    foreach line [split $text \n] {
+        set line [string trim $line]
+        foreach {mark edge} {^ rise v fall} {
+            if {![string match "($clock $mark)*" $line]} continue
+            if {[lindex $line 2] eq "r" && [scan [lindex $line 3] %f:%f early late] == 2} { lappend edges $edge }
+        }
+    }
+    if {[llength $edges] != 1} {
+        fail_item "[get_full_name $pin]: no single edge of $clock brings a rising clock at $corner in: [string map {\n { | }} $text]"
+        return ""
+    }
+    return [lindex $edges 0]
 }
 
 proc mean {values} {
@@ -85,42 +111,161 @@ proc out {text} {
 
 out "Clock report of $stage, parasitics from $parasitics"
 
-# INSERTION AND SKEW
-# Registers only: macros are told apart by their LEF class, since the timer does not mark them.
+# SINKS
+# Register and SRAM clock pins come from the timer with the source edge that clocks them. Macros are
+# told apart by their LEF class, since the timer does not mark them. Clock gates are found on the walk.
 set block_masters {}
 foreach inst [[ord::get_db_block] getInsts] {
     if {[[$inst getMaster] isBlock]} { lappend block_masters [[$inst getMaster] getName] }
 }
 set block_masters [lsort -unique $block_masters]
-foreach clock [lmap object [all_clocks] { get_name $object }] {
+
+proc is_gate_clock {pin} {
+    set cell [get_cells -of_objects $pin]
+    return [expr {[get_property $pin direction] eq "input" && [get_property $cell is_clock_gate]
+        && [get_property [get_property $pin liberty_port] is_clock]}]
+}
+
+set clocks [lmap object [all_clocks] { get_name $object }]
+set clocked [dict create]
+foreach clock $clocks {
     set network($clock) [clock_network $clock]
-    set registers {}
+    set sinks($clock) {}
     foreach edge {rise fall} {
         foreach pin [all_registers -${edge}_clock $clock -edge_triggered -clock_pins] {
-            if {[get_property [get_cells -of_objects $pin] ref_name] ni $block_masters} { lappend registers [list $pin $edge] }
+            set kind [expr {[get_property [get_cells -of_objects $pin] ref_name] in $block_masters ? "sram" : "register"}]
+            lappend sinks($clock) [list $pin $kind $edge]
         }
     }
-    if {![llength $registers]} {
-        fail_item "$clock reaches no register"
+
+    set carriers($clock) [dict create]
+    foreach pin [lrange $network($clock) 1 end] {
+        if {[get_property $pin direction] ne "output"} continue
+        set cell [get_cells -of_objects $pin]
+        dict set carriers($clock) [get_full_name $cell] $cell
+    }
+    foreach pin [lrange $network($clock) 1 end] {
+        if {![is_gate_clock $pin]} continue
+        set edge [gate_source_edge $pin $clock $slow_corner]
+        if {$edge ne ""} { lappend sinks($clock) [list $pin gate $edge] }
+    }
+
+    set names [dict create]
+    foreach entry $sinks($clock) {
+        set name [get_full_name [lindex $entry 0]]
+        dict set names $name 1
+        dict set clocked $name 1
+    }
+    foreach pin [lrange $network($clock) 1 end] {
+        if {[get_property $pin direction] ne "input"} continue
+        set cell [get_cells -of_objects $pin]
+        if {[dict exists $carriers($clock) [get_full_name $cell]] || [dict exists $names [get_full_name $pin]]} continue
+        fail_item "[get_full_name $pin] ([get_property $cell ref_name]): $clock ends here, on no register, clock gate or SRAM clock pin"
+    }
+}
+
+# A clock pin that no clock reaches drops out of every list above, so the design's own are checked.
+set design_sinks [all_registers -edge_triggered -clock_pins]
+foreach cell [get_cells -hierarchical -filter "is_clock_gate == true" *] {
+    foreach pin [get_pins -of_objects $cell] {
+        if {[is_gate_clock $pin]} { lappend design_sinks $pin }
+    }
+}
+foreach pin $design_sinks {
+    if {[dict exists $clocked [get_full_name $pin]]} continue
+    # An unconnected pin gives NULL rather than nothing.
+    set net [get_nets -quiet -of_objects $pin]
+    set net_name [expr {$net in {"" NULL} ? "no net" : "net [get_full_name $net]"}]
+    fail_item "[get_full_name $pin] ([get_property [get_cells -of_objects $pin] ref_name], $net_name): no clock arrives at this sink"
+}
+
+# INSERTION AND SKEW
+proc insertion_row {corner label entries} {
+    if {![llength $entries]} { return [format "  %-18s %-16s %6d %9s %9s %9s %9s" $corner $label 0 - - - -] }
+    set entries [lsort -real -index 0 $entries]
+    lassign [lindex $entries 0] earliest first
+    lassign [lindex $entries end] latest last
+    set average [mean [lmap entry $entries { lindex $entry 0 }]]
+    return [format "  %-18s %-16s %6d %9.3f %9.3f %9.3f %9.3f   %s / %s" $corner $label [llength $entries] \
+        $earliest $average $latest [expr {$latest - $earliest}] $first $last]
+}
+
+set insertion_corners [list $slow_corner $typical_corner $fast_corner]
+set sink_kinds {register registers gate {clock gates} sram {SRAM clock pins}}
+foreach clock $clocks {
+    if {![llength $sinks($clock)]} {
+        fail_item "$clock reaches no sink"
         continue
     }
+    set count [dict create register 0 gate 0 sram 0]
+    set falling 0
+    foreach entry $sinks($clock) {
+        lassign $entry pin kind edge
+        dict incr count $kind
+        if {$kind eq "register" && $edge eq "fall"} { incr falling }
+    }
     out ""
-    out "$clock: [llength $registers] registers, [llength $network($clock)] pins in the tree"
-    out [format "  %-18s %9s %9s %9s %9s   %s" corner "min ns" "mean ns" "max ns" "spread" "earliest / latest register"]
-    foreach corner $report_corners {
-        set times {}
-        foreach entry $registers {
-            lassign $entry pin edge
+    out [format "%s: %d registers (%d on the falling edge), %d clock gates, %d SRAM clock pins, %d pins in the tree" \
+        $clock [dict get $count register] $falling [dict get $count gate] [dict get $count sram] [llength $network($clock)]]
+    out [format "  %-18s %-16s %6s %9s %9s %9s %9s   %s" corner sinks count "min ns" "mean ns" "max ns" "skew ns" \
+        "earliest / latest sink"]
+    foreach corner $insertion_corners {
+        set times [dict create register {} gate {} sram {}]
+        foreach entry $sinks($clock) {
+            lassign $entry pin kind edge
             set time [arrival $pin $clock $edge $corner]
-            if {$time ne ""} { lappend times [list $time [get_full_name $pin]] }
+            if {$time ne ""} { dict lappend times $kind [list $time [get_full_name $pin]] }
         }
-        if {![llength $times]} continue
-        set times [lsort -real -index 0 $times]
-        lassign [lindex $times 0] earliest first
-        lassign [lindex $times end] latest last
-        set average [mean [lmap entry $times { lindex $entry 0 }]]
-        out [format "  %-18s %9.3f %9.3f %9.3f %9.3f   %s / %s" $corner $earliest $average $latest \
-            [expr {$latest - $earliest}] $first $last]
+        foreach {kind label} $sink_kinds {
+            out [insertion_row $corner $label [dict get $times $kind]]
+        }
+        out [insertion_row $corner "all sinks" [concat {*}[dict values $times]]]
+    }
+}
+
+# TREE CELLS
+# Every buffer and inverter whose output carries the clock, the one ahead of the falling-edge
+# registers included. Clock gates are listed apart, also where no clock leaves them.
+out ""
+out "Cells that carry each clock"
+out [format "  %-8s %-24s %6s %12s" clock master count "area um2"]
+foreach clock $clocks {
+    set cells $carriers($clock)
+    foreach entry $sinks($clock) {
+        if {[lindex $entry 1] ne "gate"} continue
+        set cell [get_cells -of_objects [lindex $entry 0]]
+        dict set cells [get_full_name $cell] $cell
+    }
+    set groups [dict create tree {} gate {} other {}]
+    dict for {name cell} $cells {
+        if {[get_property $cell is_buffer] || [get_property $cell is_inverter]} {
+            set group tree
+        } elseif {[get_property $cell is_clock_gate]} {
+            set group gate
+        } else {
+            set group other
+        }
+        set area [get_property $cell area]
+        if {![string is double -strict $area]} {
+            fail_item "$name: unread area '$area'"
+            continue
+        }
+        set master [get_property $cell ref_name]
+        set figures [expr {[dict exists $groups $group $master] ? [dict get $groups $group $master] : {0 0.0}}]
+        dict set groups $group $master [list [expr {[lindex $figures 0] + 1}] [expr {[lindex $figures 1] + $area}]]
+    }
+    foreach {group label} {tree {buffers and inverters} gate {clock gates} other {other cells}} {
+        set masters [dict get $groups $group]
+        if {$group eq "other" && ![dict size $masters]} continue
+        set total 0
+        set total_area 0.0
+        foreach master [lsort -dictionary [dict keys $masters]] {
+            lassign [dict get $masters $master] number area
+            out [format "  %-8s %-24s %6d %12.1f" $clock $master $number $area]
+            incr total $number
+            set total_area [expr {$total_area + $area}]
+        }
+        out [format "  %-8s %-24s %6d %12.1f" $clock $label $total $total_area]
     }
 }
 
@@ -136,7 +281,7 @@ foreach macro $macros {
     set capture {}
     foreach pin [get_pins -of_objects $macro] {
         set net [get_nets -quiet -of_objects $pin]
-        if {$net eq ""} continue
+        if {$net in {"" NULL}} continue
         if {[get_property $pin direction] eq "input" && [get_property $pin is_register_clock]} { set clock_pin $pin }
         if {[get_property $pin direction] ne "output"} continue
         foreach load [get_pins -of_objects $net -filter "direction == input"] {
@@ -162,6 +307,53 @@ foreach macro $macros {
         out [format "  %-56s %-18s %9.3f %9.3f %9.3f" [get_full_name $macro] $corner $macro_time [mean $times] \
             [expr {$macro_time - [mean $times]}]]
     }
+}
+
+# SRAM PATHS
+# Worst slack of the paths out of the macros (read data) and into them (address, enables and write
+# data), and of the half-cycle paths of the falling-edge registers, setup at slow and hold at fast,
+# in functional mode. This is what clocking the macros ahead of their registers trades, and the
+# half-cycle setup slack over the period is the duty-cycle error that the block can take.
+proc worst_path_slack {side scene args} {
+    set paths [find_timing_paths -path_delay $side -scene $scene -group_path_count 1 {*}$args]
+    if {![llength $paths]} { return "" }
+    return [get_property [lindex $paths 0] slack]
+}
+
+out ""
+out "SRAM and half-cycle paths in func mode, worst slack in ns"
+set read_pins {}
+set write_pins {}
+foreach macro $macros {
+    foreach pin [get_pins -of_objects $macro] {
+        set net [get_nets -quiet -of_objects $pin]
+        if {$net in {"" NULL} || [get_property $pin is_register_clock]} continue
+        set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
+        if {[get_property $pin direction] eq "output"} {
+            lappend read_pins $pin
+        } elseif {$driver ne "" && ![string match sg13g2_tie* [get_property [get_cells -of_objects $driver] ref_name]]} {
+            lappend write_pins $pin
+        }
+    }
+}
+if {![llength $read_pins] || ![llength $write_pins]} { fail_item "no SRAM read or write pins found" }
+set falling_data [all_registers -fall_clock pix_clk -edge_triggered -data_pins]
+set falling_clocks [all_registers -fall_clock pix_clk -edge_triggered -clock_pins]
+if {![llength $falling_data]} { fail_item "no falling-edge registers found" }
+foreach {label side scene option pins} [list \
+    "read data, setup"      max $slow_corner -from $read_pins \
+    "read data, hold"       min $fast_corner -from $read_pins \
+    "into the macro, setup" max $slow_corner -to $write_pins \
+    "into the macro, hold"  min $fast_corner -to $write_pins \
+    "into falling, setup"   max $slow_corner -to $falling_data \
+    "into falling, hold"    min $fast_corner -to $falling_data \
+    "out of falling, setup" max $slow_corner -from $falling_clocks] {
+    set slack [worst_path_slack $side $scene $option $pins]
+    if {$slack eq ""} {
+        fail_item "SRAM paths: no $label path at $scene"
+        continue
+    }
+    out [format "  %-24s %-18s %9.3f" $label $scene $slack]
 }
 
 # CLOCK SLEW
@@ -214,7 +406,7 @@ foreach mode {func shift} {
     foreach scene [sta::scenes] {
         if {[sta::scene_mode_name $scene] ne $mode} continue
         set scene_name [$scene name]
-        foreach clock [array names network] {
+        foreach clock $clocks {
             set limit ""
             if {[dict exists $limits $clock]} { set limit [dict get $limits $clock] }
             if {$limit eq "" && [dict exists $limits *]} { set limit [dict get $limits *] }

@@ -108,6 +108,13 @@ command = "openroad -no_splash -exit scripts/check_hold_buffers.tcl"
 says = "FAIL hold buffers"
 
 [[fault]]
+name = "layout_tie_net_buffered"
+build = "python3 tests/faults/layout_tie_buffered.py build/lce/final.def build/lce/final.def"
+needs = ["build/lce/final.def"]
+command = "openroad -no_splash -exit scripts/check_tie_nets.tcl"
+says = "fed by a tie cell"
+
+[[fault]]
 name = "layout_current_over_limit"
 build = "python3 tests/faults/layout_current_raised.py tests/faults/layout_ir/VDD.current.csv tests/faults/layout_ir/VDD.current.csv"
 needs = ["build/lce/final.def"]
@@ -165,3 +172,9 @@ build = "sed -i 's/pix_clk {0 1 /pix_clk {1 /; s/apb_clk {15}/apb_clk {0 15}/' c
 needs = ["build/lce/6_global_place.odb"]
 command = "make -o build/lce/6_global_place.odb build/lce/7_scan_stitch.odb"
 says = "the constraints state"
+
+# GOALS
+# Power at the workload and typical corner of sign-off, held to release 1.0's 169.9 mW (run s4).
+[[goal]]
+figure = "power_mw"
+max = 169.9
