@@ -325,3 +325,135 @@ while the layout was rebuilt for item 1. The runs are described in runs/.
        macro pin at least the drive of buf_4 or inv_4.
      - Runs r5 to r8; hold-buffer check and sign-off's electrical check in
        s5 and s6.
+
+Clock structure review
+----------------------
+
+The clock distribution of the plan (Clocks and resets, Clock distribution)
+was reviewed before it was built, by a reviewer who had no part in it and
+read only the requirements and the plan. The reviewer worked hold across
+gated branches at the fast corner, the SRAM clock pins, scan shift with both
+clocks and the half-cycle paths of the falling-edge registers through the
+plan, with 130 nm figures of their own where the plan gave none, so the
+failing cases are estimates. Run r9 is the first layout with the structure.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 6 30 30
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - C1
+     - The strips are balanced on their means, which bounds no path. A
+       gated branch 60 ps late moves a 4,100-register strip's mean by 8 ps,
+       so a path with no logic from strip 0 into a gated branch of strip 1
+       comes out at -0.048 ns at fast with 110 ps of skew.
+     - medium
+     - The plan now says that the balance is on the means and that each
+       strip tree's own skew is bounded at 100 ps by the tree builder.
+       Paths between strips and between gated branches are repaired for
+       hold, and the runs report the hold buffers by endpoint class so that
+       their cost stays visible. No per-path bound was added.
+     - Hold-buffer classes of r9 (``make hold-classes``); sign-off hold.
+   * - C2
+     - Chains stitched by location hop between gated branches. If 10% to
+       25% of the 11,465 pix_clk links cross a gate boundary and take one
+       buf_2 each, scan shift takes 35% to 89% of the 2% hold-buffer budget.
+     - high
+     - Not changed. Stitching by clock group within a band would walk each
+       band once for every group in it, which lengthens the scan wiring
+       many times over. The count is measured instead: in r8 the scan
+       class took 537 buffers (0.33% of cell area) and in r9 it takes the
+       figure given in the run record, within the budget.
+     - Hold-buffer classes of r8 and r9; hold-buffer check.
+   * - C3
+     - One buf_16 drives all of a strip's SRAM clock pins over up to
+       2,000 um, with an estimated 0.55 ns slew at slow and 60 ps of spread
+       in the lead between the nearest and farthest macro.
+     - medium
+     - The tree builder extends each early net into a tree of its own to
+       the strip's SRAM clock pins (two or four a strip), and the early
+       buffer stands on the trunk line beside its branch. The clock report
+       gives each macro's lead and the slew at every SRAM clock pin.
+     - Clock report of r9 (SRAM offsets, clock slew).
+   * - C4
+     - The half-cycle paths assume a 50% duty cycle, which the plan does not
+       state. An estimated rising-to-falling hop between strips would fail
+       at a 40/60 duty cycle.
+     - medium
+     - The plan states the assumption, and the integration notes give the
+       duty-cycle error that the block takes, from the worst half-cycle
+       setup slack at slow.
+     - Clock report of r9 (half-cycle paths).
+   * - C5
+     - The plan gives no insertion delay, so port delays that do not follow
+       the tree would cost hold at an abutting block (about -0.57 ns on 200
+       inputs in the reviewer's case).
+     - medium
+     - The constraints already count port delays from the registers' mean
+       clock arrival. The plan says so, and the integration notes give the
+       insertion delay of both clocks at the three corners.
+     - Clock report of r9; view correlation.
+   * - C6
+     - The 150 ps slew aim names no corner and no pins, and early nets,
+       pads and gate outputs have no aim at all.
+     - low
+     - The plan gives the aim as the tree builder's (250 ps in the built
+       layout) and that the constraints put no limit on clock slew. The
+       clock report reads the slew at every pin of the tree at the three
+       corners.
+     - Clock report of r9; sign-off's electrical check.
+   * - C7
+     - Nothing re-checks the balance after routing, and 10% of change on
+       0.2 ns of wire is the whole 20 ps window.
+     - low
+     - The strips are balanced again on the global routes, before hold is
+       repaired there. The clock report measures the routed balance.
+     - Global route log of r9 (balance lines); clock report of r9.
+   * - C8
+     - The plan's register count (11,417) did not match the netlist
+       (11,465 flops on pix_clk).
+     - low
+     - The plan takes its counts from the clock report: 11,466 registers,
+       49 gates and 14 SRAM clock pins.
+     - Clock report of r8 and r9.
+   * - C9
+     - Stage 4 holds 906 registers behind "its own clock gate", while no
+       gate has over 521.
+     - low
+     - None in this round. The engine table lists registers by stage, and a
+       stage's registers may sit behind more than one gate.
+     - None.
+   * - C10
+     - Strips without macros would get an early buffer with no load, and
+       the falling-edge copy is described at two depths.
+     - low
+     - Every strip clocks two or four macros (the plan's strip table now
+       names them), early buffers and inverter copies are made only where
+       they have loads, and the copy is a sink of its strip's tap net.
+     - cts stage log of r9.
+   * - C11
+     - The read path budget was given as 0.6 ns where the figures give
+       0.77 ns, and the lead was charged to the rising-to-falling hop.
+     - low
+     - Both corrected: the lead comes out of the hop from the falling-edge
+       registers into the macro.
+     - Clock report of r8 and r9 (SRAM paths).
+   * - C12
+     - The held configuration and statistics between the clocks seemed
+       unbounded.
+     - low
+     - None needed: the constraints bound every path between the clocks to
+       one pix_clk period without clock latency.
+     - Sign-off's exceptions and crossings checks.
+   * - C13
+     - The balance is timed at fast only, while pads and wires scale
+       differently to slow, which leaves the strips apart there.
+     - low
+     - Kept at fast, where hold is decided, since setup at slow keeps far
+       more slack than the skew at slow takes. The clock report gives the
+       skew at slow.
+     - Clock report of r9; sign-off setup at slow.

@@ -158,7 +158,8 @@ SRAM read path
     At the slow corner the macro's clock-to-output is 6.42 to 6.59 ns
     against a 7.936 ns period, 6.9 ns with the 5% derate. Read data goes into
     a register at the macro's pins with no logic in front, which leaves about
-    0.6 ns for wire, the scan mux, setup and skew.
+    0.77 ns for wire, the scan mux, setup and skew after the 0.25 ns of
+    uncertainty.
 
 Hold into the macros
     A_DIN needs 1.05 ns of hold at slow and 0.41 ns at fast, A_ADDR 0.85 and
@@ -244,6 +245,110 @@ against the clock of chain k alone, at a quarter of its period, in both modes,
 and scan_en against both clocks. The scan stitching stage stops when the
 chains it builds differ from the assignment, so the constraints and the layout
 cannot drift apart.
+
+Clock distribution
+~~~~~~~~~~~~~~~~~~
+
+pix_clk has 11,529 sinks: 11,466 registers (1,064 of them on the falling edge
+behind the wrappers' shared inverter), 49 clock gates with 24 to 521
+registers each, and the 14 SRAM clock pins. The SRAM columns cut the core
+into five strips of logic, and each strip gets its own branch of the tree:
+
+===== ============================== ============ ================= =========
+Strip Space between columns          Logic        SRAMs clocked     Registers
+===== ============================== ============ ================= =========
+0     rate buffer 0 channel (1, 2)   packer 0     rate buffer 0 (4) 1,090
+1     engine 0 region (2, 3)         engine 0     W0 (2)            4,813
+2     W1 channel (3 to 5)            line store   W1 (2)            779
+3     engine 1 region (5, 6)         engine 1     W2 (2)            4,018
+4     rate buffer 1 channel (6, 7)   packer 1     rate buffer 1 (4) 766
+===== ============================== ============ ================= =========
+
+Each strip also takes the part of the north band above it, with the input
+stage, merger and output registers that stand there. The register counts
+are those of run r9.
+
+A strip reaches halfway across the macro columns on each side and up through
+the north band, and a macro belongs to the strip in which its clock pin lies.
+Spaces under 60 um (between W1 and W2) join their neighbour. The flow finds
+the strips from the placed macros, so a change of column spacing moves them
+with it.
+
+The structure, from the port down:
+
+- Root. pix_clk enters on the west edge at the height of the north band. A
+  buf_16 stands at the pin, so the port drives one short net.
+- Trunk. The root drives a buf_16 at the middle of the core on the trunk line,
+  20 um above the column tops along the north band's south edge. That buffer
+  drives three branch buffers on the same line: west (strips 0 and 1), middle
+  (strip 2) and east (strips 3 and 4), each at the mean position of its
+  strips' taps.
+- Taps. Each branch drives a buf_16 tap at the centre of each of its strips'
+  sinks, through the strip's pads. A register is four trunk cells and the
+  strip's pads from the port.
+- Strip trees. Below each tap the tree builder builds the strip's tree, with
+  the strip taken as a clock of its own. It balances the branches behind the
+  clock gates and the falling-edge inverter against the strip's free
+  registers, clocks each gate early by the delay behind it, and bounds the
+  strip's own skew at 100 ps.
+- Falling-edge registers. Synthesis shares one inverter across the die. The
+  flow replaces it by one copy for each strip that has falling-edge
+  registers, at their centre. The copy is a sink of the strip's tap net, so
+  the strip tree buffers the way to it and balances the registers behind it
+  with the rest of the strip.
+- SRAM clock pins. Each strip has an early buf_16 on the trunk line beside
+  its branch, which the tree builder extends into a small tree to the
+  strip's SRAM clock pins. The early nets are padded so that the SRAMs are
+  clocked 0.15 ns at the fast corner ahead of their strip's mean register
+  insertion delay, about 0.35 ns at slow. The read path gains that time. It
+  is taken from the hop from the wrapper's falling-edge registers into the
+  macro, which has half a period less a register and some wire. That hop
+  kept 1.92 ns of slack at slow in run r8 and keeps 1.53 ns with the lead
+  in run r9. The write side's rising-to-falling hop does not see
+  the lead.
+- Balance between strips. The strips' trees end at different depths, since
+  their register counts run from 766 to 4,813. The flow times each strip's
+  mean register insertion delay at the fast corner, where hold is decided,
+  and puts a chain of buf_2 pads in front of each strip's tap until it is
+  within about half a pad (25 ps) of the latest strip. The early nets are
+  padded the same way to their lead. The balance is timed behind the tree on
+  placement estimates and again on the global routes, before hold is
+  repaired there, since the routes move the strips by different amounts.
+
+The balance is on the strips' means, not on their earliest and latest
+registers. A path between two strips still sees both strips' own skew, and a
+path between gated branches in one strip sees that strip's skew. Such paths
+are repaired for hold like any other. The runs report the hold buffers by
+endpoint class, so that the cost of these paths stays visible.
+
+Trunk, branch, tap and early cells are buf_16 and are fixed once placed. The
+tree builder uses buf_4, buf_8 and buf_16, with clusters of at most eight
+sinks (the Liberty fanout limit). Its slew aim at the registers is relaxed
+from its own default of 92 ps to 250 ps, which lets smaller cells drive the
+leaves and saves a level in the long strips. The constraints put no limit on
+clock slew, and the clock report reads the slew at every pin of the tree at
+the three corners. Trunk nets are routed with a rule of double width and
+double spacing, and the tree builder gives its upper levels a rule of its
+own. Leaf nets are routed at the layers' own rules.
+
+apb_clk has 489 registers, all in the register file and the crossing at the
+west end of the north band. The tree builder builds it from a buf_16 root at
+its pin, with no trunk. Its paths to pix_clk are asynchronous and bounded by
+the crossing constraints, so it is not balanced against pix_clk.
+
+Port delays count from the registers' mean clock arrival (the constraints'
+mean-arrival reference), so they follow the tree's latency. The insertion
+delay at each corner is given in the integration notes.
+
+In shift mode both clocks run at 40 ns through the same trees, with the clock
+gates open through their test enable. The chains are stitched by location,
+so neighbours in a chain can sit on different strips and gated branches, and
+their hold is repaired like any other path.
+
+The half-cycle paths into and out of the falling-edge registers assume the
+constraints' 50% duty cycle. Their worst setup slacks at slow bound the
+duty-cycle error that the block can take, which the integration notes
+give.
 
 Slice engine pipeline
 ---------------------
