@@ -102,7 +102,7 @@ reason = "test_mode bypasses the reset synchronizers, so in shift the resets com
 # Each of the project's own layout checks, seen failing on a damaged copy.
 [[fault]]
 name = "layout_hold_buffers_over_budget"
-build = "sh tests/faults/layout_hold_upsize.sh build/lce/final.def build/lce/final.def"
+build = "python3 tests/faults/layout_hold_upsize.py build/lce/final.def build/lce/final.def"
 needs = ["build/lce/final.def"]
 command = "openroad -no_splash -exit scripts/check_hold_buffers.tcl"
 says = "FAIL hold buffers"
