@@ -2,7 +2,7 @@ Integration notes
 =================
 
 These notes are for the chip level that places the ``lce`` block. The figures
-come from the release layout (run r4) and its sign-off s3.
+come from the release layout (run r9) and its sign-off runs s7 and s8.
 
 Views
 -----
@@ -75,16 +75,16 @@ make it early or late, and each delay takes the side that the timer reads at
 the reference register: the late insertion for the input ``-max`` and output
 ``-min`` delays, the early one for the input ``-min`` and output ``-max``
 delays. A 3.2 ns input budget at slow thus becomes an input delay of
-3.2 + 2.006 = 5.206 ns against ``pix_clk`` at the block's pin. Because the
+3.2 + 2.253 = 5.453 ns against ``pix_clk`` at the block's pin. Because the
 insertion differs by corner, there is one file for each mode and corner, and
 its first lines give the insertion it used. On the release layout:
 
 ================= ================= =================
 Corner            pix_clk (ns)      apb_clk (ns)
 ================= ================= =================
-slow_1p08V_125C   1.770 to 2.006    0.654 to 0.744
-typ_1p20V_25C     1.146 to 1.307    0.410 to 0.469
-fast_1p32V_m40C   0.787 to 0.904    0.272 to 0.313
+slow_1p08V_125C   1.988 to 2.253    0.643 to 0.732
+typ_1p20V_25C     1.259 to 1.435    0.403 to 0.462
+fast_1p32V_m40C   0.843 to 0.966    0.268 to 0.309
 ================= ================= =================
 
 Both modes have the same insertion. The port budgets assume that the chip's
@@ -94,13 +94,14 @@ clock pin, so the chip's tree should allow for it.
 Timing of the models against flat timing of the routed layout is compared by
 ``make view-correlation``, for both modes at all three corners. Every port
 group agrees within 20 ps except output hold on ``out_*``, where the model is
-pessimistic by 21 ps at slow and 39 ps at typical (13 ps at fast). The flat
+pessimistic by 57 ps at slow, 79 ps at typical and 55 ps at fast. The flat
 check captures against the reference register, whose clock path shares its
 first buffers with the launching register, and gets that common path back as
 clock reconvergence credit. The model captures at the block's clock pin and
-has no common path to credit. The scan ports are timed against the clock of
-their own chain (Scan and test below), so no scan path depends on a clock
-crossing bound, and the scan group agrees within 12 ps in both modes. The
+has no common path to credit, and keeps 10 ps of output hold at fast. The
+scan ports are timed against the clock of their own chain (Scan and test
+below), so no scan path depends on a clock crossing bound, and the scan group
+agrees within 10 ps in both modes. The
 figures are in the run record Views: timing models against flat timing.
 
 Outline and pins
@@ -122,8 +123,8 @@ Power
 The block's VDD and VSS pins are its TopMetal1 straps, north to south at a
 30 um pitch. TopMetal2 carries nothing in the block and is free for the chip's
 grid, which should drop onto every TopMetal1 strap with TopVia2 arrays. The
-block's own static drop, fed over all straps, is 0.131% on VDD and 0.100%
-on VSS at 169.9 mW (typical corner, workload run of sign-off run s4). The 3%
+block's own static drop, fed over all straps, is 0.122% on VDD and 0.113%
+on VSS at 169.3 mW (typical corner, workload run of sign-off run s7). The 3%
 budget of each rail is shared between the levels, since their drops add, so
 the chip's grid and package have the rest, about 2.9%.
 
@@ -131,10 +132,22 @@ Clocks and insertion delays
 ---------------------------
 
 pix_clk and apb_clk enter on the west edge and each drives its own tree. The
-mean insertion delays at the block's registers are in the SDC of the views
-table above. The chip's registers that face the block's ports should be
-clocked about that long after the block's clock pins, since the port budgets
-count from the block's mean register clock.
+pix_clk tree is the plan's (Clocks and resets, Clock distribution): a trunk
+along the north band's south edge, one branch for each of the five strips
+between the SRAM columns, and the tree builder's tree in each strip, with
+the strips balanced at the fast corner. The mean insertion delays at the
+block's registers are in the SDC of the views table above. The chip's
+registers that face the block's ports should be clocked about that long
+after the block's clock pins, since the port budgets count from the block's
+mean register clock.
+
+The SRAMs are clocked ahead of the registers around them, by 0.30 to 0.40 ns
+at slow and 0.13 to 0.17 ns at fast in run r9, which the read path uses. The
+registers on the falling edge of pix_clk assume the 50% duty cycle of the
+constraints. Their worst setup slacks at slow in r9 are 0.678 ns into them
+and 1.528 ns out of them, so the block takes a clock high time from 3.29 to
+5.50 ns (41% to 69% of the period) at slow, with the setup uncertainty
+already counted.
 
 Resets
 ------

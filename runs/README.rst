@@ -26,6 +26,18 @@ r8  86a18af  final, GDS   +0.233  0.000   0.059  13       0     1,544,386 r5_rel
 s5  318f4e6  sign-off     +0.256  0.000   0.081  n/a      0     1,544,390 r5_release_1_1.rst
 x2  86a18af  DRC, extra   n/a     n/a     n/a    n/a      0     n/a       r5_release_1_1.rst
 s6  3c4b7b1  release      +0.256  0.000   0.081  n/a      0     1,544,390 r5_release_1_1.rst
+c1  f63a14f  cts          n/a     n/a     n/a    n/a      n/a   n/a       r9_release_1_2.rst
+c2  f63a14f  cts          n/a     n/a     n/a    n/a      n/a   n/a       r9_release_1_2.rst
+c3  f63a14f  cts          n/a     n/a     n/a    n/a      n/a   n/a       r9_release_1_2.rst
+t1  f63a14f  final        +0.479  0.000   0.041  15       0     1,550,064 r9_release_1_2.rst
+t2  f63a14f  final        +0.436  0.000   0.021  5        0     1,534,689 r9_release_1_2.rst
+t3  f63a14f  final        +0.342  0.000   0.027  3        0     1,533,776 r9_release_1_2.rst
+t4  f63a14f  final        +0.525  0.000   0.020  9        0     1,536,263 r9_release_1_2.rst
+t5  f63a14f  final        +0.413  0.000   0.020  10       0     1,532,328 r9_release_1_2.rst
+t6  f63a14f  final        +0.383  0.000   0.021  11       0     1,536,256 r9_release_1_2.rst
+r9  f63a14f  final, GDS   +0.632  0.000   0.021  6        0     1,535,191 r9_release_1_2.rst
+q1  f63a14f  sign-off     +0.612  0.000   0.014  n/a      n/a   n/a       r9_release_1_2.rst
+s7  a359187  sign-off     +0.612  0.000   0.014  n/a      0     1,535,190 r9_release_1_2.rst
 === ======== ============ ======= ======= ====== ======== ===== ========= =====================================
 
 s1 is the whole sign-off of r3's layout; its slack and area are the sign-off
@@ -50,3 +62,9 @@ run (``SIGNOFF_ARGS=--release``).
 x2 repeats x1 on r8's GDS, which s5 and s6 rebuilt exactly. s5 wrote the
 record and s6 is the release run, both from fresh clones with an empty build
 folder. r5 to r8 were run in the working folder.
+
+c1 to c3 and t1 to t6 ran in the working copy ahead of f63a14f, with the
+settings that the record gives for each. q1 is the sign-off command's timing,
+electrical and power checks alone (``--only``) on r9's layout. s7 wrote the
+record from a fresh clone and rebuilt r9 exactly; it failed one fault item,
+whose damaged copy no longer went over the hold-buffer budget.

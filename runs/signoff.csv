@@ -1,15 +1,15 @@
 name,figure,value
 lce,bench_pixels_per_cycle,8
-lce,cell_area_um2,1.54439e+06
+lce,cell_area_um2,1.53519e+06
 lce,core_area_um2,5.64336e+06
 lce,die_area_um2,5.94223e+06
 lce,excepted_endpoints,1394
 lce,exceptions,10
-lce,hold_slack_ns,0.080673
+lce,hold_slack_ns,0.014326
 lce,max_delays_ns,47.936
 lce,period_ns,7.936
-lce,power_mw,175.36
-lce,setup_slack_ns,0.25588
+lce,power_mw,169.267
+lce,setup_slack_ns,0.61188
 lce,synth_cells,70893
 lce,timed_endpoints,72516
-lce,wire_length_um,5.96819e+06
+lce,wire_length_um,5.72961e+06

@@ -1,6 +1,51 @@
 Views: timing models against flat timing
 ========================================
 
+Release 1.2 layout
+------------------
+
+``make views view-correlation`` on layout r9, which sign-off run s7 rebuilt
+exactly (same DEF and netlist), timed both modes at all three corners.
+Functional mode, worst slack in ns and the difference (model minus flat) in
+ps:
+
+================= ======= ====== ====== ===== ====== ====== =====
+Functional        Group   Setup         Diff  Hold          Diff
+----------------- ------- ------------- ----- ------------- -----
+\                         model  flat         model  flat
+================= ======= ====== ====== ===== ====== ====== =====
+slow_1p08V_125C   in_*    1.690  1.694  -3    0.188  0.194  -6
+slow_1p08V_125C   out_*   1.059  1.063  -4    0.148  0.205  -57
+slow_1p08V_125C   apb_p*  7.117  7.111  +7    0.317  0.327  -10
+slow_1p08V_125C   scan_*  0.607  0.612  -5    0.216  0.226  -10
+typ_1p20V_25C     in_*    2.771  2.769  +2    0.089  0.089  -0
+typ_1p20V_25C     out_*   2.038  2.036  +2    0.056  0.134  -79
+typ_1p20V_25C     apb_p*  8.514  8.509  +5    0.175  0.184  -9
+typ_1p20V_25C     scan_*  0.960  0.960  +1    0.113  0.122  -9
+fast_1p32V_m40C   in_*    3.378  3.376  +2    0.027  0.027  +0
+fast_1p32V_m40C   out_*   2.596  2.594  +1    0.010  0.066  -55
+fast_1p32V_m40C   apb_p*  9.285  9.282  +3    0.089  0.097  -8
+fast_1p32V_m40C   scan_*  1.181  1.180  +1    0.046  0.054  -8
+================= ======= ====== ====== ===== ====== ====== =====
+
+Shift mode gives the same hold column and the same differences, with setup
+at 40 ns (8.623 ns for scan_* at slow, model and flat within 5 ps). Setup now
+agrees within 7 ps in every group and corner, where r8's models were 8 to 12
+ps optimistic.
+
+The only differences over 20 ps are again output hold on ``out_*``, in both
+modes and now at every corner, with the model the pessimistic side by 55 to
+79 ps (r8: 13 to 39 ps). The worst path on both sides is
+``u_merger.out_data[163]`` to its port. Flat timing captures against the
+reference register of the port delays and takes back as reconvergence credit
+the clock path that it shares with the launching register. In r9 both sit in
+strip 3 below its tap, and the strip's tree is deeper than r8's tree was
+below their common point, so the credit that only flat timing gets is larger.
+The model has no common path to credit and keeps 10 ps of hold at fast, so a
+chip that times the block by its models sees output hold met with less
+margin than the block has.
+
+
 Release 1.1 layout
 ------------------
 
