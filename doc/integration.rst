@@ -193,5 +193,5 @@ Not run
 - Current density on signal nets. Only the supply nets were checked against
   the technology LEF's DC limits.
 
-The kit's extra DRC rules were run once on the release layout (run x1 in
-runs/): 862 rules, no marker, in 79 minutes.
+The kit's extra DRC rules were run on the release layout (run x3 in runs/):
+862 rules, no marker, in 73 minutes.

@@ -38,7 +38,23 @@ t6  f63a14f  final        +0.383  0.000   0.021  11       0     1,536,256 r9_rel
 r9  f63a14f  final, GDS   +0.632  0.000   0.021  6        0     1,535,191 r9_release_1_2.rst
 q1  f63a14f  sign-off     +0.612  0.000   0.014  n/a      n/a   n/a       r9_release_1_2.rst
 s7  a359187  sign-off     +0.612  0.000   0.014  n/a      0     1,535,190 r9_release_1_2.rst
+x3  a359187  DRC, extra   n/a     n/a     n/a    n/a      0     n/a       r9_release_1_2.rst
+s8  7610b21  release      +0.612  0.000   0.014  n/a      0     1,535,190 r9_release_1_2.rst
 === ======== ============ ======= ======= ====== ======== ===== ========= =====================================
+
+Clock figures of the layouts that a release signed off, from ``make
+clock-report`` on the extracted final layout (pix_clk registers, insertion
+mean and skew in ns) and sign-off's clock power:
+
+=== ============ ============ ============ ============ ===== ========= ========
+Run pix_clk slow pix_clk typ  pix_clk fast apb_clk fast Cells Area um2  Clock mW
+=== ============ ============ ============ ============ ===== ========= ========
+r8  1.884 0.190  1.227 0.122  0.847 0.102  0.292 0.010  2,245 53,360    33.63
+r9  2.121 0.371  1.347 0.221  0.904 0.151  0.289 0.012  2,300 44,308    28.40
+=== ============ ============ ============ ============ ===== ========= ========
+
+Cells and area are the buffers and inverters of both trees; the clock power
+is sign-off's (s6 for r8, s7 for r9).
 
 s1 is the whole sign-off of r3's layout; its slack and area are the sign-off
 command's own (runs/signoff.csv). It read r3's layout. Its configuration
@@ -67,4 +83,7 @@ c1 to c3 and t1 to t6 ran in the working copy ahead of f63a14f, with the
 settings that the record gives for each. q1 is the sign-off command's timing,
 electrical and power checks alone (``--only``) on r9's layout. s7 wrote the
 record from a fresh clone and rebuilt r9 exactly; it failed one fault item,
-whose damaged copy no longer went over the hold-buffer budget.
+whose damaged copy no longer went over the hold-buffer budget. x3 repeats
+x2 on r9's GDS (862 rules, no marker, 73 minutes). s8 is the release run
+(``SIGNOFF_ARGS=--release``) from a fresh clone at 7610b21, which rebuilt r9
+exactly.

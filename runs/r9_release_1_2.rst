@@ -245,6 +245,20 @@ IR drop VSS (%)                 0.117     0.113
 Hold buffers                    1,639     252
 =============================== ========= =========
 
+Run s8 is ``make signoff SIGNOFF_ARGS=--release`` from a fresh clone at
+7610b21, the release 1.2 commit (46 minutes). It rebuilt r9 exactly again
+and gave::
+
+   PASS  faults       11 of 11 items passed, 73 s
+   PASS  record       16 of 16 items passed, 0 s
+   SIGNOFF PASS lce: 31 passed; not applicable: frozen, rebuilt, levels
+
+Every own check after it passed, and its figures equal s7's. A clean clone's
+CI (``.ci/run`` with an empty HOME) passed at the same commit in 28 minutes.
+
+The kit's extra DRC rules ran on r9's GDS in a copy of the configuration
+with ``extra_rules = true`` (run x3): 862 rules, no marker, in 73 minutes.
+
 Clock report excerpts
 ---------------------
 

@@ -10,63 +10,79 @@ a yield-approved subset of the standard cells and fourteen 512x64 SRAMs.
 
 ![Routed layout](doc/images/lce_routed.png)
 
-**Release 1.1** is commit 3c4b7b1. From a fresh clone with an empty build
-folder, `make signoff SIGNOFF_ARGS=--release` at that commit (run s6) rebuilt
+**Release 1.2** is commit 7610b21. From a fresh clone with an empty build
+folder, `make signoff SIGNOFF_ARGS=--release` at that commit (run s8) rebuilt
 the block from RTL to GDS, and the sign-off command's release run gave
-SIGNOFF PASS (31 checks passed; frozen, rebuilt and levels not applicable: no ECO
-database, no committed views, no hardened partition), with nothing open, and
-every one of the project's own checks after it passed. The run before it, s5,
-wrote runs/signoff.csv on the same layout. The RTL was frozen at commit
-d19bc19 and changed once after it, at 5faf084 (design review C6). The own
+SIGNOFF PASS (31 checks passed, record 16 of 16; frozen, rebuilt and levels
+not applicable: no ECO database, no committed views, no hardened partition),
+with nothing open, and every one of the project's own checks after it
+passed. The
+run before it, s7, wrote runs/signoff.csv on the same layout (r9). The RTL
+and the testbench did not change since release 1.1 (commit 3c4b7b1). The own
 checks are described in the Verification notes in doc/, and the tools that
 the flow needs beside the `signoff` command in tools/README.rst.
 
-Changes since release 1.0 (commit 24a33e9), in the design review's Release
-review table:
+Changes since release 1.1, in the run record Release 1.2 and the design
+review's Clock structure review table:
 
-- Each scan chain's ports are timed against the clock of that chain alone
-  (chains 0 to 14 pix_clk, chain 15 apb_clk). The functional timing model no
-  longer shows the false -0.238 ns on `scan_out`, and the scan stitching stage
-  stops when its chains differ from those the constraints state.
-- `make view-correlation` covers both modes at all three corners. Every port
-  group of both models agrees with flat timing within 20 ps, except output
-  hold, where the model is 21 ps (slow) and 39 ps (typical) pessimistic
-  because it has no clock reconvergence credit.
-- The bench's macro monitor holds a frame's first line to the line store bank
-  that the plan states.
-- The plan's power grid section says what blocks the 1,474 via stacks over
-  the SRAMs and that every macro supply pin is still reached.
-- The clock tree's skew bound is 100 ps (was 150), which took the hold
-  buffers of the rebuilt layout from 2.19% to 0.97%, and the ECO stage sizes
-  up the buffers of tie nets into the macros, whose slew the router's timer
-  does not see. The layout changed (run r8), and the kit's extra DRC rules
-  were run on it again (run x2).
+- The pix_clk tree is designed from the floorplan (plan, Clocks and resets,
+  Clock distribution): a root at the port, a trunk along the north band's
+  south edge, a branch and a tap for each of the five strips between the
+  SRAM columns, a tree from the tree builder in each strip, one copy of the
+  falling-edge inverter a strip, and early buffers that clock the SRAMs 0.13
+  to 0.17 ns ahead at fast. The strips are balanced at the fast corner behind
+  the tree and again on the global routes. The plan was reviewed before it
+  was built, and the table keeps the 13 findings.
+- Hold repair behind the tree and on the global routes pads only the ends
+  that miss its margin. With the new tree, hold buffers fell from 1,639 to
+  252, and the worst hold at sign-off from 81 to 14 ps at fast.
+- The tree builder's slew aim is 250 ps, so most leaves are buf_4. The clock
+  network takes 28.4 mW at sign-off (33.6 mW in release 1.1), total power is
+  169.3 mW against the 169.9 mW goal, and the clock cells take 44,308 um2
+  (53,360 um2).
+- Every tied pin has a tie cell of its own beside it, and no constant net
+  carries a buffer or an inverter (`make check-tie-nets`). The ECO stage's
+  tie-tree upsizing is gone.
+- The recovery path's loss in release 1.1 was traced to a chain of seven
+  buf_2 in the reset tree and to the falling-edge flops being clocked early.
+  With the falling-edge registers balanced in their strips, worst recovery is
+  +0.724 ns (release 1.1: +0.256 ns).
+- New reports: `make clock-report` gives insertion and skew per clock,
+  corner and sink kind with the tree's cells, and `make hold-classes` breaks
+  the hold buffers down by endpoint class with their cause.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| pix_clk setup, slow 1.08 V 125 C | met at 7.936 ns | +0.256 ns (reset recovery), +0.330 ns setup | s6 |
-| hold, slow and fast | met | +0.285 ns slow, +0.081 ns fast | s6 |
-| apb_clk 50 MHz | met | met in every setup and hold item, which cover both clocks | s6 |
-| scan shift 25 MHz | met | +8.435 ns setup, +5.247 ns reset recovery, +0.081 ns hold (fast) | s6 |
-| Uncertainty, derates | 0.25 ns setup, 50 ps hold, 5% OCV | in both modes' SDC; sdc check 21 of 21 | s6 |
-| Port budgets | in_ 3.2 ns, out_ 4.0 ns, APB 9 ns | constrained 19 of 19, skew at port registers 0.061 ns worst (func, slow) | s6 |
-| Hold buffers | under 2% of cell area | 0.97% (1,639 buffers) | s6 (check-hold-buffers) |
-| Static IR drop | 3% per rail | 0.133% VDD, 0.117% VSS, at 175.4 mW | s6 |
-| Current density | technology LEF DC limits | worst 40.2% of the Metal1 limit | s6 (check-current-density) |
-| Outline | 3:2, 63% starting utilization, fixed at RTL freeze | die 2,971.68 x 1,999.62 um (5,942,231 um2, the specification's goal); 63.2% at placement | s6 (goals, check-floorplan) |
-| North edge | both buses in bit order within 1.6 mm | 456 pins over 1,532 um | s6 (check-pins) |
-| Signals Metal1 to Metal5, TopMetal2 empty | | routing check passed; no TopMetal2 shape | s6 (routing, check-top-metal) |
-| DRC, LVS | clean, no waiver | 0 and 0 (590 rules); with the extra rules 862 rules, 0 markers | s6, x2 |
-| Approved cells | no removed cell in netlist or GDS | every master approved | s6 (check-masters) |
-| Cells | planned 70,472 at NUM_ENGINES = 2 (first synthesis); ceiling 141,000 | 70,893 synthesized | s6 |
-| Throughput | at least 7.5 pixels a cycle | 8.000 (bench run workload) | s6 |
-| Coverage, mutants | 90% lines and branches; 85% and 70% of mutants | 100% lines, 99.7% branches; mutants 30 of 30, control 20 of 20 | s6 |
+| pix_clk setup, slow 1.08 V 125 C | met at 7.936 ns | +0.612 ns setup, +0.724 ns reset recovery | s8 |
+| hold, slow and fast | met | +0.181 ns slow, +0.014 ns fast | s8 |
+| apb_clk 50 MHz | met | met in every setup and hold item, which cover both clocks | s8 |
+| scan shift 25 MHz | met | +8.628 ns setup, +6.092 ns reset recovery, +0.014 ns hold (fast) | s8 |
+| Uncertainty, derates | 0.25 ns setup, 50 ps hold, 5% OCV | in both modes' SDC; sdc check 21 of 21 | s8 |
+| Port budgets | in_ 3.2 ns, out_ 4.0 ns, APB 9 ns | constrained 19 of 19, skew at port registers 0.150 ns worst (func, slow) | s8 |
+| Hold buffers | under 2% of cell area | 0.15% (252 buffers) | s8 (check-hold-buffers) |
+| Power | at most 169.9 mW (release 1.0, as a goal) | 169.27 mW, clock network 28.40 mW | s8 (goals) |
+| Static IR drop | 3% per rail | 0.122% VDD, 0.113% VSS, at 169.3 mW | s8 |
+| Current density | technology LEF DC limits | worst 49.1% of the Metal1 limit | s8 (check-current-density) |
+| Outline | 3:2, 63% starting utilization, fixed at RTL freeze | die 2,971.68 x 1,999.62 um (5,942,231 um2, the specification's goal); 63.5% at placement | s8 (goals, check-floorplan) |
+| North edge | both buses in bit order within 1.6 mm | 456 pins over 1,532 um | s8 (check-pins) |
+| Signals Metal1 to Metal5, TopMetal2 empty | | routing check passed; no TopMetal2 shape | s8 (routing, check-top-metal) |
+| DRC, LVS | clean, no waiver | 0 and 0 (590 rules); with the extra rules 862 rules, 0 markers | s8, x3 |
+| Approved cells | no removed cell in netlist or GDS | every master approved | s8 (check-masters) |
+| Cells | planned 70,472 at NUM_ENGINES = 2 (first synthesis); ceiling 141,000 | 70,893 synthesized | s8 |
+| Throughput | at least 7.5 pixels a cycle | 8.000 (bench run workload) | s8 |
+| Coverage, mutants | 90% lines and branches; 85% and 70% of mutants | 100% lines, 99.7% branches; mutants 30 of 30, control 20 of 20 | s8 |
 
 Open or not run, with the reasons in the documents named:
 
-- Output hold in both timing models is pessimistic by up to 39 ps against
-  flat timing, since a model gets no clock reconvergence credit (run record
-  Views: timing models against flat timing).
+- The worst hold is 14 ps at fast, on a scan link in functional timing,
+  thinner than before because repair no longer pads ends that meet its
+  margin (run record Release 1.2).
+- Output hold in both timing models is pessimistic by 55 to 79 ps against
+  flat timing, since a model gets no clock reconvergence credit, and keeps
+  10 ps at fast (run record Views: timing models against flat timing).
+- The strips are balanced at fast only; pix_clk register skew at slow is
+  0.371 ns. The reset trees are still the placement stage's, up to 39
+  buffers deep (run record Release 1.2).
 - Metal fill and the density rules, capture patterns and ATPG, glitch power
   and current density on signal nets were not run (Integration notes, Not
   run).
