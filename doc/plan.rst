@@ -325,9 +325,11 @@ Trunk, branch, tap and early cells are buf_16 and are fixed once placed. The
 tree builder uses buf_4, buf_8 and buf_16, with clusters of at most eight
 sinks (the Liberty fanout limit). Its slew aim at the registers is relaxed
 from its own default of 92 ps to 250 ps, which lets smaller cells drive the
-leaves and saves a level in the long strips. The constraints put no limit on
-clock slew, and the clock report reads the slew at every pin of the tree at
-the three corners. Trunk nets are routed with a rule of double width and
+leaves: 1,557 of r9's 2,222 pix_clk tree cells are buf_4, against 765 of
+2,167 in r8. The constraints put no limit on clock slew. Sign-off holds the
+register clock pins to 150 ps at the typical corner, where r9 reads 108 ps,
+and the clock report reads the slew at every pin of the tree at the three
+corners. Trunk nets are routed with a rule of double width and
 double spacing, and the tree builder gives its upper levels a rule of its
 own. Leaf nets are routed at the layers' own rules.
 
