@@ -335,7 +335,8 @@ read only the requirements and the plan. The reviewer worked hold across
 gated branches at the fast corner, the SRAM clock pins, scan shift with both
 clocks and the half-cycle paths of the falling-edge registers through the
 plan, with 130 nm figures of their own where the plan gave none, so the
-failing cases are estimates. Run r9 is the first layout with the structure.
+failing cases are estimates. Run r9 is the first layout with the structure,
+and sign-off runs s7 and s8 judged it.
 
 .. list-table::
    :header-rows: 1
@@ -405,7 +406,8 @@ failing cases are estimates. Run r9 is the first layout with the structure.
        layout) and that the constraints put no limit on clock slew. The
        clock report reads the slew at every pin of the tree at the three
        corners.
-     - Clock report of r9; sign-off's electrical check.
+     - Clock report of r9; sign-off's clocks check, which holds the
+       register clock pins to 150 ps at typical (108 ps in s7 and s8).
    * - C7
      - Nothing re-checks the balance after routing, and 10% of change on
        0.2 ns of wire is the whole 20 ps window.
