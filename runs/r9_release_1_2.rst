@@ -111,7 +111,12 @@ pin its own tie cell beside it: 3,930 tie cells (1,988 A_BIST pins, 896
 A_BM, 14 A_DLY, 1,026 flop resets and 6 flop inputs), none with a buffer or
 an inverter behind it, and the farthest pin 60.9 um from its cell. The ECO
 stage's upsizing is gone. ``make check-tie-nets`` holds the rule, and the
-fault ``layout_tie_net_buffered`` shows it failing on a damaged copy.
+fault ``layout_tie_net_buffered`` shows it failing on a damaged copy. A tie
+cell has no timing arc in the Liberty, so neither the router's timer nor
+sign-off's slew check computes a transition at a pin that a tie cell drives
+directly. Those pins meet the macros' slew limit in that no buffer is left to
+slow them; sign-off's electrical check passed, with the worst macro pin at
+0.282 ns against 0.595 ns at slow (A_DIN, a driven pin).
 
 Recovery
 --------
