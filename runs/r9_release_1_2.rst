@@ -115,7 +115,7 @@ fault ``layout_tie_net_buffered`` shows it failing on a damaged copy. A tie
 cell has no timing arc in the Liberty, so neither the router's timer nor
 sign-off's slew check computes a transition at a pin that a tie cell drives
 directly. Those pins meet the macros' slew limit in that no buffer is left to
-slow them; sign-off's electrical check passed, with the worst macro pin at
+slow them. Sign-off's electrical check passed, with the worst macro pin at
 0.282 ns against 0.595 ns at slow (A_DIN, a driven pin).
 
 Recovery
