@@ -16,8 +16,8 @@ the block from RTL to GDS, and the sign-off command's release run gave
 SIGNOFF PASS (31 checks passed, record 16 of 16; frozen, rebuilt and levels
 not applicable: no ECO database, no committed views, no hardened partition),
 with nothing open, and every one of the project's own checks after it
-passed. The
-run before it, s7, wrote runs/signoff.csv on the same layout (r9). The RTL
+passed. The run before it, s7, wrote runs/signoff.csv on the same layout
+(r9). The RTL
 and the testbench did not change since release 1.1 (commit 3c4b7b1). The own
 checks are described in the Verification notes in doc/, and the tools that
 the flow needs beside the `signoff` command in tools/README.rst.
@@ -35,7 +35,8 @@ review's Clock structure review table:
   was built, and the table keeps the 13 findings.
 - Hold repair behind the tree and on the global routes pads only the ends
   that miss its margin. With the new tree, hold buffers fell from 1,639 to
-  252, and the worst hold at sign-off from 81 to 14 ps at fast.
+  252, and the worst hold at sign-off from 81 to 14 ps at fast. Most of the
+  saving is the repair's: r8's tree with the new repair took 346 (run t5).
 - The tree builder's slew aim is 250 ps, so most leaves are buf_4. The clock
   network takes 28.4 mW at sign-off (33.6 mW in release 1.1), total power is
   169.3 mW against the 169.9 mW goal, and the clock cells take 44,308 um2
