@@ -267,14 +267,29 @@ Registers
 APB4 without pprot and pstrb, on apb_clk. A transfer takes its access phase
 only, with apb_pready high, once the register side is out of reset. While the
 register side is in reset (including 3 apb_clk cycles after apb_rst_n rises)
-apb_pready is low and no transfer completes. Addresses not in the table read
-as 0, writes to them and to read-only registers are ignored, and neither sets
-apb_pslverr.
+apb_pready is low and no transfer completes. The register side decodes the
+word index ``apb_paddr[11:2]`` alone, so bits 1:0 are ignored (offset 0x005
+reaches CTRL). Register interface revision 2, described here, is the one of
+release 1.3; revision 1 of release 1.2 differs only in its error responses and
+its ID (see Register interface revisions).
+
+A transfer fails, with apb_pslverr high in its access phase, when it is:
+
+- a read or a write at a word index of 10 to 1023, where no register is;
+- a write to a read-only register (ID, STATUS and the six counters);
+- a read of a pixel-side register while the pixel side is in reset (see below).
+
+A failed read returns apb_prdata zero. A failed write changes no register and
+sends nothing to the pixel side. apb_pready rises in the same cycle as for any
+other transfer, and every other transfer ends with apb_pslverr low. Each
+transfer is judged alone, so a failed one leaves nothing behind for the next.
+A write to CTRL or GEOMETRY never fails, also while the pixel side is in reset,
+and write data bits outside the fields are not stored.
 
 ======= ============== ===== ======== =================================================
 Offset  Name           Type  Reset    Fields
 ======= ============== ===== ======== =================================================
-0x000   ID             RO    4C434501 block identifier
+0x000   ID             RO    4C434502 block identifier and interface revision
 0x004   CTRL           RW    0        bit 0 ENABLE
 0x008   GEOMETRY       RW    0FFF01FF bits 8:0 LINE_BEATS (beats per line minus 1),
                                       bits 27:16 FRAME_LINES (lines per frame minus 1)
@@ -315,6 +330,23 @@ A write takes effect on the pixel side at the next beat with in_sof after the
 set lands, as in Configuration. Two writes in one frame: the last set to land
 before the in_sof wins. A read of CTRL or GEOMETRY returns the register side's
 value, which may not yet be active.
+
+Register interface revisions
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Software tells the revisions apart by ID. Everything not in this table is the
+same in both, ports and timing included.
+
+================================================ ====================== ======================
+Transfer                                         Revision 1 (1.2)       Revision 2 (1.3)
+================================================ ====================== ======================
+read of ID                                       4C434501               4C434502
+read at word index 10 to 1023                    0, apb_pslverr low     0, apb_pslverr high
+write at word index 10 to 1023                   ignored, low           ignored, high
+write to ID, STATUS or a counter                 ignored, low           ignored, high
+read of a pixel-side register in pixel reset     0, high                0, high
+every other transfer                             low                    low
+================================================ ====================== ======================
 
 Resets
 ------

@@ -457,3 +457,81 @@ named in their commit. One has been made: commit 5faf084 selects a macro only
 for a write or a read whose data is taken (Macro selection above), after the
 frozen RTL was read against that rule. It left the outline as it was (63.2%
 at placement in run r4).
+
+Register ECO (release 1.3)
+--------------------------
+
+Release 1.2 is signed off and frozen for chip integration. Release 1.3 changes
+the register interface to revision 2 (Lodos-LCE interface specification,
+Registers): a transfer to a word index without a register, and a write to a
+read-only register, end with apb_pslverr high, and ID reads 4C434502. No port,
+register or flip-flop is added, and apb_pready keeps its cycle. The change is
+made as a functional ECO on release 1.2's routed database, not as a new
+layout.
+
+What is frozen
+~~~~~~~~~~~~~~
+
+Release 1.2's RTL, constraints, design description, layout stages and
+settings, synthesis script and approved-list script stay as they are, so make
+still rebuilds the 1.2 database exactly. The change lives in eco/: a patch to
+lce_apb_regs.sv, a patch to the testbench and one to the reference model, and
+the ECO stage's script. Make copies rtl/, tb/ and model/ to build/eco and
+applies the patches to the copies. The ECO has its own sign-off
+configuration, ``lce_eco``, with the same limits and a frozen table that holds
+ports, pins, pin order, outline, clock tree and placement to the 1.2 layout.
+
+Finding the patch
+~~~~~~~~~~~~~~~~~
+
+The patched copy is synthesized with release 1.2's script and settings.
+Register names match between the two netlists, so every register input, macro
+input and output port is compared by the structure of its fan-in cone, traced
+back to registers, macros and input ports, in the old and the new netlist. A
+cone of the same cells in the same connection computes the same function, so
+an endpoint whose cone is unchanged needs nothing. Where synthesis only
+restructured a cone, the endpoint is patched anyway, which costs cells but
+never correctness. For this change we expect three endpoints: the D input of
+apb_pslverr, and those of apb_prdata bits 0 and 1, since the ID's low byte
+goes from 01 to 02.
+
+Placing the patch
+~~~~~~~~~~~~~~~~~
+
+Each changed endpoint's new cone is copied into the routed database as new
+cells, with the cone's inputs joined to the layout's nets of the same
+registers and ports (behind a port's input buffer where it has one). The
+endpoint's pin then moves from its old net to the new cone. Gates whose
+outputs no longer drive anything are removed, repeatedly, together with any
+antenna diode left on their nets. Every start cell is locked. The new cells
+go to the mean position of the pins that they connect to, fill cells inside
+their footprint are taken out, the legalizer places the new cells alone, and
+fill closes the gaps again. Only the nets whose pins changed lose their
+wires and are routed again, incrementally, followed by the antenna check and
+timing at sign-off's RC corners. Repair may touch the new cells only.
+
+The register block sits at the west end of the north band. In layout r9 the
+box around its named registers (38 to 454 um by 1,750 to 1,932 um) is
+75,400 um2, of which 24,600 um2 are fill cells, so free sites lie within a
+few microns of every pin that the patch joins.
+
+Scan chains are untouched. The changed registers keep their scan input, scan
+enable and place in chain 15; only their functional D input moves, so shift
+behaves exactly as in release 1.2 and the scan shift simulation on the ECO
+netlist checks it.
+
+Targets
+~~~~~~~
+
+================================================= ======================================
+Target                                            Bar
+================================================= ======================================
+sign-off of the ECO layout (``lce_eco``)          SIGNOFF PASS
+sign-off of release 1.2 (``lce``), unchanged      SIGNOFF PASS, record 16 of 16
+start cells moved                                 0
+cells added, nets rerouted                        at most twice the first trial's figure
+power at the workload, typical corner             at most 169.9 mW
+pix_clk setup at slow, hold at slow and fast      within 10 ps of run s8, or better
+own checks on the ECO layout                      all pass
+extra-rule DRC on the ECO GDS                     no marker
+================================================= ======================================
