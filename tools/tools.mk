@@ -170,3 +170,55 @@ view-correlation: $(VIEW_FILES) scripts/view_correlation.tcl scripts/view_wrappe
 	    > $(CORRELATION_DIR)/table.txt; status=$$?; cat $(CORRELATION_DIR)/table.txt; exit $$status
 
 include tools/sim.mk
+
+# FUNCTIONAL ECO: SYNTHESIS OF THE PATCHED COPY
+# The same script and settings as release 1.2's synthesis, on the copy under build/eco.
+ECO_SYNTH_DIR := $(ECO_DIR)/synth
+$(ECO_SYNTH_DIR)/lce.v: $(ECO_DIR)/rtl/patched $(SYNTH_SDC) constraints/lce.shared.sdc constraints/lce.scan_chains.tcl tools/synth.tcl build/kit/approved.txt
+	mkdir -p $(ECO_SYNTH_DIR)/eqcheck/in
+	rm -rf $(ECO_SYNTH_DIR)/eqcheck/in/stages
+	$(GATESYN) tools/synth.tcl top lce_top sources "$(ECO_RTL_FILES)" parameters "NUM_ENGINES=$(NUM_ENGINES)" \
+	    liberty "$(SYNTH_LIBS)" lef "$(SYNTH_LEFS)" dont_use build/kit/dont_use.txt sdc $(SYNTH_SDC) \
+	    netlist $@ stages $(ECO_SYNTH_DIR)/eqcheck/in/stages reports $(ECO_SYNTH_DIR)/reports threads $(TOOL_THREADS) \
+	    > $(ECO_SYNTH_DIR)/synth.log 2>&1 || { tail -40 $(ECO_SYNTH_DIR)/synth.log; exit 1; }
+	grep -E 'FLOW-04[0-2]|^(cells|registers|area|worst slack|total negative slack|cpu|peak memory) ' $(ECO_SYNTH_DIR)/synth.log
+
+# FUNCTIONAL ECO: CHANGED REGISTERS AND THE PATCH'S PROOF
+# The checker pairs the registers of release 1.2's netlist and the patched synthesis by name, and
+# lists every register input whose next state differs. A difference is expected, so exit 1 passes
+# here, and a full list is then read from its report.
+ECO_PATCH_DIR := $(ECO_DIR)/patch
+ECO_EQCHECK = $(EQCHECK) in/golden.v in/candidate.v --top lce_top $(foreach lib,$(SYNTH_LIBS),--lib $(abspath $(lib))) \
+              --paired --clock pix_clk --clock apb_clk --const scan_en=0 --threads $(TOOL_THREADS) \
+              --report report.json --log eqcheck.log > eqcheck.out 2>&1
+
+$(ECO_PATCH_DIR)/changed.txt: build/synth/lce.v $(ECO_SYNTH_DIR)/lce.v tools/eqcheck_differences.py
+	rm -rf $(ECO_PATCH_DIR)/differences
+	mkdir -p $(ECO_PATCH_DIR)/differences/in
+	cp build/synth/lce.v $(ECO_PATCH_DIR)/differences/in/golden.v
+	cp $(ECO_SYNTH_DIR)/lce.v $(ECO_PATCH_DIR)/differences/in/candidate.v
+	cd "$$(realpath $(ECO_PATCH_DIR)/differences)" && $(ECO_EQCHECK); status=$$?; tail -8 eqcheck.out; \
+	    [ $$status -eq 1 ] || { echo "the netlists were expected to differ, the checker ended with exit $$status"; exit 1; }
+	python3 tools/eqcheck_differences.py $(ECO_PATCH_DIR)/differences/report.json $@
+
+# Release 1.2's netlist with the patch applied must equal the patched synthesis.
+$(ECO_PATCH_DIR)/proved: $(ECO_PATCH_DIR)/patched.v $(ECO_SYNTH_DIR)/lce.v
+	rm -rf $@ $(ECO_PATCH_DIR)/proof
+	mkdir -p $(ECO_PATCH_DIR)/proof/in
+	cp $(ECO_PATCH_DIR)/patched.v $(ECO_PATCH_DIR)/proof/in/golden.v
+	cp $(ECO_SYNTH_DIR)/lce.v $(ECO_PATCH_DIR)/proof/in/candidate.v
+	cd "$$(realpath $(ECO_PATCH_DIR)/proof)" && $(ECO_EQCHECK); status=$$?; tail -6 eqcheck.out; exit $$status
+	touch $@
+
+# FUNCTIONAL ECO: LAYOUT STAGE
+# On release 1.2's routed database, in a folder of its own that each run starts empty.
+$(ECO_LAYOUT_DIR)/final.odb $(ECO_LAYOUT_DIR)/final.def $(ECO_LAYOUT_DIR)/final.v &: $(RELEASE_LAYOUT_DIR)/final.odb \
+    $(ECO_PATCH_DIR)/patch.tcl $(ECO_PATCH_DIR)/proved eco/layout.tcl eco/settings.tcl $(LAYOUT_SDC) $(LAYOUT_COMMON)
+	rm -rf $(ECO_LAYOUT_DIR)
+	mkdir -p $(ECO_LAYOUT_DIR)/reports
+	cp $(RELEASE_LAYOUT_DIR)/scan_chains.txt $(ECO_LAYOUT_DIR)/
+	LAYOUT_DIR=$(ECO_LAYOUT_DIR) ECO_START=$(RELEASE_LAYOUT_DIR)/final.odb ECO_PATCH=$(ECO_PATCH_DIR)/patch.tcl \
+	    $(LAYPNR) -no_splash -threads $(LAYOUT_THREADS) -exit eco/layout.tcl > $(ECO_DIR)/eco_layout.log 2>&1 || \
+	    { tail -30 $(ECO_DIR)/eco_layout.log; exit 1; }
+	cp $(ECO_DIR)/eco_layout.log $(ECO_LAYOUT_DIR)/
+	grep -E '^(eco: [0-9]|final)' $(ECO_LAYOUT_DIR)/eco_layout.log
