@@ -7,6 +7,9 @@ PYTHON_EXE ?= /opt/eda/bin/python
 NUM_ENGINES ?= 2
 LAYOUT_DIR := build/lce
 SIGNOFF_CONFIG := signoff/lce.toml
+RELEASE_LAYOUT_DIR := build/lce
+ECO_DIR := build/eco
+ECO_LAYOUT_DIR := $(ECO_DIR)/layout
 
 include tools/tools.mk
 
@@ -178,3 +181,63 @@ SIGNOFF_ARGS ?=
 signoff: gds views picture
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_ARGS); status=$$?; \
 	    $(MAKE) --no-print-directory -k own-checks || status=1; exit $$status
+
+# FUNCTIONAL ECO, RELEASE 1.3
+# Release 1.2's sources stay as they are, so the targets above rebuild its layout. The ECO works
+# on copies under build/eco with the patches in eco/ applied, and on release 1.2's routed database.
+ECO_CONFIG := signoff/lce_eco.toml
+ECO_RTL_FILES = $(addprefix $(ECO_DIR)/,$(RTL_FILES))
+ECO_BENCH_FILES := $(addprefix $(ECO_DIR)/,$(BENCH_PACKAGES) tb/lce_tb.sv tb/lce_sram_model.sv)
+
+.PHONY: eco-sources eco-bench eco-synth eco-layout eco-gds eco-checks eco-views
+eco-sources: $(ECO_DIR)/rtl/patched $(ECO_DIR)/tb/patched $(ECO_DIR)/model/patched
+
+# $(call eco_copy,FOLDER,PATCH) copies a source folder and applies its patch to the copy.
+define eco_copy
+rm -rf $(ECO_DIR)/$(1)
+mkdir -p $(ECO_DIR)
+cp -r $(1) $(ECO_DIR)/$(1)
+patch --no-backup-if-mismatch -s -d $(ECO_DIR) -p1 < $(2)
+touch $(ECO_DIR)/$(1)/patched
+endef
+
+$(ECO_DIR)/rtl/patched: $(RTL_FILES) rtl/files.f eco/rtl.patch
+	$(call eco_copy,rtl,eco/rtl.patch)
+$(ECO_DIR)/tb/patched: $(wildcard tb/*.sv) eco/tb.patch
+	$(call eco_copy,tb,eco/tb.patch)
+$(ECO_DIR)/model/patched: $(wildcard model/*.py) eco/model.patch
+	$(call eco_copy,model,eco/model.patch)
+
+# The patched bench on the patched RTL, outside sign-off, as for the bench above.
+ECO_BENCH_DIR ?= $(ECO_DIR)/bench
+ECO_BENCH_RUNS ?= $(BENCH_RUNS) registers
+ECO_BENCH_PACKAGES = $(addprefix $(ECO_DIR)/,$(BENCH_PACKAGES))
+
+$(ECO_BENCH_DIR)/Vlce_tb: $(ECO_DIR)/rtl/patched $(ECO_DIR)/tb/patched $(wildcard $(ECO_DIR)/rtl/*.sv $(ECO_DIR)/tb/*.sv)
+	$(VERILATOR_BENCH) --top-module lce_tb -Mdir $(ECO_BENCH_DIR) -o Vlce_tb \
+	    $(ECO_RTL_FILES) $(ECO_DIR)/tb/lce_sram_model.sv $(wordlist 2,99,$(KIT_MODELS)) $(ECO_BENCH_PACKAGES) \
+	    $(ECO_DIR)/tb/lce_tb.sv > $(ECO_BENCH_DIR).log 2>&1 || { tail -20 $(ECO_BENCH_DIR).log; exit 1; }
+
+eco-bench: $(ECO_BENCH_DIR)/Vlce_tb
+	@for run in $(ECO_BENCH_RUNS); do \
+	    $(ECO_BENCH_DIR)/Vlce_tb +test=$$run +wmin=128 +period_ns=7.936 > $(ECO_BENCH_DIR)/$$run.log 2>&1; \
+	    result=$$(grep -E '^BENCH (PASS|FAIL)' $(ECO_BENCH_DIR)/$$run.log | tail -1); \
+	    echo "$$run: $${result:-no verdict}"; \
+	    [ "$$result" = "BENCH PASS" ] || { grep -m 5 ' ERROR ' $(ECO_BENCH_DIR)/$$run.log; failed=1; }; \
+	done; [ -z "$$failed" ]
+
+# PATCH
+# The changed registers' new cones, as a list for the layout stage and applied to release 1.2's
+# netlist for the proof.
+ECO_LIBERTY := $(addprefix --liberty ,$(SYNTH_LIBS))
+$(ECO_PATCH_DIR)/patch.tcl $(ECO_PATCH_DIR)/patched.v &: build/synth/lce.v $(ECO_SYNTH_DIR)/lce.v \
+    $(ECO_PATCH_DIR)/changed.txt eco/find_patch.py
+	python3 eco/find_patch.py --old build/synth/lce.v --new $(ECO_SYNTH_DIR)/lce.v $(ECO_LIBERTY) \
+	    --changed $(ECO_PATCH_DIR)/changed.txt --tcl $(ECO_PATCH_DIR)/patch.tcl --netlist $(ECO_PATCH_DIR)/patched.v \
+	    --report $(ECO_PATCH_DIR)/report.txt | head -20
+
+eco-synth: $(ECO_SYNTH_DIR)/lce.v
+eco-layout: $(ECO_LAYOUT_DIR)/final.def
+eco-gds: $(ECO_LAYOUT_DIR)/final.gds
+$(ECO_LAYOUT_DIR)/final.gds: $(ECO_LAYOUT_DIR)/final.def scripts/gds_merge.py
+	$(PYTHON_EXE) scripts/gds_merge.py --def $< --out $@ --tech-dir $(ECO_LAYOUT_DIR)/gds_tech > $(ECO_LAYOUT_DIR)/gds.log 2>&1 || { tail -20 $(ECO_LAYOUT_DIR)/gds.log; exit 1; }
