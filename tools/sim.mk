@@ -39,8 +39,9 @@ scan-shift: $(SCAN_NETLIST) scripts/scan_shift_data.py tb/lce_scan_shift_tb.sv
 
 # FOUR-STATE RTL RUN FROM AN UNKNOWN START
 FOUR_STATE_DIR ?= $(SIM_DIR)/four_state
+FOUR_STATE_BENCH ?= tb/lce_four_state_tb.sv
 
-four-state: $(RTL_FILES) tb/lce_four_state_tb.sv
+four-state: $(RTL_FILES) $(FOUR_STATE_BENCH)
 	mkdir -p $(FOUR_STATE_DIR)
 	$(call sim_run,$(FOUR_STATE_DIR)/sim.log,FOUR STATE,--top lce_four_state_tb -G NUM_ENGINES=$(NUM_ENGINES) \
-	    $(SIM_KIT_MODELS) $(RTL_FILES) tb/lce_four_state_tb.sv)
+	    $(SIM_KIT_MODELS) $(RTL_FILES) $(FOUR_STATE_BENCH))

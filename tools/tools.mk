@@ -222,3 +222,27 @@ $(ECO_LAYOUT_DIR)/final.odb $(ECO_LAYOUT_DIR)/final.def $(ECO_LAYOUT_DIR)/final.
 	    { tail -30 $(ECO_DIR)/eco_layout.log; exit 1; }
 	cp $(ECO_DIR)/eco_layout.log $(ECO_LAYOUT_DIR)/
 	grep -E '^(eco: [0-9]|final)' $(ECO_LAYOUT_DIR)/eco_layout.log
+
+# FUNCTIONAL ECO: CLOCK REPORT AND EQUIVALENCE OF THE ECO NETLIST
+# The ECO has no tree stage of its own, so its clock report reads the final database alone.
+.PHONY: eco-clock-report eco-equivalence-routed
+eco-clock-report: $(LAYOUT_DIR)/final.odb scripts/clock_report.tcl
+	STAGE=final PARASITICS=extracted LAYOUT_DIR=$(LAYOUT_DIR) $(LAYPNR) -no_splash -threads $(LAYOUT_THREADS) -exit scripts/clock_report.tcl > $(LAYOUT_DIR)/clock_report_final.log 2>&1 || { tail -30 $(LAYOUT_DIR)/clock_report_final.log; exit 1; }
+
+# The same job as for release 1.2's routed netlist, against the patched RTL, with the hints of the
+# patched synthesis.
+ECO_EQCHECK_ROUTED_DIR := $(ECO_DIR)/eqcheck_routed
+eco-equivalence-routed: $(ECO_EQCHECK_ROUTED_DIR)/pass
+$(ECO_EQCHECK_ROUTED_DIR)/pass: $(ECO_LAYOUT_DIR)/final.v $(ECO_SYNTH_DIR)/lce.v tools/eqcheck.job.in tools/drop_output.tcl
+	rm -rf $@ $(ECO_EQCHECK_ROUTED_DIR)/in
+	mkdir -p $(ECO_EQCHECK_ROUTED_DIR)/in
+	$(GATESYN) ref --top lce_top $(addprefix --lib ,$(SYNTH_LIBS)) -G NUM_ENGINES=$(NUM_ENGINES) \
+	    --remove-port scan_out --findings $(ECO_EQCHECK_ROUTED_DIR)/in/ref.findings -o $(ECO_EQCHECK_ROUTED_DIR)/in/ref.v \
+	    $(ECO_RTL_FILES) > $(ECO_EQCHECK_ROUTED_DIR)/ref.log 2>&1 || { tail -20 $(ECO_EQCHECK_ROUTED_DIR)/ref.log; exit 1; }
+	cp -r $(ECO_SYNTH_DIR)/eqcheck/in/stages $(ECO_EQCHECK_ROUTED_DIR)/in/stages
+	tclsh tools/drop_output.tcl scan_out $(ECO_LAYOUT_DIR)/final.v $(ECO_EQCHECK_ROUTED_DIR)/in/lce.v
+	sed -e "s|@LIBERTY@|$(foreach lib,$(SYNTH_LIBS),'$(realpath $(lib))',)|; s|,]|]|" \
+	    -e "s|@THREADS@|$(TOOL_THREADS)|" tools/eqcheck.job.in > $(ECO_EQCHECK_ROUTED_DIR)/job.yaml
+	cd "$$(realpath $(ECO_EQCHECK_ROUTED_DIR))" && $(EQCHECK) --config job.yaml > eqcheck.out 2>&1; \
+	    status=$$?; tail -15 eqcheck.out; exit $$status
+	touch $@
