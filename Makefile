@@ -173,12 +173,28 @@ signoff-layout: $(LAYOUT_DIR)/final.def build/kit/approved.txt
 	signoff run $(SIGNOFF_CONFIG) --only $(SIGNOFF_LAYOUT_CHECKS) --out build/signoff_layout -j 6
 
 ci: tools-check model-test signoff-ci check-masters equivalence placed check-floorplan early routed \
-    signoff-layout equivalence-routed
+    signoff-layout equivalence-routed eco-ci
+
+# The register ECO: its patched bench in sign-off, the ECO stage on the layout just routed, and
+# equivalence of its netlist with the patched RTL.
+.PHONY: eco-ci
+eco-ci: eco-sources eco-model-test eco-layout eco-equivalence-routed
+	signoff run $(ECO_CONFIG) --only lock,design,bench --out build/signoff_eco_bench
+
 
 # Every script runs, whatever the command's verdict, and the target fails if any of them failed.
 # SIGNOFF_ARGS=--record renews runs/signoff.csv after a change that moves the main figures.
+# Release 1.2 first, then the register ECO on it (release 1.3). Each configuration's own checks run
+# whatever its verdict, and the target fails if anything failed.
 SIGNOFF_ARGS ?=
-signoff: gds views picture
+.PHONY: signoff-release-1-2 signoff-eco
+signoff:
+	status=0; \
+	    $(MAKE) --no-print-directory signoff-release-1-2 || status=1; \
+	    $(MAKE) --no-print-directory signoff-eco || status=1; \
+	    exit $$status
+
+signoff-release-1-2: gds views picture
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_ARGS); status=$$?; \
 	    $(MAKE) --no-print-directory -k own-checks || status=1; exit $$status
 
@@ -239,5 +255,41 @@ $(ECO_PATCH_DIR)/patch.tcl $(ECO_PATCH_DIR)/patched.v &: build/synth/lce.v $(ECO
 eco-synth: $(ECO_SYNTH_DIR)/lce.v
 eco-layout: $(ECO_LAYOUT_DIR)/final.def
 eco-gds: $(ECO_LAYOUT_DIR)/final.gds
+eco-picture: $(ECO_LAYOUT_DIR)/final.png
+
+# GDS and picture of the ECO layout. The rules above serve them too when LAYOUT_DIR names it.
+ifneq ($(LAYOUT_DIR),$(ECO_LAYOUT_DIR))
 $(ECO_LAYOUT_DIR)/final.gds: $(ECO_LAYOUT_DIR)/final.def scripts/gds_merge.py
 	$(PYTHON_EXE) scripts/gds_merge.py --def $< --out $@ --tech-dir $(ECO_LAYOUT_DIR)/gds_tech > $(ECO_LAYOUT_DIR)/gds.log 2>&1 || { tail -20 $(ECO_LAYOUT_DIR)/gds.log; exit 1; }
+$(ECO_LAYOUT_DIR)/final.png: $(ECO_LAYOUT_DIR)/final.def scripts/layout_picture.tcl
+	QT_QPA_PLATFORM=offscreen DEF=$< PNG=$@ openroad -no_splash -exit scripts/layout_picture.tcl > $(ECO_LAYOUT_DIR)/final_picture.log 2>&1 || { tail -20 $(ECO_LAYOUT_DIR)/final_picture.log; exit 1; }
+endif
+
+# OWN CHECKS ON THE ECO LAYOUT
+# The targets above, run on the ECO folder. Its layout files come from the ECO stage alone, so the
+# inner make is told not to remake them from release 1.2's stages.
+ECO_FOLDERS := LAYOUT_DIR=$(ECO_LAYOUT_DIR) IR_DIR=build/signoff/lce_eco/ir CHECKS_DIR=$(ECO_DIR)/checks \
+               SIM_DIR=$(ECO_DIR)/sim -o $(ECO_LAYOUT_DIR)/final.odb -o $(ECO_LAYOUT_DIR)/final.def -o $(ECO_LAYOUT_DIR)/final.v
+.PHONY: check-eco-floorplan eco-four-state eco-views eco-view-correlation
+eco-checks: $(ECO_LAYOUT_DIR)/final.gds eco-sources
+	$(MAKE) --no-print-directory -k $(ECO_FOLDERS) check-eco-floorplan layout-checks hold-classes eco-clock-report \
+	    scan-shift eco-four-state
+
+# The floorplan, macro, pin side, chain and layer targets, on the final layout since the ECO has no
+# placement stage of its own.
+check-eco-floorplan: $(ECO_LAYOUT_DIR)/final.def
+	DEF=$< openroad -no_splash -exit scripts/check_floorplan.tcl
+
+eco-four-state: eco-sources
+	$(MAKE) --no-print-directory four-state RTL_FILES="$(ECO_RTL_FILES)" FOUR_STATE_BENCH=$(ECO_DIR)/tb/lce_four_state_tb.sv \
+	    FOUR_STATE_DIR=$(ECO_DIR)/sim/four_state
+
+# Hand-off views of release 1.3, from the ECO database. make views still builds release 1.2's.
+eco-views: $(ECO_LAYOUT_DIR)/final.gds
+	$(MAKE) --no-print-directory $(ECO_FOLDERS) views
+eco-view-correlation: eco-views
+	$(MAKE) --no-print-directory $(ECO_FOLDERS) view-correlation
+
+signoff-eco: eco-gds eco-views eco-picture eco-sources
+	signoff run $(ECO_CONFIG) $(SIGNOFF_ARGS); status=$$?; \
+	    $(MAKE) --no-print-directory -k eco-checks || status=1; exit $$status

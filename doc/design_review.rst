@@ -459,3 +459,128 @@ and sign-off runs s7 and s8 judged it.
        more slack than the skew at slow takes. The clock report gives the
        skew at slow.
      - Clock report of r9; sign-off setup at slow.
+
+Register ECO review
+-------------------
+
+The register ECO of release 1.3 (plan, Register ECO) and register interface
+revision 2 (interface specification, Registers) were reviewed before the ECO
+stage was run, by a reviewer who had no part in them and read only the
+requirements, the plan and the interface specification. The reviewer worked
+back-to-back transfers to one bad offset, a transfer in the first cycle after
+apb_rst_n, pixel reset during an error read, the byte address bits, scan
+shift on the changed registers and the free sites near the register block
+through the documents. Cases 1 to 4 held as specified. E2 and E3 rest on
+assumptions about the netlist that the documents did not settle, and the
+first trial e1 answered them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 6 30 30
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - E1
+     - Patching every endpoint whose cone changed in structure patches cones
+       that synthesis only restructured, anywhere in the flat design, such
+       as the engine loop or an SRAM input, and costs timing on a frozen
+       layout.
+     - high
+     - Changed endpoints are found by function. The equivalence checker
+       pairs the registers of release 1.2's netlist and of the patched
+       synthesis by name and lists the register inputs whose next state
+       differs. The patch is then proved: release 1.2's netlist with the
+       new cones in place must equal the patched synthesis. A structural
+       comparison, tried first, flagged 7,939 of 36,462 register inputs,
+       because the flat synthesis restructures widely after a one-module
+       change.
+     - Trial e1: three register inputs (apb_pslverr, apb_prdata bits 0
+       and 1), proof of the patch; sign-off equiv and rtl of ``lce_eco``.
+   * - E2
+     - A changed clock-gate enable is not among the compared endpoints, and
+       register correspondence is assumed. A gate on the read data would
+       keep a stale apb_pslverr on a bad write after a good read.
+     - medium
+     - The functional comparison covers every register, clock-gate and
+       macro input and every output (40,298 points, none unmatched). The
+       patch script stops on a changed input other than D and on a
+       register missing from either netlist. The three registers have no
+       clock gate.
+     - Proof of the patch; the registers run of the bench (a bad write
+       straight after a good read).
+   * - E3
+     - A cone input joined behind a port buffer whose net is already at the
+       fan-out limit of 8 breaks the limit, and only new cells may be
+       repaired. A cone input taken from Q_N has no net on a Q-only scan
+       flop.
+     - medium
+     - A cone input net that would pass the limit gets its new loads
+       behind a new buffer. In e1 this moved four loads of apb_paddr[2]'s
+       input buffer. The stage stops when a cone input pin is not on the
+       layout's cell; this patch uses Q pins only.
+     - Trial e1 log; sign-off electrical of ``lce_eco``.
+   * - E4
+     - A new cell whose target lies on a locked start cell frees no fill,
+       fill that straddles a footprint stays, and cells of one cone compete
+       for one gap.
+     - medium
+     - The stage takes all fill out before legalizing and puts back, under
+       its own name, every fill cell that no new cell overlaps. New cells
+       start at the core centre and move to the mean of the pins that they
+       join until they settle.
+     - Trial e1: placement check clean, new cells within 13.7 um of their
+       targets (median 4.6 um); cells_moved 0 in sign-off.
+   * - E5
+     - Wires of unchanged nets may cross the sites given to new cells, so
+       either a router violation stays or the router moves other nets.
+     - medium
+     - The router reroutes what it needs to and the count is held by a
+       goal: sign-off's nets_rerouted (137 in e1, against 105 nets whose
+       pins changed) at most twice the first trial's.
+     - Trial e1: no router or antenna violation; sign-off routing, drc,
+       lvs and goals of ``lce_eco``.
+   * - E6
+     - The frozen table fails on the first removed gate, or passes with
+       unlisted changes, and the reference database is not named.
+     - medium
+     - The start is release 1.2's routed DEF, which make rebuilds exactly
+       from committed files (run r9's hashes). The 17 removed gates are
+       listed by name with their reason. Fill is not counted by the check.
+       Chains are held by the scan shift simulation through every chain of
+       the ECO netlist.
+     - Sign-off frozen of ``lce_eco``; scan shift simulation.
+   * - E7
+     - The targets leave out apb_clk timing, the approved list, the
+       hold-buffer share, the 1.3 hand-off views, the revision 2 tests and
+       equivalence with the patched RTL.
+     - medium
+     - Rows added to the plan's targets. The bars on cells added and nets
+       rerouted stay at twice the first trial's figures.
+     - Release run of 1.3.
+   * - E8
+     - Read over the whole database, the dead-gate rule removes tap and
+       fill cells and any cell whose output was already unloaded.
+     - low
+     - The stage walks back only from the old drivers of the changed pins
+       and never removes a cell without outputs, a register, a clock gate
+       or a macro.
+     - Trial e1: the 17 removed gates, the same count as the sweep of the
+       patched netlist.
+   * - E9
+     - The box figure does not multiply out, and pins outside the box are
+       not covered.
+     - low
+     - The box is 415.68 by 181.44 um (75,421 um2). The stage reports how
+       far each new cell landed from its target instead.
+     - Trial e1 log.
+   * - E10
+     - The specification leaves open what STATUS reads after a pixel reset
+       alone, the first edge at which an access can end after apb_rst_n,
+       reads at edges 17 and 18, a read straight after a write, and
+       whether a snapshot can be read torn.
+     - medium
+     - Stated in the interface specification, Registers.
+     - Bench runs reset_access and registers.

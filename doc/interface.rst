@@ -323,13 +323,21 @@ the one after it is the first to land. Counting as edge 1 the first rising
 edge of apb_clk at which apb_rst_n is high, the first snapshot is written at
 edge 16 or 17, depending on the phase of pix_clk (apb_clk at 20 ns and
 pix_clk at 7.936 ns). A read of STATUS or a counter whose access phase ends at
-edge 16 or earlier returns 0, and one whose access phase ends at edge 19 or
-later returns the snapshot.
+edge 16 or earlier returns 0, one whose access phase ends at edge 19 or later
+returns the snapshot, and one that ends at edge 17 or 18 may see either. An
+access phase can end at edge 4 at the earliest.
+
+After a pixel-side reset alone, STATUS and the counters keep the last snapshot
+taken before the reset until the first snapshot after it lands, and a read in
+that time returns the old values. A snapshot is written in one apb_clk edge,
+so each read returns the value of one snapshot, while two reads may see
+different snapshots.
 
 A write takes effect on the pixel side at the next beat with in_sof after the
 set lands, as in Configuration. Two writes in one frame: the last set to land
 before the in_sof wins. A read of CTRL or GEOMETRY returns the register side's
-value, which may not yet be active.
+value, which may not yet be active, and sees a write in the transfer just
+before it.
 
 Register interface revisions
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -484,35 +484,43 @@ ports, pins, pin order, outline, clock tree and placement to the 1.2 layout.
 Finding the patch
 ~~~~~~~~~~~~~~~~~
 
-The patched copy is synthesized with release 1.2's script and settings.
-Register names match between the two netlists, so every register input, macro
-input and output port is compared by the structure of its fan-in cone, traced
-back to registers, macros and input ports, in the old and the new netlist. A
-cone of the same cells in the same connection computes the same function, so
-an endpoint whose cone is unchanged needs nothing. Where synthesis only
-restructured a cone, the endpoint is patched anyway, which costs cells but
-never correctness. For this change we expect three endpoints: the D input of
-apb_pslverr, and those of apb_prdata bits 0 and 1, since the ID's low byte
-goes from 01 to 02.
+The patched copy is synthesized with release 1.2's script and settings. The
+flat synthesis restructures logic far from the change (a first structural
+comparison of the two netlists found 7,939 of 36,462 register inputs with a
+different cone), so the changed endpoints are found by function. The
+equivalence checker pairs the registers of the two netlists by name and lists
+the register inputs whose next state differs. For this change it lists three:
+the D inputs of apb_pslverr and of apb_prdata bits 0 and 1, since the ID's low
+byte goes from 01 to 02. The list is only a proposal. Release 1.2's netlist
+with the new cones in place must be proved equal to the patched synthesis
+before the layout stage runs, so an endpoint that the list missed stops the
+ECO.
 
 Placing the patch
 ~~~~~~~~~~~~~~~~~
 
 Each changed endpoint's new cone is copied into the routed database as new
-cells, with the cone's inputs joined to the layout's nets of the same
-registers and ports (behind a port's input buffer where it has one). The
-endpoint's pin then moves from its old net to the new cone. Gates whose
-outputs no longer drive anything are removed, repeatedly, together with any
-antenna diode left on their nets. Every start cell is locked. The new cells
-go to the mean position of the pins that they connect to, fill cells inside
-their footprint are taken out, the legalizer places the new cells alone, and
-fill closes the gaps again. Only the nets whose pins changed lose their
-wires and are routed again, incrementally, followed by the antenna check and
-timing at sign-off's RC corners. Repair may touch the new cells only.
+cells, cut at registers, macros and ports. Its inputs are joined to the
+layout's nets of the same registers and ports, behind a port's input buffer.
+Synthesis buffers inside the cones are left out, and where the new loads would
+take an input net past the library's fan-out limit of 8, they move behind a
+buffer of their own. The endpoint's pin then moves from its old net to the new
+cone. Gates whose outputs no longer drive anything are removed, walking back
+from the old drivers of the changed pins only, together with any antenna
+diode left on their nets. Registers, clock gates and macros are never removed.
+
+Each new cell starts at the mean position of the pins that it joins, repeated
+until the cells of a cone settle. All fill is then taken out, every start cell
+is locked, and the legalizer places the new cells alone. Every fill cell that
+no new cell overlaps goes back to its place under its own name, and fill
+closes the remaining gaps. Only the nets whose pins changed lose their wires
+and are routed again, incrementally, followed by the antenna check and timing
+at sign-off's RC corners. Repair may touch the new cells only, since every
+start cell and net is held while it runs.
 
 The register block sits at the west end of the north band. In layout r9 the
-box around its named registers (38 to 454 um by 1,750 to 1,932 um) is
-75,400 um2, of which 24,600 um2 are fill cells, so free sites lie within a
+box around its named registers (38.4 to 454.1 um by 1,750.1 to 1,931.6 um)
+is 75,421 um2, of which 24,632 um2 are fill cells, so free sites lie within a
 few microns of every pin that the patch joins.
 
 Scan chains are untouched. The changed registers keep their scan input, scan
@@ -532,6 +540,15 @@ start cells moved                                 0
 cells added, nets rerouted                        at most twice the first trial's figure
 power at the workload, typical corner             at most 169.9 mW
 pix_clk setup at slow, hold at slow and fast      within 10 ps of run s8, or better
+apb_clk setup and hold at every corner            met
+register interface revision 2 tests (bench)       pass; fail on revision 1
+ECO netlist against the patched RTL               equivalent
+masters in the ECO netlist and GDS                all on the approved list
+hold buffers                                      under 2% of cell area
 own checks on the ECO layout                      all pass
 extra-rule DRC on the ECO GDS                     no marker
+hand-off views                                    built from the ECO database
 ================================================= ======================================
+
+Run s8 is release 1.2's sign-off, and 169.9 mW is release 1.0's power (run
+s4), which later releases are held to.

@@ -267,9 +267,22 @@ foreach inst [$block getInsts] {
         lappend held $inst
     }
 }
-foreach inst $new_cells { $inst setPlacementStatus PLACED }
+set targets [dict create]
+foreach inst $new_cells {
+    $inst setPlacementStatus PLACED
+    dict set targets [$inst getName] [$inst getLocation]
+}
 detailed_placement
 foreach inst $held { $inst setPlacementStatus PLACED }
+set displacements {}
+foreach inst $new_cells {
+    lassign [dict get $targets [$inst getName]] x y
+    lassign [$inst getLocation] legal_x legal_y
+    lappend displacements [microns [expr {abs($legal_x - $x) + abs($legal_y - $y)}]]
+}
+set displacements [lsort -real $displacements]
+puts [format "eco: new cells legalized within %.1f um of their targets, median %.1f um" \
+    [lindex $displacements end] [lindex $displacements [expr {[llength $displacements] / 2}]]]
 
 
 # GLOBAL ROUTES
