@@ -326,22 +326,33 @@ proc driver_of {net} {
 
 proc is_buffer {inst} { string match sg13g2_buf_* [[$inst getMaster] getName] }
 
-# Scan inputs and output ports reached from a net, through buffers.
+# Scan inputs and output ports reached from a net, through buffers and inverter pairs. Repair on the
+# routed layout may rebuild a link as two inverters. An input reached through an odd count of
+# inverters is reported as such.
 proc scan_loads {net} {
     set found {}
-    set nets [list $net]
+    set nets [list [list $net 0]]
+    set visited [dict create]
     while {[llength $nets]} {
-        set nets [lassign $nets net]
+        set nets [lassign $nets entry]
+        lassign $entry net inverted
+        if {[dict exists $visited [$net getName]]} continue
+        dict set visited [$net getName] 1
         foreach bterm [$net getBTerms] {
-            if {[string match "$::scan_out_port\\\[*" [$bterm getName]]} { lappend found [list port [$bterm getName]] }
+            if {[string match "$::scan_out_port\\\[*" [$bterm getName]]} {
+                lappend found [list [expr {$inverted ? "inverted" : "port"}] [$bterm getName]]
+            }
         }
         foreach iterm [$net getITerms] {
             if {![$iterm isInputSignal]} continue
             set inst [$iterm getInst]
-            if {[[$iterm getMTerm] getName] eq "SCD"} { lappend found [list flop $inst] }
+            if {[[$iterm getMTerm] getName] eq "SCD"} { lappend found [list [expr {$inverted ? "inverted" : "flop"}] $inst] }
             if {[is_buffer $inst]} {
                 set output [$inst findITerm X]
-                if {[$output getNet] ne "NULL"} { lappend nets [$output getNet] }
+                if {[$output getNet] ne "NULL"} { lappend nets [list [$output getNet] $inverted] }
+            } elseif {[string match sg13g2_inv_* [[$inst getMaster] getName]]} {
+                set output [$inst findITerm Y]
+                if {[$output getNet] ne "NULL"} { lappend nets [list [$output getNet] [expr {!$inverted}]] }
             }
         }
     }
@@ -432,11 +443,15 @@ guarded chains {
             while {1} {
                 set next [scan_loads $net]
                 if {[llength $next] != 1} {
-                    set names [lmap load $next { expr {[lindex $load 0] eq "port" ? [lindex $load 1] : [plain [lindex $load 1]]} }]
+                    set names [lmap load $next { expr {[string match *dbInst* [lindex $load 1]] ? [plain [lindex $load 1]] : [lindex $load 1]} }]
                     lappend problems "[llength $next] scan loads after [llength $chain] flops ([lrange $names 0 2])"
                     break
                 }
                 lassign [lindex $next 0] kind target
+                if {$kind eq "inverted"} {
+                    lappend problems "inverted link after [llength $chain] flops"
+                    break
+                }
                 if {$kind eq "port"} {
                     if {$target ne "$scan_out_port\[$index\]"} { lappend problems "ends at $target" }
                     break
