@@ -211,7 +211,9 @@ $(ECO_PATCH_DIR)/proved: $(ECO_PATCH_DIR)/patched.v $(ECO_SYNTH_DIR)/lce.v
 	touch $@
 
 # FUNCTIONAL ECO: LAYOUT STAGE
-# On release 1.2's routed database, in a folder of its own that each run starts empty.
+# On release 1.2's routed database, in a folder of its own that each run starts empty. A make that
+# runs the checks in that folder is told not to remake its files, and leaves this rule out.
+ifneq ($(LAYOUT_DIR),$(ECO_LAYOUT_DIR))
 $(ECO_LAYOUT_DIR)/final.odb $(ECO_LAYOUT_DIR)/final.def $(ECO_LAYOUT_DIR)/final.v &: $(RELEASE_LAYOUT_DIR)/final.odb \
     $(ECO_PATCH_DIR)/patch.tcl $(ECO_PATCH_DIR)/proved eco/layout.tcl eco/settings.tcl $(LAYOUT_SDC) $(LAYOUT_COMMON)
 	rm -rf $(ECO_LAYOUT_DIR)
@@ -222,6 +224,7 @@ $(ECO_LAYOUT_DIR)/final.odb $(ECO_LAYOUT_DIR)/final.def $(ECO_LAYOUT_DIR)/final.
 	    { tail -30 $(ECO_DIR)/eco_layout.log; exit 1; }
 	cp $(ECO_DIR)/eco_layout.log $(ECO_LAYOUT_DIR)/
 	grep -E '^(eco: [0-9]|final)' $(ECO_LAYOUT_DIR)/eco_layout.log
+endif
 
 # FUNCTIONAL ECO: CLOCK REPORT AND EQUIVALENCE OF THE ECO NETLIST
 # The ECO has no tree stage of its own, so its clock report reads the final database alone.
