@@ -1,0 +1,87 @@
+Register ECO, release 1.3
+=========================
+
+Release 1.3 puts register interface revision 2 (transfer errors on unmapped
+offsets and on writes to read-only registers, ID 4C434502) into release 1.2's
+routed database as a functional ECO. The stage is ``make eco-layout``
+(eco/layout.tcl), its patch comes from eco/rtl.patch through the patched
+synthesis, and ``lce_eco`` signs it off.
+
+Finding the patch
+-----------------
+
+A structural comparison of release 1.2's netlist with the patched synthesis
+came first. It compared each register input's fan-in cone by cell types and
+connections, and flagged 7,939 of 36,462 register inputs, spread over every
+unit (merger 2,059, both engines 3,511, bridge 635, input 512). Synthesis of
+the flat design had restructured far from the change: the patched netlist has
+70,433 cells against 70,907, and its estimated worst slack moved from -0.763
+to -0.945 ns. Copying those cones would have rebuilt most of the design on a
+frozen layout, so the search was changed to function. The equivalence checker,
+registers paired by name, reported::
+
+   NOT-EQUIVALENT (mode strict)
+     diagnosis (unchecked): points that differ, with registers paired by name or behaviour (3):
+       u_apb_regs.apb_prdata[0]$_DFF_PP0_:data, u_apb_regs.apb_prdata[1]$_DFF_PP0_:data,
+       u_apb_regs.apb_pslverr$_DFF_PP0_:data
+
+Its diagnosis is not a proof. Two runs on the same netlists left 0 and 2,410
+points undecided, so the list only proposes the patch. Release 1.2's netlist
+with the three new cones in place (80 cells, of which 25 synthesis buffers
+are bypassed, leaving 55, and 17 old gates swept as dead) was then proved
+equal to the patched synthesis (EQUIVALENT, mode strict, 3.2 s). An endpoint
+that the list had missed would have failed that proof.
+
+Trials
+------
+
+e0 ran the first version of the stage. It placed and routed the patch with no
+router or antenna violation and then stopped on its own check, since 29 fill
+cells showed a new master under an old name. Two faults were found:
+
+* Fill placed after the ECO took the default names, which count along the
+  rows, so a new fill cell in a gap took the name of a displaced one. New
+  fill now takes the prefix ECO_FILL\_.
+* With the cone's synthesis buffers bypassed, apb_paddr[2]'s input buffer
+  drove 9 loads against the library's limit of 8 (RSZ-9473), and repair may
+  not touch start cells. A cone input that would pass the limit now gets its
+  new loads behind a buffer of its own.
+
+e1 is the first trial that sign-off judged (``--only frozen``). The stage took
+51 s on 8 threads, 3.3 GB. Its log::
+
+   eco: u_apb_regs.apb_prdata[0]$_DFF_PP0_/D moved from _038639_ to eco_net_54
+   eco: u_apb_regs.apb_prdata[1]$_DFF_PP0_/D moved from _043670_ to eco_net_52
+   eco: u_apb_regs.apb_pslverr$_DFF_PP0_/D moved from _024453_ to eco_net_48
+   eco: 55 cells added, 17 removed as dead
+   eco: 4 new loads of net19666 moved behind eco_input_buffer_0
+   eco: new cells legalized within 13.7 um of their targets, median 4.6 um
+   eco: 164 cells added (108 of them fill), 97 removed (80 displaced fill), 0 resized, 0 moved, 105 nets rerouted
+   final: 0 rule violations, 0 antenna violations
+
+Sign-off's frozen check counts 56 cells added, 17 removed, 0 resized, 0 moved
+and 137 nets rerouted, 32 more than the stage's own count of nets whose pins
+changed: the router also rewired neighbours of the new cells. Fill is not
+counted. The placement item failed on the 17 removed gates alone, which the
+configuration now lists under except with their reason. Its goals hold cells
+added at 112 and nets rerouted at 274, twice e1's figures.
+
+The DEF and netlist of e1 repeat exactly when the stage runs again in another
+folder (md5 bbbe6aac of the DEF, 0f4cba22 of the netlist).
+
+Timing of the patch
+-------------------
+
+The paths through the new cells at the stage's own extraction, the worst of
+each kind:
+
+======================================= ======== =============================
+Path                                    Slack    Corner
+======================================= ======== =============================
+apb_paddr[10] to apb_prdata[0], setup   +6.228   slow
+apb_pwrite to apb_pslverr, hold         +0.166   fast
+======================================= ======== =============================
+
+Whole-layout slack is unchanged at the stage's timing (setup +0.632 ns, hold
++0.021 ns, the same as release 1.2's finish stage), and repair found no
+violation, so it added nothing.
