@@ -255,7 +255,12 @@ $(ECO_PATCH_DIR)/patch.tcl $(ECO_PATCH_DIR)/patched.v &: build/synth/lce.v $(ECO
 eco-synth: $(ECO_SYNTH_DIR)/lce.v
 eco-layout: $(ECO_LAYOUT_DIR)/final.def
 eco-gds: $(ECO_LAYOUT_DIR)/final.gds
-eco-picture: $(ECO_LAYOUT_DIR)/final.png
+eco-picture: $(ECO_LAYOUT_DIR)/final.png $(ECO_LAYOUT_DIR)/patch.png
+
+# The register block with the ECO's new cells highlighted (doc/images/lce_eco_patch.png).
+$(ECO_LAYOUT_DIR)/patch.png: $(ECO_LAYOUT_DIR)/final.def scripts/layout_picture.tcl
+	QT_QPA_PLATFORM=offscreen DEF=$< PNG=$@ AREA="30 1720 490 1870" HIGHLIGHT="eco_*" WIDTH=1000 \
+	    openroad -gui -no_splash -exit scripts/layout_picture.tcl > $(ECO_LAYOUT_DIR)/patch_picture.log 2>&1 || { tail -20 $(ECO_LAYOUT_DIR)/patch_picture.log; exit 1; }
 
 # GDS and picture of the ECO layout. The rules above serve them too when LAYOUT_DIR names it.
 ifneq ($(LAYOUT_DIR),$(ECO_LAYOUT_DIR))
@@ -293,3 +298,14 @@ eco-view-correlation: eco-views
 signoff-eco: eco-gds eco-views eco-picture eco-sources
 	signoff run $(ECO_CONFIG) $(SIGNOFF_ARGS); status=$$?; \
 	    $(MAKE) --no-print-directory -k eco-checks || status=1; exit $$status
+
+# The kit's extra DRC rules, outside make signoff for their run time (over an hour, mostly on one
+# core), in a copy of a configuration that turns them on. EXTRA_DRC_CONFIG picks the configuration.
+EXTRA_DRC_CONFIG ?= $(ECO_CONFIG)
+EXTRA_DRC_DIR := build/extra_drc
+.PHONY: extra-drc
+extra-drc:
+	mkdir -p $(EXTRA_DRC_DIR)
+	sed 's/^extra_rules = false/extra_rules = true/' $(EXTRA_DRC_CONFIG) > $(EXTRA_DRC_DIR)/$(notdir $(EXTRA_DRC_CONFIG))
+	grep -q '^extra_rules = true' $(EXTRA_DRC_DIR)/$(notdir $(EXTRA_DRC_CONFIG))
+	signoff run $(EXTRA_DRC_DIR)/$(notdir $(EXTRA_DRC_CONFIG)) --only drc --out $(EXTRA_DRC_DIR)/signoff

@@ -10,4 +10,13 @@ set options {}
 foreach control {Nets/Power Nets/Ground} {
     lappend options -display_option [list $control false]
 }
+# A window in microns (AREA="x0 y0 x1 y1") with cells only, and instances to highlight by name
+# pattern, which needs openroad's -gui.
+if {[info exists ::env(AREA)]} {
+    lappend options -area $::env(AREA)
+    foreach control {Nets/Signal Nets/Clock Nets/Reset} {
+        lappend options -display_option [list $control false]
+    }
+}
+if {[info exists ::env(HIGHLIGHT)]} { select -type Inst -name $::env(HIGHLIGHT) -highlight 0 }
 save_image -width [expr {[info exists ::env(WIDTH)] ? $::env(WIDTH) : 1600}] {*}$options $::env(PNG)
