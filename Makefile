@@ -208,6 +208,13 @@ ECO_BENCH_FILES := $(addprefix $(ECO_DIR)/,$(BENCH_PACKAGES) tb/lce_tb.sv tb/lce
 .PHONY: eco-sources eco-bench eco-synth eco-layout eco-gds eco-checks eco-views
 eco-sources: $(ECO_DIR)/rtl/patched $(ECO_DIR)/tb/patched $(ECO_DIR)/model/patched
 
+# The patched model's self-tests, and the committed case files against what it writes.
+.PHONY: eco-model-test
+eco-model-test: $(ECO_DIR)/model/patched
+	python3 $(ECO_DIR)/model/lce_model.py --selftest
+	python3 $(ECO_DIR)/model/make_cases.py --check --dir tests/cases
+	python3 $(ECO_DIR)/model/make_register_cases.py --check
+
 # $(call eco_copy,FOLDER,PATCH) copies a source folder and applies its patch to the copy.
 define eco_copy
 rm -rf $(ECO_DIR)/$(1)
