@@ -2,12 +2,19 @@ Integration notes
 =================
 
 These notes are for the chip level that places the ``lce`` block. The figures
-come from the release layout (run r9) and its sign-off runs s7 and s8.
+come from release 1.2's layout (run r9) and its sign-off runs s7 and s8. Release
+1.3 is that layout with the register ECO (interface specification, Register
+interface revisions), which changes the APB register block alone. Its figures
+are in the run record Register ECO, release 1.3.
 
 Views
 -----
 
-``make views`` writes the hand-off views to ``build/lce/views``. Each corner's
+``make eco-views`` writes release 1.3's hand-off views, from the ECO database,
+to ``build/eco/layout/views``, and ``make views`` still writes release 1.2's to
+``build/lce/views``. The ECO changes no port, pin or outline, so the abstract
+and the pin order are the same in both, and only the APB arcs of the timing
+views move (worst APB input setup at slow 6.22 ns against 7.12 ns). Each corner's
 timing views come from a router session of their own, because with several
 corners loaded the fast view took the slow corner's clock-to-output delays,
 which hides hold misses at the chip level.

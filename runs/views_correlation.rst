@@ -1,6 +1,40 @@
 Views: timing models against flat timing
 ========================================
 
+Release 1.3 layout (register ECO)
+---------------------------------
+
+``make eco-views eco-view-correlation`` on the ECO layout of trial e1 timed
+both modes at all three corners. Functional mode, worst slack in ns and the
+difference (model minus flat) in ps:
+
+================= ======= ====== ====== ===== ====== ====== =====
+Functional        Group   Setup         Diff  Hold          Diff
+----------------- ------- ------------- ----- ------------- -----
+\                         model  flat         model  flat
+================= ======= ====== ====== ===== ====== ====== =====
+slow_1p08V_125C   in_*    1.690  1.692  -2    0.188  0.193  -5
+slow_1p08V_125C   out_*   1.059  1.062  -2    0.148  0.204  -56
+slow_1p08V_125C   apb_p*  6.224  6.218  +6    0.317  0.328  -11
+slow_1p08V_125C   scan_*  0.607  0.611  -4    0.215  0.226  -11
+typ_1p20V_25C     in_*    2.771  2.769  +2    0.089  0.089  -0
+typ_1p20V_25C     out_*   2.038  2.036  +2    0.056  0.134  -79
+typ_1p20V_25C     apb_p*  8.114  8.109  +5    0.176  0.185  -9
+typ_1p20V_25C     scan_*  0.960  0.959  +1    0.113  0.122  -9
+fast_1p32V_m40C   in_*    3.378  3.376  +2    0.027  0.027  +0
+fast_1p32V_m40C   out_*   2.596  2.594  +1    0.010  0.066  -55
+fast_1p32V_m40C   apb_p*  9.115  9.113  +2    0.088  0.097  -9
+fast_1p32V_m40C   scan_*  1.181  1.180  +1    0.045  0.054  -9
+================= ======= ====== ====== ===== ====== ====== =====
+
+Setup agrees within 6 ps everywhere and the only differences over 20 ps are
+output hold on ``out_*``, as on release 1.2's layout. The ECO moved only the
+APB group. Its worst input setup fell from 7.117 to 6.224 ns at slow, since
+the path from apb_paddr[10] through the new decode cone to apb_prdata[0] is
+ten gates long, and it still keeps more than 6 ns against the 9 ns port
+budget. APB hold moved by at most 1 ps. The release 1.2 views below can still
+be built with ``make views`` from release 1.2's database.
+
 Release 1.2 layout
 ------------------
 
