@@ -583,4 +583,8 @@ first trial e1 answered them.
        whether a snapshot can be read torn.
      - medium
      - Stated in the interface specification, Registers.
-     - Bench runs reset_access and registers.
+     - Bench runs reset_access (reads ending at edges 16 to 19) and
+       registers (an access ending at edge 4, each write read back in the
+       next transfer). What STATUS reads between a pixel reset and the next
+       snapshot, and a read in the edge that a snapshot lands, are stated
+       but have no test of their own.
