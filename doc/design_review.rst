@@ -583,7 +583,7 @@ first trial e1 answered them.
        whether a snapshot can be read torn.
      - medium
      - Stated in the interface specification, Registers.
-     - Bench runs reset_access (reads ending at edges 16 to 19) and
+     - Bench runs resets and reset_access (reads ending at edges 16 to 19) and
        registers (an access ending at edge 4, each write read back in the
        next transfer). What STATUS reads between a pixel reset and the next
        snapshot, and a read in the edge that a snapshot lands, are stated
