@@ -1,6 +1,5 @@
-diff -ruN a/tb/lce_bench_pkg.sv b/tb/lce_bench_pkg.sv
---- a/tb/lce_bench_pkg.sv	2026-12-25 09:23:47.811491263 +0000
-+++ b/tb/lce_bench_pkg.sv	2026-12-25 10:20:22.005415675 +0000
+--- a/tb/lce_bench_pkg.sv
++++ b/tb/lce_bench_pkg.sv
 @@ -189,7 +189,7 @@
      bit     strict_ready = 0;
      int     strict_from_line = 0;
@@ -93,7 +92,52 @@ diff -ruN a/tb/lce_bench_pkg.sv b/tb/lce_bench_pkg.sv
          fail(group, $sformatf("read of %h gave %h (apb_pslverr %0d), expected %h", address, data & mask, error,
                                value & mask));
      endtask
-@@ -1854,6 +1878,403 @@
+@@ -1411,6 +1435,36 @@
+       endcase
+     endtask
+ 
++    // The set before the write (16 pixels, 1 line) and the written one (24 pixels, 8 lines) code this frame alike,
++    // every line with its marker error flag, so the scoreboard holds whichever of the two was taken. A frame coded
++    // with the old width and the new height has lines 1 and 2 without the flag.
++    task send_cut_frame();
++      make_line(CONTENT_NOISE, 8, 0);
++      push_line(1'b1);
++      for (int line = 1; line < 3; line++) begin
++        make_line(CONTENT_NOISE, 16, line);
++        push_line(1'b0);
++      end
++    endtask
++
++    // A register reset asserted at steps of 3 ns after a GEOMETRY write, with a frame coded while it is held. The set
++    // is either taken whole or dropped whole.
++    task check_cut_sets();
++      note("register resets cutting a GEOMETRY set, frame coded during the reset");
++      for (int step = 0; step < 30; step++) begin
++        configure(1'b1, 16, 1);
++        apb_write(ADDR_GEOMETRY, geometry_value(24, 8));
++        #(3.0 * step);
++        vif.apb_rst_n = 1'b0;
++
++        // reset held past the configuration margin
++        wait_settled();
++        send_cut_frame();
++        wait_drained();
++        vif.apb_rst_n = 1'b1;
++      end
++    endtask
++
+     task test_reset_min();
+       power_on();
+       configure(1'b1, 128, 2);
+@@ -1438,6 +1492,7 @@
+           reset_of_kind(kind, MINIMUM_RESET_NS);
+           recover_and_check(kind, width);
+         end
++      check_cut_sets();
+       check_counters();
+     endtask
+ 
+@@ -1854,6 +1909,403 @@
        check_counters();
      endtask
  
@@ -497,7 +541,7 @@ diff -ruN a/tb/lce_bench_pkg.sv b/tb/lce_bench_pkg.sv
      // MAIN
      function new(virtual lce_bench_if bus, int engines);
        vif = bus;
-@@ -1872,6 +2293,7 @@
+@@ -1872,6 +2324,7 @@
      endfunction
  
      task run();
@@ -505,7 +549,7 @@ diff -ruN a/tb/lce_bench_pkg.sv b/tb/lce_bench_pkg.sv
        vif.apb_psel = 1'b0;
        vif.apb_penable = 1'b0;
        vif.apb_pwrite = 1'b0;
-@@ -1883,29 +2305,62 @@
+@@ -1883,29 +2336,62 @@
        $display("RUN test=%s seed=%0d engines=%0d period %0.3f ns W_min %0d", test_name, seed, engines, pix_period,
                 minimum_width);
  
@@ -587,9 +631,8 @@ diff -ruN a/tb/lce_bench_pkg.sv b/tb/lce_bench_pkg.sv
      // WATCHDOG
      task watchdog();
        #(watchdog_ns);
-diff -ruN a/tb/lce_four_state_tb.sv b/tb/lce_four_state_tb.sv
---- a/tb/lce_four_state_tb.sv	2026-12-25 09:23:47.812327481 +0000
-+++ b/tb/lce_four_state_tb.sv	2026-12-25 09:23:55.490974993 +0000
+--- a/tb/lce_four_state_tb.sv
++++ b/tb/lce_four_state_tb.sv
 @@ -24,7 +24,7 @@
    localparam logic [11:0] ADDR_FRAME_COUNT = 12'h010;
    localparam logic [11:0] ADDR_LINE_COUNT  = 12'h014;
@@ -599,9 +642,8 @@ diff -ruN a/tb/lce_four_state_tb.sv b/tb/lce_four_state_tb.sv
  
    logic         pix_clk;
    logic         pix_rst_n;
-diff -ruN a/tb/lce_tb_pkg.sv b/tb/lce_tb_pkg.sv
---- a/tb/lce_tb_pkg.sv	2026-12-25 09:23:47.813614354 +0000
-+++ b/tb/lce_tb_pkg.sv	2026-12-25 09:23:55.490715556 +0000
+--- a/tb/lce_tb_pkg.sv
++++ b/tb/lce_tb_pkg.sv
 @@ -16,8 +16,9 @@
    localparam bit [11:0] ADDR_PALETTE_GROUPS = 12'h01C;
    localparam bit [11:0] ADDR_RICE_GROUPS    = 12'h020;
