@@ -40,6 +40,10 @@ q1  f63a14f  sign-off     +0.612  0.000   0.014  n/a      n/a   n/a       r9_rel
 s7  a359187  sign-off     +0.612  0.000   0.014  n/a      0     1,535,190 r9_release_1_2.rst
 x3  a359187  DRC, extra   n/a     n/a     n/a    n/a      0     n/a       r9_release_1_2.rst
 s8  7610b21  release      +0.612  0.000   0.014  n/a      0     1,535,190 r9_release_1_2.rst
+e0  bc9963c~ ECO, final   +0.632  0.000   0.021  n/a      0     n/r       e1_register_eco.rst
+e1  bc9963c  ECO, final   +0.632  0.000   0.021  n/a      0     1,535,590 e1_register_eco.rst
+q2  7e874a2  sign-off     +0.619  0.000   0.013  n/a      n/a   n/a       e1_register_eco.rst
+x4  701c6b5  DRC, extra   n/a     n/a     n/a    n/a      0     n/a       e1_register_eco.rst
 === ======== ============ ======= ======= ====== ======== ===== ========= =====================================
 
 Clock figures of the layouts that a release signed off, from ``make
@@ -87,3 +91,11 @@ whose damaged copy no longer went over the hold-buffer budget. x3 repeats
 x2 on r9's GDS (862 rules, no marker, 73 minutes). s8 is the release run
 (``SIGNOFF_ARGS=--release``) from a fresh clone at 7610b21, which rebuilt r9
 exactly.
+
+e0 and e1 are the register ECO stage on r9's routed database, in the working
+copy; e0 ran a version of the stage from before bc9963c, which stopped on its
+own check. Their slack is the stage's own timing of the whole layout, and
+e1's area is the stage's count of standard cells without fill. q2 is the
+sign-off command's slack, electrical and clocks checks alone on e1's layout,
+and x4 the drc check with the extra rules on e1's GDS (862 rules, no marker,
+84 minutes).
