@@ -42,7 +42,7 @@ x3  a359187  DRC, extra   n/a     n/a     n/a    n/a      0     n/a       r9_rel
 s8  7610b21  release      +0.612  0.000   0.014  n/a      0     1,535,190 r9_release_1_2.rst
 e0  bc9963c~ ECO, final   +0.632  0.000   0.021  n/a      0     n/r       e1_register_eco.rst
 e1  bc9963c  ECO, final   +0.632  0.000   0.021  n/a      0     1,535,590 e1_register_eco.rst
-q2  7e874a2  sign-off     +0.619  0.000   0.013  n/a      n/a   n/a       e1_register_eco.rst
+q2  3fab2f6  sign-off     +0.619  0.000   0.013  n/a      n/a   n/a       e1_register_eco.rst
 x4  701c6b5  DRC, extra   n/a     n/a     n/a    n/a      0     n/a       e1_register_eco.rst
 === ======== ============ ======= ======= ====== ======== ===== ========= =====================================
 
