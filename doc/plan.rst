@@ -518,6 +518,10 @@ and are routed again, incrementally, followed by the antenna check and timing
 at sign-off's RC corners. Repair may touch the new cells only, since every
 start cell and net is held while it runs.
 
+Release 1.2 has no spare cells, so every new cell takes base layers and
+the patch suits a design before mask release only. After it, a change would
+need spare gates placed beforehand and a metal-only ECO.
+
 The register block sits at the west end of the north band. In layout r9 the
 box around its named registers (38.4 to 454.1 um by 1,750.1 to 1,931.6 um)
 is 75,421 um2, of which 24,632 um2 are fill cells, so free sites lie within a
