@@ -85,3 +85,33 @@ apb_pwrite to apb_pslverr, hold         +0.166   fast
 Whole-layout slack is unchanged at the stage's timing (setup +0.632 ns, hold
 +0.021 ns, the same as release 1.2's finish stage), and repair found no
 violation, so it added nothing.
+
+Sign-off of release 1.3
+-----------------------
+
+s9 is ``make signoff SIGNOFF_ARGS=--record`` from a fresh clone at 35e37b9
+with an empty build folder, in 100 minutes, while CI ran beside it for half
+an hour. It rebuilt release 1.2's layout exactly (the DEF and netlist hashes
+of r9), ran the ECO stage on it and gave::
+
+   SIGNOFF PASS lce: 29 passed; not applicable: lock, frozen, rebuilt, levels, record
+   PASS  frozen       7 of 7 items passed, 818 s
+           note: placement: frozen.except allows 17 changes
+   PASS  goals        7 of 7 items passed, 0 s
+   PASS  faults       11 of 11 items passed, 67 s
+   SIGNOFF PASS lce_eco: 30 passed; not applicable: lock, rebuilt, levels, record
+
+with every own check passing on both layouts. The clone did not sit beside
+the lock folder, so lock was not applicable. The record wrote the ECO's 14
+figures to runs/signoff.csv and left release 1.2's unchanged. The goals
+read cells_moved 0, cells_added 56 (at most 112) and nets_rerouted 137 (at
+most 274), and the bench's fault on revision 1 failed as it must::
+
+   pass registers_on_revision_1 | the command exited with 2 and printed 'BENCH FAIL'
+
+Of the 137 nets that sign-off counts as rerouted, 56 are new, 17 are gone
+with the removed gates and 64 kept their names with new wires. 15 of those
+64 were not among the nets whose pins the stage changed: the router rewired
+neighbours of the new cells, one of them the apb_clk leaf net
+clknet_leaf_20_apb_clk. The clock tree check holds cells, places and sinks,
+which did not change.
