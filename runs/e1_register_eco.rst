@@ -30,7 +30,12 @@ points undecided, so the list only proposes the patch. Release 1.2's netlist
 with the three new cones in place (80 cells, of which 25 synthesis buffers
 are bypassed, leaving 55, and 17 old gates swept as dead) was then proved
 equal to the patched synthesis (EQUIVALENT, mode strict, 3.2 s). An endpoint
-that the list had missed would have failed that proof.
+that the list had missed would have failed that proof. The proof was seen to
+fail once: the first patched netlist lost the SRAMs' bus connections, which
+the netlist reader did not yet parse, and the checker refused it::
+
+   UNCHECKABLE-SETUP (mode strict)
+     golden-undriven-net: in/patched.v:12588: _000926_ has no source and is compared
 
 Trials
 ------
