@@ -44,6 +44,8 @@ e0  bc9963c~ ECO, final   +0.632  0.000   0.021  n/a      0     n/r       e1_reg
 e1  bc9963c  ECO, final   +0.632  0.000   0.021  n/a      0     1,535,590 e1_register_eco.rst
 q2  3fab2f6  sign-off     +0.619  0.000   0.013  n/a      n/a   n/a       e1_register_eco.rst
 x4  701c6b5  DRC, extra   n/a     n/a     n/a    n/a      0     n/a       e1_register_eco.rst
+s9  35e37b9  sign-off     +0.619  0.000   0.013  n/a      0     1,535,590 e1_register_eco.rst
+s10 84443a9  release      +0.619  0.000   0.013  n/a      0     1,535,590 e1_register_eco.rst
 === ======== ============ ======= ======= ====== ======== ===== ========= =====================================
 
 Clock figures of the layouts that a release signed off, from ``make
@@ -99,3 +101,7 @@ e1's area is the stage's count of standard cells without fill. q2 is the
 sign-off command's slack, electrical and clocks checks alone on e1's layout,
 and x4 the drc check with the extra rules on e1's GDS (862 rules, no marker,
 84 minutes).
+s9 and s10 run ``make signoff``, which now signs off release 1.2 (``lce``) and
+then the ECO (``lce_eco``); their row gives the ECO's figures. s9 wrote the
+record from a fresh clone; s10 is the release run from a fresh clone at
+84443a9. Both rebuilt r9 and e1 exactly.

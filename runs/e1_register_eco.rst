@@ -120,3 +120,50 @@ with the removed gates and 64 kept their names with new wires. 15 of those
 neighbours of the new cells, one of them the apb_clk leaf net
 clknet_leaf_20_apb_clk. The clock tree check holds cells, places and sinks,
 which did not change.
+
+s10 is the release run, ``make signoff SIGNOFF_ARGS=--release`` from a fresh
+clone at 84443a9 beside the lock folder, with an empty build folder, in 84
+minutes. It rebuilt release 1.2's layout and the ECO layout exactly (DEF md5
+6a92f2dc and bbbe6aac, the ECO netlist 0f4cba22, the same as r9 and e1) and
+gave::
+
+   SIGNOFF PASS lce: 31 passed; not applicable: frozen, rebuilt, levels
+   SIGNOFF PASS lce_eco: 32 passed; not applicable: rebuilt, levels
+
+with record 16 of 16 in both, and every own check passing on both layouts.
+Every figure of both reports equals s9's.
+
+Release 1.2 (s8) against release 1.3 (s10), from sign-off's reports:
+
+================================== =============== ===============
+Figure                             s8, 1.2         s10, 1.3
+================================== =============== ===============
+setup, func, slow                  +0.612 ns       +0.619 ns
+recovery, func, slow               +0.724 ns       +0.725 ns
+hold, func, slow                   +0.181 ns       +0.189 ns
+hold, func, fast                   +0.014 ns       +0.013 ns
+setup, shift, slow                 +8.628 ns       +8.635 ns
+port skew, pix_clk, func, slow     0.150 ns        0.150 ns
+power, workload, typical           169.267 mW      169.270 mW
+clock network power                28.398 mW       28.401 mW
+IR drop, VDD and VSS               0.122%, 0.113%  0.122%, 0.113%
+placed cells                       83,346          83,385
+cell area                          1,535,191 um2   1,535,590 um2
+wire length                        5,729,605 um    5,734,795 um
+vias                               652,109         652,511
+synthesized cells                  70,893          70,419
+hold buffers                       252             252
+mutants, all and control           30/30, 20/20    30/30, 20/20
+================================== =============== ===============
+
+Every pix_clk figure stays within 10 ps of s8. The worst hold at fast moved
+from a scan link (u_merger.buffer_data[896] into u_input.lane1_pixels[65],
+14.3 ps) to in_data[21] into u_input.beat_data[21] (13.3 ps), whose hold at
+slow rose by 7.8 ps at the same time. No cell or net of that path was
+changed by the ECO, and the shift was not traced further. The 39 more
+placed cells are the 56 added less the 17 removed, and fill is not counted.
+
+The clock report and the hold classes ran on the ECO layout in ``make
+eco-checks``, and their figures were not compared with r9's beyond those
+above. Fill and density, ATPG and glitch power were not run, as for release
+1.2.
