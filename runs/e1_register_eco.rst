@@ -18,24 +18,19 @@ the flat design had restructured far from the change: the patched netlist has
 70,433 cells against 70,907, and its estimated worst slack moved from -0.763
 to -0.945 ns. Copying those cones would have rebuilt most of the design on a
 frozen layout, so the search was changed to function. The equivalence checker,
-registers paired by name, reported::
+registers paired by name, found the netlists different at three register
+inputs: the D inputs of u_apb_regs.apb_prdata[0], apb_prdata[1] and
+apb_pslverr (its report is quoted in tools/README.rst, Register ECO).
 
-   NOT-EQUIVALENT (mode strict)
-     diagnosis (unchecked): points that differ, with registers paired by name or behaviour (3):
-       u_apb_regs.apb_prdata[0]$_DFF_PP0_:data, u_apb_regs.apb_prdata[1]$_DFF_PP0_:data,
-       u_apb_regs.apb_pslverr$_DFF_PP0_:data
-
-Its diagnosis is not a proof. Two runs on the same netlists left 0 and 2,410
+Its list is a diagnosis, not a proof. Two runs on the same netlists left 0 and 2,410
 points undecided, so the list only proposes the patch. Release 1.2's netlist
 with the three new cones in place (80 cells, of which 25 synthesis buffers
 are bypassed, leaving 55, and 17 old gates swept as dead) was then proved
 equal to the patched synthesis (EQUIVALENT, mode strict, 3.2 s). An endpoint
 that the list had missed would have failed that proof. The proof was seen to
 fail once: the first patched netlist lost the SRAMs' bus connections, which
-the netlist reader did not yet parse, and the checker refused it::
-
-   UNCHECKABLE-SETUP (mode strict)
-     golden-undriven-net: in/patched.v:12588: _000926_ has no source and is compared
+the netlist reader did not yet parse, and the checker refused it because a
+read-data register's D net had no driver.
 
 Trials
 ------
@@ -48,8 +43,9 @@ cells showed a new master under an old name. Two faults were found:
   rows, so a new fill cell in a gap took the name of a displaced one. New
   fill now takes the prefix ECO_FILL\_.
 * With the cone's synthesis buffers bypassed, apb_paddr[2]'s input buffer
-  drove 9 loads against the library's limit of 8 (RSZ-9473), and repair may
-  not touch start cells. A cone input that would pass the limit now gets its
+  drove 9 loads against the library's limit of 8, which repair reported and
+  could not mend, because it may not touch start cells. A cone input that
+  would pass the limit now gets its
   new loads behind a buffer of its own.
 
 e1 is the first trial that sign-off judged (``--only frozen``). The stage took
