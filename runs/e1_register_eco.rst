@@ -45,8 +45,7 @@ cells showed a new master under an old name. Two faults were found:
 * With the cone's synthesis buffers bypassed, apb_paddr[2]'s input buffer
   drove 9 loads against the library's limit of 8, which repair reported and
   could not mend, because it may not touch start cells. A cone input that
-  would pass the limit now gets its
-  new loads behind a buffer of its own.
+  would pass the limit now gets its new loads behind a buffer of its own.
 
 e1 is the first trial that sign-off judged (``--only frozen``). The stage took
 51 s on 8 threads, 3.3 GB. Its log::
