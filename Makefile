@@ -7,9 +7,6 @@ PYTHON_EXE ?= /opt/eda/bin/python
 NUM_ENGINES ?= 2
 LAYOUT_DIR := build/lce
 SIGNOFF_CONFIG := signoff/lce.toml
-RELEASE_LAYOUT_DIR := build/lce
-ECO_DIR := build/eco
-ECO_LAYOUT_DIR := $(ECO_DIR)/layout
 
 include tools/tools.mk
 
@@ -73,6 +70,7 @@ view-sdc-check: $(VIEW_FILES) scripts/view_sdc_check.tcl scripts/view_wrapper.tc
 model-test:
 	python3 model/lce_model.py --selftest
 	python3 model/make_cases.py --check
+	python3 model/make_register_cases.py --check
 
 # BENCH OUTSIDE SIGN-OFF
 # The SRAM is the project's model, as in sign-off's runs, since the bench reads the pins it records.
@@ -80,7 +78,7 @@ KIT_MODELS := tb/lce_sram_model.sv \
               -v $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
               -v $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_udp.v
 BENCH_PACKAGES := tb/lce_macro_pins_pkg.sv tb/lce_bench_if.sv tb/lce_tb_pkg.sv tb/lce_bench_pkg.sv tb/lce_harness.sv
-BENCH_RUNS := workload resets reset_access reset_min backpressure widths back_to_back edges palette markers cases random
+BENCH_RUNS := workload resets reset_access reset_min backpressure widths back_to_back edges palette markers cases random registers
 VERILATOR_BENCH := verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -Wno-ZERODLY -Wno-SPECIFYIGN \
                    --timescale 1ns/1ps -DFUNCTIONAL -j 4
 
@@ -173,142 +171,18 @@ signoff-layout: $(LAYOUT_DIR)/final.def build/kit/approved.txt
 	signoff run $(SIGNOFF_CONFIG) --only $(SIGNOFF_LAYOUT_CHECKS) --out build/signoff_layout -j 6
 
 ci: tools-check model-test signoff-ci check-masters equivalence placed check-floorplan early routed \
-    signoff-layout equivalence-routed eco-ci
-
-# The register ECO: its patched bench in sign-off, the ECO stage on the layout just routed, and
-# equivalence of its netlist with the patched RTL.
-.PHONY: eco-ci
-eco-ci: eco-sources eco-model-test eco-layout eco-equivalence-routed
-	signoff run $(ECO_CONFIG) --only lock,design,bench --out build/signoff_eco_bench
-
+    signoff-layout equivalence-routed
 
 # Every script runs, whatever the command's verdict, and the target fails if any of them failed.
 # SIGNOFF_ARGS=--record renews runs/signoff.csv after a change that moves the main figures.
-# Release 1.2 first, then the register ECO on it (release 1.3). Each configuration's own checks run
-# whatever its verdict, and the target fails if anything failed.
 SIGNOFF_ARGS ?=
-.PHONY: signoff-release-1-2 signoff-eco
-signoff:
-	status=0; \
-	    $(MAKE) --no-print-directory signoff-release-1-2 || status=1; \
-	    $(MAKE) --no-print-directory signoff-eco || status=1; \
-	    exit $$status
-
-signoff-release-1-2: gds views picture
+signoff: gds views picture
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_ARGS); status=$$?; \
 	    $(MAKE) --no-print-directory -k own-checks || status=1; exit $$status
 
-# FUNCTIONAL ECO, RELEASE 1.3
-# Release 1.2's sources stay as they are, so the targets above rebuild its layout. The ECO works
-# on copies under build/eco with the patches in eco/ applied, and on release 1.2's routed database.
-ECO_CONFIG := signoff/lce_eco.toml
-ECO_RTL_FILES = $(addprefix $(ECO_DIR)/,$(RTL_FILES))
-ECO_BENCH_FILES := $(addprefix $(ECO_DIR)/,$(BENCH_PACKAGES) tb/lce_tb.sv tb/lce_sram_model.sv)
-
-.PHONY: eco-sources eco-bench eco-synth eco-layout eco-gds eco-checks eco-views
-eco-sources: $(ECO_DIR)/rtl/patched $(ECO_DIR)/tb/patched $(ECO_DIR)/model/patched
-
-# The patched model's self-tests, and the committed case files against what it writes.
-.PHONY: eco-model-test
-eco-model-test: $(ECO_DIR)/model/patched
-	python3 $(ECO_DIR)/model/lce_model.py --selftest
-	python3 $(ECO_DIR)/model/make_cases.py --check --dir tests/cases
-	python3 $(ECO_DIR)/model/make_register_cases.py --check
-
-# $(call eco_copy,FOLDER,PATCH) copies a source folder and applies its patch to the copy.
-define eco_copy
-rm -rf $(ECO_DIR)/$(1)
-mkdir -p $(ECO_DIR)
-cp -r $(1) $(ECO_DIR)/$(1)
-patch --no-backup-if-mismatch -s -d $(ECO_DIR) -p1 < $(2)
-touch $(ECO_DIR)/$(1)/patched
-endef
-
-$(ECO_DIR)/rtl/patched: $(RTL_FILES) rtl/files.f eco/rtl.patch
-	$(call eco_copy,rtl,eco/rtl.patch)
-$(ECO_DIR)/tb/patched: $(wildcard tb/*.sv) eco/tb.patch
-	$(call eco_copy,tb,eco/tb.patch)
-$(ECO_DIR)/model/patched: $(wildcard model/*.py) eco/model.patch
-	$(call eco_copy,model,eco/model.patch)
-
-# The patched bench on the patched RTL, outside sign-off, as for the bench above.
-ECO_BENCH_DIR ?= $(ECO_DIR)/bench
-ECO_BENCH_RUNS ?= $(BENCH_RUNS) registers
-ECO_BENCH_PACKAGES = $(addprefix $(ECO_DIR)/,$(BENCH_PACKAGES))
-
-$(ECO_BENCH_DIR)/Vlce_tb: $(ECO_DIR)/rtl/patched $(ECO_DIR)/tb/patched $(wildcard $(ECO_DIR)/rtl/*.sv $(ECO_DIR)/tb/*.sv)
-	$(VERILATOR_BENCH) --top-module lce_tb -Mdir $(ECO_BENCH_DIR) -o Vlce_tb \
-	    $(ECO_RTL_FILES) $(ECO_DIR)/tb/lce_sram_model.sv $(wordlist 2,99,$(KIT_MODELS)) $(ECO_BENCH_PACKAGES) \
-	    $(ECO_DIR)/tb/lce_tb.sv > $(ECO_BENCH_DIR).log 2>&1 || { tail -20 $(ECO_BENCH_DIR).log; exit 1; }
-
-eco-bench: $(ECO_BENCH_DIR)/Vlce_tb
-	@for run in $(ECO_BENCH_RUNS); do \
-	    $(ECO_BENCH_DIR)/Vlce_tb +test=$$run +wmin=128 +period_ns=7.936 > $(ECO_BENCH_DIR)/$$run.log 2>&1; \
-	    result=$$(grep -E '^BENCH (PASS|FAIL)' $(ECO_BENCH_DIR)/$$run.log | tail -1); \
-	    echo "$$run: $${result:-no verdict}"; \
-	    [ "$$result" = "BENCH PASS" ] || { grep -m 5 ' ERROR ' $(ECO_BENCH_DIR)/$$run.log; failed=1; }; \
-	done; [ -z "$$failed" ]
-
-# PATCH
-# The changed registers' new cones, as a list for the layout stage and applied to release 1.2's
-# netlist for the proof.
-ECO_LIBERTY := $(addprefix --liberty ,$(SYNTH_LIBS))
-$(ECO_PATCH_DIR)/patch.tcl $(ECO_PATCH_DIR)/patched.v &: build/synth/lce.v $(ECO_SYNTH_DIR)/lce.v \
-    $(ECO_PATCH_DIR)/changed.txt eco/find_patch.py
-	python3 eco/find_patch.py --old build/synth/lce.v --new $(ECO_SYNTH_DIR)/lce.v $(ECO_LIBERTY) \
-	    --changed $(ECO_PATCH_DIR)/changed.txt --tcl $(ECO_PATCH_DIR)/patch.tcl --netlist $(ECO_PATCH_DIR)/patched.v \
-	    --report $(ECO_PATCH_DIR)/report.txt | head -20
-
-eco-synth: $(ECO_SYNTH_DIR)/lce.v
-eco-layout: $(ECO_LAYOUT_DIR)/final.def
-eco-gds: $(ECO_LAYOUT_DIR)/final.gds
-eco-picture: $(ECO_LAYOUT_DIR)/final.png $(ECO_LAYOUT_DIR)/patch.png
-
-# The register block with the ECO's new cells highlighted (doc/images/lce_eco_patch.png).
-$(ECO_LAYOUT_DIR)/patch.png: $(ECO_LAYOUT_DIR)/final.def scripts/layout_picture.tcl
-	QT_QPA_PLATFORM=offscreen DEF=$< PNG=$@ AREA="30 1720 490 1870" HIGHLIGHT="eco_*" WIDTH=1000 \
-	    openroad -gui -no_splash -exit scripts/layout_picture.tcl > $(ECO_LAYOUT_DIR)/patch_picture.log 2>&1 || { tail -20 $(ECO_LAYOUT_DIR)/patch_picture.log; exit 1; }
-
-# GDS and picture of the ECO layout. The rules above serve them too when LAYOUT_DIR names it.
-ifneq ($(LAYOUT_DIR),$(ECO_LAYOUT_DIR))
-$(ECO_LAYOUT_DIR)/final.gds: $(ECO_LAYOUT_DIR)/final.def scripts/gds_merge.py
-	$(PYTHON_EXE) scripts/gds_merge.py --def $< --out $@ --tech-dir $(ECO_LAYOUT_DIR)/gds_tech > $(ECO_LAYOUT_DIR)/gds.log 2>&1 || { tail -20 $(ECO_LAYOUT_DIR)/gds.log; exit 1; }
-$(ECO_LAYOUT_DIR)/final.png: $(ECO_LAYOUT_DIR)/final.def scripts/layout_picture.tcl
-	QT_QPA_PLATFORM=offscreen DEF=$< PNG=$@ openroad -no_splash -exit scripts/layout_picture.tcl > $(ECO_LAYOUT_DIR)/final_picture.log 2>&1 || { tail -20 $(ECO_LAYOUT_DIR)/final_picture.log; exit 1; }
-endif
-
-# OWN CHECKS ON THE ECO LAYOUT
-# The targets above, run on the ECO folder. Its layout files come from the ECO stage alone, so the
-# inner make is told not to remake them from release 1.2's stages.
-ECO_FOLDERS := LAYOUT_DIR=$(ECO_LAYOUT_DIR) IR_DIR=build/signoff/lce_eco/ir CHECKS_DIR=$(ECO_DIR)/checks \
-               SIM_DIR=$(ECO_DIR)/sim -o $(ECO_LAYOUT_DIR)/final.odb -o $(ECO_LAYOUT_DIR)/final.def -o $(ECO_LAYOUT_DIR)/final.v
-.PHONY: check-eco-floorplan eco-four-state eco-views eco-view-correlation
-eco-checks: $(ECO_LAYOUT_DIR)/final.gds eco-sources
-	$(MAKE) --no-print-directory -k $(ECO_FOLDERS) check-eco-floorplan layout-checks hold-classes eco-clock-report \
-	    scan-shift eco-four-state
-
-# The floorplan, macro, pin side, chain and layer targets, on the final layout since the ECO has no
-# placement stage of its own.
-check-eco-floorplan: $(ECO_LAYOUT_DIR)/final.def
-	DEF=$< openroad -no_splash -exit scripts/check_floorplan.tcl
-
-eco-four-state: eco-sources
-	$(MAKE) --no-print-directory four-state RTL_FILES="$(ECO_RTL_FILES)" FOUR_STATE_BENCH=$(ECO_DIR)/tb/lce_four_state_tb.sv \
-	    FOUR_STATE_DIR=$(ECO_DIR)/sim/four_state
-
-# Hand-off views of release 1.3, from the ECO database. make views still builds release 1.2's.
-eco-views: $(ECO_LAYOUT_DIR)/final.gds
-	$(MAKE) --no-print-directory $(ECO_FOLDERS) views
-eco-view-correlation: eco-views
-	$(MAKE) --no-print-directory $(ECO_FOLDERS) view-correlation
-
-signoff-eco: eco-gds eco-views eco-picture eco-sources
-	signoff run $(ECO_CONFIG) $(SIGNOFF_ARGS); status=$$?; \
-	    $(MAKE) --no-print-directory -k eco-checks || status=1; exit $$status
-
 # The kit's extra DRC rules, outside make signoff for their run time (over an hour, mostly on one
 # core), in a copy of a configuration that turns them on. EXTRA_DRC_CONFIG picks the configuration.
-EXTRA_DRC_CONFIG ?= $(ECO_CONFIG)
+EXTRA_DRC_CONFIG ?= $(SIGNOFF_CONFIG)
 EXTRA_DRC_DIR := build/extra_drc
 .PHONY: extra-drc
 extra-drc:

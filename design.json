@@ -60,7 +60,8 @@
     ],
     "inc": [],
     "data": [
-      "tests/cases"
+      "tests/cases",
+      "eco/cases"
     ],
     "seconds": 16,
     "timescale": "1ns/1ps",
@@ -73,10 +74,10 @@
       "+test=widths +wmin=128",
       "+test=back_to_back",
       "+test=edges",
-      "+test=palette",
-      "+test=markers",
+      "+test=markers,palette",
       "+test=cases",
-      "+test=random +seed=7"
+      "+test=random +seed=7",
+      "+test=registers"
     ]
   },
   "spec": "doc/interface.rst",

@@ -651,6 +651,113 @@ def decode_stream(beats):
     return lines
 
 
+# REGISTER INTERFACE
+# One transfer at a time, with the pixel side's counters as they stand and every snapshot landed.
+REGISTERS = 10
+ADDRESS_WORDS = 1024
+ID_BASE = 0x4C434500                    # low byte is the interface revision
+CTRL_MASK = 0x00000001
+GEOMETRY_MASK = 0x0FFF01FF
+GEOMETRY_RESET = 0x0FFF01FF
+STATUS_CONFIGURED = 1
+STATUS_IN_FRAME = 2
+
+INDEX_ID = 0
+INDEX_CTRL = 1
+INDEX_GEOMETRY = 2
+INDEX_STATUS = 3
+PIXEL_INDEXES = range(3, 10)
+READ_ONLY_INDEXES = (INDEX_ID,) + tuple(PIXEL_INDEXES)
+REGISTER_NAMES = ("ID", "CTRL", "GEOMETRY", "STATUS", "FRAME_COUNT", "LINE_COUNT", "ERROR_COUNT",
+                  "PALETTE_GROUPS", "RICE_GROUPS", "RAW_GROUPS")
+COUNTER_FIELDS = ("frame_count", "line_count", "error_count", "palette_groups", "rice_groups", "raw_groups")
+
+Response = namedtuple("Response", "data error")
+
+
+def word_index(address):
+    return (address >> 2) % ADDRESS_WORDS
+
+
+def config_of(ctrl, geometry):
+    return Config(bool(ctrl & 1), geometry & 0x1FF, geometry >> 16 & 0xFFF)
+
+
+class RegisterInterface:
+    """Register side of interface revision 1 or 2, with the pixel side as an Encoder.
+
+    IN_FRAME is taken as the pixel side's frame sync: set by a coded beat with in_sof, cleared by its reset
+    and by a beat discarded with ENABLE low."""
+
+    def __init__(self, pixel=None, revision=2):
+        if revision not in (1, 2):
+            raise ValueError(f"no register interface revision {revision}")
+        self.revision = revision
+        self.ctrl = 0
+        self.geometry = GEOMETRY_RESET
+        self.pixel = pixel if pixel is not None else Encoder(self.config)
+        self.pixel_in_reset = False
+        self.sent = []
+
+    @property
+    def config(self):
+        return config_of(self.ctrl, self.geometry)
+
+    def send(self):
+        self.sent.append(self.config)
+        if not self.pixel_in_reset:
+            self.pixel.configure(self.config)
+
+    def register_reset(self):
+        self.ctrl = 0
+        self.geometry = GEOMETRY_RESET
+        self.send()
+
+    def pixel_reset(self, asserted):
+        """On release the pixel side asks for the set and makes it active at once."""
+        self.pixel_in_reset = asserted
+        if not asserted:
+            self.pixel = Encoder(self.config)
+
+    def status(self):
+        return STATUS_CONFIGURED | (STATUS_IN_FRAME if self.pixel.synced else 0)
+
+    def value(self, index):
+        if index == INDEX_ID:
+            return ID_BASE | self.revision
+        if index == INDEX_CTRL:
+            return self.ctrl
+        if index == INDEX_GEOMETRY:
+            return self.geometry
+        if index == INDEX_STATUS:
+            return self.status()
+        counter = COUNTER_FIELDS[index - INDEX_STATUS - 1]
+        return getattr(self.pixel.counters, counter) & 0xFFFFFFFF
+
+    def read(self, address):
+        index = word_index(address)
+        if index >= REGISTERS:
+            return Response(0, self.revision >= 2)
+        if index in PIXEL_INDEXES and self.pixel_in_reset:
+            return Response(0, True)
+        return Response(self.value(index), False)
+
+    def write(self, address, data):
+        """A write's apb_prdata is not defined, and the model gives 0."""
+        index = word_index(address)
+        if index == INDEX_CTRL:
+            self.ctrl = data & CTRL_MASK
+        elif index == INDEX_GEOMETRY:
+            self.geometry = data & GEOMETRY_MASK
+        else:
+            return Response(0, self.revision >= 2)
+        self.send()
+        return Response(0, False)
+
+    def transfer(self, write, address, data=0):
+        return self.write(address, data) if write else self.read(address)
+
+
 # REGISTER SIDE AFTER ITS OWN RESET
 # Edges of apb_clk count from 1, the first rising edge at which apb_rst_n is high. Both handshake
 # sides restart with the reset: the pixel side toggles its snapshot request on its third pix_clk

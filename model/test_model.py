@@ -487,3 +487,164 @@ class RegisterResetTest(unittest.TestCase):
     def test_without_quiet_wait_the_first_snapshot_lands_early(self):
         self.assertEqual(model.first_snapshot_edge(10.0, 3.0, quiet_edges=0), 9)
 
+
+class RegisterInterfaceTest(unittest.TestCase):
+    def frame_pixel_side(self):
+        rng = random.Random(8)
+        lines = [few_colour_line(rng, 64, row) for row in range(3)]
+        pixel = Encoder(Config(True, 7, 2))
+        pixel.run(model.frame_beats(lines))
+        return pixel
+
+    def test_id_by_revision(self):
+        self.assertEqual(model.RegisterInterface(revision=2).read(0x000), (0x4C434502, False))
+        self.assertEqual(model.RegisterInterface(revision=1).read(0x000), (0x4C434501, False))
+        with self.assertRaises(ValueError):
+            model.RegisterInterface(revision=3)
+
+    def test_errors_at_every_word_index(self):
+        read_only = {0, 3, 4, 5, 6, 7, 8, 9}
+        for revision in (1, 2):
+            registers = model.RegisterInterface(self.frame_pixel_side(), revision)
+            for index in range(1024):
+                for write in (False, True):
+                    with self.subTest(revision=revision, index=index, write=write):
+                        response = registers.transfer(write, index << 2, 0)
+                        failing = index >= 10 or (write and index in read_only)
+                        self.assertEqual(response.error, revision == 2 and failing)
+                        if failing and not write:
+                            self.assertEqual(response.data, 0)
+
+    def test_byte_bits_ignored(self):
+        registers = model.RegisterInterface(self.frame_pixel_side())
+        for index in (0, 1, 2, 3, 4, 9, 10, 11, 1023):
+            responses = {registers.read(index << 2 | byte) for byte in range(4)}
+            self.assertEqual(len(responses), 1)
+        registers.write(0x007, 0x0123ABCD)
+        self.assertEqual(registers.read(0x004), (1, False))
+        registers.write(0x00A, 0xFFFFFFFF)
+        self.assertEqual(registers.read(0x009), (0x0FFF01FF, False))
+
+    def test_failed_write_changes_nothing(self):
+        registers = model.RegisterInterface(self.frame_pixel_side())
+        registers.write(0x008, 0x00020007)
+        registers.write(0x004, 1)
+        before = [registers.read(index << 2) for index in range(10)]
+        pending = registers.pixel.pending
+        sent = len(registers.sent)
+        for index in (0, 3, 4, 5, 6, 7, 8, 9, 10, 11, 512, 1023):
+            for data in (0, 0xFFFFFFFE, 0x12345678):
+                self.assertEqual(registers.write(index << 2 | 3, data), (0, True))
+        self.assertEqual([registers.read(index << 2) for index in range(10)], before)
+        self.assertIs(registers.pixel.pending, pending)
+        self.assertEqual(len(registers.sent), sent)
+
+    def test_configuration_writes(self):
+        registers = model.RegisterInterface()
+        self.assertEqual(registers.read(0x008), (0x0FFF01FF, False))
+        self.assertEqual(registers.write(0x004, 0xFFFFFFFE), (0, False))
+        self.assertEqual(registers.read(0x004), (0, False))
+        registers.write(0x008, 0xF00AFE1F)
+        self.assertEqual(registers.read(0x008), (0x000A001F, False))
+        self.assertEqual(registers.pixel.pending, Config(False, 0x1F, 0x00A))
+        registers.write(0x004, 1)
+        self.assertEqual(registers.sent[-1], Config(True, 0x1F, 0x00A))
+        registers.register_reset()
+        self.assertEqual((registers.ctrl, registers.geometry), (0, 0x0FFF01FF))
+        self.assertEqual(registers.pixel.pending, Config())
+
+    def test_counters_and_status(self):
+        pixel = self.frame_pixel_side()
+        registers = model.RegisterInterface(pixel)
+        counters = pixel.counters
+        values = [registers.read(index << 2).data for index in range(3, 10)]
+        self.assertEqual(values, [3, 1, 3, counters.error_count, counters.palette_groups,
+                                  counters.rice_groups, counters.raw_groups])
+        self.assertEqual(sum(values[4:]), 3 * 64 // 4)
+        registers.write(0x004, 0)
+        pixel.accept(InputBeat([0] * 8, True, False))
+        self.assertEqual(registers.read(0x00C), (1, False))
+
+    def test_pixel_reset(self):
+        registers = model.RegisterInterface(self.frame_pixel_side())
+        registers.pixel_reset(True)
+        for index in range(3, 10):
+            self.assertEqual(registers.read(index << 2), (0, True))
+        self.assertEqual(registers.read(0x000), (0x4C434502, False))
+        self.assertEqual(registers.read(0x028), (0, True))
+        self.assertEqual(registers.write(0x008, 0x00010003), (0, False))
+        self.assertEqual(registers.write(0x004, 1), (0, False))
+        self.assertEqual(registers.write(0x00C, 1), (0, True))
+        registers.pixel_reset(False)
+        self.assertEqual([registers.read(index << 2) for index in range(3, 10)],
+                         [(1, False)] + [(0, False)] * 6)
+        self.assertEqual(registers.pixel.active, Config(True, 3, 1))
+
+    def test_revisions_differ_only_in_the_table(self):
+        rng = random.Random(17)
+        first = model.RegisterInterface(self.frame_pixel_side(), revision=1)
+        second = model.RegisterInterface(self.frame_pixel_side(), revision=2)
+        for number in range(3000):
+            if number in (1000, 1400):
+                first.pixel_reset(number == 1000)
+                second.pixel_reset(number == 1000)
+            write = rng.random() < 0.5
+            address = rng.randrange(4096)
+            data = rng.getrandbits(32)
+            old = first.transfer(write, address, data)
+            new = second.transfer(write, address, data)
+            index = address >> 2
+            if index == 0 and not write:
+                self.assertEqual((old, new), ((0x4C434501, False), (0x4C434502, False)))
+            elif index >= 10 or (write and index in (0, 3, 4, 5, 6, 7, 8, 9)):
+                self.assertEqual((old, new), ((0, False), (0, True)))
+            else:
+                self.assertEqual(old, new)
+        self.assertEqual(first.sent, second.sent)
+
+
+class RegisterCaseFileTest(unittest.TestCase):
+    def test_sequence(self):
+        import make_register_cases as cases
+        lines = cases.transfer_lines()
+        self.assertEqual(lines, cases.transfer_lines())
+        words = [int(text[:14], 16) for text in lines]
+        transfers = [word for word in words if word >> 52 == cases.KIND_TRANSFER]
+        self.assertEqual(len(transfers), cases.TRANSFERS + 10)
+        self.assertEqual([word >> 52 for word in words if word >> 52], [1, 2])
+        errors = [word >> 45 & 1 for word in transfers]
+        self.assertGreater(sum(errors), len(transfers) // 3)
+        self.assertLess(sum(errors), 2 * len(transfers) // 3)
+        seen = {(word >> 44 & 1, word >> 34 & 0x3FF, word >> 32 & 3) for word in transfers}
+        for write in (0, 1):
+            for index in list(range(12)) + [1023]:
+                for byte in range(4):
+                    self.assertIn((write, index, byte), seen)
+        self.assertGreater(len({word >> 34 & 0x3FF for word in transfers}), 100)
+        self.assertEqual({word >> 48 & 0xF for word in transfers}, set(cases.GAPS))
+
+    def test_start_matches_the_mixed_case(self):
+        import make_cases
+        import make_register_cases as cases
+        registers = cases.starting_interface()
+        config, beats = make_cases.mixed()
+        reference = Encoder(config)
+        reference.run(beats)
+        self.assertEqual(registers.pixel.counters, reference.counters)
+        self.assertEqual(registers.read(0x00C), (1, False))
+        self.assertEqual(registers.read(0x004), (0, False))
+        self.assertEqual(registers.read(0x008), (config.geometry, False))
+
+    def test_check_finds_a_changed_file(self):
+        import make_cases
+        import make_register_cases as cases
+        with tempfile.TemporaryDirectory() as directory:
+            path = Path(directory)
+            files = cases.all_files()
+            make_cases.write_files(files, path)
+            self.assertEqual(make_cases.stale_files(files, path), [])
+            target = path / cases.FILE_NAME
+            lines = target.read_text().splitlines()
+            lines[20] = lines[20].replace(" // ", "0 // ", 1)
+            target.write_text("\n".join(lines) + "\n")
+            self.assertEqual(make_cases.stale_files(files, path), [cases.FILE_NAME])

@@ -164,6 +164,14 @@ patch = "tests/faults/line_store_parity_per_frame.patch"
 command = "make bench BENCH_RUNS=edges"
 says = "which belongs in bank"
 
+# REGISTER INTERFACE REVISION 2
+# With the register change reverted in the copy, the bench's register run must fail on revision 1.
+[[fault]]
+name = "registers_on_revision_1"
+patch = "tests/faults/registers_on_revision_1.patch"
+command = "make bench BENCH_RUNS=registers"
+says = "BENCH FAIL"
+
 # LAYOUT STAGES
 # The stitching stage stops when its chains differ from those that the constraints state.
 [[fault]]

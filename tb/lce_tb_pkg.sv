@@ -16,8 +16,9 @@ package lce_tb_pkg;
   localparam bit [11:0] ADDR_PALETTE_GROUPS = 12'h01C;
   localparam bit [11:0] ADDR_RICE_GROUPS    = 12'h020;
   localparam bit [11:0] ADDR_RAW_GROUPS     = 12'h024;
+  localparam int        REGISTERS           = 10;   // word indexes 0 to 9, nothing from 10 to 1023
 
-  localparam bit [31:0] ID_VALUE       = 32'h4C43_4501;
+  localparam bit [31:0] ID_VALUE       = 32'h4C43_4502;
   localparam bit [31:0] GEOMETRY_RESET = 32'h0FFF_01FF;
   localparam bit [31:0] GEOMETRY_MASK  = 32'h0FFF_01FF;
 
@@ -45,6 +46,14 @@ package lce_tb_pkg;
   function automatic bit is_pixel_register(bit [11:0] address);
     bit [11:0] word = {address[11:2], 2'b00};
     return word >= ADDR_STATUS && word <= ADDR_RAW_GROUPS;
+  endfunction
+
+  function automatic bit is_register(bit [11:0] address);
+    return int'(address[11:2]) < REGISTERS;
+  endfunction
+
+  function automatic bit is_read_only(bit [11:0] address);
+    return address[11:2] == ADDR_ID[11:2] || is_pixel_register(address);
   endfunction
 
   // CRC-32
