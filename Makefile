@@ -123,7 +123,8 @@ check-floorplan: $(LAYOUT_DIR)/placed.def
 # They run after the sign-off command and read the files of its IR run.
 IR_DIR ?= build/signoff/lce/ir
 CHECKS_DIR := build/checks
-LAYOUT_CHECKS := check-hold-buffers check-tie-nets check-current-density check-top-metal check-layout-masters check-pins
+LAYOUT_CHECKS := check-hold-buffers check-tie-nets check-current-density check-top-metal check-layout-masters check-pins \
+                 check-spares
 .PHONY: layout-checks own-checks $(LAYOUT_CHECKS)
 layout-checks: $(LAYOUT_CHECKS)
 
@@ -150,11 +151,17 @@ check-current-density: $(LAYOUT_DIR)/final.def
 check-top-metal: $(LAYOUT_DIR)/final.gds
 	$(PYTHON_EXE) scripts/check_top_metal.py $<
 
+# Spare groups where the spare stage left them, tied by their own tie cells, outputs open, out of the
+# chains, within reach of every row site, and of the planned share of area.
+check-spares: $(LAYOUT_DIR)/final.def $(LAYOUT_DIR)/spares.txt build/kit/approved.txt
+	python3 scripts/check_spares.py --def $< --spares $(LAYOUT_DIR)/spares.txt --approved build/kit/approved.txt \
+	    --chains $(LAYOUT_DIR)/scan_chains.txt
+
 check-layout-masters: $(LAYOUT_DIR)/final.v $(LAYOUT_DIR)/final.gds build/kit/approved.txt
 	$(PYTHON_EXE) scripts/check_masters.py $(LAYOUT_DIR)/final.v --gds $(LAYOUT_DIR)/final.gds
 
 # The project's own scripts on the final layout, after the sign-off command.
-own-checks: check-floorplan layout-checks clock-report hold-classes scan-shift four-state
+own-checks: check-floorplan layout-checks clock-report reset-report hold-classes scan-shift four-state unit-bridge
 
 # SIGN-OFF
 early: $(LAYOUT_DIR)/placed.def build/kit/approved.txt
@@ -170,7 +177,7 @@ SIGNOFF_LAYOUT_CHECKS := sdc,constrained,exceptions,corners,macros,placement,gri
 signoff-layout: $(LAYOUT_DIR)/final.def build/kit/approved.txt
 	signoff run $(SIGNOFF_CONFIG) --only $(SIGNOFF_LAYOUT_CHECKS) --out build/signoff_layout -j 6
 
-ci: tools-check model-test signoff-ci check-masters equivalence placed check-floorplan early routed \
+ci: tools-check model-test unit-bridge signoff-ci check-masters equivalence placed check-floorplan early routed \
     signoff-layout equivalence-routed
 
 # Every script runs, whatever the command's verdict, and the target fails if any of them failed.

@@ -252,7 +252,7 @@ Clock distribution
 pix_clk has 11,529 sinks: 11,466 registers (1,064 of them on the falling edge
 behind the wrappers' shared inverter), 49 clock gates with 24 to 521
 registers each, and the 14 SRAM clock pins. The SRAM columns cut the core
-into five strips of logic, and each strip gets its own branch of the tree:
+into five strips of logic:
 
 ===== ============================== ============ ================= =========
 Strip Space between columns          Logic        SRAMs clocked     Registers
@@ -279,49 +279,36 @@ The structure, from the port down:
 - Root. pix_clk enters on the west edge at the height of the north band. A
   buf_16 stands at the pin, so the port drives one short net.
 - Trunk. The root drives a buf_16 at the middle of the core on the trunk line,
-  20 um above the column tops along the north band's south edge. That buffer
-  drives three branch buffers on the same line: west (strips 0 and 1), middle
-  (strip 2) and east (strips 3 and 4), each at the mean position of its
-  strips' taps.
-- Taps. Each branch drives a buf_16 tap at the centre of each of its strips'
-  sinks, through the strip's pads. A register is four trunk cells and the
-  strip's pads from the port.
-- Strip trees. Below each tap the tree builder builds the strip's tree, with
-  the strip taken as a clock of its own. It balances the branches behind the
-  clock gates and the falling-edge inverter against the strip's free
-  registers, clocks each gate early by the delay behind it, and bounds the
-  strip's own skew at 100 ps.
+  20 um above the column tops along the north band's south edge.
+- Tap. The trunk buffer drives one buf_16 tap at the centre of all register
+  sinks. A register is three trunk cells from the port.
+- Tree. Below the tap the tree builder builds one tree, with the tap taken as
+  a clock of its own. It balances the branches behind the clock gates and the
+  falling-edge inverters against the free registers of the whole core, and
+  clocks each gate early by the delay behind it. Release 1.2 had a tap and a
+  tree for each strip, padded to each other at fast; why that held at one
+  corner only is in Base layout of release 1.4 below.
 - Falling-edge registers. Synthesis shares one inverter across the die. The
   flow replaces it by one copy for each strip that has falling-edge
-  registers, at their centre. The copy is a sink of the strip's tap net, so
-  the strip tree buffers the way to it and balances the registers behind it
-  with the rest of the strip.
-- SRAM clock pins. Each strip has an early buf_16 on the trunk line beside
-  its branch, which the tree builder extends into a small tree to the
-  strip's SRAM clock pins. The early nets are padded so that the SRAMs are
-  clocked 0.15 ns at the fast corner ahead of their strip's mean register
+  registers, at their centre. The copy is a sink of the tap net, so the tree
+  buffers the way to it and balances the registers behind it with the rest.
+- SRAM clock pins. Each strip has an early buf_16 on the trunk line, driven by
+  the trunk buffer, which the tree builder extends into a small tree to the
+  strip's SRAM clock pins. The early nets are padded with buf_2 so that the
+  SRAMs are clocked 0.15 ns at the fast corner ahead of the registers' mean
   insertion delay, about 0.35 ns at slow. The read path gains that time. It
   is taken from the hop from the wrapper's falling-edge registers into the
-  macro, which has half a period less a register and some wire. That hop
-  kept 1.92 ns of slack at slow in run r8 and keeps 1.53 ns with the lead
-  in run r9. The write side's rising-to-falling hop does not see
-  the lead.
-- Balance between strips. The strips' trees end at different depths, since
-  their register counts run from 766 to 4,813. The flow times each strip's
-  mean register insertion delay at the fast corner, where hold is decided,
-  and puts a chain of buf_2 pads in front of each strip's tap until it is
-  within about half a pad (25 ps) of the latest strip. The early nets are
-  padded the same way to their lead. The balance is timed behind the tree on
-  placement estimates and again on the global routes, before hold is
-  repaired there, since the routes move the strips by different amounts.
+  macro, which has half a period less a register and some wire. The write
+  side's rising-to-falling hop does not see the lead. The lead is set behind
+  the tree on placement estimates and again on the global routes, before
+  hold is repaired there, since the routes move the early nets and the tree
+  by different amounts.
 
-The balance is on the strips' means, not on their earliest and latest
-registers. A path between two strips still sees both strips' own skew, and a
-path between gated branches in one strip sees that strip's skew. Such paths
-are repaired for hold like any other. The runs report the hold buffers by
-endpoint class, so that the cost of these paths stays visible.
+Paths between gated branches still see the tree's own skew, and are repaired
+for hold like any other. The runs report the hold buffers by endpoint class,
+so that the cost of these paths stays visible.
 
-Trunk, branch, tap and early cells are buf_16 and are fixed once placed. The
+Trunk, tap and early cells are buf_16 and are fixed once placed. The
 tree builder uses buf_4, buf_8 and buf_16, with clusters of at most eight
 sinks (the Liberty fanout limit). Its slew aim at the registers is relaxed
 from its own default of 92 ps to 250 ps, which lets smaller cells drive the
@@ -458,79 +445,188 @@ for a write or a read whose data is taken (Macro selection above), after the
 frozen RTL was read against that rule. It left the outline as it was (63.2%
 at placement in run r4).
 
-Register ECO (release 1.3)
+Releases 1.2 and 1.3
+--------------------
+
+Release 1.2 (commit 7610b21) is the first signed-off layout. Release 1.3
+(commit 84443a9) changed the register interface to revision 2 as a functional
+ECO on release 1.2's routed database, with the register change held as a patch
+and its own sign-off configuration. From release 1.4 on, revision 2 is in the
+RTL and the patches are gone. Each of the two releases is rebuilt from its own
+commit, as the README says.
+
+Base layout of release 1.4
 --------------------------
 
-Release 1.2 is signed off and frozen for chip integration. Release 1.3 changes
-the register interface to revision 2 (Lodos-LCE interface specification,
-Registers): a transfer to a word index without a register, and a write to a
-read-only register, end with apb_pslverr high, and ID reads 4C434502. No port,
-register or flip-flop is added, and apb_pready keeps its cycle. The change is
-made as a functional ECO on release 1.2's routed database, not as a new
-layout.
+Release 1.4 is a new layout, every layer new, of release 1.3's function. The
+outline, pins and pin order, macro places, clocks, modes and port budgets stay
+as they are. Three things change, so that the base can take a metal-only ECO
+after mask release: the resets get a designed distribution, the clock is
+balanced at slow and at fast, and spare cells are placed over the
+standard-cell area.
 
-What is frozen
+The layout stages now run in this order: global placement, reset trees, scan
+stitching, detailed placement with design-rule repair, spare cells, clock tree,
+and on as before.
+
+Reset distribution
+~~~~~~~~~~~~~~~~~~
+
+Each of the four reset synchronizers drives a tree of its own. Synthesis and
+placement used to buffer these nets for fan-out alone, which gave pix_rst_n's
+net a chain up to 39 buffers deep (release 1.2). The reset stage takes every
+buffer off the four nets and builds each tree again from the floorplan:
+
+================================== ======= ========== ================================
+Synchronizer                       Clock   Loads      Tree
+================================== ======= ========== ================================
+u_reset_sync_pix                   pix_clk 10,238     spine: root, a buffer a strip, levels
+u_reset_sync_apb                   apb_clk 452        from the loads' centre
+u_bridge.u_reset_sync_handshake_pix pix_clk 202       from the loads' centre
+u_bridge.u_reset_sync_handshake_apb apb_clk 33        from the loads' centre
+================================== ======= ========== ================================
+
+The load counts are those of trial t1. pix_rst_n's root is a buf_16 at the
+middle of the clock trunk line, 10 um below the clock trunk, and the
+synchronizer's two stages and its test-mode select are moved beside it. The
+root drives one buf_16 on the same line above the centre of each clock strip's
+loads, so the trunk runs along the clock's spine. Below each strip buffer the
+loads are cut in two along their longer side, again and again, into at most
+eight parts, and each part gets a buffer at its centre. Every driver has at
+most eight loads (the Liberty fan-out limit), and all branches of a part have
+the same number of levels. The other three trees are built the same way from
+a root at the centre of their loads, in the register block at the west end of
+the north band.
+
+A strip of up to 4,096 loads needs four levels below its strip buffer, so a
+reset pin is at most six buffers behind the select (at most three in the
+smaller trees), within the limit of ten. The tree stage runs before scan
+stitching, so the chains are stitched with the synchronizers already in their
+new places. The tree's cells and nets are marked so that no later repair sizes
+or buffers them, so no hold buffer can land on a reset net.
+
+The tight check is recovery into the falling-edge registers, which are
+released half a period after the synchronizer's edge. At slow, with both
+clock arrivals equal, the path has 3.968 ns less 0.25 ns of uncertainty, about
+0.2 ns of recovery time, 0.4 ns from clock to output and 0.2 ns in the select,
+which leaves about 2.9 ns for the tree. Six buffers at about 0.13 ns each and
+2 mm of trunk wire take about 1 ns. Removal needs the tree to be slower than
+the skew between the synchronizer and the loads plus the removal time. In func
+mode the release leaves a register of the same clock, and in shift mode it
+comes from the port at the registers' mean clock arrival, so in both modes the
+tree's own delay at fast (about 0.7 ns) is the margin against a skew of at most
+0.15 ns.
+
+Clock balance at both corners
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.2's strips were balanced at fast by chains of buf_2 in front of each
+strip's tap. A trial layout of the revision 2 netlist with that tree (b0) shows
+why this holds at one corner only. After the pads, the five strips' mean
+insertion delays lie within 54 ps of each other at fast but 123 ps apart at
+slow, because a pad scales by 2.19 from fast to slow and the strips' trees by
+2.09 to 2.21 with their depth (four to six cells below the tap). Each strip's
+own tree also spreads its registers over 0.19 to 0.24 ns at slow. Register
+skew over the block was 0.383 ns at slow and 0.200 ns at fast behind the tree.
+
+The strips now share one structure. The trunk runs from a buf_16 at the port
+to a buf_16 at the middle of the north band's south edge, as before, and that
+buffer drives one tap at the centre of every register sink. The tree builder
+builds one tree from the tap, which balances the gated, falling-edge and free
+branches of the whole core together, so no strip runs ahead of another at
+either corner and no strip is padded. The strips remain for what is local to
+them: the copy of the falling-edge inverter in each strip, and each strip's
+early buffer for its SRAM clock pins, which keeps its lead of 0.15 ns at fast
+by buf_2 pads as before. The lead is an offset on purpose, not a balance.
+
+Three structures were tried at the tree stage on trial b0's placement:
+
+=============================================== ========== ========== ============ ==============
+Tree                                            skew slow  skew fast  mean at slow read setup
+=============================================== ========== ========== ============ ==============
+strips, padded at fast (release 1.2, b0)        0.383      0.200      2.167        0.635 (final)
+strips, builder bound 30 ps or 0, no timing     0.38-0.40  0.16-0.20  2.03-2.17    not read
+one tree from the port (release 1.1 style)      0.158      0.128      2.273        0.324
+trunk to the middle, one tap, early SRAM nets   0.192      0.138      2.065        0.475
+=============================================== ========== ========== ============ ==============
+
+Figures are ns, from the clock report on placement estimates, register sinks
+only. The builder's own bounds did not move a strip's spread. One tree from the
+port balances both corners but is 0.2 ns later and loses the SRAM lead, which
+the read path needs. The last row keeps both and is the tree of release 1.4.
+
+Spare cells
+~~~~~~~~~~~
+
+The mix of a group is taken from release 1.3's register patch, which used 55
+gates and one buffer: 12 inv_2, 11 a22oi_1, 6 each of or2_2, o21ai_1 and
+nor2b_2, 4 nand3_1, 3 nand3b_1, 2 each of or3_2 and nor2_2, and one each of
+or4_2, nand2_2, and3_2 and buf_4. A change of that kind spans a few groups, so
+a group holds about a quarter of it, rounded up where a master would vanish:
+
+=================== ======= =========================================
+Master              A group Reason
+=================== ======= =========================================
+inv_2               3       12 in the patch
+a22oi_1             3       11 in the patch, the read multiplexers
+o21ai_1             2       6 in the patch
+nor2b_2             2       6 in the patch
+or2_2               2       6 in the patch
+nand3_1             1       4 in the patch
+nand3b_1            1       3 in the patch
+or3_2               1       2 in the patch, also stands in for or4_2
+nor2_2              1       2 in the patch
+nand2_2             1       1 in the patch
+buf_4               1       the patch's fan-out split
+sdfrbpq_2           1       a register, scan type like every other one
+tielo               6       one for each eight inputs of the group
+=================== ======= =========================================
+
+A group is 25 cells in about 300 um2, laid out in three rows of 36.5 um, with
+one free site beside each cell for the ECO's pin access.
+
+The groups stand on a checkerboard of 175 um pitch, on which every point of
+the core is within 175 um (Manhattan) of a grid point. Each point takes the
+20 um bin with the fewest pins within 40 um of it where three rows hold the
+group whole, and the search widens to 80 and 120 um while it finds no such
+bin, or only bins above the ninth decile of pins a bin. Grid points inside
+the SRAM columns move to the nearest rows or are dropped. The stage then
+samples every fifth row at 10 um and adds a group near any sample farther than
+190 um from the nearest group, until none is. Trial t1 took 82 grid groups and
+43 added ones, 125 groups of 37,649 um2 (2.48% of the standard-cell area),
+none in a bin above the ninth decile. The groups are placed after detailed
+placement, legalized with it and then locked and marked, so that the tree and
+every repair leave them as they are. They come after scan stitching, so no
+spare is in a chain.
+
+Every input, the flip-flop's clock, reset, scan enable and scan input
+included, is tied low by a tie cell of its own group, at most eight pins a
+tie cell, and every output is open. The spare flip-flops' clock pins are tied
+rather than on the tree. The budget decides this: power is held to 169.9 mW,
+and release 1.3 measured 169.27 mW. A register pin on the tree costs about
+2.5 uW at 126 MHz (the clock network's 28.4 mW over 11,466 registers in run
+s10), so 125 spare flip-flops and their share of leaf buffers would take about
+half of the 0.6 mW left. Behind a clock gate held off, the gates' own clock
+pins would still switch and add 125 gates. A tied pin costs nothing, and the
+ECO reaches the tree with metal alone.
+
+Metal-only ECO
 ~~~~~~~~~~~~~~
 
-Release 1.2's RTL, constraints, design description, layout stages and
-settings, synthesis script and approved-list script stay as they are, so make
-still rebuilds the 1.2 database exactly. The change lives in eco/: a patch to
-lce_apb_regs.sv, a patch to the testbench and one to the reference model, and
-the ECO stage's script. Make copies rtl/, tb/ and model/ to build/eco and
-applies the patches to the copies. The ECO has its own sign-off
-configuration, ``lce_eco``, with the same limits and a frozen table that holds
-ports, pins, pin order, outline, clock tree and placement to the 1.2 layout.
-
-Finding the patch
-~~~~~~~~~~~~~~~~~
-
-The patched copy is synthesized with release 1.2's script and settings. The
-flat synthesis restructures logic far from the change (a first structural
-comparison of the two netlists found 7,939 of 36,462 register inputs with a
-different cone), so the changed endpoints are found by function. The
-equivalence checker pairs the registers of the two netlists by name and lists
-the register inputs whose next state differs. For this change it lists three:
-the D inputs of apb_pslverr and of apb_prdata bits 0 and 1, since the ID's low
-byte goes from 01 to 02. The list is only a proposal. Release 1.2's netlist
-with the new cones in place must be proved equal to the patched synthesis
-before the layout stage runs, so an endpoint that the list missed stops the
-ECO.
-
-Placing the patch
-~~~~~~~~~~~~~~~~~
-
-Each changed endpoint's new cone is copied into the routed database as new
-cells, cut at registers, macros and ports. Its inputs are joined to the
-layout's nets of the same registers and ports, behind a port's input buffer.
-Synthesis buffers inside the cones are left out, and where the new loads would
-take an input net past the library's fan-out limit of 8, they move behind a
-buffer of their own. The endpoint's pin then moves from its old net to the new
-cone. Gates whose outputs no longer drive anything are removed, walking back
-from the old drivers of the changed pins only, together with any antenna
-diode left on their nets. Registers, clock gates and macros are never removed.
-
-Each new cell starts at the mean position of the pins that it joins, repeated
-until the cells of a cone settle. All fill is then taken out, every start cell
-is locked, and the legalizer places the new cells alone. Every fill cell that
-no new cell overlaps goes back to its place under its own name, and fill
-closes the remaining gaps. Only the nets whose pins changed lose their wires
-and are routed again, incrementally, followed by the antenna check and timing
-at sign-off's RC corners. Repair may touch the new cells only, since every
-start cell and net is held while it runs.
-
-Release 1.2 has no spare cells, so every new cell takes base layers and
-the patch suits a design before mask release only. After it, a change would
-need spare gates placed beforehand and a metal-only ECO.
-
-The register block sits at the west end of the north band. In layout r9 the
-box around its named registers (38.4 to 454.1 um by 1,750.1 to 1,931.6 um)
-is 75,421 um2, of which 24,632 um2 are fill cells, so free sites lie within a
-few microns of every pin that the patch joins.
-
-Scan chains are untouched. The changed registers keep their scan input, scan
-enable and place in chain 15; only their functional D input moves, so shift
-behaves exactly as in release 1.2 and the scan shift simulation on the ECO
-netlist checks it.
+The ECO after release 1.4 starts from its final database and keeps every base
+layer (its sign-off configuration holds them with the frozen table's
+base_layers). The change is found as for release 1.3: the new RTL is
+synthesized, and the equivalence checker lists the register inputs whose next
+state differs. Each new cone is then mapped onto spare gates of the nearest
+groups by function, with inverters where a polarity differs, and a register
+onto a spare flip-flop. A spare's input is taken off its tie net and joined to
+the functional net, a spare flip-flop's clock pin to the nearest leaf net of
+its clock, and the changed register inputs move from their old drivers to the
+spare outputs. Old gates that no longer drive anything stay in place,
+disconnected. Only the nets whose pins changed lose their wires and are routed
+again incrementally, and fill and every cell stay where they are. Each group
+keeps its tie cells, so a tie cell whose pins were all taken simply drives
+nothing.
 
 Targets
 ~~~~~~~
@@ -538,21 +634,18 @@ Targets
 ================================================= ======================================
 Target                                            Bar
 ================================================= ======================================
-sign-off of the ECO layout (``lce_eco``)          SIGNOFF PASS
-sign-off of release 1.2 (``lce``), unchanged      SIGNOFF PASS, record 16 of 16
-start cells moved                                 0
-cells added, nets rerouted                        at most twice the first trial's figure
+sign-off (``lce``)                                SIGNOFF PASS, record renewed
+buffers from a synchronizer to any reset pin      at most 10 (release 1.2: 39)
+hold buffers on a reset net                       none
+recovery at slow, removal at fast, both modes     at least +0.724 ns (s8), met
+pix_clk register skew, extracted                  at most 0.20 ns slow, 0.15 ns fast
+pix_clk mean insertion at slow                    at most 2.0 ns
+worst hold                                        at least +0.150 ns slow, +0.014 ns fast
+hold buffers                                      at most 400
+row sites within 200 um of a spare group          every one
+spare area                                        1 to 3% of standard-cell area
+spare masters, ties, outputs, chains, moves       approved, own ties, open, none, none
+pix_clk setup at slow                             at least +0.50 ns
 power at the workload, typical corner             at most 169.9 mW
-pix_clk setup at slow, hold at slow and fast      within 10 ps of run s8, or better
-apb_clk setup and hold at every corner            met
-register interface revision 2 tests (bench)       pass; fail on revision 1
-ECO netlist against the patched RTL               equivalent
-masters in the ECO netlist and GDS                all on the approved list
-hold buffers                                      under 2% of cell area
-own checks on the ECO layout                      all pass
-extra-rule DRC on the ECO GDS                     no marker
-hand-off views                                    built from the ECO database
+own checks, extra-rule DRC, views                 all pass, no marker, rebuilt
 ================================================= ======================================
-
-Run s8 is release 1.2's sign-off, and 169.9 mW is release 1.0's power (run
-s4), which later releases are held to.

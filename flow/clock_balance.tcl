@@ -1,6 +1,6 @@
-# Balance between the clock strips, run behind the tree and again on the global routes. Each
-# strip's tap is padded with a chain of buffers up to the latest strip's mean register insertion
-# delay at the balance corner, and each strip's early net up to clock_sram_lead ahead of that.
+# Lead of the SRAM clocks, run behind the tree and again on the global routes. Each strip's early
+# net is padded with a chain of buffers up to clock_sram_lead ahead of the registers' mean insertion
+# delay at the balance corner. The tap itself is the latest root, so it gets no pad.
 
 proc strip_root {iterm} {
     while 1 {
@@ -10,7 +10,7 @@ proc strip_root {iterm} {
         set inst [$driver getInst]
         set name [$inst getName]
         set master [[$inst getMaster] getName]
-        if {[string match clk_tap_* $name] || [string match clk_early_* $name]} { return $name }
+        if {[string match clk_tap* $name] || [string match clk_early_* $name]} { return $name }
         if {[string match sg13g2_slgcp_* $master]} {
             set iterm [$inst findITerm CLK]
         } elseif {[regexp {^sg13g2_(buf|inv)_} $master]} {
@@ -88,7 +88,7 @@ proc balance_strips {label estimate rounds} {
         set means [measure_strips $corner]
         if {$round == 1} {
             set target 0.0
-            dict for {root mean} $means { if {[string match clk_tap_* $root] && $mean > $target} { set target $mean } }
+            dict for {root mean} $means { if {[string match clk_tap* $root] && $mean > $target} { set target $mean } }
         }
         set changed 0
         foreach root [lsort [dict keys $means]] {

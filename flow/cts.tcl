@@ -133,9 +133,10 @@ foreach inverter $inverters {
 }
 
 # TRUNK
-# Root at the port, one buffer at the middle of the north band's south edge, one branch buffer for
-# each group of strips west, middle and east of it, and a tap at the centre of each strip's sinks.
-# Every strip is four trunk cells from the port.
+# Root at the port and one buffer at the middle of the north band's south edge, which drives one
+# tap at the centre of every register sink and an early buffer above each strip's SRAMs. Every
+# register is three trunk cells from the port and below one tree, so no strip runs ahead of another
+# at either corner.
 set port_box [[lindex [[$block findBTerm pix_clk] getBPins] 0] getBBox]
 set trunk_y [expr {[lindex [lsort -integer [lmap inst [sram_instances] { [$inst getBBox] yMax }]] end] + [dbu $clock_trunk_offset]}]
 set middle_x [expr {([$core xMin] + [$core xMax]) / 2}]
@@ -149,36 +150,16 @@ set middle_net [new_net clk_trunk]
 connect $middle X $middle_net
 set trunk_nets [list $root_net $middle_net]
 
-set tap_nets {}
-for {set strip 0} {$strip < $strip_count} {incr strip} {
-    lassign [center $strip_sinks($strip)] x y
-    set tap_x($strip) $x
-    set tap_y($strip) $y
-    if {$x < $middle_x - [dbu $clock_middle_width] / 2} {
-        dict lappend groups west $strip
-    } elseif {$x > $middle_x + [dbu $clock_middle_width] / 2} {
-        dict lappend groups east $strip
-    } else {
-        dict lappend groups middle $strip
-    }
-}
-dict for {group strips} $groups {
-    set x [expr {[tcl::mathop::+ {*}[lmap strip $strips { set tap_x($strip) }]] / [llength $strips]}]
-    set branch [place_clock_cell clk_branch_$group $clock_trunk_cell $x $trunk_y]
-    connect $branch A $middle_net
-    set branch_net [new_net clk_branch_$group]
-    connect $branch X $branch_net
-    lappend trunk_nets $branch_net
-    foreach strip $strips {
-        set tap [place_clock_cell clk_tap_$strip $clock_trunk_cell $tap_x($strip) $tap_y($strip)]
-        connect $tap A $branch_net
-        set net [new_net clk_tap_$strip]
-        connect $tap X $net
-        foreach iterm $strip_sinks($strip) { connect [$iterm getInst] [[$iterm getMTerm] getName] $net }
-        lappend tap_nets $net
-        set branch_of_strip($strip) $branch_net
-    }
-}
+set sinks {}
+for {set strip 0} {$strip < $strip_count} {incr strip} { lappend sinks {*}$strip_sinks($strip) }
+lassign [center $sinks] x y
+set tap [place_clock_cell clk_tap $clock_trunk_cell $middle_x $y]
+connect $tap A $middle_net
+set tap_net [new_net clk_tap]
+connect $tap X $tap_net
+foreach iterm $sinks { connect [$iterm getInst] [[$iterm getMTerm] getName] $tap_net }
+set tap_nets [list $tap_net]
+
 foreach iterm $sram_clock_pins {
     lappend strip_early([strip_of [iterm_x $iterm]]) $iterm
 }
@@ -187,7 +168,7 @@ for {set strip 0} {$strip < $strip_count} {incr strip} {
     if {![llength $strip_early($strip)]} continue
     lassign [center $strip_early($strip)] x y
     set tap [place_clock_cell clk_early_$strip $clock_trunk_cell $x $trunk_y]
-    connect $tap A $branch_of_strip($strip)
+    connect $tap A $middle_net
     set net [new_net clk_early_$strip]
     connect $tap X $net
     foreach iterm $strip_early($strip) { connect [$iterm getInst] [[$iterm getMTerm] getName] $net }
@@ -209,10 +190,10 @@ foreach net [concat $trunk_nets $tap_nets $early_nets] {
 }
 
 # TREES
-# Each strip is a clock of its own for the tree builder, from its tap's output, so that each strip
-# gets one tree that balances its gated and falling-edge branches against its free registers. Each
-# early net gets a small tree to its SRAM clock pins the same way. The trunk is kept as built.
-# These clocks live only in this session.
+# The tap's output is a clock of its own for the tree builder, so that one tree balances the gated
+# and falling-edge branches against the free registers over the whole core. Each early net gets a
+# small tree to its SRAM clock pins the same way. The trunk is kept as built. These clocks live only
+# in this session.
 foreach net [concat [list $pix_net] $trunk_nets] {
     set_dont_touch [get_nets [$net getName]]
 }
@@ -234,7 +215,8 @@ clock_tree_synthesis -buf_list $cts_buffers -root_buf $cts_root_buffer -sink_clu
 foreach name $strip_clocks { delete_generated_clock [get_clocks $name] }
 set_propagated_clock [all_clocks]
 
-# BALANCE
+# SRAM LEAD
+# Only the early nets are padded, to their lead ahead of the registers' mean insertion delay.
 source [file join $flow_dir clock_balance.tcl]
 balance_strips cts placement $clock_balance_rounds
 

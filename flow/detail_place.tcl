@@ -115,4 +115,4 @@ report_design_area
 report_worst_slack -max
 report_tns
 
-save_stage placed 1
+save_stage 7_detail_place

@@ -31,9 +31,9 @@ estimate_parasitics -global_routing
 report_slack "global route"
 global_route -start_incremental
 
-# CLOCK BALANCE
-# The routes move each strip's insertion delay by a different amount, so the strips are balanced
-# again on the global routes, in one round, before hold is repaired.
+# SRAM LEAD
+# The routes move the early nets and the registers' tree by different amounts, so the lead is
+# set again on the global routes, in one round, before hold is repaired.
 source [file join $flow_dir clock_balance.tcl]
 balance_strips global_route global_routing 1
 estimate_parasitics -global_routing

@@ -1,6 +1,6 @@
 source [file join [file dirname [info script]] common.tcl]
 
-open_stage 6_global_place
+open_stage 6_reset_tree
 set db [ord::get_db]
 set block [ord::get_db_block]
 

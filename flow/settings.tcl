@@ -150,15 +150,54 @@ set tie_separation   0.5            ;# um between a tie cell and its load
 set start_utilization 0.63
 set max_utilization  0.70
 
+# RESET TREES
+# Each synchronizer's output feeds a tree of its own, built from the floorplan as derived in the
+# Lodos-LCE plan, Base layout of release 1.4. pix_rst_n's runs along the clock trunk line with one
+# buffer above each clock strip, the others grow from the centre of their loads.
+set reset_sync_pattern *reset_sync*.stage2*
+set reset_trees {
+    u_reset_sync_pix                    spine
+    u_reset_sync_apb                    centre
+    u_bridge.u_reset_sync_handshake_pix centre
+    u_bridge.u_reset_sync_handshake_apb centre
+}
+set reset_fanout      8             ;# Liberty fanout limit of 8
+set reset_root_cell   sg13g2_buf_16
+# From the level that drives the reset pins upwards.
+set reset_level_cells {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_8 sg13g2_buf_16}
+set reset_trunk_offset 10.0         ;# um above the column tops, below the clock trunk
+set reset_max_depth   10            ;# buffers from a synchronizer to any reset pin
+
+# SPARE CELLS
+# The mix of one group is release 1.3's register patch (55 gates and one buffer) shared over about
+# four groups, plus two flip-flops, as derived in the Lodos-LCE plan, Base layout of release 1.4.
+set spare_mix {
+    sg13g2_inv_2 3  sg13g2_a22oi_1 3  sg13g2_o21ai_1 2  sg13g2_nor2b_2 2  sg13g2_or2_2 2
+    sg13g2_nand3_1 1  sg13g2_nand3b_1 1  sg13g2_or3_2 1  sg13g2_nor2_2 1  sg13g2_nand2_2 1
+    sg13g2_buf_4 1  sg13g2_sdfrbpq_2 1
+}
+set spare_tie_cell   sg13g2_tielo
+set spare_tie_fanout 8              ;# Liberty fanout limit of 8
+set spare_group_rows 3
+set spare_padding    1              ;# free sites beside each spare cell
+# A checkerboard of this pitch puts every point within the same Manhattan distance of a group.
+# Groups then move up to spare_search to the least crowded bin, and the stage adds groups until
+# every sampled row site is within spare_reach, under the 200 um target.
+set spare_pitch      175.0          ;# um
+set spare_search     40.0           ;# um
+set spare_reach      190.0          ;# um
+set spare_bin        20.0           ;# um, pin density bins
+set spare_sample     10.0           ;# um along a row
+
 # CLOCK TREE
 # The structure is derived in the Lodos-LCE plan, Clock distribution. The SRAM columns cut the core
-# into strips, and a trunk along the north band's south edge feeds a tap in each strip.
+# into strips. A trunk along the north band's south edge feeds one tap for every register and an
+# early buffer above each strip's SRAMs.
 set clock_strip_min_space 60.0      ;# um, narrower spaces join a neighbour strip
 set clock_trunk_offset 20.0         ;# um above the column tops
-set clock_middle_width 400.0        ;# um, strips whose tap lies this near the middle form a group
 set clock_trunk_cell sg13g2_buf_16
 
-# The tree builder builds each strip from its tap. No buffer distance is given: the builder raises
+# The tree builder builds the registers' tree from the tap. No buffer distance is given: the builder raises
 # any value under 40 rows to 151 um, and a tree built with it came out three levels deeper. Its
 # own slew aim of 92 ps at the registers sized 1,141 of r8's 2,244 tree cells as buf_8 and 338 as
 # buf_16. At 250 ps most leaves are buf_4, and the clock network took 28.2 mW at sign-off in run q1
@@ -167,17 +206,17 @@ set cts_buffers      {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set cts_root_buffer  sg13g2_buf_16
 set cts_cluster_size 8              ;# Liberty fanout limit of 8
 set cts_max_slew     0.25
-# Without a bound the tree builder spends skew on timing. It bounds each strip's own tree.
+# Without a bound the tree builder spends skew on timing.
 set cts_max_skew     0.10
 
-# Strips are padded to the latest strip's mean insertion delay at the fast corner, where hold is
-# decided, and the SRAMs are clocked ahead of their strip by clock_sram_lead.
+# The SRAMs are clocked ahead of the registers' mean insertion delay by clock_sram_lead at the fast
+# corner, where hold is decided.
 set clock_balance_corner $fast_corner
-set clock_sram_lead  0.15           ;# ns at the balance corner
+set clock_sram_lead  0.25           ;# ns at the balance corner
 set clock_pad_cell   sg13g2_buf_2
 set clock_pad_delay  [dict create $slow_corner 0.105 $fast_corner 0.048]   ;# ns, one pad into the next
 set clock_balance_tolerance 0.02    ;# ns
-set clock_balance_samples 40        ;# registers timed in each strip
+set clock_balance_samples 40        ;# sinks timed below each root
 set clock_balance_rounds 4
 
 # Hold repair pads only the ends that miss its margin. Each margin covers the move to the next

@@ -23,7 +23,16 @@ if {$block eq "NULL"} { verdict 0 "$def_file holds no design" }
 set units [$block getDefUnits]
 
 # TIE NETS
-# Every load of a tie cell must be the tied pin itself, never a buffer or an inverter.
+# Every load of a tie cell must be the tied pin itself, never a buffer or an inverter that passes the
+# constant on. A spare buffer or inverter, whose output is open, is a tied pin like any other.
+proc drives_loads {inst} {
+    foreach iterm [$inst getITerms] {
+        if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+        foreach load [[$iterm getNet] getITerms] { if {[$load isInputSignal]} { return 1 } }
+        if {[llength [[$iterm getNet] getBTerms]]} { return 1 }
+    }
+    return 0
+}
 set tie_outputs [dict create]
 foreach tie_pin $tie_pins {
     lassign [split $tie_pin /] cell pin
@@ -48,7 +57,7 @@ foreach inst [$block getInsts] {
         if {![$load isInputSignal]} continue
         incr fanout
         set load_cell [[[$load getInst] getMaster] getName]
-        if {[regexp {^sg13g2_(buf|inv)_} $load_cell]} {
+        if {[regexp {^sg13g2_(buf|inv)_} $load_cell] && [drives_loads [$load getInst]]} {
             lappend faults "[$inst getName] drives [[$load getInst] getName] ($load_cell)"
         }
         lassign [$load getAvgXY] found x y

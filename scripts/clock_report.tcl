@@ -171,8 +171,10 @@ foreach cell [get_cells -hierarchical -filter "is_clock_gate == true" *] {
         if {[is_gate_clock $pin]} { lappend design_sinks $pin }
     }
 }
+# Spare flip-flops have their clock pins tied low on purpose.
 foreach pin $design_sinks {
     if {[dict exists $clocked [get_full_name $pin]]} continue
+    if {[string match spare_* [get_full_name [get_cells -of_objects $pin]]]} continue
     # An unconnected pin gives NULL rather than nothing.
     set net [get_nets -quiet -of_objects $pin]
     set net_name [expr {$net in {"" NULL} ? "no net" : "net [get_full_name $net]"}]
@@ -220,6 +222,64 @@ foreach clock $clocks {
             out [insertion_row $corner $label [dict get $times $kind]]
         }
         out [insertion_row $corner "all sinks" [concat {*}[dict values $times]]]
+    }
+}
+
+# STRIPS
+# pix_clk registers grouped by the tap above them, with the number of tree cells between the tap and
+# the register. Balance between strips is judged on these rows at slow and at fast.
+source [file join $flow_dir clock_balance.tcl]
+proc cells_below_root {iterm} {
+    set count 0
+    while 1 {
+        set driver ""
+        foreach other [[$iterm getNet] getITerms] { if {[$other isOutputSignal]} { set driver $other } }
+        if {$driver eq ""} { return -1 }
+        set inst [$driver getInst]
+        if {[string match clk_tap* [$inst getName]] || [string match clk_early_* [$inst getName]]} { return $count }
+        set master [[$inst getMaster] getName]
+        if {[string match sg13g2_slgcp_* $master]} {
+            set iterm [$inst findITerm CLK]
+        } elseif {[regexp {^sg13g2_(buf|inv)_} $master]} {
+            set iterm [$inst findITerm A]
+        } else {
+            return -1
+        }
+        incr count
+    }
+}
+if {[lsearch $clocks pix_clk] >= 0} {
+    set strip_entries [dict create]
+    foreach entry $sinks(pix_clk) {
+        lassign $entry pin kind edge
+        if {$kind ne "register"} continue
+        set iterm [[ord::get_db_block] findITerm [string map {\\ {}} [get_full_name $pin]]]
+        if {$iterm eq "NULL"} { set iterm [[ord::get_db_block] findITerm [get_full_name $pin]] }
+        set root [expr {$iterm eq "NULL" ? "" : [strip_root $iterm]}]
+        if {$root eq ""} { set root "no tap" }
+        dict lappend strip_entries $root [list $pin $edge [expr {$iterm eq "NULL" ? -1 : [cells_below_root $iterm]}]]
+    }
+    out ""
+    out "pix_clk registers by strip tap (cells: tree cells and gates between the tap and the register)"
+    out [format "  %-18s %-16s %6s %9s %9s %9s %9s   %s" corner strip count "min ns" "mean ns" "max ns" "skew ns" \
+        "cells min / mean / max"]
+    foreach corner $insertion_corners {
+        foreach root [lsort -dictionary [dict keys $strip_entries]] {
+            set rows {}
+            set depths {}
+            foreach entry [dict get $strip_entries $root] {
+                lassign $entry pin edge depth
+                set time [arrival $pin pix_clk $edge $corner]
+                if {$time ne ""} { lappend rows [list $time [get_full_name $pin]] }
+                lappend depths $depth
+            }
+            if {![llength $rows]} continue
+            set times [lsort -real [lmap row $rows { lindex $row 0 }]]
+            set depths [lsort -integer $depths]
+            out [format "  %-18s %-16s %6d %9.3f %9.3f %9.3f %9.3f   %d / %.1f / %d" $corner $root [llength $times] \
+                [lindex $times 0] [mean $times] [lindex $times end] [expr {[lindex $times end] - [lindex $times 0]}] \
+                [lindex $depths 0] [mean $depths] [lindex $depths end]]
+        }
     }
 }
 

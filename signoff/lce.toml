@@ -142,6 +142,20 @@ needs = ["build/lce/final.def"]
 command = "openroad -no_splash -exit scripts/check_pins.tcl"
 says = "out of order"
 
+[[fault]]
+name = "layout_spare_group_removed"
+build = "python3 tests/faults/layout_spare_group_removed.py build/lce/final.def build/lce/final.def"
+needs = ["build/lce/final.def", "build/lce/spares.txt", "build/lce/scan_chains.txt"]
+command = "python3 scripts/check_spares.py --def build/lce/final.def --spares build/lce/spares.txt --approved build/kit/approved.txt --chains build/lce/scan_chains.txt"
+says = "is not in the layout"
+
+[[fault]]
+name = "layout_spare_input_floating"
+build = "python3 tests/faults/layout_spare_input_floating.py build/lce/final.def build/lce/final.def"
+needs = ["build/lce/final.def", "build/lce/spares.txt", "build/lce/scan_chains.txt"]
+command = "python3 scripts/check_spares.py --def build/lce/final.def --spares build/lce/spares.txt --approved build/kit/approved.txt --chains build/lce/scan_chains.txt"
+says = "is floating"
+
 # SIMULATION CHECKS
 [[fault]]
 name = "swapped_scan_inputs"
@@ -164,6 +178,15 @@ patch = "tests/faults/line_store_parity_per_frame.patch"
 command = "make bench BENCH_RUNS=edges"
 says = "which belongs in bank"
 
+# CROSSING UNIT BENCH
+# A survivor of a mutant draw: the statistics request keeps its value through a reset. Only the
+# bridge's own bench sees the first snapshot after a pixel reset come a crossing late.
+[[fault]]
+name = "bridge_statistics_request_no_reset"
+patch = "tests/faults/bridge_statistics_request_no_reset.patch"
+command = "make unit-bridge"
+says = "UNIT FAIL"
+
 # REGISTER INTERFACE REVISION 2
 # With the register change reverted in the copy, the bench's register run must fail on revision 1.
 [[fault]]
@@ -177,8 +200,8 @@ says = "BENCH FAIL"
 [[fault]]
 name = "scan_chains_against_constraints"
 build = "sed -i 's/pix_clk {0 1 /pix_clk {1 /; s/apb_clk {15}/apb_clk {0 15}/' constraints/lce.scan_chains.tcl"
-needs = ["build/lce/6_global_place.odb"]
-command = "make -o build/lce/6_global_place.odb build/lce/7_scan_stitch.odb"
+needs = ["build/lce/6_reset_tree.odb"]
+command = "make -o build/lce/6_reset_tree.odb build/lce/7_scan_stitch.odb"
 says = "the constraints state"
 
 # GOALS

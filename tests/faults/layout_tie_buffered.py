@@ -12,6 +12,8 @@ with open(source) as handle:
 components = re.search(r"^COMPONENTS \d+ ;\n(.*?)^END COMPONENTS", text, re.S | re.M).group(1)
 ties = set(re.findall(r"^\s*- (\S+) sg13g2_tie(?:hi|lo) ", components, re.M))
 buffers = re.findall(r"^\s*- (\S+) sg13g2_buf_\d+ ", components, re.M)
+# A spare buffer has an open output, so a buffer that drives something is taken.
+buffers = [name for name in buffers if not name.startswith("spare_")]
 if not ties or not buffers:
     sys.exit(f"layout_tie_buffered: {len(ties)} tie cells and {len(buffers)} buffers in {source}")
 victim = buffers[len(buffers) // 2]
