@@ -45,3 +45,18 @@ four-state: $(RTL_FILES) $(FOUR_STATE_BENCH)
 	mkdir -p $(FOUR_STATE_DIR)
 	$(call sim_run,$(FOUR_STATE_DIR)/sim.log,FOUR STATE,--top lce_four_state_tb -G NUM_ENGINES=$(NUM_ENGINES) \
 	    $(SIM_KIT_MODELS) $(RTL_FILES) $(FOUR_STATE_BENCH))
+
+# BRIDGE UNIT BENCH
+# The bridge runs first from random register values, then from unknown ones. A
+# register without a reset stays unknown in four states, which hides what it does
+# after power-up. BRIDGE_RTL may name a damaged copy of the bridge.
+BRIDGE_RTL ?= rtl/lce_cdc_bridge.sv
+BRIDGE_DIR ?= build/unit_bridge
+BRIDGE_SOURCES = rtl/lce_sync.sv rtl/lce_reset_sync.sv $(BRIDGE_RTL) tests/lce_cdc_bridge_tb.sv
+
+.PHONY: unit-bridge
+unit-bridge: $(BRIDGE_SOURCES)
+	mkdir -p $(BRIDGE_DIR)
+	$(call sim_run,$(BRIDGE_DIR)/random_start.log,UNIT,--top lce_cdc_bridge_tb \
+	    --two-state=random:$(SIM_SEED) --two-state-module lce_cdc_bridge $(BRIDGE_SOURCES))
+	$(call sim_run,$(BRIDGE_DIR)/four_state.log,UNIT,--top lce_cdc_bridge_tb $(BRIDGE_SOURCES))

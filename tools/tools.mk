@@ -76,10 +76,14 @@ $(LAYOUT_DIR)/5_power_grid.odb: $(LAYOUT_DIR)/4_scan_swap.odb flow/power_grid.tc
 	$(call layout_stage,power_grid)
 $(LAYOUT_DIR)/6_global_place.odb: $(LAYOUT_DIR)/5_power_grid.odb flow/global_place.tcl $(LAYOUT_SDC) $(LAYOUT_COMMON)
 	$(call layout_stage,global_place)
-$(LAYOUT_DIR)/7_scan_stitch.odb: $(LAYOUT_DIR)/6_global_place.odb flow/scan_stitch.tcl constraints/lce.scan_chains.tcl $(LAYOUT_COMMON)
+$(LAYOUT_DIR)/6_reset_tree.odb: $(LAYOUT_DIR)/6_global_place.odb flow/reset_tree.tcl $(LAYOUT_COMMON)
+	$(call layout_stage,reset_tree)
+$(LAYOUT_DIR)/7_scan_stitch.odb: $(LAYOUT_DIR)/6_reset_tree.odb flow/scan_stitch.tcl constraints/lce.scan_chains.tcl $(LAYOUT_COMMON)
 	$(call layout_stage,scan_stitch)
-$(LAYOUT_DIR)/placed.odb $(LAYOUT_DIR)/placed.def &: $(LAYOUT_DIR)/7_scan_stitch.odb flow/detail_place.tcl $(LAYOUT_SDC) $(LAYOUT_COMMON)
+$(LAYOUT_DIR)/7_detail_place.odb: $(LAYOUT_DIR)/7_scan_stitch.odb flow/detail_place.tcl $(LAYOUT_SDC) $(LAYOUT_COMMON)
 	$(call layout_stage,detail_place)
+$(LAYOUT_DIR)/placed.odb $(LAYOUT_DIR)/placed.def $(LAYOUT_DIR)/spares.txt &: $(LAYOUT_DIR)/7_detail_place.odb flow/spares.tcl $(LAYOUT_COMMON)
+	$(call layout_stage,spares)
 $(LAYOUT_DIR)/8_cts.odb: $(LAYOUT_DIR)/placed.odb flow/cts.tcl $(LAYOUT_COMMON)
 	$(call layout_stage,cts)
 $(LAYOUT_DIR)/9_cts_repair.odb: $(LAYOUT_DIR)/8_cts.odb flow/cts_repair.tcl $(LAYOUT_SDC) $(LAYOUT_COMMON)
@@ -93,12 +97,16 @@ $(LAYOUT_DIR)/12_eco.odb: $(LAYOUT_DIR)/11_detail_route.odb flow/eco.tcl $(LAYOU
 $(LAYOUT_DIR)/final.odb $(LAYOUT_DIR)/final.def $(LAYOUT_DIR)/final.v &: $(LAYOUT_DIR)/12_eco.odb flow/finish.tcl $(LAYOUT_SDC) $(LAYOUT_COMMON)
 	$(call layout_stage,finish)
 
-.PHONY: route-estimate clock-report hold-classes
+.PHONY: route-estimate clock-report reset-report hold-classes
 route-estimate: $(LAYOUT_DIR)/placed.odb
 	$(call layout_stage,route_estimate)
 clock-report: $(LAYOUT_DIR)/final.odb scripts/clock_report.tcl
 	STAGE=8_cts LAYOUT_DIR=$(LAYOUT_DIR) $(LAYPNR) -no_splash -threads $(LAYOUT_THREADS) -exit scripts/clock_report.tcl > $(LAYOUT_DIR)/clock_report_cts.log 2>&1 || { tail -30 $(LAYOUT_DIR)/clock_report_cts.log; exit 1; }
 	STAGE=final PARASITICS=extracted LAYOUT_DIR=$(LAYOUT_DIR) $(LAYPNR) -no_splash -threads $(LAYOUT_THREADS) -exit scripts/clock_report.tcl > $(LAYOUT_DIR)/clock_report_final.log 2>&1 || { tail -30 $(LAYOUT_DIR)/clock_report_final.log; exit 1; }
+
+reset-report: $(LAYOUT_DIR)/final.odb scripts/reset_report.tcl
+	LAYOUT_DIR=$(LAYOUT_DIR) $(LAYPNR) -no_splash -threads $(LAYOUT_THREADS) -exit scripts/reset_report.tcl > $(LAYOUT_DIR)/reset_report.log 2>&1; \
+	    status=$$?; sed -n '/^Reset report/,$$p' $(LAYOUT_DIR)/reset_report.log; exit $$status
 
 hold-classes: $(LAYOUT_DIR)/final.odb scripts/hold_buffer_classes.tcl
 	STAGE=final LAYOUT_DIR=$(LAYOUT_DIR) $(LAYPNR) -no_splash -threads $(LAYOUT_THREADS) -exit scripts/hold_buffer_classes.tcl > $(LAYOUT_DIR)/hold_classes_final.log 2>&1 || { tail -30 $(LAYOUT_DIR)/hold_classes_final.log; exit 1; }
