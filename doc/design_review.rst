@@ -588,3 +588,131 @@ first trial e1 answered them.
        next transfer). What STATUS reads between a pixel reset and the next
        snapshot, and a read in the edge that a snapshot lands, are stated
        but have no test of their own.
+
+Base 1.4 review
+---------------
+
+The plan's section Base layout of release 1.4 was reviewed by a reviewer who
+had no part in it and read only the requirements, the plan and the interface
+specification, after the first trials (b0 to u2) and before the layout was
+fixed. The reviewer recomputed the reset budgets in both modes and corners,
+the tree depths against the fan-out limit, the spare reach, area and power,
+and the clock figures, and worked ECO cases through the spare groups. B12
+was found by the bridge's unit bench in the same step.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 6 30 30
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - B1
+     - The target row read "recovery and removal at least +0.724 ns", which
+       removal cannot reach: the plan's own slow figures scaled to fast give
+       a pix_rst_n tree of about 0.45 ns, not the 0.7 ns it stated, and
+       removal slack of about 0.55 ns in func and 0.36 ns in shift.
+     - high
+     - The targets are recovery at slow at least +0.724 ns and removal met
+       at fast, in both modes, as release 1.2's figure was for recovery
+       alone. The tree's delay at fast is taken from the reset report, not
+       from the estimate.
+     - Reset report on each trial, both modes (trial u4: recovery +1.293
+       ns, removal at least +0.379 ns).
+   * - B2
+     - On its tree-stage figures the chosen clock missed the insertion bar
+       (2.065 ns against 2.0) and the read path missed setup (0.475 ns
+       against 0.50), with 8 and 12 ps left on the skew bars.
+     - medium
+     - The SRAM lead goes from 0.15 to 0.25 ns at fast, since the hop into
+       the macro keeps 1.4 ns. The extracted layout is the judge of the
+       bars.
+     - Trial u3: read setup +0.657 ns, mean insertion 1.892 ns at slow.
+       Register skew at slow stays over its bar (see the README).
+   * - B3
+     - In shift mode the handshake trees are released from the other
+       clock's port through the AND of both resets, a case the plan's
+       removal argument did not cover.
+     - medium
+     - Nothing changed. The shift constraints time both reset ports against
+       their own clock, and the reset report reads removal at every reset
+       pin in shift mode.
+     - Reset report, shift rows of both handshake trees (u4: +0.388 and
+       +0.457 ns).
+   * - B4
+     - The ECO rule "nearest leaf net of its clock" can put an ECO register
+       on a leaf of the wrong clock gate or edge, or on a full leaf (nine
+       sinks), and a rerouted leaf moves eight registers' clocks where hold
+       at fast has little margin.
+     - medium
+     - The ECO takes a leaf of the same gate and edge with at most seven
+       sinks, else splits a leaf with the group's buf_4, and checks hold on
+       that leaf's registers before routing.
+     - The metal-only ECO after release 1.4 (not run here).
+   * - B5
+     - A spare flip-flop used by an ECO stays on no scan chain, and the
+       shift simulation cannot see that.
+     - medium
+     - The ECO joins each used spare flip-flop to the nearest chain of its
+       clock with metal and gives its own constraints the new chain table,
+       or lists the register as unscanned.
+     - The metal-only ECO (not run here).
+   * - B6
+     - A group has no constant one, which a nand3 used as a nand2 or a spare
+       flip-flop's reset pin needs, and and3_2 of the patch was dropped
+       although the rounding rule keeps every master.
+     - low
+     - Each group gets a tiehi with its output open and an and3_2. or4_2 is
+       left out: or3_2 and or2_2 together stand in for it.
+     - Trial u4: 126 groups of 28 cells, 2.64% of cell area.
+   * - B7
+     - The plan said 4,096 loads need four levels below the strip buffer;
+       three reach 4,096.
+     - low
+     - Text corrected. The stage cuts each level into only as many parts as
+       its loads need.
+     - Reset report: depth 6 on pix_rst_n's tree (4,388 loads in a strip).
+   * - B8
+     - Samples every fifth row and every 10 um leave sites up to 12.6 um
+       from a sample, so 190 um at the samples does not prove 200 um.
+     - low
+     - The stage's samples only steer where groups go. check-spares
+       measures every row site.
+     - check-spares (u4: 1,834,503 sites, farthest 171.7 um).
+   * - B9
+     - The plan put the strips' slow imbalance down to differing slow to
+       fast ratios, but 54 ps at fast times the pad's ratio of 2.19 is
+       already 118 of the 123 ps.
+     - low
+     - Text corrected: pads that balance at fast scale the residue, and each
+       strip's own spread dominates.
+     - Clock report by tap (b0).
+   * - B10
+     - Only the synchronizer output nets are held from repair, so in shift
+       mode hold repair could still buffer the raw port nets that release
+       the trees.
+     - low
+     - The reset report also walks from each reset port to the
+       synchronizers and fails on a hold buffer there.
+     - Reset report, port rows (u4: none).
+   * - B11
+     - The specification says in_ready is low while pix_rst_n is asserted,
+       but assertion takes about 2 ns at slow to reach every register, so
+       an edge in that time can still accept a beat.
+     - low
+     - Stated in the interface specification, Resets: a transfer on an edge
+       within one pix_clk period of the fall may complete at the port and is
+       then lost with the rest of the pipeline.
+     - Not simulated with delays; stated only.
+   * - B12
+     - The specification said STATUS and the counters keep the last
+       snapshot after a pixel-side reset alone; the bridge clears its copy
+       while it sees the pixel side in reset, so reads after the release
+       return 0 until a new snapshot lands.
+     - medium
+     - Specification corrected to the design, which no port test
+       contradicts.
+     - Bridge unit bench: copy cleared while the pixel side is seen in
+       reset, first snapshot at edge 9 after the release.

@@ -327,9 +327,12 @@ edge 16 or earlier returns 0, one whose access phase ends at edge 19 or later
 returns the snapshot, and one that ends at edge 17 or 18 may see either. An
 access phase can end at edge 4 at the earliest.
 
-After a pixel-side reset alone, STATUS and the counters keep the last snapshot
-taken before the reset until the first snapshot after it lands, and a read in
-that time returns the old values. A snapshot is written in one apb_clk edge,
+After a pixel-side reset alone, the register side clears its copy of STATUS
+and the counters while it sees the pixel side in reset, and reads in that time
+fail as above. Once it sees the pixel side out of reset, STATUS and the
+counters read 0 until the first snapshot after the reset lands, about nine
+apb_clk cycles after pix_rst_n rises (apb_clk at 20 ns and pix_clk at
+7.936 ns). A snapshot is written in one apb_clk edge,
 so each read returns the value of one snapshot, while two reads may see
 different snapshots.
 
@@ -363,6 +366,12 @@ Each reset is asserted asynchronously and released through a synchronizer in
 each clock domain that it clears. Each must be held low for at least 200 ns
 (10 apb_clk cycles and at least 25 pix_clk rising edges), alone or together, which clears every
 synchronizer and handshake of both domains.
+
+Assertion reaches the last register of the pixel side within one pix_clk
+period of the fall of pix_rst_n, and of the register side within one apb_clk
+period of the fall of apb_rst_n. A transfer on a clock edge inside that time
+may still complete at its port, and is then lost with the rest of the state
+that the reset clears.
 
 pix_rst_n alone
     Clears the whole pixel side: line store and rate buffer contents are

@@ -486,7 +486,7 @@ u_bridge.u_reset_sync_handshake_pix pix_clk 202       from the loads' centre
 u_bridge.u_reset_sync_handshake_apb apb_clk 33        from the loads' centre
 ================================== ======= ========== ================================
 
-The load counts are those of trial t1. pix_rst_n's root is a buf_16 at the
+The load counts are those of trial u1. pix_rst_n's root is a buf_16 at the
 middle of the clock trunk line, 10 um below the clock trunk, and the
 synchronizer's two stages and its test-mode select are moved beside it. The
 root drives one buf_16 on the same line above the centre of each clock strip's
@@ -498,9 +498,10 @@ the same number of levels. The other three trees are built the same way from
 a root at the centre of their loads, in the register block at the west end of
 the north band.
 
-A strip of up to 4,096 loads needs four levels below its strip buffer, so a
-reset pin is at most six buffers behind the select (at most three in the
-smaller trees), within the limit of ten. The tree stage runs before scan
+Each level cuts its loads into only as many parts as they need: three levels
+below the strip buffer reach 8^4 = 4,096 loads, and four reach 32,768. The
+largest strip has 4,388 loads, so a reset pin is at most six buffers behind
+the select (three in the smaller trees), within the limit of ten. The tree stage runs before scan
 stitching, so the chains are stitched with the synchronizers already in their
 new places. The tree's cells and nets are marked so that no later repair sizes
 or buffers them, so no hold buffer can land on a reset net.
@@ -510,12 +511,17 @@ released half a period after the synchronizer's edge. At slow, with both
 clock arrivals equal, the path has 3.968 ns less 0.25 ns of uncertainty, about
 0.2 ns of recovery time, 0.4 ns from clock to output and 0.2 ns in the select,
 which leaves about 2.9 ns for the tree. Six buffers at about 0.13 ns each and
-2 mm of trunk wire take about 1 ns. Removal needs the tree to be slower than
-the skew between the synchronizer and the loads plus the removal time. In func
-mode the release leaves a register of the same clock, and in shift mode it
-comes from the port at the registers' mean clock arrival, so in both modes the
-tree's own delay at fast (about 0.7 ns) is the margin against a skew of at most
-0.15 ns.
+2 mm of trunk wire take about 1 ns, and the target is release 1.2's recovery
+of +0.724 ns. Removal needs the release to arrive later than the capturing
+clock edge plus the removal time. In func mode the release leaves a register of
+the same clock, and in shift mode it comes from the port at the registers' mean
+clock arrival, so in both modes the margin is the select and the tree at fast
+(about 0.5 ns) against the skew, and the target is removal met. In shift mode
+the handshake trees are released from the other clock's port through the AND
+of both resets, and the shift constraints time that port against its own
+clock. The reset report reads recovery and removal at every reset pin in both
+modes. The raw nets from the reset ports to the synchronizers are not held
+from repair, so the report also fails on a hold buffer there.
 
 Clock balance at both corners
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -523,11 +529,11 @@ Clock balance at both corners
 Release 1.2's strips were balanced at fast by chains of buf_2 in front of each
 strip's tap. A trial layout of the revision 2 netlist with that tree (b0) shows
 why this holds at one corner only. After the pads, the five strips' mean
-insertion delays lie within 54 ps of each other at fast but 123 ps apart at
-slow, because a pad scales by 2.19 from fast to slow and the strips' trees by
-2.09 to 2.21 with their depth (four to six cells below the tap). Each strip's
-own tree also spreads its registers over 0.19 to 0.24 ns at slow. Register
-skew over the block was 0.383 ns at slow and 0.200 ns at fast behind the tree.
+insertion delays lie within 54 ps of each other at fast and 123 ps apart at
+slow, which is the residue at fast scaled by the pads' own factor of 2.19.
+Each strip's own tree spreads its registers over 0.19 to 0.24 ns at slow, and
+that spread dominates. Register skew over the block was 0.383 ns at slow and
+0.200 ns at fast behind the tree.
 
 The strips now share one structure. The trunk runs from a buf_16 at the port
 to a buf_16 at the middle of the north band's south edge, as before, and that
@@ -536,8 +542,31 @@ builds one tree from the tap, which balances the gated, falling-edge and free
 branches of the whole core together, so no strip runs ahead of another at
 either corner and no strip is padded. The strips remain for what is local to
 them: the copy of the falling-edge inverter in each strip, and each strip's
-early buffer for its SRAM clock pins, which keeps its lead of 0.15 ns at fast
-by buf_2 pads as before. The lead is an offset on purpose, not a balance.
+early buffer for its SRAM clock pins, which keeps a lead ahead of the
+registers by buf_2 pads as before. The lead is an offset on purpose, not a
+balance, and grows from 0.15 to 0.25 ns at fast: on the one tree the read path
+kept only +0.447 ns at slow (trial u2), while the hop into the macro, which the
+lead shortens, keeps 1.5 ns.
+
+The in_data capture registers sit
+behind the input stage's beat gate, and their inputs have a minimum delay of
+zero from the registers' mean arrival, so every picosecond by which they are
+clocked after the mean costs hold buffers on 192 inputs: 538 of trial u4's 545
+hold buffers were there. After the tree, the beat gate's clock pin moves up the
+tree a level at a time, while that brings its registers nearer to 0.05 ns at
+fast ahead of the mean, which covers the derates on either side of the check.
+Sign-off holds port registers to within 3% of the period of the mean. In
+trial u5 one level moved them from 0.016 ns behind the mean to 0.041 ns ahead,
+and the hold buffers went from 545 (u4) to 287.
+
+Register skew at slow stays over its bar of 0.20 ns. In u5 it is 0.213 ns, and
+without the earliest leaf it would be 0.191 ns: the tree builder copied the
+strips' falling-edge inverters, and one copy (an inv_2) drives a leaf of eight
+line-store registers straight, 22 ps ahead of every buffered leaf at slow.
+Forbidding the copies (u6, u7) put every falling-edge register below its
+strip's inverter, but the builder then balanced the rest worse, 0.270 to
+0.279 ns at slow, with 572 hold buffers where the beat gate stayed. This is
+the fourth structure tried, and the bar stays open with u5's figure.
 
 Three structures were tried at the tree stage on trial b0's placement:
 
@@ -574,16 +603,20 @@ nor2b_2             2       6 in the patch
 or2_2               2       6 in the patch
 nand3_1             1       4 in the patch
 nand3b_1            1       3 in the patch
-or3_2               1       2 in the patch, also stands in for or4_2
+or3_2               1       2 in the patch; with or2_2 it stands in for or4_2
 nor2_2              1       2 in the patch
 nand2_2             1       1 in the patch
+and3_2              1       1 in the patch
 buf_4               1       the patch's fan-out split
 sdfrbpq_2           1       a register, scan type like every other one
-tielo               6       one for each eight inputs of the group
+tiehi               1       a constant one for an ECO, output open
+tielo               7       one for each eight inputs of the group
 =================== ======= =========================================
 
-A group is 25 cells in about 300 um2, laid out in three rows of 36.5 um, with
-one free site beside each cell for the ECO's pin access.
+or4_2 is the one master left out, because or3_2 and or2_2 together replace it
+and a third kind of OR would push the area to the top of its range. A group is
+28 cells in about 330 um2, laid out in three rows of 39.8 um, with one free
+site beside each cell for the ECO's pin access.
 
 The groups stand on a checkerboard of 175 um pitch, on which every point of
 the core is within 175 um (Manhattan) of a grid point. Each point takes the
@@ -592,22 +625,25 @@ group whole, and the search widens to 80 and 120 um while it finds no such
 bin, or only bins above the ninth decile of pins a bin. Grid points inside
 the SRAM columns move to the nearest rows or are dropped. The stage then
 samples every fifth row at 10 um and adds a group near any sample farther than
-190 um from the nearest group, until none is. Trial t1 took 82 grid groups and
-43 added ones, 125 groups of 37,649 um2 (2.48% of the standard-cell area),
-none in a bin above the ninth decile. The groups are placed after detailed
+190 um from the nearest group, until none is. A site between samples can lie
+12.6 um farther than its nearest sample, so the samples only steer where groups
+go and the layout check measures every row site against 200 um. Trial u5 took
+78 grid groups and 48 added ones, 126 groups of 41,379 um2 (2.64% of the
+standard-cell area), none in a bin above the ninth decile, and its farthest
+row site is 168.4 um from a group. The groups are placed after detailed
 placement, legalized with it and then locked and marked, so that the tree and
 every repair leave them as they are. They come after scan stitching, so no
 spare is in a chain.
 
 Every input, the flip-flop's clock, reset, scan enable and scan input
 included, is tied low by a tie cell of its own group, at most eight pins a
-tie cell, and every output is open. The spare flip-flops' clock pins are tied
+tie cell, and every output is open, the tiehi's too. The spare flip-flops' clock pins are tied
 rather than on the tree. The budget decides this: power is held to 169.9 mW,
 and release 1.3 measured 169.27 mW. A register pin on the tree costs about
 2.5 uW at 126 MHz (the clock network's 28.4 mW over 11,466 registers in run
 s10), so 125 spare flip-flops and their share of leaf buffers would take about
 half of the 0.6 mW left. Behind a clock gate held off, the gates' own clock
-pins would still switch and add 125 gates. A tied pin costs nothing, and the
+pins would still switch and add 126 gates. A tied pin costs nothing, and the
 ECO reaches the tree with metal alone.
 
 Metal-only ECO
@@ -618,15 +654,25 @@ layer (its sign-off configuration holds them with the frozen table's
 base_layers). The change is found as for release 1.3: the new RTL is
 synthesized, and the equivalence checker lists the register inputs whose next
 state differs. Each new cone is then mapped onto spare gates of the nearest
-groups by function, with inverters where a polarity differs, and a register
-onto a spare flip-flop. A spare's input is taken off its tie net and joined to
-the functional net, a spare flip-flop's clock pin to the nearest leaf net of
-its clock, and the changed register inputs move from their old drivers to the
-spare outputs. Old gates that no longer drive anything stay in place,
+groups by function, with inverters where a polarity differs and the group's
+tiehi where an unused input must be high, and a register onto a spare
+flip-flop. A spare's input is taken off its tie net and joined to the
+functional net, and the changed register inputs move from their old drivers to
+the spare outputs. Old gates that no longer drive anything stay in place,
 disconnected. Only the nets whose pins changed lose their wires and are routed
 again incrementally, and fill and every cell stay where they are. Each group
 keeps its tie cells, so a tie cell whose pins were all taken simply drives
 nothing.
+
+A spare flip-flop's clock pin goes to a leaf net of the same clock gate and
+edge as the registers it joins, with at most seven sinks so that the leaf stays
+within the fan-out limit, or to a new leaf split off by the group's buf_4.
+The leaf's registers are timed for hold before routing, since a metal-only
+change can add no hold buffer. A spare reset pin goes to a reset leaf with at
+most seven loads, or to the group's tiehi for a register without reset. A used
+spare flip-flop is on no scan chain. The ECO joins it to the nearest chain of
+its clock with metal and gives its own constraints the new chain table, or, if
+no route is free, lists it as a register outside scan.
 
 Targets
 ~~~~~~~
@@ -637,7 +683,8 @@ Target                                            Bar
 sign-off (``lce``)                                SIGNOFF PASS, record renewed
 buffers from a synchronizer to any reset pin      at most 10 (release 1.2: 39)
 hold buffers on a reset net                       none
-recovery at slow, removal at fast, both modes     at least +0.724 ns (s8), met
+recovery at slow, both modes                      at least +0.724 ns (s8)
+removal at fast, both modes                       met
 pix_clk register skew, extracted                  at most 0.20 ns slow, 0.15 ns fast
 pix_clk mean insertion at slow                    at most 2.0 ns
 worst hold                                        at least +0.150 ns slow, +0.014 ns fast

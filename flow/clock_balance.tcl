@@ -108,3 +108,30 @@ proc balance_strips {label estimate rounds} {
     puts "$label balance: $padded pads in front of taps"
     return $padded
 }
+
+# Mean insertion delay of the registers behind a clock gate, from a sample of
+# clock_balance_samples of them.
+proc gate_register_mean {gate corner} {
+    set pins {}
+    set front [list [[$gate findITerm GCLK] getNet]]
+    while {[llength $front]} {
+        set front [lassign $front net]
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set inst [$iterm getInst]
+            set master [[$inst getMaster] getName]
+            if {[regexp {^sg13g2_(buf|inv)_} $master]} {
+                foreach output [$inst getITerms] { if {[$output isOutputSignal]} { lappend front [$output getNet] } }
+            } elseif {[string match sg13g2_sdf* $master]} {
+                lappend pins "[$inst getName]/[[$iterm getMTerm] getName]"
+            }
+        }
+    }
+    if {![llength $pins]} { flow_fail "no registers behind [$gate getName]" }
+    set step [expr {max(1, [llength $pins] / $::clock_balance_samples)}]
+    set times {}
+    for {set index 0} {$index < [llength $pins]} {incr index $step} {
+        lappend times [clock_arrival [lindex $pins $index] $corner]
+    }
+    return [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+}

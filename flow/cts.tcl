@@ -215,9 +215,54 @@ clock_tree_synthesis -buf_list $cts_buffers -root_buf $cts_root_buffer -sink_clu
 foreach name $strip_clocks { delete_generated_clock [get_clocks $name] }
 set_propagated_clock [all_clocks]
 
+# PORT CAPTURE
+# The registers behind the beat gate capture in_data, whose minimum input delay counts from the
+# registers' mean clock arrival, so every ps by which they are clocked later than the mean costs
+# hold buffers on 192 inputs. The gate's clock pin moves up the tree one level at a time while its
+# registers' mean insertion delay at the balance corner lies later than port_capture_lead ahead of
+# the mean of all registers, and only onto a net with room under the fan-out limit.
+source [file join $flow_dir clock_balance.tcl]
+estimate_parasitics -placement
+set register_mean [dict get [measure_strips $clock_balance_corner] clk_tap]
+# The tree builder may have copied a gate, and each copy moves on its own.
+set capture_gates {}
+foreach inst [$block getInsts] {
+    foreach gate_name $port_capture_gates {
+        if {[plain_name $inst] eq $gate_name || [string match clone_*_$gate_name [plain_name $inst]]} { lappend capture_gates $inst }
+    }
+}
+if {[llength $capture_gates] < [llength $port_capture_gates]} { flow_fail "found [llength $capture_gates] of the port capture gates" }
+foreach gate $capture_gates {
+    set gate_name [plain_name $gate]
+    set clock_pin [$gate findITerm CLK]
+    set aim [expr {$register_mean - $port_capture_lead}]
+    set gate_mean [gate_register_mean $gate $clock_balance_corner]
+    for {set level 0} {$level < $port_capture_levels && $gate_mean > $aim} {incr level} {
+        set leaf [$clock_pin getNet]
+        set driver ""
+        foreach iterm [$leaf getITerms] { if {[$iterm isOutputSignal]} { set driver [$iterm getInst] } }
+        if {$driver eq "" || ![regexp {^sg13g2_buf_} [[$driver getMaster] getName]]} break
+        set upper [[$driver findITerm A] getNet]
+        set upper_loads [llength [lmap iterm [$upper getITerms] { if {[$iterm isInputSignal]} { set iterm } else continue }]]
+        if {$upper_loads >= $cts_cluster_size} break
+        $clock_pin disconnect
+        $clock_pin connect $upper
+        estimate_parasitics -placement
+        set moved_mean [gate_register_mean $gate $clock_balance_corner]
+        # A level can be worth more than the gap. The move stands only if it comes nearer the aim.
+        if {abs($moved_mean - $aim) >= abs($gate_mean - $aim)} {
+            $clock_pin disconnect
+            $clock_pin connect $leaf
+            break
+        }
+        set gate_mean $moved_mean
+    }
+    puts [format "port capture %s: registers at %.3f ns, aim %.3f ns, all registers at %.3f ns" \
+        $gate_name $gate_mean $aim $register_mean]
+}
+
 # SRAM LEAD
 # Only the early nets are padded, to their lead ahead of the registers' mean insertion delay.
-source [file join $flow_dir clock_balance.tcl]
 balance_strips cts placement $clock_balance_rounds
 
 # REPORTS

@@ -170,11 +170,12 @@ set reset_max_depth   10            ;# buffers from a synchronizer to any reset 
 
 # SPARE CELLS
 # The mix of one group is release 1.3's register patch (55 gates and one buffer) shared over about
-# four groups, plus two flip-flops, as derived in the Lodos-LCE plan, Base layout of release 1.4.
+# four groups, plus a flip-flop and a constant one with its output open, as derived in the Lodos-LCE
+# plan, Base layout of release 1.4.
 set spare_mix {
     sg13g2_inv_2 3  sg13g2_a22oi_1 3  sg13g2_o21ai_1 2  sg13g2_nor2b_2 2  sg13g2_or2_2 2
-    sg13g2_nand3_1 1  sg13g2_nand3b_1 1  sg13g2_or3_2 1  sg13g2_nor2_2 1  sg13g2_nand2_2 1
-    sg13g2_buf_4 1  sg13g2_sdfrbpq_2 1
+    sg13g2_nand3_1 1  sg13g2_nand3b_1 1  sg13g2_or3_2 1  sg13g2_nor2_2 1
+    sg13g2_nand2_2 1  sg13g2_and3_2 1  sg13g2_buf_4 1  sg13g2_sdfrbpq_2 1  sg13g2_tiehi 1
 }
 set spare_tie_cell   sg13g2_tielo
 set spare_tie_fanout 8              ;# Liberty fanout limit of 8
@@ -182,7 +183,8 @@ set spare_group_rows 3
 set spare_padding    1              ;# free sites beside each spare cell
 # A checkerboard of this pitch puts every point within the same Manhattan distance of a group.
 # Groups then move up to spare_search to the least crowded bin, and the stage adds groups until
-# every sampled row site is within spare_reach, under the 200 um target.
+# every sampled row site is within spare_reach. A site between samples can be up to 12.6 um
+# farther, so the layout check measures the 200 um target at every site.
 set spare_pitch      175.0          ;# um
 set spare_search     40.0           ;# um
 set spare_reach      190.0          ;# um
@@ -218,6 +220,13 @@ set clock_pad_delay  [dict create $slow_corner 0.105 $fast_corner 0.048]   ;# ns
 set clock_balance_tolerance 0.02    ;# ns
 set clock_balance_samples 40        ;# sinks timed below each root
 set clock_balance_rounds 4
+
+# Clock gates whose registers capture an input bus are clocked ahead of the registers' mean. The
+# lead covers the 5% derate on either side of a hold check at the fast corner (about 2 x 0.04 ns)
+# less what the mean-arrival reference already lies early.
+set port_capture_gates {u_input.u_beat_gate.u_cell}
+set port_capture_lead 0.05          ;# ns at the balance corner
+set port_capture_levels 3
 
 # Hold repair pads only the ends that miss its margin. Each margin covers the move to the next
 # stage's wires at the fast corner, as seen in the runs of the designed tree: 31 ps from the tree

@@ -79,9 +79,46 @@ foreach inst [$block getInsts] {
         }
     }
     dict set trees $prefix [list $cells $loads]
+    set prefix_select($prefix) $select
 }
 if {[dict size $trees] != [dict size $reset_trees]} {
     fail_item "found [dict size $trees] reset trees, the settings name [dict size $reset_trees]"
+}
+
+# PORT NETS
+# From each reset port forward through buffers and gates to the synchronizers and selects. In shift
+# mode the port releases the registers through these nets, so a hold buffer here counts as one on
+# the tree.
+set selects [dict create]
+dict for {prefix tree} $trees { dict set selects [$prefix_select($prefix) getName] 1 }
+out ""
+out [format "  %-38s %8s %12s" "port net to the synchronizers" cells "hold buffers"]
+foreach port {pix_rst_n apb_rst_n} {
+    set bterm [$block findBTerm $port]
+    if {$bterm eq "NULL" || [$bterm getNet] eq "NULL"} {
+        fail_item "no net on the port $port"
+        continue
+    }
+    set cells {}
+    set seen [dict create]
+    set front [list [$bterm getNet]]
+    while {[llength $front]} {
+        set front [lassign $front net]
+        foreach load [$net getITerms] {
+            if {![$load isInputSignal]} continue
+            set inst [$load getInst]
+            if {[dict exists $seen [$inst getName]] || [dict exists $selects [$inst getName]]} continue
+            dict set seen [$inst getName] 1
+            set master [[$inst getMaster] getName]
+            if {[string match sg13g2_sdf* $master] || [string match sg13g2_df* $master]} continue
+            lappend cells $inst
+            set output [output_of $inst]
+            if {$output ne "" && [$output getNet] ne "NULL"} { lappend front [$output getNet] }
+        }
+    }
+    set hold [llength [lsearch -all -inline [lmap inst $cells { plain_name $inst }] hold*]]
+    out [format "  %-38s %8d %12d" $port [llength $cells] $hold]
+    if {$hold} { fail_item "$port: $hold hold buffers between the port and the synchronizers" }
 }
 
 # STRUCTURE
