@@ -29,9 +29,17 @@ $(LAYOUT_DIR)/final.gds: $(LAYOUT_DIR)/final.def scripts/gds_merge.py
 	$(PYTHON_EXE) scripts/gds_merge.py --def $< --out $@ --tech-dir $(LAYOUT_DIR)/gds_tech > $(LAYOUT_DIR)/gds.log 2>&1 || { tail -20 $(LAYOUT_DIR)/gds.log; exit 1; }
 
 # PICTURES
-picture: $(LAYOUT_DIR)/placed.png $(LAYOUT_DIR)/final.png $(LAYOUT_DIR)/congestion.png
+picture: $(LAYOUT_DIR)/placed.png $(LAYOUT_DIR)/final.png $(LAYOUT_DIR)/congestion.png $(LAYOUT_DIR)/spares.png \
+         $(LAYOUT_DIR)/reset_trees.png
 $(LAYOUT_DIR)/%.png: $(LAYOUT_DIR)/%.def scripts/layout_picture.tcl
 	QT_QPA_PLATFORM=offscreen DEF=$< PNG=$@ openroad -no_splash -exit scripts/layout_picture.tcl > $(LAYOUT_DIR)/$*_picture.log 2>&1 || { tail -20 $(LAYOUT_DIR)/$*_picture.log; exit 1; }
+# The spare groups and the reset trees over the cells, with the other wires left out.
+$(LAYOUT_DIR)/spares.png: $(LAYOUT_DIR)/final.def scripts/layout_picture.tcl
+	QT_QPA_PLATFORM=offscreen DEF=$< PNG=$@ AREA="0 0 2971.68 1999.62" HIGHLIGHT="spare_*" WIDTH=1000 \
+	    openroad -gui -no_splash -exit scripts/layout_picture.tcl > $(LAYOUT_DIR)/spares_picture.log 2>&1 || { tail -20 $(LAYOUT_DIR)/spares_picture.log; exit 1; }
+$(LAYOUT_DIR)/reset_trees.png: $(LAYOUT_DIR)/final.def scripts/layout_picture.tcl
+	QT_QPA_PLATFORM=offscreen DEF=$< PNG=$@ AREA="0 0 2971.68 1999.62" HIGHLIGHT="reset_*" HIGHLIGHT_NETS="reset_*" WIDTH=1000 \
+	    openroad -gui -no_splash -exit scripts/layout_picture.tcl > $(LAYOUT_DIR)/reset_picture.log 2>&1 || { tail -20 $(LAYOUT_DIR)/reset_picture.log; exit 1; }
 # Use of each gcell edge by the global routes, against its adjusted capacity.
 congestion: $(LAYOUT_DIR)/congestion.png
 $(LAYOUT_DIR)/congestion.png: $(LAYOUT_DIR)/10_global_route.odb scripts/congestion_map.py

@@ -19,4 +19,5 @@ if {[info exists ::env(AREA)]} {
     }
 }
 if {[info exists ::env(HIGHLIGHT)]} { select -type Inst -name $::env(HIGHLIGHT) -highlight 0 }
+if {[info exists ::env(HIGHLIGHT_NETS)]} { select -type Net -name $::env(HIGHLIGHT_NETS) -highlight 1 }
 save_image -width [expr {[info exists ::env(WIDTH)] ? $::env(WIDTH) : 1600}] {*}$options $::env(PNG)
