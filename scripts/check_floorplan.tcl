@@ -404,14 +404,22 @@ proc from_port {net port} {
 
 guarded chains {
     set scan_masters [dict values $scan_swap]
+    # Spare flip-flops stay out of the chains with every input tied, which check-spares holds.
     set flops {}
     set plain_flops {}
+    set spare_flops 0
     foreach inst $cells {
         set name [[$inst getMaster] getName]
-        if {$name in $scan_masters} { lappend flops $inst } elseif {[dict exists $scan_swap $name]} { lappend plain_flops [plain $inst] }
+        if {[string match spare_* [plain $inst]]} {
+            if {$name in $scan_masters} { incr spare_flops }
+        } elseif {$name in $scan_masters} {
+            lappend flops $inst
+        } elseif {[dict exists $scan_swap $name]} {
+            lappend plain_flops [plain $inst]
+        }
     }
     result [expr {[llength $flops] && ![llength $plain_flops]}] chains \
-        "[llength $flops] scan flops, [llength $plain_flops] without scan[expr {[llength $plain_flops] ? ": [lrange $plain_flops 0 4]" : ""}]"
+        "[llength $flops] scan flops, [llength $plain_flops] without scan[expr {[llength $plain_flops] ? ": [lrange $plain_flops 0 4]" : ""}], $spare_flops spare flops left out"
 
     set sync_flops [lmap inst $flops {
         set hit 0

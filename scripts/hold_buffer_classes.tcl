@@ -174,8 +174,10 @@ foreach clock $clocks {
 # Everything else is passed, and a cell other than a buffer or inverter marks the way as logic.
 set sequential [dict create]
 foreach name [dict keys $clock_pins] { dict set sequential $name 1 }
+# Spare flip-flops have their clock pins tied low on purpose.
 foreach cell [all_registers -cells] {
     set name [get_full_name $cell]
+    if {[string match spare_* $name]} continue
     if {![dict exists $clock_pins $name]} { fail_item "register $name is reached by no clock" }
     dict set sequential $name 1
 }

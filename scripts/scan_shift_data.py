@@ -164,7 +164,8 @@ def main():
             errors.append(f"{role} bits {bits} do not cover {port}[{msb}:{lsb}] once each")
 
     # COVERAGE
-    missing = sorted(set(netlist_flops) - set(seen))
+    # Spare flip-flops stay out of the chains with every input tied, which the spare check holds.
+    missing = sorted(name for name in set(netlist_flops) - set(seen) if not name.startswith("spare_"))
     unknown = sorted(set(seen) - set(netlist_flops))
     for name in missing[:20]:
         errors.append(f"{name} ({netlist_flops[name]}): in the netlist, on no chain")
