@@ -2,19 +2,18 @@ Integration notes
 =================
 
 These notes are for the chip level that places the ``lce`` block. The figures
-come from release 1.2's layout (run r9) and its sign-off runs s7 and s8. Release
-1.3 is that layout with the register ECO (interface specification, Register
-interface revisions), which changes the APB register block alone. Its figures
-are in the run record Register ECO, release 1.3.
+come from release 1.4's layout (run r10) and its sign-off runs. Release 1.4 is
+a new base layout with register interface revision 2 (interface specification,
+Registers), reset trees built from the floorplan, one pix_clk tree below the
+trunk and spare cell groups for a metal-only ECO. The outline, pins and pin
+order, macro places, clocks, modes and port budgets are those of releases 1.2
+and 1.3.
 
 Views
 -----
 
-``make eco-views`` writes release 1.3's hand-off views, from the ECO database,
-to ``build/eco/layout/views``, and ``make views`` still writes release 1.2's to
-``build/lce/views``. The ECO changes no port, pin or outline, so the abstract
-and the pin order are the same in both, and only the APB arcs of the timing
-views move (worst APB input setup at slow 6.22 ns against 7.12 ns). Each corner's
+``make views`` writes the hand-off views to ``build/lce/views``. The abstract
+and the pin order are the same as in releases 1.2 and 1.3. Each corner's
 timing views come from a router session of their own, because with several
 corners loaded the fast view took the slow corner's clock-to-output delays,
 which hides hold misses at the chip level.
@@ -82,16 +81,16 @@ make it early or late, and each delay takes the side that the timer reads at
 the reference register: the late insertion for the input ``-max`` and output
 ``-min`` delays, the early one for the input ``-min`` and output ``-max``
 delays. A 3.2 ns input budget at slow thus becomes an input delay of
-3.2 + 2.253 = 5.453 ns against ``pix_clk`` at the block's pin. Because the
+3.2 + 2.014 = 5.214 ns against ``pix_clk`` at the block's pin. Because the
 insertion differs by corner, there is one file for each mode and corner, and
 its first lines give the insertion it used. On the release layout:
 
 ================= ================= =================
 Corner            pix_clk (ns)      apb_clk (ns)
 ================= ================= =================
-slow_1p08V_125C   1.988 to 2.253    0.643 to 0.732
-typ_1p20V_25C     1.259 to 1.435    0.403 to 0.462
-fast_1p32V_m40C   0.843 to 0.966    0.268 to 0.309
+slow_1p08V_125C   1.780 to 2.014    0.622 to 0.709
+typ_1p20V_25C     1.142 to 1.300    0.391 to 0.448
+fast_1p32V_m40C   0.775 to 0.889    0.261 to 0.302
 ================= ================= =================
 
 Both modes have the same insertion. The port budgets assume that the chip's
@@ -99,13 +98,13 @@ registers facing the block see the clock about this long after the block's
 clock pin, so the chip's tree should allow for it.
 
 Timing of the models against flat timing of the routed layout is compared by
-``make view-correlation``, for both modes at all three corners. Every port
-group agrees within 20 ps except output hold on ``out_*``, where the model is
-pessimistic by 57 ps at slow, 79 ps at typical and 55 ps at fast. The flat
+``make view-correlation``, for both modes at all three corners. On r10 every
+port group agrees within 10 ps except output hold on ``out_*``, where the model
+is pessimistic by 118 ps at slow, 53 ps at typical and 57 ps at fast. The flat
 check captures against the reference register, whose clock path shares its
 first buffers with the launching register, and gets that common path back as
 clock reconvergence credit. The model captures at the block's clock pin and
-has no common path to credit, and keeps 10 ps of output hold at fast. The
+has no common path to credit, and keeps 54 ps of output hold at fast. The
 scan ports are timed against the clock of their own chain (Scan and test
 below), so no scan path depends on a clock crossing bound, and the scan group
 agrees within 10 ps in both modes. The
@@ -130,8 +129,8 @@ Power
 The block's VDD and VSS pins are its TopMetal1 straps, north to south at a
 30 um pitch. TopMetal2 carries nothing in the block and is free for the chip's
 grid, which should drop onto every TopMetal1 strap with TopVia2 arrays. The
-block's own static drop, fed over all straps, is 0.122% on VDD and 0.113%
-on VSS at 169.3 mW (typical corner, workload run of sign-off run s7). The 3%
+block's own static drop, fed over all straps, is 0.126% on VDD and 0.132%
+on VSS at 167.5 mW (typical corner, workload run of sign-off run s11). The 3%
 budget of each rail is shared between the levels, since their drops add, so
 the chip's grid and package have the rest, about 2.9%.
 
@@ -140,20 +139,21 @@ Clocks and insertion delays
 
 pix_clk and apb_clk enter on the west edge and each drives its own tree. The
 pix_clk tree is the plan's (Clocks and resets, Clock distribution): a trunk
-along the north band's south edge, one branch for each of the five strips
-between the SRAM columns, and the tree builder's tree in each strip, with
-the strips balanced at the fast corner. The mean insertion delays at the
+along the north band's south edge to one tap, and the tree builder's tree
+below it for every register of the core. Register skew on r10 is 0.213 ns at
+slow and 0.105 ns at fast. The registers that capture in_data are clocked
+about 0.04 ns at fast ahead of the registers' mean. The mean insertion delays at the
 block's registers are in the SDC of the views table above. The chip's
 registers that face the block's ports should be clocked about that long
 after the block's clock pins, since the port budgets count from the block's
 mean register clock.
 
-The SRAMs are clocked ahead of the registers around them, by 0.30 to 0.40 ns
-at slow and 0.13 to 0.17 ns at fast in run r9, which the read path uses. The
+The SRAMs are clocked ahead of the registers around them, by 0.27 to 0.40 ns
+at slow and 0.12 to 0.19 ns at fast in run r10, which the read path uses. The
 registers on the falling edge of pix_clk assume the 50% duty cycle of the
-constraints. Their worst setup slacks at slow in r9 are 0.678 ns into them
-and 1.528 ns out of them, so the block takes a clock high time from 3.29 to
-5.50 ns (41% to 69% of the period) at slow, with the setup uncertainty
+constraints. Their worst setup slacks at slow in r10 are 1.310 ns into them
+and 1.596 ns out of them, so the block takes a clock high time from 2.66 to
+5.56 ns (33% to 70% of the period) at slow, with the setup uncertainty
 already counted.
 
 Resets
@@ -163,7 +163,22 @@ pix_rst_n and apb_rst_n are active low, asserted asynchronously and released
 through synchronizers inside the block. Each must be held low for at least
 200 ns (10 apb_clk cycles and 25 pix_clk edges), alone or together
 (Lodos-LCE interface specification, Resets). No port accepts a transfer while
-the logic behind it is in reset.
+the logic behind it is in reset, except on an edge within one period of the
+reset's fall, while the assertion is still on its way through the block's
+reset tree (same section). Each synchronizer drives a tree of at most six
+buffers, and the release reaches the last pix_clk register 4.03 ns after the
+clock edge at slow and 1.77 ns at fast (run r10, reset report).
+
+Spare cells
+-----------
+
+126 groups of spare cells (names ``spare_G_MASTER_N``) stand over the
+standard-cell area, every row site within 200 um of one, for a metal-only ECO
+(plan, Base layout of release 1.4). Their inputs are tied low by their own tie
+cells and their outputs are open, so they switch nothing. A chip-level flow
+must keep them: they are locked and marked so that the block's own repair
+leaves them alone, and removing them as unused logic would take away the
+metal-only path.
 
 Scan and test
 -------------
@@ -200,5 +215,4 @@ Not run
 - Current density on signal nets. Only the supply nets were checked against
   the technology LEF's DC limits.
 
-The kit's extra DRC rules were run on the release layout (run x3 in runs/):
-862 rules, no marker, in 73 minutes.
+The kit's extra DRC rules were run on the release layout (run x5 in runs/).

@@ -568,21 +568,22 @@ strip's inverter, but the builder then balanced the rest worse, 0.270 to
 0.279 ns at slow, with 572 hold buffers where the beat gate stayed. This is
 the fourth structure tried, and the bar stays open with u5's figure.
 
-Three structures were tried at the tree stage on trial b0's placement:
+Structures were tried at the tree stage on trial b0's placement:
 
 =============================================== ========== ========== ============ ==============
 Tree                                            skew slow  skew fast  mean at slow read setup
 =============================================== ========== ========== ============ ==============
-strips, padded at fast (release 1.2, b0)        0.383      0.200      2.167        0.635 (final)
-strips, builder bound 30 ps or 0, no timing     0.38-0.40  0.16-0.20  2.03-2.17    not read
+strips, padded at fast (release 1.3's flow, b0) 0.383      0.200      2.172        not read
+strips, unpadded, builder bound 30 ps or 0      0.36-0.55  0.20-0.33  2.02-2.10    not read
 one tree from the port (release 1.1 style)      0.158      0.128      2.273        0.324
 trunk to the middle, one tap, early SRAM nets   0.192      0.138      2.065        0.475
 =============================================== ========== ========== ============ ==============
 
 Figures are ns, from the clock report on placement estimates, register sinks
-only. The builder's own bounds did not move a strip's spread. One tree from the
-port balances both corners but is 0.2 ns later and loses the SRAM lead, which
-the read path needs. The last row keeps both and is the tree of release 1.4.
+only (runs k1 to k8 in runs/). Under the builder's own bounds and options the
+engine strips kept 0.19 to 0.26 ns of spread of their own at slow. One tree from the port balances
+both corners but is 0.2 ns later and loses the SRAM lead, which the read path
+needs. The last row keeps both and is the tree of release 1.4.
 
 Spare cells
 ~~~~~~~~~~~

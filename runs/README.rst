@@ -46,6 +46,25 @@ q2  3fab2f6  sign-off     +0.619  0.000   0.013  n/a      n/a   n/a       e1_reg
 x4  701c6b5  DRC, extra   n/a     n/a     n/a    n/a      0     n/a       e1_register_eco.rst
 s9  35e37b9  sign-off     +0.619  0.000   0.013  n/a      0     1,535,590 e1_register_eco.rst
 s10 84443a9  release      +0.619  0.000   0.013  n/a      0     1,535,590 e1_register_eco.rst
+b0  cb22350  final        +0.478  0.000   0.023  8        0     1,533,259 r10_release_1_4.rst
+k1  wc       cts          n/a     n/a     n/a    n/a      n/a   n/a       r10_release_1_4.rst
+k2  wc       cts          n/a     n/a     n/a    n/a      n/a   n/a       r10_release_1_4.rst
+k3  wc       cts          n/a     n/a     n/a    n/a      n/a   n/a       r10_release_1_4.rst
+k4  wc       cts          n/a     n/a     n/a    n/a      n/a   n/a       r10_release_1_4.rst
+k5  wc       cts          n/a     n/a     n/a    n/a      n/a   n/a       r10_release_1_4.rst
+k6  wc       cts          n/a     n/a     n/a    n/a      n/a   n/a       r10_release_1_4.rst
+k7  wc       cts          n/a     n/a     n/a    n/a      n/a   n/a       r10_release_1_4.rst
+k8  wc       cts          n/a     n/a     n/a    n/a      n/a   n/a       r10_release_1_4.rst
+u1  wc       final        +0.485  0.000   0.020  12       0     1,572,421 r10_release_1_4.rst
+u2  wc       final        +0.447  0.000   0.020  16       0     1,565,981 r10_release_1_4.rst
+q3  wc       sign-off     +0.428  0.000   0.034  n/a      0     1,566,000 r10_release_1_4.rst
+u3  c7443fd  final        +0.621  0.000   0.025  18       0     1,564,929 r10_release_1_4.rst
+u4  wc       final        +0.580  0.000   0.024  16       0     1,575,754 r10_release_1_4.rst
+u5  bca88ef  final        +0.664  0.000   0.045  9        0     1,569,612 r10_release_1_4.rst
+u6  wc       final        +0.526  0.000   0.043  14       0     1,570,503 r10_release_1_4.rst
+u7  wc       final        +0.605  0.000   0.042  16       0     1,575,148 r10_release_1_4.rst
+r10 dd70aad  final, GDS   +0.664  0.000   0.045  9        0     1,569,612 r10_release_1_4.rst
+s11 dd70aad  sign-off     +0.631  0.000   0.047  n/a      0     1,569,612 r10_release_1_4.rst
 === ======== ============ ======= ======= ====== ======== ===== ========= =====================================
 
 Clock figures of the layouts that a release signed off, from ``make
@@ -57,10 +76,11 @@ Run pix_clk slow pix_clk typ  pix_clk fast apb_clk fast Cells Area um2  Clock mW
 === ============ ============ ============ ============ ===== ========= ========
 r8  1.884 0.190  1.227 0.122  0.847 0.102  0.292 0.010  2,245 53,360    33.63
 r9  2.121 0.371  1.347 0.221  0.904 0.151  0.289 0.012  2,300 44,308    28.40
+r10 1.896 0.213  1.221 0.139  0.832 0.105  0.282 0.013  2,056 39,668    26.55
 === ============ ============ ============ ============ ===== ========= ========
 
 Cells and area are the buffers and inverters of both trees; the clock power
-is sign-off's (s6 for r8, s7 for r9).
+is sign-off's (s6 for r8, s7 for r9, s11 for r10).
 
 s1 is the whole sign-off of r3's layout; its slack and area are the sign-off
 command's own (runs/signoff.csv). It read r3's layout. Its configuration
@@ -105,3 +125,17 @@ s9 and s10 run ``make signoff``, which now signs off release 1.2 (``lce``) and
 then the ECO (``lce_eco``); their row gives the ECO's figures. s9 wrote the
 record from a fresh clone; s10 is the release run from a fresh clone at
 84443a9. Both rebuilt r9 and e1 exactly.
+
+b0 is release 1.3's flow on the revision 2 RTL. k1 to k8 are clock tree
+trials at the tree stage on b0's placement, in the working copy (wc), with no
+slack read. u1 to u7 are layouts of the release 1.4 flow: u1 and u2 before
+c7443fd, u4 between 2f6e470 and bca88ef, u6 and u7 with the falling-edge
+inverter copies forbidden on top of bca88ef. q3 is the sign-off command's
+placement, grid, antenna, macros, parasitics, slack, corners, routing,
+exceptions, constrained and sdc checks on u2, with sign-off's cell area to
+four digits. r10 is ``make`` at dd70aad and equals u5 (same DEF). s11 is
+``make signoff SIGNOFF_ARGS=--record`` from a fresh clone at dd70aad beside the
+lock, with an empty build folder (40 minutes, SIGNOFF PASS, 30 passed, every
+own check passing). It rebuilt r10 exactly and wrote runs/signoff.csv, from
+which the rows of the retired ``lce_eco`` configuration were then dropped.
+
