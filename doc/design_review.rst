@@ -463,7 +463,7 @@ and sign-off runs s7 and s8 judged it.
 Register ECO review
 -------------------
 
-The register ECO of release 1.3 (plan, Register ECO) and register interface
+The register ECO of release 1.3 (plan of release 1.3, Register ECO) and register interface
 revision 2 (interface specification, Registers) were reviewed before the ECO
 stage was run, by a reviewer who had no part in them and read only the
 requirements, the plan and the interface specification. The reviewer worked
@@ -619,8 +619,9 @@ was found by the bridge's unit bench in the same step.
        at fast, in both modes, as release 1.2's figure was for recovery
        alone. The tree's delay at fast is taken from the reset report, not
        from the estimate.
-     - Reset report on each trial, both modes (trial u4: recovery +1.293
-       ns, removal at least +0.379 ns).
+     - Reset report on each trial, both modes, and sign-off's slack check
+       (s11: recovery +1.330 ns at slow, removal +0.388 ns in func and
+       +0.047 ns in shift at fast).
    * - B2
      - On its tree-stage figures the chosen clock missed the insertion bar
        (2.065 ns against 2.0) and the read path missed setup (0.475 ns
@@ -629,8 +630,8 @@ was found by the bridge's unit bench in the same step.
      - The SRAM lead goes from 0.15 to 0.25 ns at fast, since the hop into
        the macro keeps 1.4 ns. The extracted layout is the judge of the
        bars.
-     - Trial u3: read setup +0.657 ns, mean insertion 1.892 ns at slow.
-       Register skew at slow stays over its bar (see the README).
+     - Layout r10: read setup +0.664 ns, mean insertion 1.896 ns at slow.
+       Register skew at slow, 0.213 ns, stays over its bar (README, Open).
    * - B3
      - In shift mode the handshake trees are released from the other
        clock's port through the AND of both resets, a case the plan's
@@ -639,8 +640,8 @@ was found by the bridge's unit bench in the same step.
      - Nothing changed. The shift constraints time both reset ports against
        their own clock, and the reset report reads removal at every reset
        pin in shift mode.
-     - Reset report, shift rows of both handshake trees (u4: +0.388 and
-       +0.457 ns).
+     - Reset report, shift rows of both handshake trees (r10: +0.380 and
+       +0.416 ns).
    * - B4
      - The ECO rule "nearest leaf net of its clock" can put an ECO register
        on a leaf of the wrong clock gate or edge, or on a full leaf (nine
@@ -666,7 +667,7 @@ was found by the bridge's unit bench in the same step.
      - low
      - Each group gets a tiehi with its output open and an and3_2. or4_2 is
        left out: or3_2 and or2_2 together stand in for it.
-     - Trial u4: 126 groups of 28 cells, 2.64% of cell area.
+     - check-spares on r10: 126 groups of 28 cells, 2.64% of cell area.
    * - B7
      - The plan said 4,096 loads need four levels below the strip buffer;
        three reach 4,096.
@@ -680,7 +681,7 @@ was found by the bridge's unit bench in the same step.
      - low
      - The stage's samples only steer where groups go. check-spares
        measures every row site.
-     - check-spares (u4: 1,834,503 sites, farthest 171.7 um).
+     - check-spares (r10: 1,834,503 sites, farthest 168.4 um).
    * - B9
      - The plan put the strips' slow imbalance down to differing slow to
        fast ratios, but 54 ps at fast times the pad's ratio of 2.19 is
@@ -696,7 +697,7 @@ was found by the bridge's unit bench in the same step.
      - low
      - The reset report also walks from each reset port to the
        synchronizers and fails on a hold buffer there.
-     - Reset report, port rows (u4: none).
+     - Reset report, port rows (r10: none).
    * - B11
      - The specification says in_ready is low while pix_rst_n is asserted,
        but assertion takes about 2 ns at slow to reach every register, so

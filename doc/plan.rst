@@ -295,8 +295,9 @@ The structure, from the port down:
 - SRAM clock pins. Each strip has an early buf_16 on the trunk line, driven by
   the trunk buffer, which the tree builder extends into a small tree to the
   strip's SRAM clock pins. The early nets are padded with buf_2 so that the
-  SRAMs are clocked 0.15 ns at the fast corner ahead of the registers' mean
-  insertion delay, about 0.35 ns at slow. The read path gains that time. It
+  SRAMs are clocked 0.25 ns at the fast corner ahead of the registers' mean
+  insertion delay (0.27 to 0.40 ns at slow in run r10). The read path gains
+  that time. It
   is taken from the hop from the wrapper's falling-edge registers into the
   macro, which has half a period less a register and some wire. The write
   side's rising-to-falling hop does not see the lead. The lead is set behind
@@ -312,9 +313,10 @@ Trunk, tap and early cells are buf_16 and are fixed once placed. The
 tree builder uses buf_4, buf_8 and buf_16, with clusters of at most eight
 sinks (the Liberty fanout limit). Its slew aim at the registers is relaxed
 from its own default of 92 ps to 250 ps, which lets smaller cells drive the
-leaves: 1,557 of r9's 2,222 pix_clk tree cells are buf_4, against 765 of
-2,167 in r8. The constraints put no limit on clock slew. Sign-off holds the
-register clock pins to 150 ps at the typical corner, where r9 reads 108 ps,
+leaves: 1,323 of r10's 1,977 pix_clk tree cells are buf_4 (r8, with the
+builder's default: 765 of 2,167). The constraints put no limit on clock slew.
+Sign-off holds the register clock pins to 150 ps at the typical corner, where
+r10 reads 110 ps (s11),
 and the clock report reads the slew at every pin of the tree at the three
 corners. Trunk nets are routed with a rule of double width and
 double spacing, and the tree builder gives its upper levels a rule of its
@@ -642,7 +644,7 @@ tie cell, and every output is open, the tiehi's too. The spare flip-flops' clock
 rather than on the tree. The budget decides this: power is held to 169.9 mW,
 and release 1.3 measured 169.27 mW. A register pin on the tree costs about
 2.5 uW at 126 MHz (the clock network's 28.4 mW over 11,466 registers in run
-s10), so 125 spare flip-flops and their share of leaf buffers would take about
+s10), so 126 spare flip-flops and their share of leaf buffers would take about
 half of the 0.6 mW left. Behind a clock gate held off, the gates' own clock
 pins would still switch and add 126 gates. A tied pin costs nothing, and the
 ECO reaches the tree with metal alone.

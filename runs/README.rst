@@ -65,6 +65,7 @@ u6  wc       final        +0.526  0.000   0.043  14       0     1,570,503 r10_re
 u7  wc       final        +0.605  0.000   0.042  16       0     1,575,148 r10_release_1_4.rst
 r10 dd70aad  final, GDS   +0.664  0.000   0.045  9        0     1,569,612 r10_release_1_4.rst
 s11 dd70aad  sign-off     +0.631  0.000   0.047  n/a      0     1,569,612 r10_release_1_4.rst
+s12 5fa747a  release      +0.631  0.000   0.047  n/a      0     1,569,612 r10_release_1_4.rst
 === ======== ============ ======= ======= ====== ======== ===== ========= =====================================
 
 Clock figures of the layouts that a release signed off, from ``make
@@ -138,4 +139,6 @@ four digits. r10 is ``make`` at dd70aad and equals u5 (same DEF). s11 is
 lock, with an empty build folder (40 minutes, SIGNOFF PASS, 30 passed, every
 own check passing). It rebuilt r10 exactly and wrote runs/signoff.csv, from
 which the rows of the retired ``lce_eco`` configuration were then dropped.
-
+s12 is the release run (``SIGNOFF_ARGS=--release``) from a fresh clone at
+5fa747a beside the lock, 40 minutes: SIGNOFF PASS, 31 passed, record 16 of 16,
+every own check passing, r10 rebuilt exactly.

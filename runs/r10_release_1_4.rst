@@ -161,7 +161,13 @@ runs/signoff.csv::
 
    SIGNOFF PASS lce: 30 passed; not applicable: frozen, rebuilt, levels, record
 
-Every own check after it passed, among them::
+s12, the release run (``--release``) from a fresh clone at 5fa747a, again
+rebuilt r10 exactly and gave the same figures in 40 minutes::
+
+   SIGNOFF PASS lce: 31 passed; not applicable: frozen, rebuilt, levels
+   PASS  record       16 of 16 items passed, 0 s
+
+Every own check after either run passed, among them::
 
    PASS hold buffers: 287 (sg13g2_buf_2 282, sg13g2_buf_4 5), 2630.9 um2, 0.17% of 1569612.0 um2 in 85661 standard cells (fill, decap, taps and macros left out), under 2%
    PASS current density: 1368602 segments of VDD, VSS, worst Metal1 at 41.7% of its limit

@@ -1,6 +1,44 @@
 Views: timing models against flat timing
 ========================================
 
+Release 1.4 layout (r10)
+------------------------
+
+``make views view-correlation`` on layout r10 timed both modes at all three
+corners. Functional mode, worst slack in ns and the difference (model minus
+flat) in ps:
+
+================= ======= ====== ====== ===== ====== ====== =====
+Functional        Group   Setup         Diff  Hold          Diff
+----------------- ------- ------------- ----- ------------- -----
+\                         model  flat         model  flat
+================= ======= ====== ====== ===== ====== ====== =====
+slow_1p08V_125C   in_*    1.681  1.683  -2    0.327  0.331  -4
+slow_1p08V_125C   out_*   0.980  0.982  -2    0.233  0.351  -118
+slow_1p08V_125C   apb_p*  6.946  6.939  +7    0.321  0.331  -9
+slow_1p08V_125C   scan_*  0.633  0.634  -2    0.241  0.250  -9
+typ_1p20V_25C     in_*    2.771  2.772  -1    0.163  0.166  -3
+typ_1p20V_25C     out_*   1.993  1.995  -1    0.115  0.169  -53
+typ_1p20V_25C     apb_p*  8.432  8.426  +6    0.175  0.183  -8
+typ_1p20V_25C     scan_*  0.977  0.979  -2    0.128  0.136  -8
+fast_1p32V_m40C   in_*    3.370  3.372  -2    0.070  0.073  -3
+fast_1p32V_m40C   out_*   2.572  2.574  -2    0.054  0.111  -57
+fast_1p32V_m40C   apb_p*  9.255  9.250  +5    0.090  0.098  -7
+fast_1p32V_m40C   scan_*  1.195  1.197  -2    0.056  0.064  -7
+================= ======= ====== ====== ===== ====== ====== =====
+
+Shift mode gives the same hold figures and setup within the same 7 ps. Setup
+agrees within 7 ps everywhere, and the only differences over 20 ps are output
+hold on ``out_*``, where the model is pessimistic as before. At slow the gap
+grew from 56 to 118 ps. The worst path on both sides is out_data[86] from its
+register in the merger. In the one tree of release 1.4 that register and the
+reference register share the trunk, the tap and the tree's upper levels, so
+flat timing takes back more common path as reconvergence credit, while the
+model has none to take. This is a reading of the two paths, not a traced
+figure. The model keeps 54 ps of output hold at fast (release 1.3: 10 ps), and
+in_* hold rose from 27 to 70 ps at fast with the beat gate's registers clocked
+ahead of the mean.
+
 Release 1.3 layout (register ECO)
 ---------------------------------
 
@@ -32,8 +70,8 @@ output hold on ``out_*``, as on release 1.2's layout. The ECO moved only the
 APB group. Its worst input setup fell from 7.117 to 6.224 ns at slow, since
 the path from apb_paddr[10] through the new decode cone to apb_prdata[0] is
 ten gates long, and it still keeps more than 6 ns against the 9 ns port
-budget. APB hold moved by at most 1 ps. The release 1.2 views below can still
-be built with ``make views`` from release 1.2's database.
+budget. APB hold moved by at most 1 ps. Release 1.3's views are built at its
+own commit (84443a9).
 
 Release 1.2 layout
 ------------------
