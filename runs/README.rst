@@ -66,6 +66,7 @@ u7  wc       final        +0.605  0.000   0.042  16       0     1,575,148 r10_re
 r10 dd70aad  final, GDS   +0.664  0.000   0.045  9        0     1,569,612 r10_release_1_4.rst
 s11 dd70aad  sign-off     +0.631  0.000   0.047  n/a      0     1,569,612 r10_release_1_4.rst
 s12 5fa747a  release      +0.631  0.000   0.047  n/a      0     1,569,612 r10_release_1_4.rst
+x5  dd70aad  DRC, extra   n/a     n/a     n/a    n/a      0     n/a       r10_release_1_4.rst
 === ======== ============ ======= ======= ====== ======== ===== ========= =====================================
 
 Clock figures of the layouts that a release signed off, from ``make
@@ -142,3 +143,5 @@ which the rows of the retired ``lce_eco`` configuration were then dropped.
 s12 is the release run (``SIGNOFF_ARGS=--release``) from a fresh clone at
 5fa747a beside the lock, 40 minutes: SIGNOFF PASS, 31 passed, record 16 of 16,
 every own check passing, r10 rebuilt exactly.
+x5 is the drc check with the kit's extra rules (``make extra-drc``) on r10's
+GDS in the working copy: 862 rules, no marker, 67 minutes.

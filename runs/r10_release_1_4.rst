@@ -208,6 +208,9 @@ stage from the port in shift mode; the worst data hold is +0.063 ns, on a
 scan input. The drop on VSS rose with the tap in the middle of the core,
 where the worst point now sits (clkbuf_leaf_45_clk_tap_clock).
 
+The kit's extra DRC rules ran on r10's GDS (x5, ``make extra-drc``): 862
+rules, no marker, in 67 minutes.
+
 What did not work or was not run
 --------------------------------
 

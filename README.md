@@ -10,90 +10,91 @@ a yield-approved subset of the standard cells and fourteen 512x64 SRAMs.
 
 ![Routed layout](doc/images/lce_routed.png)
 
-**Release 1.3** is commit 84443a9. It is release 1.2's routed layout with one
-functional ECO: register interface revision 2, in which a read or write at a
-word offset without a register, and a write to a read-only register, end with
-apb_pslverr high, and ID reads 4C434502 (interface specification, Registers and
-Register interface revisions). No port, register or flip-flop was added. From a
-fresh clone with an empty build folder, `make signoff SIGNOFF_ARGS=--release` at
-that commit (run s10) rebuilt release 1.2's layout exactly, ran the ECO on it,
-and gave SIGNOFF PASS on both configurations: `lce` (release 1.2, unchanged,
-31 passed, record 16 of 16) and `lce_eco` (release 1.3, 32 passed, record 16
-of 16, frozen 7 of 7), with every own check passing on both layouts. The run before it, s9, wrote the ECO's rows of runs/signoff.csv.
+**Release 1.4** is commit 5fa747a. It is a new base layout, every layer new,
+of release 1.3's function, with register interface revision 2 now in the RTL
+(interface specification, Registers). The outline, pins and pin order, macro
+places, clocks, modes and port budgets are unchanged. From a fresh clone with
+an empty build folder, `make signoff SIGNOFF_ARGS=--release` at that commit
+(run s12) gave SIGNOFF PASS (31 passed, record 16 of 16), with every own check passing, and
+rebuilt layout r10 exactly. The run before it, s11 (`--record`, from a fresh
+clone at dd70aad), renewed runs/signoff.csv.
 
-How the ECO was made, in the plan's Register ECO section, the design review's
-Register ECO review table and the run record Register ECO, release 1.3:
+What changed, in the plan's section Base layout of release 1.4, the design
+review's Base 1.4 review table (B1 to B12) and the run record Release 1.4:
 
-- Release 1.2's RTL, constraints, layout scripts and settings are untouched,
-  so make rebuilds its database exactly. The change is a patch in eco/ that
-  make applies to a copy of the RTL under build/eco, with patches to copies of
-  the testbench and the reference model.
-- The patched copy is synthesized with release 1.2's script. The equivalence
-  checker, with registers paired by name, finds the three register inputs
-  whose function changed (apb_pslverr, apb_prdata bits 0 and 1), and release
-  1.2's netlist with their new cones in place is proved equal to the patched
-  synthesis before the layout is touched. A structural comparison had flagged
-  7,939 inputs, because the flat synthesis restructures widely.
-- The ECO stage (`make eco-layout`) copies the three cones into release 1.2's
-  routed database as 55 cells and one input buffer, removes the 17 old gates
-  left driving nothing, legalizes the new cells with every start cell locked
-  (within 13.7 um of their targets), puts back every fill cell that they do not
-  cover, and routes the changed nets incrementally. Sign-off's frozen check
-  holds ports, pins, pin order, outline, clock tree and placement to release
-  1.2: no start cell moved or resized, 56 cells added, 17 removed (listed
-  with their reason) and 137 nets rerouted.
-- The patched bench judges every transfer by revision 2's rules and adds a
-  run, registers, which fails on revision 1 through the configuration's fault.
-- `make signoff` runs both configurations. Release 1.3's hand-off views come
-  from the ECO database (`make eco-views`), and release 1.2's can still be
-  built (`make views`). CI runs the patched bench and the ECO stage.
+- Revision 2 is in rtl/ and model/, and the testbench is the locked one. The
+  release 1.3 patches and its `lce_eco` configuration retired; the fault
+  `registers_on_revision_1` now reverts the change in a copy, and the
+  registers run fails on it.
+- Reset trees. A stage after global placement takes the 2,057 buffers off the
+  four reset synchronizers' nets and builds each tree from the floorplan:
+  pix_rst_n's root at the middle of the clock trunk, a buffer above each clock
+  strip on the trunk line, and loads halved by position into parts of at most
+  eight. A reset pin is at most 6 buffers from its synchronizer (release 1.2:
+  39), no hold buffer lands on a reset net, and recovery at slow is +1.330 ns.
+  doc/images/lce_reset_trees.png shows the trees.
+- Clock. One tap below the trunk's middle buffer feeds one tree for every
+  register, in place of five strip taps padded at fast; the strips keep their
+  falling-edge inverters and their early SRAM nets, whose lead grew to 0.25 ns
+  at fast. The in_data capture gate's clock moves up the tree to the
+  registers' mean, which took the hold buffers from 545 to 287.
+- Spare cells. 126 groups of 28 cells (the register patch's master mix, a
+  flip-flop with its clock tied, a tiehi and seven tielo) stand on a 175 um
+  checkerboard, moved to the least crowded bins, 2.64% of the cell area, every
+  row site within 168.4 um; `make check-spares` holds them.
+  doc/images/lce_spares.png shows them.
+- A unit bench of the clock-domain bridge kills one of the two seed-2
+  survivors; its other finding corrected the interface specification (B12).
 
-The ECO's new cells, highlighted in the register block, are in
-doc/images/lce_eco_patch.png.
-
-| Target | Specification | Measured (lce_eco) | Run |
+| Target | Specification | Measured | Run |
 |---|---|---|---|
-| pix_clk setup, slow 1.08 V 125 C | met at 7.936 ns; within 10 ps of s8 or better | +0.619 ns setup (s8: +0.612), +0.725 ns reset recovery | s10 |
-| hold, slow and fast | met; within 10 ps of s8 or better | +0.189 ns slow (s8: +0.181), +0.013 ns fast (s8: +0.014) | s10 |
-| apb_clk 50 MHz | met | met in every setup and hold item; worst APB input setup 6.22 ns at slow through the new decode | s10, view correlation |
-| scan shift 25 MHz | met | +8.635 ns setup, +6.099 ns reset recovery, +0.013 ns hold (fast) | s10 |
-| Uncertainty, derates | 0.25 ns setup, 50 ps hold, 5% OCV | in both modes' SDC; sdc check 21 of 21 | s10 |
-| Port budgets | in_ 3.2 ns, out_ 4.0 ns, APB 9 ns | constrained 19 of 19, skew at port registers 0.150 ns worst (func, slow) | s10 |
-| Frozen layout | ports, pins, pin order, outline, clock tree and placement of release 1.2 | all unchanged; 0 cells moved or resized, 17 removed (listed), 56 added (at most 112), 137 nets rerouted (at most 274) | s10 (frozen, goals) |
-| Register interface revision 2 | errors on unmapped offsets and read-only writes, ID 4C434502 | bench run registers passes, and fails on revision 1 | s10 (bench, faults) |
-| Equivalence | ECO netlist equal to the patched synthesis and RTL | against the synthesis: 11,955 registers, 294 outputs and 3,976 macro inputs proved; against the RTL: 11,922 registers proved, 33 on 64 random runs of 20,000 cycles | s10 (equiv, rtl) |
-| Hold buffers | under 2% of cell area | 0.15% (252 buffers) | s10 (check-hold-buffers) |
-| Power | at most 169.9 mW (release 1.0, as a goal) | 169.27 mW, clock network 28.40 mW | s10 (goals) |
-| Static IR drop | 3% per rail | 0.122% VDD, 0.113% VSS | s10 |
-| Current density | technology LEF DC limits | worst 49.1% of the Metal1 limit | s10 (check-current-density) |
-| Outline | 3:2, 63% starting utilization, fixed at RTL freeze | die 2,971.68 x 1,999.62 um (5,942,231 um2, the specification's goal), unchanged | s10 (goals, frozen) |
-| North edge | both buses in bit order within 1.6 mm | 456 pins over 1,532 um | s10 (check-pins) |
-| Signals Metal1 to Metal5, TopMetal2 empty | | routing check passed; no TopMetal2 shape | s10 (routing, check-top-metal) |
-| DRC, LVS | clean, no waiver | 0 and 0 (590 rules); with the extra rules 862 rules, 0 markers | s10, x4 |
-| Approved cells | no removed cell in netlist or GDS | every master approved (83,399 instances of 33 masters) | s10 (check-masters) |
-| Cells | planned 70,472 at NUM_ENGINES = 2 (first synthesis); ceiling 141,000 | 70,419 in the patched synthesis; the layout is release 1.2's with 56 cells added and 17 removed | s10 |
-| Throughput | at least 7.5 pixels a cycle | 8.000 (bench run workload) | s10 |
-| Coverage, mutants | 90% lines and branches; 85% and 70% of mutants | 100% lines, 99.7% branches; mutants 30 of 30, control 20 of 20 | s10 |
+| pix_clk setup, slow 1.08 V 125 C | met at 7.936 ns; at least +0.50 ns (release 1.3) | +0.631 ns | s12 |
+| hold, slow and fast | met; at least +0.150 ns slow and +0.014 ns fast | +0.212 ns slow, +0.047 ns fast (removal of a synchronizer's first stage in shift; data hold +0.063 ns) | s12 |
+| Reset trees | at most 10 buffers, no hold buffer on a reset net | 6 (pix_rst_n), 3, 3 and 2; no hold buffer on the trees or the port nets | s12 (reset-report) |
+| Recovery, removal | recovery at slow at least +0.724 ns; removal met at fast, both modes | recovery +1.330 ns; removal +0.388 ns func, +0.047 ns shift | s12 |
+| pix_clk register skew | at most 0.20 ns slow, 0.15 ns fast | **0.213 ns slow (missed)**, 0.105 ns fast | s12 (clock-report) |
+| pix_clk mean insertion | at most 2.0 ns at slow | 1.896 ns | s12 (clock-report) |
+| Hold buffers | at most 400; under 2% of cell area | 287, 0.17% | s12 (check-hold-buffers) |
+| Spare cells | every row site within 200 um; 1% to 3% of cell area; approved, own ties, outputs open, no chain, not moved | 126 groups, farthest site 168.4 um, 2.64%, all held | s12 (check-spares) |
+| apb_clk 50 MHz | met | met in every setup and hold item | s12 |
+| scan shift 25 MHz | met | +8.647 ns setup, +6.607 ns reset recovery, +0.047 ns hold (fast) | s12 |
+| Uncertainty, derates | 0.25 ns setup, 50 ps hold, 5% OCV | in both modes' SDC; sdc check 21 of 21 | s12 |
+| Port budgets | in_ 3.2 ns, out_ 4.0 ns, APB 9 ns | constrained 19 of 19, skew at port registers 0.106 ns worst (func, slow) | s12 |
+| Register interface revision 2 | errors on unmapped offsets and read-only writes, ID 4C434502 | bench run registers passes, and fails on revision 1 (fault) | s12 (bench, faults) |
+| Equivalence | final netlist equal to the synthesis and the RTL | against the synthesis: 11,955 registers, 294 outputs and 3,976 macro inputs proved; against the RTL: 11,923 registers proved, 32 on 64 random runs of 20,000 cycles | s12 (equiv, rtl) |
+| Power | at most 169.9 mW (release 1.0, as a goal) | 167.55 mW, clock network 26.55 mW | s12 (goals) |
+| Static IR drop | 3% per rail | 0.126% VDD, 0.132% VSS | s12 |
+| Current density | technology LEF DC limits | worst 41.7% of the Metal1 limit | s12 (check-current-density) |
+| Outline | 3:2, 63% starting utilization, fixed at RTL freeze | die 2,971.68 x 1,999.62 um (5,942,231 um2, the specification's goal) | s12 (goals) |
+| North edge | both buses in bit order within 1.6 mm | 456 pins over 1,532 um | s12 (check-pins) |
+| Signals Metal1 to Metal5, TopMetal2 empty | | routing check passed; no TopMetal2 shape | s12 (routing, check-top-metal) |
+| DRC, LVS | clean, no waiver | 0 and 0 (590 rules); with the extra rules 862 rules, 0 markers | s12, x5 |
+| Approved cells | no removed cell in netlist or GDS | every master approved (85,675 instances of 32 masters) | s12 (check-masters) |
+| Cells | planned 70,472 at NUM_ENGINES = 2 (first synthesis); ceiling 141,000 | 70,419 synthesized, 85,661 placed with the tree, repair, tie and spare cells | s12 |
+| Throughput | at least 7.5 pixels a cycle | 8.000 (bench run workload) | s12 |
+| Coverage, mutants | 90% lines and branches; 85% and 70% of mutants | 100% lines, 99.7% branches; mutants 30 of 30, control 20 of 20 | s12 |
+| Hand-off views | built and correlated | setup within 7 ps of flat timing; output hold model pessimistic by 53 to 118 ps | view-correlation on r10 |
 
 Open or not run, with the reasons in the documents named:
 
-- The base layout has no spare cells, so a change after mask release needs
-  all layers, not a metal-only ECO (plan, Register ECO).
-- The worst hold is 13 ps at fast, on in_data[21] into its beat register, a
-  path that the ECO did not change; in release 1.2 it was 14 ps on a scan
-  link. The 1 ps shift was not traced (run record Register ECO, release
-  1.3).
-- Output hold in both timing models is pessimistic by 55 to 79 ps against
+- pix_clk register skew at slow is 0.213 ns against 0.20. One copy of a
+  falling-edge inverter that the tree builder made drives a leaf of eight
+  line-store registers 22 ps ahead of every other leaf; without it the skew
+  would be 0.191 ns. Four tree structures were tried, and forbidding the
+  copies made the rest worse (run record Release 1.4).
+- The metal-only ECO that the spares serve was not run, so its rules for
+  clock and reset leaves and for scan (plan, Metal-only ECO; review B4, B5)
+  are untested.
+- The reset assertion window (B11) is stated from the constraints, not
+  simulated with delays.
+- One seed-2 mutant of the clock-domain bridge survives: the configuration
+  acknowledge sent before the commit window ends only brings the next set
+  forward, which no stated outcome bounds, and the equivalence checker finds
+  it different, so there is no proof (Verification notes).
+- Output hold in both timing models is pessimistic by 53 to 118 ps against
   flat timing, since a model gets no clock reconvergence credit, and keeps
-  10 ps at fast (run record Views: timing models against flat timing).
-- The strips are balanced at fast only; pix_clk register skew at slow is
-  0.371 ns. The reset trees are still the placement stage's, up to 39
-  buffers deep (run record Release 1.2).
-- Two mutants of a second draw (seed 2) in the clock-domain bridge survive,
-  argued to change no stated outcome but not proved so (Verification notes,
-  Register interface revision 2).
-- What STATUS reads between a pixel reset and the next snapshot is stated
-  but has no test of its own (design review, E10).
+  54 ps at fast (run record Views: timing models against flat timing).
+- Spare groups avoid crowded bins by pin density, not by the router's map.
 - Metal fill and the density rules, capture patterns and ATPG, glitch power
   and current density on signal nets were not run (Integration notes, Not
   run).
@@ -102,10 +103,13 @@ Open or not run, with the reasons in the documents named:
   Power grid).
 - Recovery after a long out_ready stall is slow (Verification notes).
 
-**Release 1.2** is commit 7610b21 (run s8: SIGNOFF PASS, 31 passed, record 16
-of 16). It designed the pix_clk tree from the floorplan, cut the hold buffers
-from 1,639 to 252 and gave every tied pin its own tie cell; the run record
-Release 1.2 has the changes and their figures.
+**Release 1.3** is commit 84443a9 (run s10: SIGNOFF PASS on `lce` and on the
+register ECO `lce_eco`). It changed release 1.2's routed layout by a
+functional ECO to register interface revision 2; the run record Register ECO,
+release 1.3 has the figures. **Release 1.2** is commit 7610b21 (run s8:
+SIGNOFF PASS, 31 passed). Each is rebuilt from its own commit: `make signoff`
+in a clone checked out there builds that release's layouts and signs them off
+(at 84443a9, release 1.2's layout and then the ECO on it).
 
 Runs are described in runs/, where the run table gives the commit of each.
 
@@ -116,11 +120,11 @@ Runs are described in runs/, where the run table gives the commit of each.
 | rtl/ | SystemVerilog RTL, one module per file; rtl/files.f gives the order |
 | tb/ | self-checking top-level testbench, scan shift and four-state benches |
 | model/ | reference model of the encoder and a decoder, with self-tests |
-| tests/cases/, tests/faults/ | test inputs written by the project, and the damaged inputs that each own check was seen to fail on |
+| tests/ | test inputs written by the project (cases/), the damaged inputs that each own check was seen to fail on (faults/), the one-engine bench and the bridge's unit bench |
 | constraints/ | SDC for the modes func and shift |
 | flow/ | layout stages from floorplan to fill, their settings and the pin order |
 | scripts/ | approved cell subset, the project's own checks, GDS merge, pictures |
-| eco/ | the register ECO of release 1.3: patches to the RTL, testbench and model, the patch search and the layout stage |
+| eco/ | eco/cases: the register transfers that the model writes and the locked testbench reads |
 | tools/ | everything that names the team's synthesis, layout, simulation and equivalence tools; see tools/README.rst |
 | signoff/ | sign-off configuration and the specification's locked limits |
 | doc/ | plan, interface specification, design review, verification and integration notes |
@@ -134,25 +138,20 @@ command, which is the project's sign-off.
 
 ```
 make            # approved cells, synthesis, layout to GDS, pictures
-make ci         # the test command (.ci/run calls it): model tests; sign-off's
-                # lock, design, bench, mutants and coverage; master check;
-                # equivalence; layout through routing and the ECO stage;
-                # floorplan check; early sign-off on the placed design;
-                # sign-off's constraint, layout and timing checks on the
-                # routed layout; equivalence of the routed netlist; then the
-                # register ECO: the patched model's tests, the ECO stage on
-                # that layout, equivalence of its netlist with the patched RTL,
-                # and lce_eco's lock, design and bench (about 31 minutes)
-make views      # release 1.2's hand-off views in build/lce/views: GDS, abstract LEF, Liberty
+make ci         # the test command (.ci/run calls it): model tests; the
+                # bridge's unit bench; sign-off's lock, design, bench, mutants
+                # and coverage; master check; equivalence; layout through
+                # routing and the ECO stage; floorplan check; early sign-off on
+                # the placed design; sign-off's constraint, layout and timing
+                # checks on the routed layout; equivalence of the routed
+                # netlist (23 minutes at dd70aad)
+make views      # hand-off views in build/lce/views: GDS, abstract LEF, Liberty
                 # per mode and SPEF per corner, self-contained SDC per mode and
                 # corner, netlist, DEF, pin order, approved-list script
 make view-correlation  # timing models against flat timing, both modes, every corner
-make eco-layout # release 1.3: the register ECO on release 1.2's routed database,
-                # in build/eco (patched copies, patched synthesis, the patch's
-                # proof, the ECO layout); eco-gds, eco-views, eco-checks follow
-make signoff    # both releases' GDS and views, the whole sign-off of lce and
-                # lce_eco, then the project's own checks on both layouts
-make extra-drc  # the kit's extra DRC rules on the ECO's GDS (over an hour)
+make signoff    # GDS, views and pictures, the whole sign-off of lce, then the
+                # project's own checks on the layout
+make extra-drc  # the kit's extra DRC rules on the GDS (over an hour)
 ```
 
 Results go to build/, which is kept out of the repository. Only SIGNOFF PASS
