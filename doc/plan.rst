@@ -479,14 +479,14 @@ placement used to buffer these nets for fan-out alone, which gave pix_rst_n's
 net a chain up to 39 buffers deep (release 1.2). The reset stage takes every
 buffer off the four nets and builds each tree again from the floorplan:
 
-================================== ======= ========== ================================
-Synchronizer                       Clock   Loads      Tree
-================================== ======= ========== ================================
-u_reset_sync_pix                   pix_clk 10,238     spine: root, a buffer a strip, levels
-u_reset_sync_apb                   apb_clk 452        from the loads' centre
-u_bridge.u_reset_sync_handshake_pix pix_clk 202       from the loads' centre
-u_bridge.u_reset_sync_handshake_apb apb_clk 33        from the loads' centre
-================================== ======= ========== ================================
+=================================== ======= ====== =========================================
+Synchronizer                        Clock   Loads  Tree
+=================================== ======= ====== =========================================
+u_reset_sync_pix                    pix_clk 10,238 spine: root, a buffer a strip, levels
+u_reset_sync_apb                    apb_clk 452    from the loads' centre
+u_bridge.u_reset_sync_handshake_pix pix_clk 202    from the loads' centre
+u_bridge.u_reset_sync_handshake_apb apb_clk 33     from the loads' centre
+=================================== ======= ====== =========================================
 
 The load counts are those of trial u1. pix_rst_n's root is a buf_16 at the
 middle of the clock trunk line, 10 um below the clock trunk, and the
@@ -503,9 +503,9 @@ the north band.
 Each level cuts its loads into only as many parts as they need: three levels
 below the strip buffer reach 8^4 = 4,096 loads, and four reach 32,768. The
 largest strip has 4,388 loads, so a reset pin is at most six buffers behind
-the select (three in the smaller trees), within the limit of ten. The tree stage runs before scan
-stitching, so the chains are stitched with the synchronizers already in their
-new places. The tree's cells and nets are marked so that no later repair sizes
+the select (three in the smaller trees), within the limit of ten. The tree
+stage runs before scan stitching, so the chains are stitched with the
+synchronizers already in their new places. The tree's cells and nets are marked so that no later repair sizes
 or buffers them, so no hold buffer can land on a reset net.
 
 The tight check is recovery into the falling-edge registers, which are

@@ -1,5 +1,5 @@
 r3, s1 and s2: outline at RTL freeze, and the whole sign-off
-==========================================================
+============================================================
 
 r3 took the outline from the design as it places (Lodos-LCE plan, Sizes and budgets, Outline).
 Cells after the scan swap, taps and port buffers take 1.456 mm2 and the

@@ -127,16 +127,16 @@ Views
 The run record Views: timing models against flat timing gives the tables on
 r8. Before and after, for the groups that moved most:
 
-======================= ============== ==============
-Group, check            Release 1.0    Release 1.1
-                        model - flat   model - flat
-======================= ============== ==============
-scan_*, setup, func slow -836 ps       +12 ps
-out_*, hold, slow        -70 ps        -21 ps
-out_*, hold, typical     not run       -39 ps
-out_*, hold, fast        -33 ps        -13 ps
-any group, shift mode    not run       -39 to +12 ps
-======================= ============== ==============
+======================== ============== ==============
+Group, check             Release 1.0    Release 1.1
+                         model - flat   model - flat
+======================== ============== ==============
+scan_*, setup, func slow -836 ps        +12 ps
+out_*, hold, slow        -70 ps         -21 ps
+out_*, hold, typical     not run        -39 ps
+out_*, hold, fast        -33 ps         -13 ps
+any group, shift mode    not run        -39 to +12 ps
+======================== ============== ==============
 
 The layout pictures in doc/images are ``make picture`` output of r8
 (scripts/layout_picture.tcl at a width of 800, and scripts/congestion_map.py).
