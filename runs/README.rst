@@ -67,6 +67,7 @@ r10 dd70aad  final, GDS   +0.664  0.000   0.045  9        0     1,569,612 r10_re
 s11 dd70aad  sign-off     +0.631  0.000   0.047  n/a      0     1,569,612 r10_release_1_4.rst
 s12 5fa747a  release      +0.631  0.000   0.047  n/a      0     1,569,612 r10_release_1_4.rst
 x5  dd70aad  DRC, extra   n/a     n/a     n/a    n/a      0     n/a       r10_release_1_4.rst
+u8  wc       final        +0.669  0.000   0.040  11       0     1,572,043 r10_release_1_4.rst
 === ======== ============ ======= ======= ====== ======== ===== ========= =====================================
 
 Clock figures of the layouts that a release signed off, from ``make
@@ -130,12 +131,13 @@ record from a fresh clone; s10 is the release run from a fresh clone at
 
 b0 is release 1.3's flow on the revision 2 RTL. k1 to k8 are clock tree
 trials at the tree stage on b0's placement, in the working copy (wc), with no
-slack read. u1 to u7 are layouts of the release 1.4 flow: u1 and u2 before
+slack read. u1 to u8 are layouts of the release 1.4 flow: u1 and u2 before
 c7443fd, u4 between 2f6e470 and bca88ef, u6 and u7 with the falling-edge
-inverter copies forbidden on top of bca88ef. q3 is the sign-off command's
-placement, grid, antenna, macros, parasitics, slack, corners, routing,
-exceptions, constrained and sdc checks on u2, with sign-off's cell area to
-four digits. r10 is ``make`` at dd70aad and equals u5 (same DEF). s11 is
+inverter copies forbidden on top of bca88ef, and u8, after the release, with
+a buffer behind every inverter copy that drives registers on top of 58d1f83.
+q3 is the sign-off command's placement, grid, antenna, macros, parasitics,
+slack, corners, routing, exceptions, constrained and sdc checks on u2, with
+sign-off's cell area to four digits. r10 is ``make`` at dd70aad and equals u5 (same DEF). s11 is
 ``make signoff SIGNOFF_ARGS=--record`` from a fresh clone at dd70aad beside the
 lock, with an empty build folder (40 minutes, SIGNOFF PASS, 30 passed, every
 own check passing). It rebuilt r10 exactly and wrote runs/signoff.csv, from

@@ -113,6 +113,8 @@ u4  u3 with the spare mix after review        0.214      0.109      1.900       
 u5  u4, beat gate moved up a level            0.213      0.105      1.896        0.664      287
 u6  u5 without copies of the fall inverters   0.279      0.148      1.913        0.699      46
 u7  u6 without the beat gate's move           0.270      0.153      1.899        0.730      572
+u8  u5, a buffer behind every inverter copy   0.206      0.124      1.910        0.678      303
+    that drives registers (19 leaves)
 === ========================================= ========== ========== ============ ========== ======
 
 u4's 545 hold buffers were 538 on in_data into the beat gate, whose registers
@@ -123,8 +125,13 @@ the mean) and the hold buffers fall to 287. u6 and u7 forbid the builder's
 copies of the falling-edge inverters, since one copy (an inv_2) drives a leaf
 of eight line-store registers 22 ps ahead of every other leaf at slow; without
 it u5's slow skew would be 0.191 ns. The builder then balanced the rest worse,
-so u5 stays. Its slow skew of 0.213 ns is over the bar of 0.20 ns, after the
-four structures above.
+so u5 stays. u8, after the release run, gave each of the 19 inverter copies
+that drive registers the leaf buffer of the other registers. The early leaf
+caught up, but other falling-edge leaves, which the builder had balanced with
+the copy's own delay, became the latest (u_line_store.u_bank_a_w2
+memory_enable at 1.992 ns), so slow skew fell only to 0.206 ns while fast skew
+rose to 0.124 ns; the change was not kept. u5's slow skew of 0.213 ns stays
+over the bar of 0.20 ns, after the structures above.
 
 Spare cells
 -----------

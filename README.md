@@ -80,8 +80,10 @@ Open or not run, with the reasons in the documents named:
 - pix_clk register skew at slow is 0.213 ns against 0.20. One copy of a
   falling-edge inverter that the tree builder made drives a leaf of eight
   line-store registers 22 ps ahead of every other leaf; without it the skew
-  would be 0.191 ns. Four tree structures were tried, and forbidding the
-  copies made the rest worse (run record Release 1.4).
+  would be 0.191 ns. Five tree structures were tried: forbidding the copies
+  made the rest worse, and a buffer behind every copy's registers (trial u8,
+  after the release) reached 0.206 ns at slow but 0.124 ns at fast, with
+  other falling-edge leaves now the latest (run record Release 1.4).
 - The metal-only ECO that the spares serve was not run, so its rules for
   clock and reset leaves and for scan (plan, Metal-only ECO; review B4, B5)
   are untested.
