@@ -567,8 +567,11 @@ strips' falling-edge inverters, and one copy (an inv_2) drives a leaf of eight
 line-store registers straight, 22 ps ahead of every buffered leaf at slow.
 Forbidding the copies (u6, u7) put every falling-edge register below its
 strip's inverter, but the builder then balanced the rest worse, 0.270 to
-0.279 ns at slow, with 572 hold buffers where the beat gate stayed. This is
-the fourth structure tried, and the bar stays open with u5's figure.
+0.279 ns at slow, with 572 hold buffers where the beat gate stayed. A buffer
+behind every copy that drives registers (u8) reached 0.206 ns at slow and
+0.124 ns at fast, because other falling-edge leaves, balanced by the builder
+with the copy's own delay, became the latest. The bar stays open with u5's
+figure.
 
 Structures were tried at the tree stage on trial b0's placement:
 
