@@ -269,27 +269,29 @@ only, with apb_pready high, once the register side is out of reset. While the
 register side is in reset (including 3 apb_clk cycles after apb_rst_n rises)
 apb_pready is low and no transfer completes. The register side decodes the
 word index ``apb_paddr[11:2]`` alone, so bits 1:0 are ignored (offset 0x005
-reaches CTRL). Register interface revision 2, described here, is the one of
-release 1.3; revision 1 of release 1.2 differs only in its error responses and
-its ID (see Register interface revisions).
+reaches CTRL). Register interface revision 3, described here, is the one of
+release 1.5. Revision 2 of releases 1.3 and 1.4 lacks APB_ERROR, and revision 1
+of release 1.2 differs in its error responses too (see Register interface
+revisions).
 
 A transfer fails, with apb_pslverr high in its access phase, when it is:
 
-- a read or a write at a word index of 10 to 1023, where no register is;
+- a read or a write at a word index of 11 to 1023, where no register is;
 - a write to a read-only register (ID, STATUS and the six counters);
 - a read of a pixel-side register while the pixel side is in reset (see below).
 
 A failed read returns apb_prdata zero. A failed write changes no register and
 sends nothing to the pixel side. apb_pready rises in the same cycle as for any
 other transfer, and every other transfer ends with apb_pslverr low. Each
-transfer is judged alone, so a failed one leaves nothing behind for the next.
-A write to CTRL or GEOMETRY never fails, also while the pixel side is in reset,
-and write data bits outside the fields are not stored.
+transfer is judged alone, and a failed one leaves nothing behind for the next
+but the FAILED flag. A write to CTRL, GEOMETRY or APB_ERROR never fails, also
+while the pixel side is in reset, and write data bits outside the fields are
+not stored. A read of APB_ERROR never fails either.
 
 ======= ============== ===== ======== =================================================
 Offset  Name           Type  Reset    Fields
 ======= ============== ===== ======== =================================================
-0x000   ID             RO    4C434502 block identifier and interface revision
+0x000   ID             RO    4C434503 block identifier and interface revision
 0x004   CTRL           RW    0        bit 0 ENABLE
 0x008   GEOMETRY       RW    0FFF01FF bits 8:0 LINE_BEATS (beats per line minus 1),
                                       bits 27:16 FRAME_LINES (lines per frame minus 1)
@@ -301,7 +303,19 @@ Offset  Name           Type  Reset    Fields
 0x01C   PALETTE_GROUPS RO    0        groups coded in palette mode
 0x020   RICE_GROUPS    RO    0        groups coded in Rice mode
 0x024   RAW_GROUPS     RO    0        groups coded raw
+0x028   APB_ERROR      W1C   0        bit 0 FAILED (a transfer has failed)
 ======= ============== ===== ======== =================================================
+
+FAILED is set at the end of the access phase of every transfer that ends with
+apb_pslverr high, whichever of the three kinds above it is, so the next
+transfer, even one in the very next cycle, reads it as 1. A write to APB_ERROR
+with bit 0 high clears it at the end of that write's access phase, and a write
+with bit 0 low leaves it as it is. The other bits of APB_ERROR read as 0. Since
+a transfer at APB_ERROR never fails, a set and a clear never meet in one
+transfer. apb_rst_n clears FAILED and pix_rst_n leaves it as it is. While the
+register side is in reset no transfer completes, so nothing sets FAILED then.
+Software that reads a pixel-side register straight after a register-side reset
+should note that such a read can fail (see below), and it then sets FAILED.
 
 Unwritten bits of RW registers read as 0. STATUS and the counters are
 pixel-side registers. The pixel side counts in pix_clk (32 bits, wrapping),
@@ -346,18 +360,21 @@ Register interface revisions
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Software tells the revisions apart by ID. Everything not in this table is the
-same in both, ports and timing included.
+same in all three, ports and timing included.
 
-================================================ ====================== ======================
-Transfer                                         Revision 1 (1.2)       Revision 2 (1.3)
-================================================ ====================== ======================
-read of ID                                       4C434501               4C434502
-read at word index 10 to 1023                    0, apb_pslverr low     0, apb_pslverr high
-write at word index 10 to 1023                   ignored, low           ignored, high
-write to ID, STATUS or a counter                 ignored, low           ignored, high
-read of a pixel-side register in pixel reset     0, high                0, high
-every other transfer                             low                    low
-================================================ ====================== ======================
+============================================ ================== ===================== =============================
+Transfer                                     Revision 1 (1.2)   Revision 2 (1.3, 1.4) Revision 3 (1.5)
+============================================ ================== ===================== =============================
+read of ID                                   4C434501           4C434502              4C434503
+read at word index 10 (APB_ERROR)            0, apb_pslverr low 0, apb_pslverr high   FAILED in bit 0, low
+write at word index 10 (APB_ERROR)           ignored, low       ignored, high         bit 0 high clears FAILED, low
+read at word index 11 to 1023                0, low             0, high               0, high
+write at word index 11 to 1023               ignored, low       ignored, high         ignored, high
+write to ID, STATUS or a counter             ignored, low       ignored, high         ignored, high
+read of a pixel-side register in pixel reset 0, high            0, high               0, high
+a transfer that ends with apb_pslverr high   no flag            no flag               sets FAILED
+every other transfer                         low                low                   low
+============================================ ================== ===================== =============================
 
 Resets
 ------
@@ -380,9 +397,10 @@ pix_rst_n alone
     packet that has no trailer when the next header arrives. The frame number
     restarts at 0. On release the pixel side asks for the configuration, and
     in_ready rises when it has landed; beats are then discarded until in_sof.
+    The register side's FAILED flag is left as it is.
 
 apb_rst_n alone
-    Returns CTRL and GEOMETRY to their reset values; apb_pready is low until the
+    Returns CTRL, GEOMETRY and FAILED to their reset values; apb_pready is low until the
     reset ends. The register side then sends its defaults, which the pixel side
     makes active at the next in_sof (with ``ENABLE`` low, the frames after it
     are discarded). Coding of the current frame goes on.

@@ -655,30 +655,12 @@ ECO reaches the tree with metal alone.
 Metal-only ECO
 ~~~~~~~~~~~~~~
 
-The ECO after release 1.4 starts from its final database and keeps every base
-layer (its sign-off configuration holds them with the frozen table's
-base_layers). The change is found as for release 1.3: the new RTL is
-synthesized, and the equivalence checker lists the register inputs whose next
-state differs. Each new cone is then mapped onto spare gates of the nearest
-groups by function, with inverters where a polarity differs and the group's
-tiehi where an unused input must be high, and a register onto a spare
-flip-flop. A spare's input is taken off its tie net and joined to the
-functional net, and the changed register inputs move from their old drivers to
-the spare outputs. Old gates that no longer drive anything stay in place,
-disconnected. Only the nets whose pins changed lose their wires and are routed
-again incrementally, and fill and every cell stay where they are. Each group
-keeps its tie cells, so a tie cell whose pins were all taken simply drives
-nothing.
-
-A spare flip-flop's clock pin goes to a leaf net of the same clock gate and
-edge as the registers it joins, with at most seven sinks so that the leaf stays
-within the fan-out limit, or to a new leaf split off by the group's buf_4.
-The leaf's registers are timed for hold before routing, since a metal-only
-change can add no hold buffer. A spare reset pin goes to a reset leaf with at
-most seven loads, or to the group's tiehi for a register without reset. A used
-spare flip-flop is on no scan chain. The ECO joins it to the nearest chain of
-its clock with metal and gives its own constraints the new chain table, or, if
-no route is free, lists it as a register outside scan.
+The ECO after release 1.4 starts from its final database, keeps every base
+layer and uses only these spares. Its method, as first written here, had a
+tiehi for a high input, a buf_4 to split a full clock leaf and a way out of
+scan for a spare register. The review of release 1.5 showed each of the three
+to fail (Release 1.5 ECO review, M3, M4 and M6), and the section Metal-only
+ECO of release 1.5 gives the method as it was run.
 
 Targets
 ~~~~~~~
@@ -702,3 +684,132 @@ pix_clk setup at slow                             at least +0.50 ns
 power at the workload, typical corner             at most 169.9 mW
 own checks, extra-rule DRC, views                 all pass, no marker, rebuilt
 ================================================= ======================================
+
+Metal-only ECO of release 1.5
+-----------------------------
+
+Release 1.5 changes release 1.4's routed layout (r10) by metal and via masks
+only, with the spare cells that are already placed, to register interface
+revision 3. Revision 3 adds APB_ERROR at word index 10, whose bit 0 FAILED is
+a sticky flag of a failed transfer (interface specification, Registers). The
+frozen design is release 1.4: its RTL, constraints, design description,
+layout stages and synthesis script stay as they are, so make rebuilds r10
+exactly. The RTL, model and testbench changes are patches in eco/, applied to
+copies under build/eco.
+
+Logic
+~~~~~
+
+The change is on the register side alone. With ``start`` the setup phase
+(psel high, pready low), ``read`` a start with pwrite low, ``error`` the word
+index 10 decode and ``failed`` the new register, revision 3 is revision 2 with
+three register inputs changed:
+
+====================== ====================================================================
+Register input         Revision 3 next state
+====================== ====================================================================
+apb_pslverr            revision 2's next state, and not ``error``
+apb_prdata[0]          revision 2's next state, or ``read`` and (index 0, or ``error`` and
+                       ``failed``)
+failed (new)           psel and penable and apb_pslverr, or ``failed`` and not (a write in
+                       its access phase at ``error`` with pwdata[0] high)
+====================== ====================================================================
+
+``failed`` is set from apb_pslverr's own register, in the access phase, so the
+flag always agrees with what the bus saw. The ID's bit 0 comes from the index 0
+term. Each new next state is written as a function of release 1.4's own next
+state of that input and of registers and ports (eco/spare_logic.sv), so the
+old cones stay in use, and synthesis maps it onto the spare masters alone.
+Our estimate was about 15 gates: two decodes of ten address bits that share
+their upper six, the set and clear terms, and two gates at the old next
+states.
+
+Finding and proving the patch
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The patched RTL is synthesized with the frozen script. The equivalence checker
+pairs its registers with release 1.4's synthesis by name and lists the
+register inputs whose next state differs. The ECO stops unless that list is
+exactly the inputs above, plus the new register. After the layout, sign-off
+proves the ECO netlist equal to the patched synthesis and to the patched RTL.
+
+Spares and pins
+~~~~~~~~~~~~~~~
+
+Every mapped gate takes a spare of its master in the group nearest the
+register block that still has one free, and the flip-flop takes the spare
+flip-flop of the nearest group that meets the clock and reset rules below.
+Sign-off counts only cells with a connected pin, so the rules keep every
+cell's connected pins:
+
+- A used spare's inputs leave their tie nets for the functional nets. No tiehi
+  is used, since its output is open in r10 and joining it would count as a
+  cell added. An input that the mapping leaves unused stays on its tielo where
+  low is inactive, or is joined to another input of the same gate.
+- Old gates keep their inputs and lose only their output loads, and every tie
+  net stays, with or without loads.
+- A functional net gains a load only where it stays within the fan-out limit
+  of 8. Where a port or register output already has 8 loads, the load goes on
+  a net behind one of its buffers that has room. No cell is added, moved,
+  removed or resized, and fill stays as it is.
+
+Clock, reset and scan of the new register
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- Clock: an existing apb_clk leaf net with at most seven sinks, so exactly one
+  clock net changes and no buffer is needed.
+- Reset: a leaf of u_reset_sync_apb's tree with at most seven loads. Never the
+  handshake tree, the AND of both raw resets, since pix_rst_n must leave
+  FAILED as it is.
+- Scan: the flip-flop joins the apb_clk chain (chain 15) between two
+  neighbouring flops by metal, and its scan enable goes to a scan_en net with
+  room. The ECO writes its own chain table. Full scan stands, so a spare
+  flip-flop that can join no chain fails the ECO.
+- The leaf, the reset leaf and the chain link into and out of the new flop are
+  timed for hold at fast before routing, since no hold buffer can be added.
+
+Routing
+~~~~~~~
+
+On a routed database the incremental router also rewires neighbours and clock
+trunks. So the nets whose pins changed are routed in a scratch session read
+from the patched DEF, in which every other net is held as special wiring with
+its own shapes, and their wiring is then spliced into the patched DEF. New
+wiring is kept to Metal1 to Metal4, and the nets that lose their wires are
+chosen where possible among nets without Metal5, so that Metal5 and every
+layer above Via4 keep their masks.
+
+Sign-off configuration
+~~~~~~~~~~~~~~~~~~~~~~
+
+lce_eco includes the specification's limits, and its [frozen] table starts
+from r10's final DEF. It keeps ports, placement, base_layers, pins, pin_order
+and outline. Its ``layers`` lists the layers that must not change: every
+routing and cut layer above the highest via that the ECO uses, TopMetal1 and
+TopMetal2 at least. A via counts on its cut layer and on both metals that it
+joins, and the masks that change are the layers not listed.
+
+Targets
+~~~~~~~
+
+================================================= ======================================
+Target                                            Bar
+================================================= ======================================
+sign-off, ``lce`` (r10 rebuilt exactly)           SIGNOFF PASS
+sign-off, ``lce_eco``                             SIGNOFF PASS, record renewed
+cells added, removed, moved                       0 each (goals)
+rerouted nets beyond the patch's own              each listed with its cause
+clock and reset nets changed                      one apb_clk leaf, one apb reset leaf
+pix_clk setup at slow                             at least +0.50 ns
+worst hold, no hold buffer added                  at least +0.150 ns slow, +0.014 ns fast
+apb_clk, shift, recovery and removal              met
+equivalence, ECO netlist                          equal to the patched synthesis and RTL
+scan shift through every chain                    passes, FAILED in the apb_clk chain
+spare check on the ECO layout                     used spares listed, rest tied and open
+power at the workload, typical corner             at most 169.9 mW
+IR drop, current density, own checks              as release 1.4, all pass
+extra-rule DRC on the ECO GDS                     no marker
+================================================= ======================================
+
+A metal-only change cannot move release 1.4's slow register skew of 0.213 ns,
+which stays open.
