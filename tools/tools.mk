@@ -178,3 +178,95 @@ view-correlation: $(VIEW_FILES) scripts/view_correlation.tcl scripts/view_wrappe
 	    > $(CORRELATION_DIR)/table.txt; status=$$?; cat $(CORRELATION_DIR)/table.txt; exit $$status
 
 include tools/sim.mk
+
+# METAL-ONLY ECO: SYNTHESIS OF THE PATCHED COPY
+# The same script and settings as release 1.4's synthesis, on the copy under build/eco.
+ECO_SYNTH_DIR := $(ECO_DIR)/synth
+$(ECO_SYNTH_DIR)/lce.v: $(ECO_DIR)/rtl/patched $(SYNTH_SDC) constraints/lce.shared.sdc constraints/lce.scan_chains.tcl tools/synth.tcl build/kit/approved.txt
+	mkdir -p $(ECO_SYNTH_DIR)/eqcheck/in
+	rm -rf $(ECO_SYNTH_DIR)/eqcheck/in/stages
+	$(GATESYN) tools/synth.tcl top lce_top sources "$(ECO_RTL_FILES)" parameters "NUM_ENGINES=$(NUM_ENGINES)" \
+	    liberty "$(SYNTH_LIBS)" lef "$(SYNTH_LEFS)" dont_use build/kit/dont_use.txt sdc $(SYNTH_SDC) \
+	    netlist $@ stages $(ECO_SYNTH_DIR)/eqcheck/in/stages reports $(ECO_SYNTH_DIR)/reports threads $(TOOL_THREADS) \
+	    > $(ECO_SYNTH_DIR)/synth.log 2>&1 || { tail -40 $(ECO_SYNTH_DIR)/synth.log; exit 1; }
+	grep -E 'FLOW-04[0-2]|^(cells|registers|area|worst slack|total negative slack|cpu|peak memory) ' $(ECO_SYNTH_DIR)/synth.log
+
+# METAL-ONLY ECO: CHANGED REGISTER INPUTS
+# The checker pairs the registers of release 1.4's netlist and the patched synthesis by name, and
+# lists every register input whose next state differs. A difference is expected, so exit 1 passes
+# here, and a full list is then read from its report.
+ECO_PATCH_DIR := $(ECO_DIR)/patch
+ECO_EQCHECK = $(EQCHECK) in/golden.v in/candidate.v --top lce_top $(foreach lib,$(SYNTH_LIBS),--lib $(abspath $(lib))) \
+              --paired --clock pix_clk --clock apb_clk --const scan_en=0 --threads $(TOOL_THREADS) \
+              --report report.json --log eqcheck.log > eqcheck.out 2>&1
+
+$(ECO_PATCH_DIR)/changed.txt: build/synth/lce.v $(ECO_SYNTH_DIR)/lce.v tools/eqcheck_differences.py
+	rm -rf $(ECO_PATCH_DIR)/differences
+	mkdir -p $(ECO_PATCH_DIR)/differences/in
+	cp build/synth/lce.v $(ECO_PATCH_DIR)/differences/in/golden.v
+	cp $(ECO_SYNTH_DIR)/lce.v $(ECO_PATCH_DIR)/differences/in/candidate.v
+	cd "$$(realpath $(ECO_PATCH_DIR)/differences)" && $(ECO_EQCHECK); status=$$?; tail -8 eqcheck.out; \
+	    [ $$status -eq 1 ] || { echo "the netlists were expected to differ, the checker ended with exit $$status"; exit 1; }
+	python3 tools/eqcheck_differences.py $(ECO_PATCH_DIR)/differences/report.json $@
+
+# METAL-ONLY ECO: THE CHANGE MAPPED ONTO SPARE MASTERS
+# The spare groups' logic masters, read from the layout settings.
+ECO_SPARE_MASTERS := $(shell echo 'source flow/settings.tcl; foreach {master count} $$spare_mix { if {![string match *tie* $$master] && ![string match *sdf* $$master]} { lappend masters $$master } }; puts $$masters' | PDK_ROOT=$(PDK_ROOT) tclsh)
+$(ECO_PATCH_DIR)/spare_logic.v: eco/spare_logic.sv tools/synth_spares.tcl flow/settings.tcl build/kit/approved.txt
+	mkdir -p $(ECO_PATCH_DIR)
+	$(GATESYN) tools/synth_spares.tcl top lce_eco_spare_logic sources eco/spare_logic.sv liberty "$(word 1,$(SYNTH_LIBS))" \
+	    masters "$(ECO_SPARE_MASTERS)" netlist $@ reports $(ECO_PATCH_DIR)/reports \
+	    > $(ECO_PATCH_DIR)/spare_logic.log 2>&1 || { tail -20 $(ECO_PATCH_DIR)/spare_logic.log; exit 1; }
+	grep -E '^(cells|area) ' $(ECO_PATCH_DIR)/spare_logic.log
+
+# METAL-ONLY ECO: PATCH, ROUTE AND FINISH
+# The patch is applied to release 1.4's final database, the touched nets are routed in a scratch
+# session with every other net held, and the finish session reads the spliced DEF. A make that runs
+# the checks in the ECO folder is told not to remake its files, and leaves these rules out.
+ECO_WORK_DIR := $(ECO_DIR)/work
+ECO_TOP_LAYER ?= Metal4
+ifneq ($(LAYOUT_DIR),$(ECO_LAYOUT_DIR))
+$(ECO_WORK_DIR)/patched.def $(ECO_WORK_DIR)/touched_nets.txt &: $(RELEASE_LAYOUT_DIR)/final.odb $(ECO_PATCH_DIR)/patch.tcl \
+    eco/layout.tcl $(LAYOUT_SDC) $(LAYOUT_COMMON)
+	rm -rf $(ECO_WORK_DIR)
+	mkdir -p $(ECO_WORK_DIR)
+	LAYOUT_DIR=$(ECO_WORK_DIR) ECO_START=$(RELEASE_LAYOUT_DIR)/final.odb ECO_PATCH=$(ECO_PATCH_DIR)/patch.tcl ECO_WORK_DIR=$(ECO_WORK_DIR) \
+	    $(LAYPNR) -no_splash -threads $(LAYOUT_THREADS) -exit eco/layout.tcl > $(ECO_WORK_DIR)/patch.log 2>&1 || \
+	    { tail -30 $(ECO_WORK_DIR)/patch.log; exit 1; }
+	grep -E '^eco' $(ECO_WORK_DIR)/patch.log
+
+$(ECO_WORK_DIR)/routed.def: $(ECO_WORK_DIR)/scratch.def eco/route_nets.tcl $(LAYOUT_COMMON)
+	LAYOUT_DIR=$(ECO_WORK_DIR) ECO_SCRATCH_DEF=$< ECO_NETS=$(ECO_WORK_DIR)/touched_nets.txt ECO_ROUTED_DEF=$@ \
+	    ECO_TOP_LAYER=$(ECO_TOP_LAYER) $(LAYPNR) -no_splash -threads $(LAYOUT_THREADS) -exit eco/route_nets.tcl \
+	    > $(ECO_WORK_DIR)/route.log 2>&1 || { tail -30 $(ECO_WORK_DIR)/route.log; exit 1; }
+	grep -E '^(eco|route)' $(ECO_WORK_DIR)/route.log
+
+$(ECO_LAYOUT_DIR)/final.odb $(ECO_LAYOUT_DIR)/final.v &: $(ECO_LAYOUT_DIR)/final.def eco/finish.tcl $(LAYOUT_SDC) $(LAYOUT_COMMON)
+	LAYOUT_DIR=$(ECO_LAYOUT_DIR) $(LAYPNR) -no_splash -threads $(LAYOUT_THREADS) -exit eco/finish.tcl \
+	    > $(ECO_LAYOUT_DIR)/finish.log 2>&1 || { tail -30 $(ECO_LAYOUT_DIR)/finish.log; exit 1; }
+	grep -E '^(final|failed flag|hold buffers)' $(ECO_LAYOUT_DIR)/finish.log
+endif
+
+# METAL-ONLY ECO: CLOCK REPORT AND EQUIVALENCE OF THE ECO NETLIST
+# The ECO has no tree stage of its own, so its clock report reads the final database alone.
+.PHONY: eco-clock-report eco-equivalence-routed
+eco-clock-report: $(LAYOUT_DIR)/final.odb scripts/clock_report.tcl
+	STAGE=final PARASITICS=extracted LAYOUT_DIR=$(LAYOUT_DIR) $(LAYPNR) -no_splash -threads $(LAYOUT_THREADS) -exit scripts/clock_report.tcl > $(LAYOUT_DIR)/clock_report_final.log 2>&1 || { tail -30 $(LAYOUT_DIR)/clock_report_final.log; exit 1; }
+
+# The same job as for release 1.4's routed netlist, against the patched RTL, with the hints of the
+# patched synthesis.
+ECO_EQCHECK_ROUTED_DIR := $(ECO_DIR)/eqcheck_routed
+eco-equivalence-routed: $(ECO_EQCHECK_ROUTED_DIR)/pass
+$(ECO_EQCHECK_ROUTED_DIR)/pass: $(ECO_LAYOUT_DIR)/final.v $(ECO_SYNTH_DIR)/lce.v tools/eqcheck.job.in tools/drop_output.tcl
+	rm -rf $@ $(ECO_EQCHECK_ROUTED_DIR)/in
+	mkdir -p $(ECO_EQCHECK_ROUTED_DIR)/in
+	$(GATESYN) ref --top lce_top $(addprefix --lib ,$(SYNTH_LIBS)) -G NUM_ENGINES=$(NUM_ENGINES) \
+	    --remove-port scan_out --findings $(ECO_EQCHECK_ROUTED_DIR)/in/ref.findings -o $(ECO_EQCHECK_ROUTED_DIR)/in/ref.v \
+	    $(ECO_RTL_FILES) > $(ECO_EQCHECK_ROUTED_DIR)/ref.log 2>&1 || { tail -20 $(ECO_EQCHECK_ROUTED_DIR)/ref.log; exit 1; }
+	cp -r $(ECO_SYNTH_DIR)/eqcheck/in/stages $(ECO_EQCHECK_ROUTED_DIR)/in/stages
+	tclsh tools/drop_output.tcl scan_out $(ECO_LAYOUT_DIR)/final.v $(ECO_EQCHECK_ROUTED_DIR)/in/lce.v
+	sed -e "s|@LIBERTY@|$(foreach lib,$(SYNTH_LIBS),'$(realpath $(lib))',)|; s|,]|]|" \
+	    -e "s|@THREADS@|$(TOOL_THREADS)|" tools/eqcheck.job.in > $(ECO_EQCHECK_ROUTED_DIR)/job.yaml
+	cd "$$(realpath $(ECO_EQCHECK_ROUTED_DIR))" && $(EQCHECK) --config job.yaml > eqcheck.out 2>&1; \
+	    status=$$?; tail -15 eqcheck.out; exit $$status
+	touch $@
