@@ -93,6 +93,7 @@ def main():
     parser.add_argument("--lef", default=KIT_LEF)
     parser.add_argument("--reach", type=float, default=200.0, help="um, Manhattan")
     parser.add_argument("--area", type=float, nargs=2, default=(1.0, 3.0), help="percent of standard-cell area")
+    parser.add_argument("--used", help="an ECO's list of the spares that it uses")
     args = parser.parse_args()
 
     for path in (args.def_path, args.spares, args.approved, args.chains, args.lef):
@@ -116,7 +117,29 @@ def main():
     if not listed:
         verdict(False, f"{args.spares} lists no spare")
 
+    # An ECO's spares: group, instance and master a line, each a spare of the base.
+    used = {}
+    if args.used:
+        if not os.path.isfile(args.used):
+            verdict(False, f"missing {args.used}")
+        with open(args.used) as handle:
+            for line in handle:
+                words = line.split()
+                if len(words) != 3:
+                    verdict(False, f"unread line in {args.used}: {line.strip()}")
+                used[words[1]] = (int(words[0]), words[2])
+        if not used:
+            verdict(False, f"{args.used} lists no spare")
+
     faults = []
+    for name, (group, master) in used.items():
+        if name not in listed:
+            faults.append(f"{name} is used but is no spare of the base")
+        elif listed[name][:2] != (group, master):
+            faults.append(f"{name} is listed as used in group {group} as {master}, the base has "
+                          f"group {listed[name][0]} {listed[name][1]}")
+        elif master == "sg13g2_tiehi" or TIE.match(name):
+            faults.append(f"{name} is a tie cell and can't be used")
 
     # PLACES AND MASTERS
     # Every listed spare stands where the spare stage left it, with its master, and nothing else in
@@ -134,8 +157,10 @@ def main():
             faults.append(f"{name} is {status}, not locked")
         if layout_master not in approved:
             faults.append(f"{name}: {layout_master} is not on the approved list")
-        if name in chained:
+        if name in chained and name not in used:
             faults.append(f"{name} is in a scan chain")
+        if name in used and master == "sg13g2_sdfrbpq_2" and name not in chained:
+            faults.append(f"{name} is a used flip-flop on no scan chain")
     for name in components:
         if SPARE.match(name) and name not in listed:
             faults.append(f"{name} is not in the spare stage's list")
@@ -149,20 +174,33 @@ def main():
         if master not in lef_pins:
             faults.append(f"{name}: no pins of {master} in {args.lef}")
             continue
+        if name in used:
+            # A used spare has every input off its tie nets and its output loaded.
+            for pin, direction in lef_pins[master].items():
+                net = pin_net.get((name, pin))
+                members = nets.get(net, [])
+                if net is None:
+                    faults.append(f"{name}/{pin} of a used spare is floating")
+                elif direction == "INPUT" and any(TIE.match(inst) for inst, _ in members):
+                    faults.append(f"{name}/{pin} of a used spare is still on its tie net {net}")
+                elif direction == "OUTPUT" and len(members) < 2:
+                    faults.append(f"{name}/{pin} of a used spare drives nothing")
+            continue
         for pin, direction in lef_pins[master].items():
             net = pin_net.get((name, pin))
             members = nets.get(net, [])
             if direction == "OUTPUT":
                 others = [member for member in members if member != (name, pin)]
                 if others:
-                    faults.append(f"{name}/{pin} drives {len(others)} pins on {net}")
+                    faults.append(f"{name}/{pin} drives {len(others)} pins on {net}, and {name} is not listed as used")
                 continue
             if net is None:
                 faults.append(f"{name}/{pin} is floating")
                 continue
             ties = [inst for inst, _ in members if TIE.match(inst)]
             if len(ties) != 1 or SPARE.match(ties[0]).group(1) != str(group):
-                faults.append(f"{name}/{pin} is on {net}, not tied by one tie cell of group {group}")
+                faults.append(f"{name}/{pin} is on {net}, not tied by one tie cell of group {group}, "
+                              f"and {name} is not listed as used")
             strangers = [inst for inst, _ in members if inst == "PIN" or not SPARE.match(inst)
                          or SPARE.match(inst).group(1) != str(group)]
             if strangers:
@@ -211,7 +249,13 @@ def main():
         faults.append(f"the row site at ({worst[1][0]:.1f}, {worst[1][1]:.1f}) is {worst[0]:.1f} um from the nearest "
                       f"spare group, over {args.reach:g}")
 
-    summary = (f"{len(boxes)} groups, {len(listed)} cells, {share:.2f}% of standard-cell area, "
+    if used:
+        by_group = collections.defaultdict(collections.Counter)
+        for name, (group, master) in used.items():
+            by_group[group][master] += 1
+        for group in sorted(by_group):
+            print(f"  group {group} uses " + ", ".join(f"{count} {master}" for master, count in sorted(by_group[group].items())))
+    summary = (f"{len(boxes)} groups, {len(listed)} cells, {len(used)} used, {share:.2f}% of standard-cell area, "
                f"farthest of {sites} row sites {worst[0]:.1f} um")
     if faults:
         for fault in faults[:10]:

@@ -18,6 +18,11 @@ if {[info exists ::env(AREA)]} {
         lappend options -display_option [list $control false]
     }
 }
-if {[info exists ::env(HIGHLIGHT)]} { select -type Inst -name $::env(HIGHLIGHT) -highlight 0 }
-if {[info exists ::env(HIGHLIGHT_NETS)]} { select -type Net -name $::env(HIGHLIGHT_NETS) -highlight 1 }
+# Each takes one or more name patterns.
+if {[info exists ::env(HIGHLIGHT)]} {
+    foreach pattern $::env(HIGHLIGHT) { select -type Inst -name $pattern -highlight 0 }
+}
+if {[info exists ::env(HIGHLIGHT_NETS)]} {
+    foreach pattern $::env(HIGHLIGHT_NETS) { select -type Net -name $pattern -highlight 1 }
+}
 save_image -width [expr {[info exists ::env(WIDTH)] ? $::env(WIDTH) : 1600}] {*}$options $::env(PNG)
