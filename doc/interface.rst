@@ -310,7 +310,8 @@ FAILED is set at the end of the access phase of every transfer that ends with
 apb_pslverr high, whichever of the three kinds above it is, so the next
 transfer, even one in the very next cycle, reads it as 1. A write to APB_ERROR
 with bit 0 high clears it at the end of that write's access phase, and a write
-with bit 0 low leaves it as it is. The other bits of APB_ERROR read as 0. Since
+with bit 0 low leaves it as it is. A write to APB_ERROR sends nothing to the
+pixel side, and the other bits of APB_ERROR read as 0. Since
 a transfer at APB_ERROR never fails, a set and a clear never meet in one
 transfer. apb_rst_n clears FAILED and pix_rst_n leaves it as it is. While the
 register side is in reset no transfer completes, so nothing sets FAILED then.
