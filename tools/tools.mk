@@ -241,7 +241,12 @@ $(ECO_WORK_DIR)/routed.def: $(ECO_WORK_DIR)/scratch.def eco/route_nets.tcl $(LAY
 	    > $(ECO_WORK_DIR)/route.log 2>&1 || { tail -30 $(ECO_WORK_DIR)/route.log; exit 1; }
 	grep -E '^(eco|route)' $(ECO_WORK_DIR)/route.log
 
-$(ECO_LAYOUT_DIR)/final.odb $(ECO_LAYOUT_DIR)/final.v &: $(ECO_LAYOUT_DIR)/final.def eco/finish.tcl $(LAYOUT_SDC) $(LAYOUT_COMMON)
+$(ECO_LAYOUT_DIR)/final.odb $(ECO_LAYOUT_DIR)/final.v &: $(ECO_LAYOUT_DIR)/final.def eco/finish.tcl eco/check_route.tcl \
+    $(LAYOUT_SDC) $(LAYOUT_COMMON)
+	LAYOUT_DIR=$(ECO_LAYOUT_DIR) ECO_FINAL_DEF=$< ECO_NETS=$(ECO_LAYOUT_DIR)/touched_nets.txt $(LAYPNR) -no_splash \
+	    -threads $(LAYOUT_THREADS) -exit eco/check_route.tcl > $(ECO_LAYOUT_DIR)/check_route.log 2>&1 || \
+	    { tail -30 $(ECO_LAYOUT_DIR)/check_route.log; exit 1; }
+	grep -E '^(eco|check)' $(ECO_LAYOUT_DIR)/check_route.log
 	LAYOUT_DIR=$(ECO_LAYOUT_DIR) $(LAYPNR) -no_splash -threads $(LAYOUT_THREADS) -exit eco/finish.tcl \
 	    > $(ECO_LAYOUT_DIR)/finish.log 2>&1 || { tail -30 $(ECO_LAYOUT_DIR)/finish.log; exit 1; }
 	grep -E '^(final|failed flag|hold buffers)' $(ECO_LAYOUT_DIR)/finish.log
