@@ -717,3 +717,168 @@ was found by the bridge's unit bench in the same step.
        contradicts.
      - Bridge unit bench: copy cleared while the pixel side is seen in
        reset, first snapshot at edge 9 after the release.
+
+Release 1.5 ECO review
+----------------------
+
+The plan's section Metal-only ECO of release 1.5 was reviewed before the ECO
+stage ran, by a reviewer who had no part in it and read only the requirements,
+the plan and the interface specification. The reviewer worked transfer
+sequences cycle by cycle through the three changed register inputs, the spare
+mix and its rules, the new register's clock, reset and scan, the routing
+method and the frozen layers. M1 to M6 were found in the architecture plan's
+own review of the section and are carried here with the runs that cover them.
+N1 to N8 are the reviewer's.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 6 30 30
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - M1
+     - ``layers`` was written as the layers that may change. Sign-off holds
+       each listed layer to the start's wires, vias and fill, so the first
+       spare input rewired on Metal2 fails, and the layers meant to stay are
+       never compared.
+     - high
+     - ``layers`` lists the layers that must not change, every layer above
+       the highest one that the ECO changes, TopMetal1 and TopMetal2 at
+       least. The integration notes name the masks that change.
+     - lce_eco frozen, layer/TopVia1 to layer/TopMetal2 with 0 changes
+       (q4); the ECO's own comparison (m3: Metal1 to Metal5 and Via1 to
+       Via4 changed, the four listed layers unchanged).
+   * - M2
+     - The incremental route of the touched nets also moves neighbours and
+       clock trunks on a routed database, so the clock and the held layers
+       fail.
+     - high
+     - The touched nets are routed in a scratch session from the patched DEF
+       with every other net held as special wiring, and spliced back.
+     - lce_eco frozen nets_rerouted 55, exactly the nets whose pins changed
+       (q4); every other net's DEF text equal to the patched DEF's (m3).
+   * - M3
+     - Sign-off counts only cells with a connected pin. A tiehi whose output
+       is open in r10 would count as added, and an old gate left with no pins
+       as removed.
+     - medium
+     - No tiehi is used, old gates keep their inputs, every tie net stays
+       with or without loads.
+     - cells_added and cells_removed 0 (q4); structure passes (q4).
+   * - M4
+     - The buf_4 fallback for the spare flip-flop's clock changes two clock
+       nets and clocks its registers a buffer late, so the chain link can
+       miss hold at fast.
+     - medium
+     - The flip-flop goes to an apb_clk leaf with at most seven sinks
+       (clknet_leaf_42_apb_clk, 7), and the leaf and chain link are timed at
+       fast before routing.
+     - m3 before routing: hold at fast +0.349 ns at FAILED's data input,
+       +0.221 ns at its scan input, +0.264 ns at the scan input it feeds;
+       after routing +0.297, +0.212 and +0.246 ns.
+   * - M5
+     - A reset leaf of the handshake tree (the AND of both raw resets)
+       would clear FAILED on pix_rst_n alone.
+     - medium
+     - FAILED's reset goes to a leaf of u_reset_sync_apb's tree
+       (reset_u_reset_sync_apb_1594_net, 7 loads).
+     - Patched bench, registers run: FAILED kept through pix_rst_n at
+       200 ns in mid-frame; the mutant reset by the AND of both resets fails
+       it.
+   * - M6
+     - A spare flip-flop outside scan breaks full scan.
+     - low
+     - A spare flip-flop that joins no chain stops the ECO. FAILED joins
+       chain 15 between u_bridge.statistics_copy[14] and [72].
+     - Scan shift through every chain of the ECO netlist; check-spares with
+       the used list fails a used flip-flop on no chain.
+   * - N1
+     - With new wiring on Metal1 to Metal4 the highest via used is Via3, and
+       the rule "every layer above the highest via used" then freezes
+       Metal4, which the ECO changes.
+     - medium
+     - The rule counts layers above the highest layer that changes, and the
+       changed layers are measured from the layout, not taken from intent.
+     - ECO comparison of m3 with r10, shape by shape on each layer.
+   * - N2
+     - The nets whose pins change are rerouted whole, and some of them (the
+       write data bit 0 behind its port buffer) have Metal5 in r10, so Via4
+       and Metal5 change while the rule counts only the vias the ECO uses.
+       The rerouted apb_clk leaf also moves the clock at its seven old
+       sinks after the hold check before routing.
+     - medium
+     - A held net cannot be extended by the router, so whole reroutes stay.
+       Taps go on buffered copies without Metal5 where there is a choice,
+       the frozen list starts above Metal5, and hold is timed again on the
+       spliced database by the finish session and by sign-off.
+     - m3: Via4 and Metal5 changed through net19144 alone; finish timing of
+       m3 hold +0.045 ns over the layout; sign-off slack (s13).
+   * - N3
+     - FAILED is a spare instance in the ECO netlist and carries its RTL
+       name in the patched synthesis, so a check that pairs registers by name
+       finds one unmatched register on each side, and renaming the spare
+       would count as a cell removed and one added.
+     - medium
+     - The spare keeps its name. Both equivalence checks pair registers by
+       behaviour where names differ, and the ECO's chain table names the
+       spare.
+     - Sign-off equiv and rtl pass on m3 (q4); the checker proves the ECO
+       netlist equal to the patched RTL (eco-equivalence-routed, registers
+       free).
+   * - N4
+     - "r10 rebuilt exactly" is read from SIGNOFF PASS, which does not
+       measure exactness, so an ECO on a rebuilt r10 that differs in one
+       shape would pass every check and no longer fit the base masks.
+     - medium
+     - The ECO stops unless the start DEF has r10's digest (eco/start.md5,
+       0eb4dda8). The GDS is written from the DEF by the same merge, and its
+       digest is not held, since the GDS carries its write time.
+     - make eco-layout (md5sum -c ahead of the plan); release runs rebuild
+       r10 with that digest.
+   * - N5
+     - If the released GDS carried metal fill, wires routed against a DEF
+       without fill would land on fill shapes, and refilling would change
+       the frozen layers.
+     - medium
+     - r10 has no metal fill: fill and density are open since release 1.2,
+       and the GDS holds the cells and the routed DEF alone. The filler
+       cells are unchanged (base_layers).
+     - lce_eco frozen base_layers 0 changes (q4). Metal fill stays open.
+   * - N6
+     - The targets say every own check passes while the slow register skew
+       of 0.213 ns stays over its 0.20 ns bar, and the cell counts are only
+       goals.
+     - low
+     - The skew is a target of release 1.4's plan that the clock report
+       gives and does not fail on; it stays listed as open. A goal whose
+       figure leaves its bounds fails sign-off's goals check, so the three
+       counts at most 0 are bars.
+     - Sign-off goals on lce_eco (s13).
+   * - N7
+     - Joining a tiehi whose output is open counts as a cell added, so the
+       126 tiehi cells can never serve and no ECO can get a constant one.
+     - low
+     - None in this ECO, which needs no constant. A later base should tie
+       one spare input where high is inactive to each group's tiehi, so that
+       it counts as connected.
+     - Not covered; stays open for the next base.
+   * - N8
+     - Antenna repair in the scratch route would insert diodes, a cell
+       added.
+     - low
+     - Repair by layer jumpers alone, and the route fails on any antenna
+       violation or cell added.
+     - m3: 1 jumper, 0 antenna violations in the scratch route and in the
+       fresh check of the spliced DEF.
+
+Checked and holding: a failed transfer followed by a read of APB_ERROR in
+the very next cycle reads 1; a clear acts at the end of its own access
+phase and never meets a set; after apb_rst_n the first access phase ends at
+edge 4, and a pixel-side read ending at edge 4 or 5 fails and sets FAILED;
+ID changes in bit 0 alone; the change fits the spare mix (the reviewer's
+mapping took 18 to 20 gates); at least 62 apb_clk leaves are needed for 489
+registers, so one with at most seven sinks exists, and likewise on the apb
+reset tree; chain 15 grows from 489 to 490 flops and scan_out stays.

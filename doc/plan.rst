@@ -774,10 +774,17 @@ Routing
 On a routed database the incremental router also rewires neighbours and clock
 trunks. So the nets whose pins changed are routed in a scratch session read
 from the patched DEF, in which every other net is held as special wiring with
-its own shapes, and their wiring is then spliced into the patched DEF. New
-wiring is kept to Metal1 to Metal4, and the nets that lose their wires are
-chosen where possible among nets without Metal5, so that Metal5 and every
-layer above Via4 keep their masks.
+its own shapes, and their wiring is then spliced into the patched DEF. Held
+clock wires are widened in the scratch copy by their rule's extra spacing,
+since a held net loses its non-default rule and the router would otherwise
+pass beside it at the normal spacing. Antennas are mended by layer jumps
+alone, since a diode would be a cell added. The router cannot extend a held
+net, so a net whose pins changed loses all its wires and is routed again
+whole. New wiring stays on Metal2 to Metal4, with Metal1 for pin access, and
+where a signal has several buffered copies the tap goes on one without Metal5.
+The write data bit 0 has one copy, routed on Metal5 in release 1.4, so its
+reroute changes Metal5 and Via4 too. The layers that change are measured by
+comparing every shape of the ECO layout with r10's, layer by layer.
 
 Sign-off configuration
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -785,9 +792,12 @@ Sign-off configuration
 lce_eco includes the specification's limits, and its [frozen] table starts
 from r10's final DEF. It keeps ports, placement, base_layers, pins, pin_order
 and outline. Its ``layers`` lists the layers that must not change: every
-routing and cut layer above the highest via that the ECO uses, TopMetal1 and
-TopMetal2 at least. A via counts on its cut layer and on both metals that it
-joins, and the masks that change are the layers not listed.
+routing and cut layer above the highest layer that the ECO changes, TopMetal1
+and TopMetal2 at least. A via counts on its cut layer and on both metals that
+it joins, and the masks that change are the layers not listed. With Metal5
+changed, the list is TopVia1, TopMetal1, TopVia2 and TopMetal2, and the masks
+of Metal1 to Metal5 and Via1 to Via4 change. The ECO stops unless its start
+is r10's own final DEF, whose digest eco/start.md5 holds.
 
 Targets
 ~~~~~~~
