@@ -323,7 +323,8 @@ eco-picture: $(ECO_LAYOUT_DIR)/final.png $(ECO_LAYOUT_DIR)/patch.png
 
 ECO_FOLDERS := LAYOUT_DIR=$(ECO_LAYOUT_DIR) IR_DIR=build/signoff/lce_eco/ir CHECKS_DIR=$(ECO_DIR)/checks \
                SIM_DIR=$(ECO_DIR)/sim SPARES_USED=$(ECO_LAYOUT_DIR)/spares_used.txt \
-               -o $(ECO_LAYOUT_DIR)/final.odb -o $(ECO_LAYOUT_DIR)/final.def -o $(ECO_LAYOUT_DIR)/final.v
+               -o $(ECO_LAYOUT_DIR)/final.odb -o $(ECO_LAYOUT_DIR)/final.def -o $(ECO_LAYOUT_DIR)/final.v \
+               -o $(ECO_LAYOUT_DIR)/spares.txt -o $(ECO_LAYOUT_DIR)/scan_chains.txt
 .PHONY: eco-checks check-eco-floorplan eco-four-state eco-views eco-view-correlation
 eco-checks: $(ECO_LAYOUT_DIR)/final.gds $(ECO_LAYOUT_DIR)/reports/eco_changes.txt eco-sources
 	$(MAKE) --no-print-directory -k $(ECO_FOLDERS) check-eco-floorplan layout-checks hold-classes eco-clock-report \

@@ -404,13 +404,22 @@ proc from_port {net port} {
 
 guarded chains {
     set scan_masters [dict values $scan_swap]
-    # Spare flip-flops stay out of the chains with every input tied, which check-spares holds.
+    # Spare flip-flops stay out of the chains with every input tied, which check-spares holds. One
+    # that an ECO uses has its clock on a net that no tie cell drives, and is a scan flop like any.
     set flops {}
     set plain_flops {}
     set spare_flops 0
     foreach inst $cells {
         set name [[$inst getMaster] getName]
-        if {[string match spare_* [plain $inst]]} {
+        set spare_used 0
+        if {[string match spare_* [plain $inst]] && $name in $scan_masters} {
+            set clock_net [[$inst findITerm CLK] getNet]
+            if {$clock_net ne "NULL"} {
+                set clock_driver [driver_of $clock_net]
+                set spare_used [expr {$clock_driver ne "" && ![string match *tie* [[[$clock_driver getInst] getMaster] getName]]}]
+            }
+        }
+        if {[string match spare_* [plain $inst]] && !$spare_used} {
             if {$name in $scan_masters} { incr spare_flops }
         } elseif {$name in $scan_masters} {
             lappend flops $inst
