@@ -1,13 +1,44 @@
 Integration notes
 =================
 
-These notes are for the chip level that places the ``lce`` block. The figures
-come from release 1.4's layout (run r10) and its sign-off runs. Release 1.4 is
+These notes are for the chip level that places the ``lce`` block. Release 1.5
+is release 1.4's layout (run r10) changed by a metal-only ECO (layout m3) to
+register interface revision 3, and the section Release 1.5 below gives what
+that changes. The other figures come from release 1.4's layout and its
+sign-off runs. Release 1.4 is
 a new base layout with register interface revision 2 (interface specification,
 Registers), reset trees built from the floorplan, one pix_clk tree below the
 trunk and spare cell groups for a metal-only ECO. The outline, pins and pin
 order, macro places, clocks, modes and port budgets are those of releases 1.2
 and 1.3.
+
+Release 1.5
+-----------
+
+Release 1.5 adds APB_ERROR with its FAILED flag (interface specification,
+Registers). Every cell is where release 1.4 put it, fill included, and only
+metal and via masks change:
+
+================================= ==============================================
+Layers                            Release 1.5 against release 1.4
+================================= ==============================================
+Metal1 to Metal5, Via1 to Via4    new masks (55 nets rewired)
+TopVia1, TopMetal1, TopVia2,      unchanged, held by the ECO's sign-off
+TopMetal2
+front-end layers, cells, fill     unchanged
+================================= ==============================================
+
+Metal5 and Via4 change because one rerouted net, the write data bit 0 behind
+its port buffer, had wires there; the new wiring itself stays on Metal2 to
+Metal4. The ECO uses 20 spare cells of five groups (52, 61, 69, 70 and 97).
+The new register is the spare flip-flop spare_70_sdfrbpq_2_0, which holds
+u_apb_regs.failed of the RTL under its spare name, on apb_clk leaf
+clknet_leaf_42_apb_clk and on the apb_rst_n tree. It stands in chain 15
+between u_bridge.statistics_copy[14] and [72], which now has 490 flops, so a
+chip-level scan controller must shift chain 15 one cycle longer than in
+release 1.4. The other 125 spare flip-flops and every unused spare keep their
+ties. ``make eco-views`` writes release 1.5's views to build/eco/layout/views;
+the ports, pins, abstract and port timing budgets are those of release 1.4.
 
 Views
 -----
@@ -190,7 +221,8 @@ test_mode   0 in functional mode; 1 in scan, where it bypasses the reset
             synchronizers so that the resets come straight from the tester
 scan_en     shift enable of every scan flop, and test enable of the clock gates
 scan_in,    16 chains: 15 of 764 or 765 pix_clk flops, falling-edge flops at
-scan_out    the head of their chain, and one of 489 apb_clk flops (chain 15)
+scan_out    the head of their chain, and one of 489 apb_clk flops (chain 15),
+            490 in release 1.5
 =========== ==================================================================
 
 Shift runs at 25 MHz with test_mode and scan_en high, both clocks at 40 ns.

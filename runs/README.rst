@@ -68,6 +68,11 @@ s11 dd70aad  sign-off     +0.631  0.000   0.047  n/a      0     1,569,612 r10_re
 s12 5fa747a  release      +0.631  0.000   0.047  n/a      0     1,569,612 r10_release_1_4.rst
 x5  dd70aad  DRC, extra   n/a     n/a     n/a    n/a      0     n/a       r10_release_1_4.rst
 u8  wc       final        +0.669  0.000   0.040  11       0     1,572,043 r10_release_1_4.rst
+m1  wc       ECO route    n/a     n/a     n/a    n/a      n/a   n/a       m3_release_1_5.rst
+m2  wc       ECO splice   n/a     n/a     n/a    n/a      0     n/a       m3_release_1_5.rst
+m3  3e47397  ECO, final   +0.664  0.000   0.045  n/a      0     1,569,612 m3_release_1_5.rst
+q4  3e47397  sign-off     n/a     n/a     n/a    n/a      n/a   n/a       m3_release_1_5.rst
+s13 3e47397  sign-off     +0.632  0.000   0.048  n/a      0     1,569,612 m3_release_1_5.rst
 === ======== ============ ======= ======= ====== ======== ===== ========= =====================================
 
 Clock figures of the layouts that a release signed off, from ``make
@@ -80,10 +85,11 @@ Run pix_clk slow pix_clk typ  pix_clk fast apb_clk fast Cells Area um2  Clock mW
 r8  1.884 0.190  1.227 0.122  0.847 0.102  0.292 0.010  2,245 53,360    33.63
 r9  2.121 0.371  1.347 0.221  0.904 0.151  0.289 0.012  2,300 44,308    28.40
 r10 1.896 0.213  1.221 0.139  0.832 0.105  0.282 0.013  2,056 39,668    26.55
+m3  1.897 0.213  1.221 0.139  0.832 0.105  0.282 0.013  2,056 39,668    26.54
 === ============ ============ ============ ============ ===== ========= ========
 
 Cells and area are the buffers and inverters of both trees; the clock power
-is sign-off's (s6 for r8, s7 for r9, s11 for r10).
+is sign-off's (s6 for r8, s7 for r9, s11 for r10, s13 for m3).
 
 s1 is the whole sign-off of r3's layout; its slack and area are the sign-off
 command's own (runs/signoff.csv). It read r3's layout. Its configuration
@@ -147,3 +153,13 @@ s12 is the release run (``SIGNOFF_ARGS=--release``) from a fresh clone at
 every own check passing, r10 rebuilt exactly.
 x5 is the drc check with the kit's extra rules (``make extra-drc``) on r10's
 GDS in the working copy: 862 rules, no marker, 67 minutes.
+
+m1 to m3 are the metal-only ECO of release 1.5 on r10 (``make eco-layout``).
+m1 and m2 ran the route scripts as they stood before 3e47397: m1 stopped at
+the router's pin access on one spare, m2 routed clean and failed the check of
+the spliced DEF. m3 is the ECO layout of release 1.5; its slack and hold are
+the finish session's over the whole layout. q4 is ``signoff run
+signoff/lce_eco.toml --only logic`` on m3 (frozen, equiv, rtl, structure,
+crossings, size: all passed), and s13 is ``make signoff-eco`` in the working
+copy on m3, which failed only the record, before runs/signoff.csv had rows
+for lce_eco.
