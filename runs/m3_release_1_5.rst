@@ -180,6 +180,11 @@ hold classes, scan shift through 16 chains in 829 cycles, and the four-state
 run. check-spares was seen to fail on a used spare left off the list and on
 the used flip-flop taken off the chain table.
 
+``signoff lock`` on a fresh clone at c12e8f8 passes, and fails with one
+line changed in rtl/lce_top.sv and again with one added to flow/cts.tcl
+("1 of 62 locked files are missing or changed"), so the frozen design's
+sources are held.
+
 What was not run
 ----------------
 

@@ -1,6 +1,44 @@
 Views: timing models against flat timing
 ========================================
 
+Release 1.5 layout (metal-only ECO, m3)
+---------------------------------------
+
+``make eco-view-correlation`` wrote the views of the ECO layout m3 to
+build/eco/layout/views and timed both modes at all three corners against
+flat timing of m3. Functional mode, worst slack in ns and the difference
+(model minus flat) in ps:
+
+================= ======= ====== ====== ===== ====== ====== =====
+Functional        Group   Setup         Diff  Hold          Diff
+----------------- ------- ------------- ----- ------------- -----
+\                         model  flat         model  flat
+================= ======= ====== ====== ===== ====== ====== =====
+slow_1p08V_125C   in_*    1.681  1.683  -1    0.326  0.331  -4
+slow_1p08V_125C   out_*   0.980  0.981  -1    0.233  0.387  -154
+slow_1p08V_125C   apb_p*  6.347  6.340  +7    0.322  0.330  -8
+slow_1p08V_125C   scan_*  0.633  0.633  -1    0.242  0.250  -8
+typ_1p20V_25C     in_*    2.771  2.772  -1    0.163  0.166  -3
+typ_1p20V_25C     out_*   1.994  1.995  -1    0.116  0.169  -53
+typ_1p20V_25C     apb_p*  8.088  8.083  +6    0.175  0.183  -7
+typ_1p20V_25C     scan_*  0.977  0.978  -2    0.129  0.136  -7
+fast_1p32V_m40C   in_*    3.370  3.372  -2    0.070  0.073  -3
+fast_1p32V_m40C   out_*   2.573  2.574  -1    0.054  0.111  -57
+fast_1p32V_m40C   apb_p*  9.053  9.048  +5    0.091  0.097  -7
+fast_1p32V_m40C   scan_*  1.195  1.197  -2    0.057  0.064  -7
+================= ======= ====== ====== ===== ====== ====== =====
+
+Shift mode gives the same hold figures and setup within the same 7 ps. The
+APB input setup fell at every corner against r10 (by 0.60 ns at slow, 6.347
+against 6.946 ns in the model), which is the ECO's new logic, up to 330 um of
+wire and a few gates in front of apb_prdata[0] and apb_pslverr. Every other
+model figure equals r10's within 2 ps. Flat output hold at slow on out_data[86] reads
+0.387 ns here against 0.351 ns on r10 in a run of the same script in the same
+session, so the gap to the model grew from 118 to 154 ps. The ECO changes no
+net or cell of that path. The ECO's database is read from its spliced DEF,
+while r10's is the router's own, and the two extractions may differ there;
+that was not traced further.
+
 Release 1.4 layout (r10)
 ------------------------
 
