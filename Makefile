@@ -340,12 +340,12 @@ eco-four-state: eco-sources
 	    FOUR_STATE_DIR=$(ECO_DIR)/sim/four_state
 
 # Hand-off views of release 1.5, from the ECO database. make views still builds release 1.4's.
-eco-views: $(ECO_LAYOUT_DIR)/final.gds
+eco-views: $(ECO_LAYOUT_DIR)/final.odb $(ECO_LAYOUT_DIR)/final.gds
 	$(MAKE) --no-print-directory $(ECO_FOLDERS) views
 eco-view-correlation: eco-views
 	$(MAKE) --no-print-directory $(ECO_FOLDERS) view-correlation
 
-signoff-eco: eco-gds eco-views eco-picture eco-sources
+signoff-eco: eco-layout eco-gds eco-views eco-picture eco-sources
 	signoff run $(ECO_CONFIG) $(SIGNOFF_ARGS); status=$$?; \
 	    $(MAKE) --no-print-directory -k eco-checks || status=1; exit $$status
 
