@@ -73,6 +73,7 @@ m2  wc       ECO splice   n/a     n/a     n/a    n/a      0     n/a       m3_rel
 m3  3e47397  ECO, final   +0.664  0.000   0.045  n/a      0     1,569,612 m3_release_1_5.rst
 q4  3e47397  sign-off     n/a     n/a     n/a    n/a      n/a   n/a       m3_release_1_5.rst
 s13 3e47397  sign-off     +0.632  0.000   0.048  n/a      0     1,569,612 m3_release_1_5.rst
+x6  6ddacef  DRC, extra   n/a     n/a     n/a    n/a      0     n/a       m3_release_1_5.rst
 === ======== ============ ======= ======= ====== ======== ===== ========= =====================================
 
 Clock figures of the layouts that a release signed off, from ``make
@@ -163,3 +164,5 @@ signoff/lce_eco.toml --only logic`` on m3 (frozen, equiv, rtl, structure,
 crossings, size: all passed), and s13 is ``make signoff-eco`` in the working
 copy on m3, which failed only the record, before runs/signoff.csv had rows
 for lce_eco.
+x6 is the drc check with the kit's extra rules on m3's GDS (``make extra-drc
+EXTRA_DRC_CONFIG=signoff/lce_eco.toml``): 862 rules, no marker, 66 minutes.

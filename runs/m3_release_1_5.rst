@@ -188,7 +188,9 @@ sources are held.
 What was not run
 ----------------
 
-The extra-rule DRC on the ECO's GDS is run x6. Metal fill and density, ATPG,
+The extra-rule DRC on the ECO's GDS (x6, ``make extra-drc
+EXTRA_DRC_CONFIG=signoff/lce_eco.toml``) ran 862 rules and found no marker in
+66 minutes. Metal fill and density, ATPG,
 glitch power and current density on signal nets were not run, as for release
 1.4. The scratch route is not timing-driven. The used-spare check holds every
 input of a used spare off its tie net, which is stricter than the plan's rule
