@@ -15,7 +15,7 @@ include tools/tools.mk
 
 .PHONY: all kit synth placed routed gds picture congestion check-masters check-floorplan \
         model-test early bench test-one-engine signoff-ci signoff-layout ci signoff
-all: gds picture
+all: gds picture eco-layout eco-gds eco-picture
 
 # APPROVED CELLS
 kit: build/kit/approved.txt
