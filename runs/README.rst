@@ -74,6 +74,8 @@ m3  3e47397  ECO, final   +0.664  0.000   0.045  n/a      0     1,569,612 m3_rel
 q4  3e47397  sign-off     n/a     n/a     n/a    n/a      n/a   n/a       m3_release_1_5.rst
 s13 3e47397  sign-off     +0.632  0.000   0.048  n/a      0     1,569,612 m3_release_1_5.rst
 x6  6ddacef  DRC, extra   n/a     n/a     n/a    n/a      0     n/a       m3_release_1_5.rst
+s14 6ddacef  sign-off     +0.631  0.000   0.047  n/a      0     1,569,612 m3_release_1_5.rst
+s15 1043328  sign-off     +0.632  0.000   0.048  n/a      0     1,569,612 m3_release_1_5.rst
 === ======== ============ ======= ======= ====== ======== ===== ========= =====================================
 
 Clock figures of the layouts that a release signed off, from ``make
@@ -166,3 +168,12 @@ copy on m3, which failed only the record, before runs/signoff.csv had rows
 for lce_eco.
 x6 is the drc check with the kit's extra rules on m3's GDS (``make extra-drc
 EXTRA_DRC_CONFIG=signoff/lce_eco.toml``): 862 rules, no marker, 66 minutes.
+s14 is ``make signoff SIGNOFF_ARGS=--record`` from a fresh clone at 6ddacef
+beside the lock, with an empty build folder. It rebuilt r10 exactly and gave
+SIGNOFF PASS on lce (30 passed, every own check passing, 41 minutes; its rows
+of runs/signoff.csv came out unchanged), and then stopped at the ECO's views,
+which read the ECO database that make had not yet built. After that fix
+(1043328), s15 is ``make signoff-eco SIGNOFF_ARGS=--record`` in the same
+clone: it remade the ECO from r10 (the same DEF as m3, md5 9747435a) and gave
+SIGNOFF PASS on lce_eco (31 passed, record not applicable, 41 minutes) with
+every own check on the ECO layout passing, and wrote lce_eco's 14 rows.

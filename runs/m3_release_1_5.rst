@@ -180,6 +180,29 @@ hold classes, scan shift through 16 chains in 829 cycles, and the four-state
 run. check-spares was seen to fail on a used spare left off the list and on
 the used flip-flop taken off the chain table.
 
+Sign-off of release 1.5
+-----------------------
+
+s14 is ``make signoff SIGNOFF_ARGS=--record`` from a fresh clone at 6ddacef
+beside the lock, with an empty build folder. It rebuilt r10 exactly (final
+DEF 0eb4dda8) and gave::
+
+   SIGNOFF PASS lce: 30 passed; not applicable: frozen, rebuilt, levels, record
+
+with every own check on r10 passing and lce's rows of runs/signoff.csv
+unchanged, and then stopped before the ECO's sign-off: its views read the
+ECO database, which make had not yet built (fixed in 1043328). s15 is ``make
+signoff-eco SIGNOFF_ARGS=--record`` in the same clone after that fix. It
+remade the ECO from r10, to the same DEF as m3 (md5 9747435a), and gave::
+
+   PASS  frozen       10 of 10 items passed
+   PASS  goals        7 of 7 items passed, 0 s
+   PASS  faults       15 of 15 items passed, 72 s
+   SIGNOFF PASS lce_eco: 31 passed; not applicable: rebuilt, levels, record
+
+with every own check on the ECO layout passing, and wrote lce_eco's 14 rows
+of runs/signoff.csv. Each took 41 minutes.
+
 ``signoff lock`` on a fresh clone at c12e8f8 passes, and fails with one
 line changed in rtl/lce_top.sv and again with one added to flow/cts.tcl
 ("1 of 62 locked files are missing or changed"), so the frozen design's
