@@ -76,6 +76,7 @@ s13 3e47397  sign-off     +0.632  0.000   0.048  n/a      0     1,569,612 m3_rel
 x6  6ddacef  DRC, extra   n/a     n/a     n/a    n/a      0     n/a       m3_release_1_5.rst
 s14 6ddacef  sign-off     +0.631  0.000   0.047  n/a      0     1,569,612 m3_release_1_5.rst
 s15 1043328  sign-off     +0.632  0.000   0.048  n/a      0     1,569,612 m3_release_1_5.rst
+s16 547c6a9  release      +0.632  0.000   0.048  n/a      0     1,569,612 m3_release_1_5.rst
 === ======== ============ ======= ======= ====== ======== ===== ========= =====================================
 
 Clock figures of the layouts that a release signed off, from ``make
@@ -177,3 +178,9 @@ which read the ECO database that make had not yet built. After that fix
 clone: it remade the ECO from r10 (the same DEF as m3, md5 9747435a) and gave
 SIGNOFF PASS on lce_eco (31 passed, record not applicable, 41 minutes) with
 every own check on the ECO layout passing, and wrote lce_eco's 14 rows.
+s16 is the release run of release 1.5 (``make signoff SIGNOFF_ARGS=--release``)
+from a fresh clone at 547c6a9 beside the lock, with an empty build folder, 82
+minutes: SIGNOFF PASS on lce (31 passed, record 16 of 16) and on lce_eco (32
+passed, record 16 of 16), every own check passing on both layouts, r10 and m3
+rebuilt exactly (DEF md5 0eb4dda8 and 9747435a). CI (.ci/run on a fresh clone,
+empty HOME) passed at 547c6a9 in 28 minutes beside it.

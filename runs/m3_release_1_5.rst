@@ -133,7 +133,7 @@ Timing before and after
 -----------------------
 
 From sign-off's reports, release 1.4 (s12, r10) against release 1.5 (s13,
-m3):
+m3; s16 gave the same figures):
 
 ================================== =============== ===============
 Figure                             s12, 1.4        s13, 1.5
@@ -202,6 +202,17 @@ remade the ECO from r10, to the same DEF as m3 (md5 9747435a), and gave::
 
 with every own check on the ECO layout passing, and wrote lce_eco's 14 rows
 of runs/signoff.csv. Each took 41 minutes.
+
+s16 is the release run, ``make signoff SIGNOFF_ARGS=--release`` from a fresh
+clone at 547c6a9 beside the lock, with an empty build folder, in 82
+minutes::
+
+   SIGNOFF PASS lce: 31 passed; not applicable: frozen, rebuilt, levels
+   SIGNOFF PASS lce_eco: 32 passed; not applicable: rebuilt, levels
+
+with record 16 of 16 in both, every own check passing on both layouts, and
+r10 and m3 rebuilt exactly (DEF md5 0eb4dda8 and 9747435a). Every figure of
+the lce_eco report equals s13's.
 
 ``signoff lock`` on a fresh clone at c12e8f8 passes, and fails with one
 line changed in rtl/lce_top.sv and again with one added to flow/cts.tcl

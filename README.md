@@ -10,6 +10,74 @@ a yield-approved subset of the standard cells and fourteen 512x64 SRAMs.
 
 ![Routed layout](doc/images/lce_routed.png)
 
+**Release 1.5** is commit 547c6a9. It is release 1.4's routed layout r10
+changed by a metal-only ECO (layout m3) to register interface revision 3,
+which adds APB_ERROR at 0x028 with the sticky transfer-error flag FAILED and
+ID 4C434503 (interface specification, Registers). Every cell stays where r10
+has it, fill included: the masks of Metal1 to Metal5 and Via1 to Via4
+change, and TopVia1, TopMetal1, TopVia2 and TopMetal2 stay. From a fresh
+clone with an empty build folder, `make signoff SIGNOFF_ARGS=--release` at
+that commit (run s16) rebuilt r10 exactly, ran the ECO on it and gave
+SIGNOFF PASS on `lce` (31 passed) and on the ECO's configuration `lce_eco`
+(32 passed), record 16 of 16 in both, with every
+own check passing on both layouts. The runs before it, s14 and s15
+(`--record`, from a fresh clone), renewed runs/signoff.csv.
+
+What changed, in the plan's section Metal-only ECO of release 1.5, the design
+review's Release 1.5 ECO review table (M1 to M6, N1 to N8) and the run record
+Metal-only ECO, release 1.5:
+
+- The frozen design is release 1.4: rtl/, constraints/, design.json, the
+  layout stages in flow/ and the synthesis script are as they were, and
+  `make` builds r10 exactly (final DEF 0eb4dda8). The RTL, testbench and
+  model changes are eco/rtl.patch, eco/tb.patch and eco/model.patch, applied
+  to copies under build/eco; the fault `registers_on_revision_2` leaves the
+  RTL patch out and the registers run fails.
+- The equivalence checker lists the changed register inputs (apb_pslverr,
+  apb_prdata[0]) and the new register; eco/spare_logic.sv gives their new
+  next states from release 1.4's, mapped by synthesis onto 19 spare gates,
+  and FAILED is the spare flip-flop of group 70 on an apb_clk leaf of seven
+  sinks, a leaf of the apb_rst_n tree and chain 15, now of 490 flops.
+- The 55 nets whose pins changed are routed in a scratch session with every
+  other net held as special wiring, and spliced into the patched DEF; sign-off
+  counts exactly those 55 as rerouted, with no cell added, removed or moved.
+  doc/images/lce_eco_spares.png shows the used spares and the rerouted nets.
+
+| Target | Specification or bar | Measured, release 1.5 (ECO layout m3) | Run |
+|---|---|---|---|
+| Sign-off of release 1.4's layout, `lce` | SIGNOFF PASS, r10 rebuilt exactly | PASS, 31 passed, final DEF 0eb4dda8 | s16 |
+| Sign-off of the ECO, `lce_eco` | SIGNOFF PASS, record renewed | PASS, 32 passed, record 16 of 16 (renewed by s15) | s16 |
+| Cells added, removed, moved | 0 each, as goals | 0, 0, 0 (and 0 resized) | s16 (frozen, goals) |
+| Frozen | ports, placement, base_layers, pins, pin_order, outline; TopVia1, TopMetal1, TopVia2, TopMetal2 | 10 of 10 items, 0 changes | s16 (frozen) |
+| Rerouted nets | each one beyond the patch's own listed with its cause | 55, every one a net whose pins the ECO changed (20 new); none beyond | s16 (frozen), m3 (compare) |
+| Clock and reset nets changed | one apb_clk leaf, one apb_rst_n leaf | clknet_leaf_42_apb_clk (7 sinks), reset_u_reset_sync_apb_1594_net (7 loads) | m3 |
+| pix_clk setup, slow | at least +0.50 ns | +0.632 ns | s16 |
+| Hold, no hold buffer added | at least +0.150 ns slow, +0.014 ns fast | +0.214 ns slow, +0.048 ns fast (removal of a synchronizer's first stage in shift; data hold +0.250 and +0.064 ns); 287 hold buffers, as r10 | s16 |
+| apb_clk, shift, recovery, removal | met | met in every item; recovery +1.330 ns at slow; removal +0.388 ns func, +0.048 ns shift at fast | s16 |
+| FAILED's own slack | given | setup +7.548 ns at slow; hold +0.297 ns at fast, +0.212 ns at its scan input, +0.246 ns into the next flop's | m3 (finish) |
+| Equivalence | ECO netlist equal to the patched synthesis and RTL | 11,956 of 11,956 registers against the synthesis; against the RTL 11,923 proved, 33 on 64 random runs of 20,000 cycles | s16 (equiv, rtl) |
+| Scan | shift through every chain, FAILED in the apb_clk chain | 16 chains in 829 cycles, chain 15 of 490 flops | s16 (scan-shift) |
+| Spares | used ones listed, the rest tied with open outputs, none moved | 20 used in 5 groups, the rest held | s16 (check-spares) |
+| Register interface revision 3 | registers run on the patched bench; fails on revision 2 | passes; fault registers_on_revision_2 fails it | s16 (bench, faults) |
+| Power | at most 169.9 mW | 167.41 mW | s16 (goals) |
+| Static IR drop, current density | 3% per rail; LEF DC limits | 0.126% VDD, 0.132% VSS; 41.7% of the Metal1 limit | s16 |
+| DRC, LVS | clean, no waiver | 0 and 0 (590 rules); extra rules: 862 rules, 0 markers | s16, x6 |
+| Coverage, mutants | 90% lines and branches; 85% and 70% | 100% lines, 99.7% branches; 30 of 30, 20 of 20 | s16 |
+| Hand-off views | built and correlated | setup within 7 ps of flat timing; output hold model pessimistic by 53 to 154 ps | eco-view-correlation on m3 |
+
+Release 1.4's open items below stay open in release 1.5. A metal-only change
+cannot move the slow register skew of 0.213 ns (sign-off's reading on m3 is
+0.209 ns), and none of the others was taken up. Open or not run for release
+1.5 itself:
+
+- One spare (group 69's or3_2) has its output pin covered by r10's wires and
+  is barred, so the three or3_2 come from three groups up to 330 um away.
+- Nets whose pins changed are rerouted whole, so Metal5 and Via4 change with
+  the one tapped net that had Metal5 in r10 (apb_pwdata[0]).
+- The tiehi of each group can never serve, since joining a cell whose pins
+  are all open counts as a cell added (review N7).
+- The scratch route is not timing-driven; timing is judged after the splice.
+
 **Release 1.4** is commit 5fa747a. It is a new base layout, every layer new,
 of release 1.3's function, with register interface revision 2 now in the RTL
 (interface specification, Registers). The outline, pins and pin order, macro
@@ -84,9 +152,8 @@ Open or not run, with the reasons in the documents named:
   made the rest worse, and a buffer behind every copy's registers (trial u8,
   after the release) reached 0.206 ns at slow but 0.124 ns at fast, with
   other falling-edge leaves now the latest (run record Release 1.4).
-- The metal-only ECO that the spares serve was not run, so its rules for
-  clock and reset leaves and for scan (plan, Metal-only ECO; review B4, B5)
-  are untested.
+- The metal-only ECO that the spares serve was not run in release 1.4; release
+  1.5 ran it (review B4, B5 and the Release 1.5 ECO review).
 - The reset assertion window (B11) is stated from the constraints, not
   simulated with delays.
 - One seed-2 mutant of the clock-domain bridge survives: the configuration
@@ -113,6 +180,11 @@ SIGNOFF PASS, 31 passed). Each is rebuilt from its own commit: `make signoff`
 in a clone checked out there builds that release's layouts and signs them off
 (at 84443a9, release 1.2's layout and then the ECO on it).
 
+Release 1.4 is rebuilt from its own commit, 5fa747a, by `make signoff` in a
+clone checked out there. At release 1.5's commit its sources are unchanged, so
+`make` still builds r10 exactly and `make signoff` signs it off as `lce`
+before the ECO.
+
 Runs are described in runs/, where the run table gives the commit of each.
 
 ## Layout of the repository
@@ -126,7 +198,7 @@ Runs are described in runs/, where the run table gives the commit of each.
 | constraints/ | SDC for the modes func and shift |
 | flow/ | layout stages from floorplan to fill, their settings and the pin order |
 | scripts/ | approved cell subset, the project's own checks, GDS merge, pictures |
-| eco/ | eco/cases: the register transfers that the model writes and the locked testbench reads |
+| eco/ | the metal-only ECO of release 1.5: RTL, testbench and model patches, the change on spare cells, its bindings, plan, layout, routing and comparison scripts; eco/cases: the register transfers that the model writes (revision 2 for the locked testbench, revision 3 for the patched one) |
 | tools/ | everything that names the team's synthesis, layout, simulation and equivalence tools; see tools/README.rst |
 | signoff/ | sign-off configuration and the specification's locked limits |
 | doc/ | plan, interface specification, design review, verification and integration notes |
@@ -139,20 +211,25 @@ Verilator, the team's tools listed in tools/README.rst, and the `signoff`
 command, which is the project's sign-off.
 
 ```
-make            # approved cells, synthesis, layout to GDS, pictures
+make            # approved cells, synthesis, layout to GDS, pictures, and the
+                # ECO layout of release 1.5 with its GDS and pictures
 make ci         # the test command (.ci/run calls it): model tests; the
                 # bridge's unit bench; sign-off's lock, design, bench, mutants
                 # and coverage; master check; equivalence; layout through
                 # routing and the ECO stage; floorplan check; early sign-off on
                 # the placed design; sign-off's constraint, layout and timing
                 # checks on the routed layout; equivalence of the routed
-                # netlist (23 minutes at dd70aad)
+                # netlist; the ECO through its route and the equivalence of
+                # its netlist, and sign-off's bench on the patched copy
+                # (28 minutes at 547c6a9)
 make views      # hand-off views in build/lce/views: GDS, abstract LEF, Liberty
                 # per mode and SPEF per corner, self-contained SDC per mode and
                 # corner, netlist, DEF, pin order, approved-list script
 make view-correlation  # timing models against flat timing, both modes, every corner
-make signoff    # GDS, views and pictures, the whole sign-off of lce, then the
-                # project's own checks on the layout
+make eco-layout # release 1.5's metal-only ECO on r10, in build/eco/layout
+make signoff    # GDS, views and pictures, the whole sign-off of lce and the
+                # project's own checks on r10, then the same for the ECO
+                # layout under lce_eco
 make extra-drc  # the kit's extra DRC rules on the GDS (over an hour)
 ```
 
