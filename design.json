@@ -89,7 +89,7 @@
   "flow": {
     "config": null,
     "sdc": [
-      "constraints/lce.func.sdc"
+      "constraints/lce_140.func.sdc"
     ]
   },
   "goal": {

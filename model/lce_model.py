@@ -653,8 +653,9 @@ def decode_stream(beats):
 
 # REGISTER INTERFACE
 # One transfer at a time, with the pixel side's counters as they stand and every snapshot landed.
-REGISTERS = 10
+REGISTERS = 11                          # word indexes of revision 3, one fewer before it
 ADDRESS_WORDS = 1024
+REVISION = 3
 ID_BASE = 0x4C434500                    # low byte is the interface revision
 CTRL_MASK = 0x00000001
 GEOMETRY_MASK = 0x0FFF01FF
@@ -666,10 +667,12 @@ INDEX_ID = 0
 INDEX_CTRL = 1
 INDEX_GEOMETRY = 2
 INDEX_STATUS = 3
+INDEX_APB_ERROR = 10
 PIXEL_INDEXES = range(3, 10)
 READ_ONLY_INDEXES = (INDEX_ID,) + tuple(PIXEL_INDEXES)
 REGISTER_NAMES = ("ID", "CTRL", "GEOMETRY", "STATUS", "FRAME_COUNT", "LINE_COUNT", "ERROR_COUNT",
-                  "PALETTE_GROUPS", "RICE_GROUPS", "RAW_GROUPS")
+                  "PALETTE_GROUPS", "RICE_GROUPS", "RAW_GROUPS", "APB_ERROR")
+FAILED = 1
 COUNTER_FIELDS = ("frame_count", "line_count", "error_count", "palette_groups", "rice_groups", "raw_groups")
 
 Response = namedtuple("Response", "data error")
@@ -683,18 +686,25 @@ def config_of(ctrl, geometry):
     return Config(bool(ctrl & 1), geometry & 0x1FF, geometry >> 16 & 0xFFF)
 
 
+def register_count(revision):
+    return REGISTERS if revision >= 3 else INDEX_APB_ERROR
+
+
 class RegisterInterface:
-    """Register side of interface revision 1 or 2, with the pixel side as an Encoder.
+    """Register side of interface revision 1, 2 or 3, with the pixel side as an Encoder.
 
     IN_FRAME is taken as the pixel side's frame sync: set by a coded beat with in_sof, cleared by its reset
-    and by a beat discarded with ENABLE low."""
+    and by a beat discarded with ENABLE low. FAILED is set by every transfer that ends with apb_pslverr in
+    revision 3."""
 
-    def __init__(self, pixel=None, revision=2):
-        if revision not in (1, 2):
+    def __init__(self, pixel=None, revision=REVISION):
+        if revision not in (1, 2, 3):
             raise ValueError(f"no register interface revision {revision}")
         self.revision = revision
+        self.registers = register_count(revision)
         self.ctrl = 0
         self.geometry = GEOMETRY_RESET
+        self.failed = False
         self.pixel = pixel if pixel is not None else Encoder(self.config)
         self.pixel_in_reset = False
         self.sent = []
@@ -711,6 +721,7 @@ class RegisterInterface:
     def register_reset(self):
         self.ctrl = 0
         self.geometry = GEOMETRY_RESET
+        self.failed = False
         self.send()
 
     def pixel_reset(self, asserted):
@@ -725,6 +736,8 @@ class RegisterInterface:
     def value(self, index):
         if index == INDEX_ID:
             return ID_BASE | self.revision
+        if index == INDEX_APB_ERROR:
+            return FAILED if self.failed else 0
         if index == INDEX_CTRL:
             return self.ctrl
         if index == INDEX_GEOMETRY:
@@ -734,12 +747,17 @@ class RegisterInterface:
         counter = COUNTER_FIELDS[index - INDEX_STATUS - 1]
         return getattr(self.pixel.counters, counter) & 0xFFFFFFFF
 
+    def ended(self, response):
+        if response.error and self.revision >= 3:
+            self.failed = True
+        return response
+
     def read(self, address):
         index = word_index(address)
-        if index >= REGISTERS:
-            return Response(0, self.revision >= 2)
+        if index >= self.registers:
+            return self.ended(Response(0, self.revision >= 2))
         if index in PIXEL_INDEXES and self.pixel_in_reset:
-            return Response(0, True)
+            return self.ended(Response(0, True))
         return Response(self.value(index), False)
 
     def write(self, address, data):
@@ -749,8 +767,12 @@ class RegisterInterface:
             self.ctrl = data & CTRL_MASK
         elif index == INDEX_GEOMETRY:
             self.geometry = data & GEOMETRY_MASK
+        elif index == INDEX_APB_ERROR and self.revision >= 3:
+            if data & FAILED:
+                self.failed = False
+            return Response(0, False)
         else:
-            return Response(0, self.revision >= 2)
+            return self.ended(Response(0, self.revision >= 2))
         self.send()
         return Response(0, False)
 

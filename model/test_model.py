@@ -488,30 +488,36 @@ class RegisterResetTest(unittest.TestCase):
         self.assertEqual(model.first_snapshot_edge(10.0, 3.0, quiet_edges=0), 9)
 
 
+def coded_pixel_side():
+    rng = random.Random(8)
+    lines = [few_colour_line(rng, 64, row) for row in range(3)]
+    pixel = Encoder(Config(True, 7, 2))
+    pixel.run(model.frame_beats(lines))
+    return pixel
+
+
 class RegisterInterfaceTest(unittest.TestCase):
     def frame_pixel_side(self):
-        rng = random.Random(8)
-        lines = [few_colour_line(rng, 64, row) for row in range(3)]
-        pixel = Encoder(Config(True, 7, 2))
-        pixel.run(model.frame_beats(lines))
-        return pixel
+        return coded_pixel_side()
 
     def test_id_by_revision(self):
+        self.assertEqual(model.RegisterInterface().read(0x000), (0x4C434503, False))
+        self.assertEqual(model.RegisterInterface(revision=3).read(0x000), (0x4C434503, False))
         self.assertEqual(model.RegisterInterface(revision=2).read(0x000), (0x4C434502, False))
         self.assertEqual(model.RegisterInterface(revision=1).read(0x000), (0x4C434501, False))
         with self.assertRaises(ValueError):
-            model.RegisterInterface(revision=3)
+            model.RegisterInterface(revision=4)
 
     def test_errors_at_every_word_index(self):
         read_only = {0, 3, 4, 5, 6, 7, 8, 9}
-        for revision in (1, 2):
+        for revision in (1, 2, 3):
             registers = model.RegisterInterface(self.frame_pixel_side(), revision)
             for index in range(1024):
                 for write in (False, True):
                     with self.subTest(revision=revision, index=index, write=write):
                         response = registers.transfer(write, index << 2, 0)
-                        failing = index >= 10 or (write and index in read_only)
-                        self.assertEqual(response.error, revision == 2 and failing)
+                        failing = index >= model.register_count(revision) or (write and index in read_only)
+                        self.assertEqual(response.error, revision >= 2 and failing)
                         if failing and not write:
                             self.assertEqual(response.data, 0)
 
@@ -532,7 +538,7 @@ class RegisterInterfaceTest(unittest.TestCase):
         before = [registers.read(index << 2) for index in range(10)]
         pending = registers.pixel.pending
         sent = len(registers.sent)
-        for index in (0, 3, 4, 5, 6, 7, 8, 9, 10, 11, 512, 1023):
+        for index in (0, 3, 4, 5, 6, 7, 8, 9, 11, 512, 1023):
             for data in (0, 0xFFFFFFFE, 0x12345678):
                 self.assertEqual(registers.write(index << 2 | 3, data), (0, True))
         self.assertEqual([registers.read(index << 2) for index in range(10)], before)
@@ -570,8 +576,10 @@ class RegisterInterfaceTest(unittest.TestCase):
         registers.pixel_reset(True)
         for index in range(3, 10):
             self.assertEqual(registers.read(index << 2), (0, True))
-        self.assertEqual(registers.read(0x000), (0x4C434502, False))
-        self.assertEqual(registers.read(0x028), (0, True))
+        self.assertEqual(registers.read(0x000), (0x4C434503, False))
+        self.assertEqual(registers.read(0x028), (1, False))
+        self.assertEqual(registers.write(0x02B, 1), (0, False))
+        self.assertEqual(registers.read(0x02C), (0, True))
         self.assertEqual(registers.write(0x008, 0x00010003), (0, False))
         self.assertEqual(registers.write(0x004, 1), (0, False))
         self.assertEqual(registers.write(0x00C, 1), (0, True))
@@ -602,38 +610,178 @@ class RegisterInterfaceTest(unittest.TestCase):
                 self.assertEqual(old, new)
         self.assertEqual(first.sent, second.sent)
 
+    def test_revision_3_differs_only_at_id_and_apb_error(self):
+        rng = random.Random(23)
+        second = model.RegisterInterface(self.frame_pixel_side(), revision=2)
+        third = model.RegisterInterface(self.frame_pixel_side(), revision=3)
+        for number in range(3000):
+            if number in (1000, 1400):
+                second.pixel_reset(number == 1000)
+                third.pixel_reset(number == 1000)
+            write = rng.random() < 0.5
+            address = rng.randrange(4096) if rng.random() < 0.8 else 0x028 | rng.randrange(4)
+            data = rng.getrandbits(32)
+            failed = third.failed
+            old = second.transfer(write, address, data)
+            new = third.transfer(write, address, data)
+            index = address >> 2
+            if index == 0 and not write:
+                self.assertEqual((old, new), ((0x4C434502, False), (0x4C434503, False)))
+            elif index == 10:
+                self.assertEqual((old, new), ((0, True), (0 if write else int(failed), False)))
+            else:
+                self.assertEqual(old, new)
+            self.assertFalse(second.failed)
+        self.assertEqual(second.sent, third.sent)
+
+
+class FailedFlagTest(unittest.TestCase):
+    def registers(self):
+        registers = model.RegisterInterface(coded_pixel_side())
+        self.assertEqual(registers.read(0x028), (0, False))
+        return registers
+
+    def test_set_by_each_kind(self):
+        registers = self.registers()
+        failing = [(False, index << 2 | byte) for index in (11, 12, 512, 1023) for byte in (0, 3)]
+        failing += [(True, index << 2 | byte) for index in (11, 1023, 0, 3, 4, 5, 6, 7, 8, 9) for byte in (1, 2)]
+        for write, address in failing:
+            with self.subTest(write=write, address=address):
+                self.assertTrue(registers.transfer(write, address, 0x12345678).error)
+                self.assertEqual(registers.read(0x028), (1, False))
+                self.assertEqual(registers.read(0x000), (0x4C434503, False))
+                self.assertEqual(registers.read(0x02A), (1, False))
+                self.assertEqual(registers.write(0x029, 0xFFFFFFFF), (0, False))
+                self.assertEqual(registers.read(0x028), (0, False))
+        registers.pixel_reset(True)
+        for index in model.PIXEL_INDEXES:
+            self.assertEqual(registers.read(index << 2), (0, True))
+            self.assertEqual(registers.read(0x028), (1, False))
+            registers.write(0x028, 1)
+        self.assertEqual(registers.read(0x028), (0, False))
+
+    def test_good_transfers_leave_it(self):
+        registers = self.registers()
+        for index in range(model.REGISTERS):
+            for byte in range(4):
+                self.assertFalse(registers.read(index << 2 | byte).error)
+        for address, data in ((0x004, 1), (0x008, 0x00020007), (0x028, 0xFFFFFFFE), (0x028, 1)):
+            self.assertEqual(registers.write(address, data), (0, False))
+        self.assertFalse(registers.failed)
+        registers.read(0x100)
+        for address, data in ((0x004, 1), (0x008, 0x00020007), (0x02C, 1)):
+            registers.write(address, data)
+        self.assertEqual(registers.read(0x028), (1, False))
+
+    def test_write_of_one_clears(self):
+        registers = self.registers()
+        for data in (0x00000000, 0xFFFFFFFE, 0x80000000, 0x12345670):
+            registers.read(0xFFC)
+            self.assertEqual(registers.write(0x028 | data & 3, data), (0, False))
+            self.assertEqual(registers.read(0x028), (1, False))
+        for data in (0x00000001, 0xFFFFFFFF, 0x00000003, 0x12345671):
+            registers.read(0xFFC)
+            self.assertEqual(registers.write(0x028 | data & 3, data), (0, False))
+            self.assertEqual(registers.read(0x028), (0, False))
+            self.assertEqual(registers.write(0x028, data), (0, False))
+            self.assertEqual(registers.read(0x028), (0, False))
+
+    def test_apb_error_writes_send_nothing(self):
+        registers = self.registers()
+        sent = len(registers.sent)
+        pending = registers.pixel.pending
+        for data in (0, 1, 0xFFFFFFFF):
+            registers.write(0x028, data)
+        self.assertEqual(len(registers.sent), sent)
+        self.assertIs(registers.pixel.pending, pending)
+
+    def test_resets(self):
+        registers = self.registers()
+        registers.read(0x02C)
+        registers.pixel_reset(True)
+        self.assertEqual(registers.read(0x028), (1, False))
+        registers.pixel_reset(False)
+        self.assertEqual(registers.read(0x028), (1, False))
+        registers.register_reset()
+        self.assertEqual(registers.read(0x028), (0, False))
+        registers.pixel_reset(True)
+        registers.pixel_reset(False)
+        self.assertEqual(registers.read(0x028), (0, False))
+
+    def test_no_flag_before_revision_3(self):
+        for revision in (1, 2):
+            registers = model.RegisterInterface(revision=revision)
+            registers.read(0xFFC)
+            registers.write(0x000, 1)
+            self.assertEqual(registers.read(0x028), (0, revision == 2))
+            self.assertEqual(registers.write(0x028, 1), (0, revision == 2))
+            self.assertFalse(registers.failed)
+
 
 class RegisterCaseFileTest(unittest.TestCase):
+    def transfers(self, revision):
+        import make_register_cases as cases
+        lines = cases.transfer_lines(revision=revision)
+        self.assertEqual(lines, cases.transfer_lines(revision=revision))
+        words = [int(text[:14], 16) for text in lines]
+        self.assertEqual([word >> 52 for word in words if word >> 52], [1, 2])
+        return [word for word in words if word >> 52 == cases.KIND_TRANSFER]
+
     def test_sequence(self):
         import make_register_cases as cases
-        lines = cases.transfer_lines()
-        self.assertEqual(lines, cases.transfer_lines())
-        words = [int(text[:14], 16) for text in lines]
-        transfers = [word for word in words if word >> 52 == cases.KIND_TRANSFER]
-        self.assertEqual(len(transfers), cases.TRANSFERS + 10)
-        self.assertEqual([word >> 52 for word in words if word >> 52], [1, 2])
-        errors = [word >> 45 & 1 for word in transfers]
-        self.assertGreater(sum(errors), len(transfers) // 3)
-        self.assertLess(sum(errors), 2 * len(transfers) // 3)
-        seen = {(word >> 44 & 1, word >> 34 & 0x3FF, word >> 32 & 3) for word in transfers}
-        for write in (0, 1):
-            for index in list(range(12)) + [1023]:
-                for byte in range(4):
-                    self.assertIn((write, index, byte), seen)
-        self.assertGreater(len({word >> 34 & 0x3FF for word in transfers}), 100)
-        self.assertEqual({word >> 48 & 0xF for word in transfers}, set(cases.GAPS))
+        for revision in (2, 3):
+            with self.subTest(revision=revision):
+                transfers = self.transfers(revision)
+                followers = sum(1 for word in transfers if word >> 44 & 1 and word >> 34 & 0x3FF == 10)
+                self.assertEqual(len(transfers), cases.TRANSFERS + model.register_count(revision) +
+                                 (followers if revision >= 3 else 0))
+                errors = [word >> 45 & 1 for word in transfers]
+                self.assertGreater(sum(errors), len(transfers) // 3)
+                self.assertLess(sum(errors), 2 * len(transfers) // 3)
+                seen = {(word >> 44 & 1, word >> 34 & 0x3FF, word >> 32 & 3) for word in transfers}
+                for write in (0, 1):
+                    for index in list(range(12)) + [1023]:
+                        for byte in range(4):
+                            self.assertIn((write, index, byte), seen)
+                self.assertGreater(len({word >> 34 & 0x3FF for word in transfers}), 100)
+                self.assertEqual({word >> 48 & 0xF for word in transfers}, set(cases.GAPS))
+
+    def test_failed_flag_in_revision_3(self):
+        transfers = self.transfers(3)
+        reads = [(number, word) for number, word in enumerate(transfers)
+                 if not word >> 44 & 1 and word >> 34 & 0x3FF == 10]
+        self.assertEqual({word & 0xFFFFFFFF for _, word in reads}, {0, 1})
+        self.assertFalse(any(word >> 45 & 1 for _, word in reads))
+
+        # a failure read back in the next cycle, a clear read back at once and a write of bit 0 low that keeps it
+        after_failure = [word for number, word in reads if number and transfers[number - 1] >> 45 & 1]
+        self.assertTrue(any(word >> 48 & 0xF == 0 and word & 1 for word in after_failure))
+        writes = [(transfers[number - 1], word) for number, word in reads
+                  if transfers[number - 1] >> 44 & 1 and transfers[number - 1] >> 34 & 0x3FF == 10]
+        self.assertTrue(any(write & 1 and word >> 48 & 0xF == 0 and not word & 1 for write, word in writes))
+        self.assertTrue(any(not write & 1 and word & 1 for write, word in writes))
+
+    def test_revision_2_file_keeps_its_format(self):
+        import make_register_cases as cases
+        lines = cases.transfer_lines(revision=2)
+        self.assertTrue(lines[0].startswith("0100024c434502 "))
+        self.assertTrue(all("APB_ERROR" not in line for line in lines))
+        self.assertIn("register_transfers.hex", cases.all_files())
 
     def test_start_matches_the_mixed_case(self):
         import make_cases
         import make_register_cases as cases
-        registers = cases.starting_interface()
-        config, beats = make_cases.mixed()
-        reference = Encoder(config)
-        reference.run(beats)
-        self.assertEqual(registers.pixel.counters, reference.counters)
-        self.assertEqual(registers.read(0x00C), (1, False))
-        self.assertEqual(registers.read(0x004), (0, False))
-        self.assertEqual(registers.read(0x008), (config.geometry, False))
+        for revision in (2, 3):
+            with self.subTest(revision=revision):
+                registers = cases.starting_interface(revision)
+                config, beats = make_cases.mixed()
+                reference = Encoder(config)
+                reference.run(beats)
+                self.assertEqual(registers.pixel.counters, reference.counters)
+                self.assertEqual(registers.read(0x00C), (1, False))
+                self.assertEqual(registers.read(0x004), (0, False))
+                self.assertEqual(registers.read(0x008), (config.geometry, False))
+                self.assertEqual(registers.read(0x028), (0, revision == 2))
 
     def test_check_finds_a_changed_file(self):
         import make_cases

@@ -24,7 +24,7 @@ module lce_four_state_tb #(
   localparam logic [11:0] ADDR_FRAME_COUNT = 12'h010;
   localparam logic [11:0] ADDR_LINE_COUNT  = 12'h014;
   localparam logic [11:0] ADDR_UNUSED      = 12'h100;
-  localparam logic [31:0] ID_VALUE         = 32'h4C43_4502;
+  localparam logic [31:0] ID_VALUE         = 32'h4C43_4503;
 
   logic         pix_clk;
   logic         pix_rst_n;

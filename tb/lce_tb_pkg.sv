@@ -16,9 +16,10 @@ package lce_tb_pkg;
   localparam bit [11:0] ADDR_PALETTE_GROUPS = 12'h01C;
   localparam bit [11:0] ADDR_RICE_GROUPS    = 12'h020;
   localparam bit [11:0] ADDR_RAW_GROUPS     = 12'h024;
-  localparam int        REGISTERS           = 10;   // word indexes 0 to 9, nothing from 10 to 1023
+  localparam bit [11:0] ADDR_APB_ERROR      = 12'h028;
+  localparam int        REGISTERS           = 11;   // word indexes 0 to 10, nothing from 11 to 1023
 
-  localparam bit [31:0] ID_VALUE       = 32'h4C43_4502;
+  localparam bit [31:0] ID_VALUE       = 32'h4C43_4503;
   localparam bit [31:0] GEOMETRY_RESET = 32'h0FFF_01FF;
   localparam bit [31:0] GEOMETRY_MASK  = 32'h0FFF_01FF;
 
@@ -54,6 +55,10 @@ package lce_tb_pkg;
 
   function automatic bit is_read_only(bit [11:0] address);
     return address[11:2] == ADDR_ID[11:2] || is_pixel_register(address);
+  endfunction
+
+  function automatic bit is_apb_error(bit [11:0] address);
+    return address[11:2] == ADDR_APB_ERROR[11:2];
   endfunction
 
   // CRC-32

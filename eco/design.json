@@ -1,103 +1,0 @@
-{
-  "top": "lce_top",
-  "files": [
-    "build/eco/rtl/lce_sync.sv",
-    "build/eco/rtl/lce_reset_sync.sv",
-    "build/eco/rtl/lce_clock_gate.sv",
-    "build/eco/rtl/lce_sram_512x64.sv",
-    "build/eco/rtl/lce_apb_regs.sv",
-    "build/eco/rtl/lce_cdc_bridge.sv",
-    "build/eco/rtl/lce_line_store.sv",
-    "build/eco/rtl/lce_input.sv",
-    "build/eco/rtl/lce_predictor.sv",
-    "build/eco/rtl/lce_rice_lengths.sv",
-    "build/eco/rtl/lce_palette_match.sv",
-    "build/eco/rtl/lce_palette_history.sv",
-    "build/eco/rtl/lce_rice_codes.sv",
-    "build/eco/rtl/lce_code_builder.sv",
-    "build/eco/rtl/lce_code_merge.sv",
-    "build/eco/rtl/lce_engine.sv",
-    "build/eco/rtl/lce_packer.sv",
-    "build/eco/rtl/lce_rate_buffer.sv",
-    "build/eco/rtl/lce_crc32.sv",
-    "build/eco/rtl/lce_merger.sv",
-    "build/eco/rtl/lce_top.sv"
-  ],
-  "inc": [],
-  "clocks": [
-    {
-      "port": "pix_clk",
-      "period_ns": 7.936,
-      "target_ns": 7.936
-    },
-    {
-      "port": "apb_clk",
-      "period_ns": 20.0,
-      "target_ns": 20.0
-    }
-  ],
-  "reset": {
-    "port": "pix_rst_n",
-    "active": "low",
-    "sync": false
-  },
-  "more_resets": [
-    {
-      "port": "apb_rst_n",
-      "active": "low",
-      "sync": false
-    }
-  ],
-  "bench": {
-    "top": "lce_tb",
-    "files": [
-      "build/eco/tb/lce_macro_pins_pkg.sv",
-      "build/eco/tb/lce_bench_if.sv",
-      "build/eco/tb/lce_tb_pkg.sv",
-      "build/eco/tb/lce_bench_pkg.sv",
-      "build/eco/tb/lce_harness.sv",
-      "build/eco/tb/lce_tb.sv"
-    ],
-    "inc": [],
-    "data": [
-      "tests/cases",
-      "eco/cases"
-    ],
-    "seconds": 16,
-    "timescale": "1ns/1ps",
-    "plusargs": [
-      "+test=workload",
-      "+test=resets",
-      "+test=reset_access",
-      "+test=reset_min",
-      "+test=backpressure",
-      "+test=widths +wmin=128",
-      "+test=back_to_back",
-      "+test=edges",
-      "+test=markers,palette",
-      "+test=cases",
-      "+test=random +seed=7",
-      "+test=registers"
-    ]
-  },
-  "spec": "doc/interface.rst",
-  "model": "build/eco/model/lce_model.py",
-  "macros": [
-    "RM_IHPSG13_1P_512x64_c2_bm_bist"
-  ],
-  "platform": "ihp-sg13g2",
-  "flow": {
-    "config": null,
-    "sdc": [
-      "constraints/lce.func.sdc"
-    ]
-  },
-  "goal": {
-    "figure": "bench_pixels_per_cycle",
-    "claimed": null
-  },
-  "lineage": {
-    "kind": "own",
-    "documents": []
-  }
-}

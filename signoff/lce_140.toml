@@ -1,0 +1,18 @@
+include = ["signoff/lce_140.limits.toml", "signoff/lce.shared.toml"]
+
+# MODES
+# The 140 MHz speed grade, on lce's layout.
+[[mode]]
+name = "func"
+sdc = ["constraints/lce_140.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/lce.shift.sdc"]
+
+# GOALS
+# Power at the workload and typical corner of sign-off, held to release 1.0's 169.9 mW (run s4)
+# scaled by 140/126.
+[[goal]]
+figure = "power_mw"
+max = 188.8
