@@ -21,11 +21,11 @@ SYNTH_LIBS := build/kit/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
 SYNTH_LEFS := $(KIT_REF)/sg13g2_stdcell/lef/sg13g2_tech.lef \
               $(KIT_REF)/sg13g2_stdcell/lef/sg13g2_stdcell.lef \
               $(KIT_REF)/sg13g2_sram/lef/$(SRAM_NAME).lef
-SYNTH_SDC := constraints/lce.func.sdc
+SYNTH_SDC := constraints/lce_140.func.sdc
 EQCHECK_DIR := build/synth/eqcheck
 
 # SYNTHESIS
-build/synth/lce.v: $(RTL_FILES) $(SYNTH_SDC) constraints/lce.shared.sdc constraints/lce.scan_chains.tcl tools/synth.tcl build/kit/approved.txt
+build/synth/lce.v: $(RTL_FILES) $(SYNTH_SDC) constraints/lce.func_ports.sdc constraints/lce.shared.sdc constraints/lce.scan_chains.tcl tools/synth.tcl build/kit/approved.txt
 	mkdir -p build/synth $(EQCHECK_DIR)/in
 	rm -rf $(EQCHECK_DIR)/in/stages
 	$(GATESYN) tools/synth.tcl top lce_top sources "$(RTL_FILES)" parameters "NUM_ENGINES=$(NUM_ENGINES)" \
@@ -58,7 +58,7 @@ equivalence: $(EQCHECK_DIR)/pass
 # its own, so a change reruns only the stages after it.
 LAYOUT_DIR ?= build/lce
 LAYOUT_COMMON := flow/common.tcl flow/settings.tcl flow/rc.tcl
-LAYOUT_SDC := constraints/lce.func.sdc constraints/lce.shift.sdc constraints/lce.shared.sdc constraints/lce.scan_chains.tcl
+LAYOUT_SDC := constraints/lce_140.func.sdc constraints/lce.func.sdc constraints/lce.func_ports.sdc constraints/lce.shift.sdc constraints/lce.shared.sdc constraints/lce.scan_chains.tcl
 define layout_stage
 mkdir -p $(LAYOUT_DIR)/reports
 LAYOUT_DIR=$(LAYOUT_DIR) $(LAYPNR) -no_splash -threads $(LAYOUT_THREADS) -exit flow/$(1).tcl > $(LAYOUT_DIR)/$(1).log 2>&1 || { tail -30 $(LAYOUT_DIR)/$(1).log; exit 1; }
@@ -84,25 +84,35 @@ $(LAYOUT_DIR)/7_detail_place.odb: $(LAYOUT_DIR)/7_scan_stitch.odb flow/detail_pl
 	$(call layout_stage,detail_place)
 $(LAYOUT_DIR)/placed.odb $(LAYOUT_DIR)/placed.def $(LAYOUT_DIR)/spares.txt &: $(LAYOUT_DIR)/7_detail_place.odb flow/spares.tcl $(LAYOUT_COMMON)
 	$(call layout_stage,spares)
-$(LAYOUT_DIR)/8_cts.odb: $(LAYOUT_DIR)/placed.odb flow/cts.tcl $(LAYOUT_COMMON)
+$(LAYOUT_DIR)/8_cts.odb: $(LAYOUT_DIR)/placed.odb flow/cts.tcl flow/clock_balance.tcl $(LAYOUT_COMMON)
 	$(call layout_stage,cts)
 $(LAYOUT_DIR)/9_cts_repair.odb: $(LAYOUT_DIR)/8_cts.odb flow/cts_repair.tcl $(LAYOUT_SDC) $(LAYOUT_COMMON)
 	$(call layout_stage,cts_repair)
-$(LAYOUT_DIR)/10_global_route.odb: $(LAYOUT_DIR)/9_cts_repair.odb flow/global_route.tcl $(LAYOUT_SDC) $(LAYOUT_COMMON)
+$(LAYOUT_DIR)/10_global_route.odb: $(LAYOUT_DIR)/9_cts_repair.odb flow/global_route.tcl flow/clock_balance.tcl $(LAYOUT_SDC) $(LAYOUT_COMMON)
 	$(call layout_stage,global_route)
 $(LAYOUT_DIR)/11_detail_route.odb: $(LAYOUT_DIR)/10_global_route.odb flow/detail_route.tcl $(LAYOUT_SDC) $(LAYOUT_COMMON)
 	$(call layout_stage,detail_route)
-$(LAYOUT_DIR)/12_eco.odb: $(LAYOUT_DIR)/11_detail_route.odb flow/eco.tcl $(LAYOUT_SDC) $(LAYOUT_COMMON)
+$(LAYOUT_DIR)/11_sram_lead.odb: $(LAYOUT_DIR)/11_detail_route.odb flow/sram_lead.tcl flow/clock_balance.tcl $(LAYOUT_SDC) $(LAYOUT_COMMON)
+	$(call layout_stage,sram_lead)
+$(LAYOUT_DIR)/12_eco.odb: $(LAYOUT_DIR)/11_sram_lead.odb flow/eco.tcl $(LAYOUT_SDC) $(LAYOUT_COMMON)
 	$(call layout_stage,eco)
 $(LAYOUT_DIR)/final.odb $(LAYOUT_DIR)/final.def $(LAYOUT_DIR)/final.v &: $(LAYOUT_DIR)/12_eco.odb flow/finish.tcl $(LAYOUT_SDC) $(LAYOUT_COMMON)
 	$(call layout_stage,finish)
 
-.PHONY: route-estimate clock-report reset-report hold-classes
+.PHONY: route-estimate clock-report reset-report hold-classes path-classes
 route-estimate: $(LAYOUT_DIR)/placed.odb
 	$(call layout_stage,route_estimate)
 clock-report: $(LAYOUT_DIR)/final.odb scripts/clock_report.tcl
 	STAGE=8_cts LAYOUT_DIR=$(LAYOUT_DIR) $(LAYPNR) -no_splash -threads $(LAYOUT_THREADS) -exit scripts/clock_report.tcl > $(LAYOUT_DIR)/clock_report_cts.log 2>&1 || { tail -30 $(LAYOUT_DIR)/clock_report_cts.log; exit 1; }
 	STAGE=final PARASITICS=extracted LAYOUT_DIR=$(LAYOUT_DIR) $(LAYPNR) -no_splash -threads $(LAYOUT_THREADS) -exit scripts/clock_report.tcl > $(LAYOUT_DIR)/clock_report_final.log 2>&1 || { tail -30 $(LAYOUT_DIR)/clock_report_final.log; exit 1; }
+
+# Worst setup path of each path class at slow, on a stage's database (STAGE, PARASITICS).
+PATH_STAGE ?= final
+PATH_PARASITICS ?= extracted
+path-classes: scripts/path_classes.tcl
+	STAGE=$(PATH_STAGE) PARASITICS=$(PATH_PARASITICS) LAYOUT_DIR=$(LAYOUT_DIR) $(LAYPNR) -no_splash -threads $(LAYOUT_THREADS) \
+	    -exit scripts/path_classes.tcl > $(LAYOUT_DIR)/path_classes_$(PATH_STAGE).log 2>&1; \
+	    status=$$?; sed -n '/^Path classes/,$$p' $(LAYOUT_DIR)/path_classes_$(PATH_STAGE).log; exit $$status
 
 reset-report: $(LAYOUT_DIR)/final.odb scripts/reset_report.tcl
 	LAYOUT_DIR=$(LAYOUT_DIR) $(LAYPNR) -no_splash -threads $(LAYOUT_THREADS) -exit scripts/reset_report.tcl > $(LAYOUT_DIR)/reset_report.log 2>&1; \
@@ -141,12 +151,13 @@ tools-check:
 # session writes the corner's SPEF, both modes' timing views and SDC, and at the slow corner the
 # abstract, the netlist and the DEF.
 VIEW_CORNERS := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
-VIEW_MODES := func shift
+VIEW_MODES := func func140 shift
 VIEW_FILES := $(foreach corner,$(VIEW_CORNERS),$(foreach mode,$(VIEW_MODES),$(LAYOUT_DIR)/views/lce_$(mode)_$(corner).lib))
 .PHONY: views view-correlation
 views: $(VIEW_FILES) $(LAYOUT_DIR)/views/lce.gds
-$(LAYOUT_DIR)/views/lce_func_%.lib $(LAYOUT_DIR)/views/lce_shift_%.lib \
-$(LAYOUT_DIR)/views/lce_func_%.sdc $(LAYOUT_DIR)/views/lce_shift_%.sdc $(LAYOUT_DIR)/views/lce_%.spef: \
+$(LAYOUT_DIR)/views/lce_func_%.lib $(LAYOUT_DIR)/views/lce_func140_%.lib $(LAYOUT_DIR)/views/lce_shift_%.lib \
+$(LAYOUT_DIR)/views/lce_func_%.sdc $(LAYOUT_DIR)/views/lce_func140_%.sdc $(LAYOUT_DIR)/views/lce_shift_%.sdc \
+$(LAYOUT_DIR)/views/lce_%.spef: \
     $(LAYOUT_DIR)/final.odb flow/views.tcl flow/view_sdc.tcl $(LAYOUT_SDC) $(LAYOUT_COMMON)
 	mkdir -p $(LAYOUT_DIR)/views
 	LAYOUT_DIR=$(LAYOUT_DIR) VIEW_CORNER=$* $(LAYPNR) -no_splash -threads $(LAYOUT_THREADS) -exit flow/views.tcl \
@@ -178,100 +189,3 @@ view-correlation: $(VIEW_FILES) scripts/view_correlation.tcl scripts/view_wrappe
 	    > $(CORRELATION_DIR)/table.txt; status=$$?; cat $(CORRELATION_DIR)/table.txt; exit $$status
 
 include tools/sim.mk
-
-# METAL-ONLY ECO: SYNTHESIS OF THE PATCHED COPY
-# The same script and settings as release 1.4's synthesis, on the copy under build/eco.
-ECO_SYNTH_DIR := $(ECO_DIR)/synth
-$(ECO_SYNTH_DIR)/lce.v: $(ECO_DIR)/rtl/patched $(SYNTH_SDC) constraints/lce.shared.sdc constraints/lce.scan_chains.tcl tools/synth.tcl build/kit/approved.txt
-	mkdir -p $(ECO_SYNTH_DIR)/eqcheck/in
-	rm -rf $(ECO_SYNTH_DIR)/eqcheck/in/stages
-	$(GATESYN) tools/synth.tcl top lce_top sources "$(ECO_RTL_FILES)" parameters "NUM_ENGINES=$(NUM_ENGINES)" \
-	    liberty "$(SYNTH_LIBS)" lef "$(SYNTH_LEFS)" dont_use build/kit/dont_use.txt sdc $(SYNTH_SDC) \
-	    netlist $@ stages $(ECO_SYNTH_DIR)/eqcheck/in/stages reports $(ECO_SYNTH_DIR)/reports threads $(TOOL_THREADS) \
-	    > $(ECO_SYNTH_DIR)/synth.log 2>&1 || { tail -40 $(ECO_SYNTH_DIR)/synth.log; exit 1; }
-	grep -E 'FLOW-04[0-2]|^(cells|registers|area|worst slack|total negative slack|cpu|peak memory) ' $(ECO_SYNTH_DIR)/synth.log
-
-# METAL-ONLY ECO: CHANGED REGISTER INPUTS
-# The checker pairs the registers of release 1.4's netlist and the patched synthesis by name, and
-# lists every register input whose next state differs. A difference is expected, so exit 1 passes
-# here, and a full list is then read from its report.
-ECO_PATCH_DIR := $(ECO_DIR)/patch
-ECO_EQCHECK = $(EQCHECK) in/golden.v in/candidate.v --top lce_top $(foreach lib,$(SYNTH_LIBS),--lib $(abspath $(lib))) \
-              --paired --clock pix_clk --clock apb_clk --const scan_en=0 --threads $(TOOL_THREADS) \
-              --report report.json --log eqcheck.log > eqcheck.out 2>&1
-
-$(ECO_PATCH_DIR)/changed.txt: build/synth/lce.v $(ECO_SYNTH_DIR)/lce.v tools/eqcheck_differences.py
-	rm -rf $(ECO_PATCH_DIR)/differences
-	mkdir -p $(ECO_PATCH_DIR)/differences/in
-	cp build/synth/lce.v $(ECO_PATCH_DIR)/differences/in/golden.v
-	cp $(ECO_SYNTH_DIR)/lce.v $(ECO_PATCH_DIR)/differences/in/candidate.v
-	cd "$$(realpath $(ECO_PATCH_DIR)/differences)" && $(ECO_EQCHECK); status=$$?; tail -8 eqcheck.out; \
-	    [ $$status -eq 1 ] || { echo "the netlists were expected to differ, the checker ended with exit $$status"; exit 1; }
-	python3 tools/eqcheck_differences.py $(ECO_PATCH_DIR)/differences/report.json $@
-
-# METAL-ONLY ECO: THE CHANGE MAPPED ONTO SPARE MASTERS
-# The spare groups' logic masters, read from the layout settings.
-ECO_SPARE_MASTERS := $(shell echo 'source flow/settings.tcl; foreach {master count} $$spare_mix { if {![string match *tie* $$master] && ![string match *sdf* $$master]} { lappend masters $$master } }; puts $$masters' | PDK_ROOT=$(PDK_ROOT) tclsh)
-$(ECO_PATCH_DIR)/spare_logic.v: eco/spare_logic.sv tools/synth_spares.tcl flow/settings.tcl build/kit/approved.txt
-	mkdir -p $(ECO_PATCH_DIR)
-	$(GATESYN) tools/synth_spares.tcl top lce_eco_spare_logic sources eco/spare_logic.sv liberty "$(word 1,$(SYNTH_LIBS))" \
-	    masters "$(ECO_SPARE_MASTERS)" netlist $@ reports $(ECO_PATCH_DIR)/reports \
-	    > $(ECO_PATCH_DIR)/spare_logic.log 2>&1 || { tail -20 $(ECO_PATCH_DIR)/spare_logic.log; exit 1; }
-	grep -E '^(cells|area) ' $(ECO_PATCH_DIR)/spare_logic.log
-
-# METAL-ONLY ECO: PATCH, ROUTE AND FINISH
-# The patch is applied to release 1.4's final database, the touched nets are routed in a scratch
-# session with every other net held, and the finish session reads the spliced DEF. A make that runs
-# the checks in the ECO folder is told not to remake its files, and leaves these rules out.
-ECO_WORK_DIR := $(ECO_DIR)/work
-ECO_TOP_LAYER ?= Metal4
-ifneq ($(LAYOUT_DIR),$(ECO_LAYOUT_DIR))
-$(ECO_WORK_DIR)/patched.def $(ECO_WORK_DIR)/touched_nets.txt &: $(RELEASE_LAYOUT_DIR)/final.odb $(ECO_PATCH_DIR)/patch.tcl \
-    eco/layout.tcl $(LAYOUT_SDC) $(LAYOUT_COMMON)
-	rm -rf $(ECO_WORK_DIR)
-	mkdir -p $(ECO_WORK_DIR)
-	LAYOUT_DIR=$(ECO_WORK_DIR) ECO_START=$(RELEASE_LAYOUT_DIR)/final.odb ECO_PATCH=$(ECO_PATCH_DIR)/patch.tcl ECO_WORK_DIR=$(ECO_WORK_DIR) \
-	    $(LAYPNR) -no_splash -threads $(LAYOUT_THREADS) -exit eco/layout.tcl > $(ECO_WORK_DIR)/patch.log 2>&1 || \
-	    { tail -30 $(ECO_WORK_DIR)/patch.log; exit 1; }
-	grep -E '^eco' $(ECO_WORK_DIR)/patch.log
-
-$(ECO_WORK_DIR)/routed.def: $(ECO_WORK_DIR)/scratch.def eco/route_nets.tcl $(LAYOUT_COMMON)
-	LAYOUT_DIR=$(ECO_WORK_DIR) ECO_SCRATCH_DEF=$< ECO_NETS=$(ECO_WORK_DIR)/touched_nets.txt ECO_ROUTED_DEF=$@ \
-	    ECO_TOP_LAYER=$(ECO_TOP_LAYER) $(LAYPNR) -no_splash -threads $(LAYOUT_THREADS) -exit eco/route_nets.tcl \
-	    > $(ECO_WORK_DIR)/route.log 2>&1 || { tail -30 $(ECO_WORK_DIR)/route.log; exit 1; }
-	grep -E '^(eco|route)' $(ECO_WORK_DIR)/route.log
-
-$(ECO_LAYOUT_DIR)/final.odb $(ECO_LAYOUT_DIR)/final.v &: $(ECO_LAYOUT_DIR)/final.def eco/finish.tcl eco/check_route.tcl \
-    $(LAYOUT_SDC) $(LAYOUT_COMMON)
-	LAYOUT_DIR=$(ECO_LAYOUT_DIR) ECO_FINAL_DEF=$< ECO_NETS=$(ECO_LAYOUT_DIR)/touched_nets.txt $(LAYPNR) -no_splash \
-	    -threads $(LAYOUT_THREADS) -exit eco/check_route.tcl > $(ECO_LAYOUT_DIR)/check_route.log 2>&1 || \
-	    { tail -30 $(ECO_LAYOUT_DIR)/check_route.log; exit 1; }
-	grep -E '^(eco|check)' $(ECO_LAYOUT_DIR)/check_route.log
-	LAYOUT_DIR=$(ECO_LAYOUT_DIR) $(LAYPNR) -no_splash -threads $(LAYOUT_THREADS) -exit eco/finish.tcl \
-	    > $(ECO_LAYOUT_DIR)/finish.log 2>&1 || { tail -30 $(ECO_LAYOUT_DIR)/finish.log; exit 1; }
-	grep -E '^(final|failed flag|hold buffers)' $(ECO_LAYOUT_DIR)/finish.log
-endif
-
-# METAL-ONLY ECO: CLOCK REPORT AND EQUIVALENCE OF THE ECO NETLIST
-# The ECO has no tree stage of its own, so its clock report reads the final database alone.
-.PHONY: eco-clock-report eco-equivalence-routed
-eco-clock-report: $(LAYOUT_DIR)/final.odb scripts/clock_report.tcl
-	STAGE=final PARASITICS=extracted LAYOUT_DIR=$(LAYOUT_DIR) $(LAYPNR) -no_splash -threads $(LAYOUT_THREADS) -exit scripts/clock_report.tcl > $(LAYOUT_DIR)/clock_report_final.log 2>&1 || { tail -30 $(LAYOUT_DIR)/clock_report_final.log; exit 1; }
-
-# The same job as for release 1.4's routed netlist, against the patched RTL, with the hints of the
-# patched synthesis.
-ECO_EQCHECK_ROUTED_DIR := $(ECO_DIR)/eqcheck_routed
-eco-equivalence-routed: $(ECO_EQCHECK_ROUTED_DIR)/pass
-$(ECO_EQCHECK_ROUTED_DIR)/pass: $(ECO_LAYOUT_DIR)/final.v $(ECO_SYNTH_DIR)/lce.v tools/eqcheck.job.in tools/drop_output.tcl
-	rm -rf $@ $(ECO_EQCHECK_ROUTED_DIR)/in
-	mkdir -p $(ECO_EQCHECK_ROUTED_DIR)/in
-	$(GATESYN) ref --top lce_top $(addprefix --lib ,$(SYNTH_LIBS)) -G NUM_ENGINES=$(NUM_ENGINES) \
-	    --remove-port scan_out --findings $(ECO_EQCHECK_ROUTED_DIR)/in/ref.findings -o $(ECO_EQCHECK_ROUTED_DIR)/in/ref.v \
-	    $(ECO_RTL_FILES) > $(ECO_EQCHECK_ROUTED_DIR)/ref.log 2>&1 || { tail -20 $(ECO_EQCHECK_ROUTED_DIR)/ref.log; exit 1; }
-	cp -r $(ECO_SYNTH_DIR)/eqcheck/in/stages $(ECO_EQCHECK_ROUTED_DIR)/in/stages
-	tclsh tools/drop_output.tcl scan_out $(ECO_LAYOUT_DIR)/final.v $(ECO_EQCHECK_ROUTED_DIR)/in/lce.v
-	sed -e "s|@LIBERTY@|$(foreach lib,$(SYNTH_LIBS),'$(realpath $(lib))',)|; s|,]|]|" \
-	    -e "s|@THREADS@|$(TOOL_THREADS)|" tools/eqcheck.job.in > $(ECO_EQCHECK_ROUTED_DIR)/job.yaml
-	cd "$$(realpath $(ECO_EQCHECK_ROUTED_DIR))" && $(EQCHECK) --config job.yaml > eqcheck.out 2>&1; \
-	    status=$$?; tail -15 eqcheck.out; exit $$status
-	touch $@
