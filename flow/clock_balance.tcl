@@ -1,6 +1,6 @@
 # Lead of the SRAM clocks, run behind the tree and again on the global routes. Each strip's early
 # net is padded with a chain of buffers up to clock_sram_lead ahead of the registers' mean insertion
-# delay at the balance corner. The tap itself is the latest root, so it gets no pad.
+# delay at the lead corner. The tap itself is the latest root, so it gets no pad.
 
 proc strip_root {iterm} {
     while 1 {
@@ -80,20 +80,19 @@ proc pad_root {root count} {
 
 # Pads are counted low and topped up in later rounds. Returns the pads added.
 proc balance_strips {label estimate rounds} {
-    set corner $::clock_balance_corner
+    set corner $::clock_lead_corner
     set delay [dict get $::clock_pad_delay $corner]
     set padded 0
     for {set round 1} {$round <= $rounds} {incr round} {
         estimate_parasitics -$estimate
         set means [measure_strips $corner]
-        if {$round == 1} {
-            set target 0.0
-            dict for {root mean} $means { if {[string match clk_tap* $root] && $mean > $target} { set target $mean } }
-        }
+        set target 0.0
+        dict for {root mean} $means { if {[string match clk_tap* $root] && $mean > $target} { set target $mean } }
         set changed 0
         foreach root [lsort [dict keys $means]] {
+            if {![string match clk_early_* $root]} continue
             set mean [dict get $means $root]
-            set aim [expr {[string match clk_early_* $root] ? $target - $::clock_sram_lead : $target}]
+            set aim [expr {$target - $::clock_sram_lead}]
             set short [expr {$aim - $mean}]
             set count [expr {$short < $::clock_balance_tolerance ? 0 : max(1, int(floor($short / $delay)))}]
             puts [format "%s balance %d: %-14s mean %.3f ns, aim %.3f ns, %d pads" $label $round $root $mean $aim $count]

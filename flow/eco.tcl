@@ -1,6 +1,6 @@
 source [file join [file dirname [info script]] common.tcl]
 
-open_stage 11_detail_route
+open_stage 11_sram_lead
 read_libraries $timing_corners
 read_mode_constraints
 set_routing_layers -signal $min_signal_layer-$max_signal_layer

@@ -43,10 +43,43 @@ proc location_of {iterm} {
 # and each tree's loads are taken with their polarity. An inverter on the way would need a tree of
 # its own and stops the stage.
 set trees {}
+set second_stages {}
 foreach inst [$block getInsts] {
+    if {[string match $reset_sync_pattern [plain_name $inst]]} { lappend second_stages $inst }
+}
+foreach inst $second_stages {
     set name [plain_name $inst]
-    if {![string match $reset_sync_pattern $name]} continue
     set stage2_net [[output_of $inst] getNet]
+
+    # Timing repair in placement may buffer the hop to the select. Those buffers go too, and their
+    # loads return to the second stage's net.
+    set hop_buffers {}
+    set hop_loads {}
+    set front [list $stage2_net]
+    while {[llength $front]} {
+        set front [lassign $front net]
+        foreach load [$net getITerms] {
+            if {![$load isInputSignal]} continue
+            if {[string match sg13g2_buf_* [[[$load getInst] getMaster] getName]]} {
+                lappend hop_buffers [$load getInst]
+                lappend front [[output_of [$load getInst]] getNet]
+            } elseif {$net ne $stage2_net} {
+                lappend hop_loads $load
+            }
+        }
+    }
+    foreach load $hop_loads {
+        set pin [[$load getMTerm] getName]
+        set load_inst [$load getInst]
+        $load disconnect
+        [$load_inst findITerm $pin] connect $stage2_net
+    }
+    foreach buffer $hop_buffers {
+        set net [[output_of $buffer] getNet]
+        odb::dbInst_destroy $buffer
+        odb::dbNet_destroy $net
+    }
+
     set select ""
     foreach load [$stage2_net getITerms] {
         if {[$load isInputSignal] && [string match sg13g2_mux2_* [[[$load getInst] getMaster] getName]]} {

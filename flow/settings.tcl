@@ -7,7 +7,7 @@ proc setting {name default} {
 set top_module   lce_top
 set layout_dir   [setting LAYOUT_DIR build/lce]
 set netlist      [setting NETLIST build/synth/lce.v]
-set func_sdc     [setting SDC constraints/lce.func.sdc]
+set func_sdc     [setting SDC constraints/lce_140.func.sdc]
 set approved_dir [setting APPROVED_DIR build/kit]
 
 set kit_dir      [file join $::env(PDK_ROOT) ihp-sg13g2 libs.ref]
@@ -27,6 +27,8 @@ set sram_libs [dict create \
 # Setup is met at the slow corner, hold at the slow and the fast one.
 set timing_corners [list $slow_corner $fast_corner]
 set shift_sdc    [setting SHIFT_SDC constraints/lce.shift.sdc]
+# Functional constraints of each grade for the hand-off views. The layout times at the speed grade.
+set grade_sdc    [dict create func constraints/lce.func.sdc func140 constraints/lce_140.func.sdc]
 set rcx_rules    [file join $::env(PDK_ROOT) ihp-sg13g2 libs.tech librelane openrcx IHP_rcx_patterns.rules]
 # The kit's extraction rules are nominal. Sign-off times the slow corner at maximum and the fast one
 # at minimum RC, with the capacitance 12% either side of nominal, so the flow reads its extraction so.
@@ -170,12 +172,13 @@ set reset_max_depth   10            ;# buffers from a synchronizer to any reset 
 
 # SPARE CELLS
 # The mix of one group is release 1.3's register patch (55 gates and one buffer) shared over about
-# four groups, plus a flip-flop and a constant one with its output open, as derived in the Lodos-LCE
-# plan, Base layout of release 1.4.
+# four groups, plus a flip-flop, as derived in the Lodos-LCE plan, Base layout of release 1.4. The
+# second or3_2 takes the place of a tiehi, which no metal-only change can connect without adding a
+# cell (Speed grade of release 2.0).
 set spare_mix {
     sg13g2_inv_2 3  sg13g2_a22oi_1 3  sg13g2_o21ai_1 2  sg13g2_nor2b_2 2  sg13g2_or2_2 2
-    sg13g2_nand3_1 1  sg13g2_nand3b_1 1  sg13g2_or3_2 1  sg13g2_nor2_2 1
-    sg13g2_nand2_2 1  sg13g2_and3_2 1  sg13g2_buf_4 1  sg13g2_sdfrbpq_2 1  sg13g2_tiehi 1
+    sg13g2_nand3_1 1  sg13g2_nand3b_1 1  sg13g2_or3_2 2  sg13g2_nor2_2 1
+    sg13g2_nand2_2 1  sg13g2_and3_2 1  sg13g2_buf_4 1  sg13g2_sdfrbpq_2 1
 }
 set spare_tie_cell   sg13g2_tielo
 set spare_tie_fanout 8              ;# Liberty fanout limit of 8
@@ -211,10 +214,12 @@ set cts_max_slew     0.25
 # Without a bound the tree builder spends skew on timing.
 set cts_max_skew     0.10
 
-# The SRAMs are clocked ahead of the registers' mean insertion delay by clock_sram_lead at the fast
-# corner, where hold is decided.
+# The SRAMs are clocked ahead of the registers' mean insertion delay by clock_sram_lead at the slow
+# corner, where the read path is decided. The lead stage after routing sets the last pad, so the
+# stages before it aim here (Speed grade of release 2.0, SRAM lead).
 set clock_balance_corner $fast_corner
-set clock_sram_lead  0.25           ;# ns at the balance corner
+set clock_lead_corner $slow_corner
+set clock_sram_lead  0.65           ;# ns at the lead corner
 set clock_pad_cell   sg13g2_buf_2
 set clock_pad_delay  [dict create $slow_corner 0.105 $fast_corner 0.048]   ;# ns, one pad into the next
 set clock_balance_tolerance 0.02    ;# ns
@@ -234,6 +239,16 @@ set port_capture_levels 3
 # what still misses 20 ps.
 set cts_hold_margin 0.05
 set global_route_hold_margin 0.03
+
+# SRAM LEAD
+# The stage after detailed routing trims each strip's pads so that its macros' worst read slack at
+# slow comes near sram_read_aim. A pad is taken out only while the worst hop into those macros keeps
+# sram_hop_min, and one is put back where the hop is under sram_hop_aim, which gives the 40% to 60%
+# duty window (10% of the 7.142 ns period). The stage fails under either floor.
+set sram_read_aim    0.15
+set sram_read_min    0.10
+set sram_hop_min     0.10
+set sram_hop_aim     0.72
 
 # ROUTING
 # A crowded Metal2 slows detailed routing most, so it keeps the largest reserve.

@@ -330,20 +330,23 @@ foreach clock $clocks {
 }
 
 # SRAM CLOCKS
-# Each macro's clock against the registers that capture its read data at its pins.
+# Each macro's lead on the registers that capture its read data at its pins, and its worst read
+# slack, at every corner. The lead stage sets the lead at slow.
 out ""
-out "SRAM clock pins against their capture registers (negative: the SRAM is ahead)"
-out [format "  %-56s %-18s %9s %9s %9s" macro corner "SRAM ns" "capture" "offset"]
+out "SRAM clock pins against their capture registers (lead: capture less SRAM), read setup slack"
+out [format "  %-56s %-18s %9s %9s %9s %9s" macro corner "SRAM ns" "capture" "lead" "read"]
 set macros [lmap inst [sram_instances] { get_cells [$inst getName] }]
 if {![llength $macros]} { fail_item "no SRAM in the design" }
 foreach macro $macros {
     set clock_pin ""
     set capture {}
+    set macro_read_pins {}
     foreach pin [get_pins -of_objects $macro] {
         set net [get_nets -quiet -of_objects $pin]
         if {$net in {"" NULL}} continue
         if {[get_property $pin direction] eq "input" && [get_property $pin is_register_clock]} { set clock_pin $pin }
         if {[get_property $pin direction] ne "output"} continue
+        lappend macro_read_pins $pin
         foreach load [get_pins -of_objects $net -filter "direction == input"] {
             if {[get_property $load lib_pin_name] ne "D"} continue
             foreach other [get_pins -of_objects [get_cells -of_objects $load]] {
@@ -356,16 +359,20 @@ foreach macro $macros {
         continue
     }
     set clock [get_name [lindex [get_property $clock_pin clocks] 0]]
-    foreach corner $report_corners {
+    foreach corner $slew_corners {
         set macro_time [arrival $clock_pin $clock rise $corner]
         set times {}
         foreach pin [dict values $capture] {
             set time [arrival $pin $clock rise $corner]
             if {$time ne ""} { lappend times $time }
         }
-        if {$macro_time eq "" || ![llength $times]} continue
-        out [format "  %-56s %-18s %9.3f %9.3f %9.3f" [get_full_name $macro] $corner $macro_time [mean $times] \
-            [expr {$macro_time - [mean $times]}]]
+        set paths [find_timing_paths -path_delay max -scene $corner -group_path_count 1 -from $macro_read_pins]
+        if {$macro_time eq "" || ![llength $times] || ![llength $paths]} {
+            fail_item "[get_full_name $macro]: no clock arrival or read path at $corner"
+            continue
+        }
+        out [format "  %-56s %-18s %9.3f %9.3f %9.3f %9.3f" [get_full_name $macro] $corner $macro_time [mean $times] \
+            [expr {[mean $times] - $macro_time}] [get_property [lindex $paths 0] slack]]
     }
 }
 
@@ -405,7 +412,6 @@ foreach {label side scene option pins} [list \
     "read data, hold"       min $fast_corner -from $read_pins \
     "into the macro, setup" max $slow_corner -to $write_pins \
     "into the macro, hold"  min $fast_corner -to $write_pins \
-    "into falling, setup"   max $slow_corner -to $falling_data \
     "into falling, hold"    min $fast_corner -to $falling_data \
     "out of falling, setup" max $slow_corner -from $falling_clocks] {
     set slack [worst_path_slack $side $scene $option $pins]
@@ -414,6 +420,25 @@ foreach {label side scene option pins} [list \
         continue
     }
     out [format "  %-24s %-18s %9.3f" $label $scene $slack]
+    set half_slack($label) $slack
+}
+
+# DUTY CYCLE
+# A path into a falling-edge register has the clock's high time, and a path out of one its low
+# time. From the worst setup slacks at 50%, the block takes a high time from half the period less
+# the first to half the period plus the second. The paths into them start at registers: scan_in
+# reaches the chains' falling-edge heads only through the scan select, which functional mode holds.
+set rising_clocks [all_registers -rise_clock pix_clk -edge_triggered -clock_pins]
+set into_falling [worst_path_slack max $slow_corner -from $rising_clocks -to $falling_data]
+if {$into_falling eq ""} {
+    fail_item "SRAM paths: no path from a rising to a falling-edge register"
+} else {
+    out [format "  %-24s %-18s %9.3f" "into falling, setup" $slow_corner $into_falling]
+    set period [get_property [get_clocks pix_clk] period]
+    set low_bound [expr {0.5 * $period - $into_falling}]
+    set high_bound [expr {0.5 * $period + $half_slack(out of falling, setup)}]
+    out [format "  duty window at %.3f ns: high time %.3f to %.3f ns, %.1f%% to %.1f%%" $period $low_bound \
+        $high_bound [expr {100.0 * $low_bound / $period}] [expr {100.0 * $high_bound / $period}]]
 }
 
 # CLOCK SLEW

@@ -5,7 +5,7 @@ set mode [setting VIEW_MODE func]
 set corner [setting VIEW_CORNER $slow_corner]
 set views_dir [file join $layout_dir views]
 set out_dir [setting CORRELATION_DIR [file join $layout_dir view_correlation]]
-set modes {func shift}
+set modes {func func140 shift}
 set corners [list $slow_corner $typical_corner $fast_corner]
 set groups {in_* out_* apb_p* scan_*}
 set checks {setup max hold min}
@@ -78,8 +78,9 @@ switch -- $role {
         read_libraries [list $corner]
         set base [file join $out_dir flat_${mode}_$corner]
         read_corner_parasitics $base
-        if {$mode eq "func"} {
+        if {$mode ne "shift"} {
             set ::clock_tree_built 1
+            set ::func_sdc [dict get $grade_sdc $mode]
             read_timing_constraints
             set_propagated_clock [all_clocks]
             set scene $corner
