@@ -134,3 +134,45 @@ proc gate_register_mean {gate corner} {
     }
     return [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
 }
+
+# LEAF BALANCE
+# The tree builder leaves a few leaves at the SRAM capture registers well ahead of the rest. Each
+# leaf below the tap whose registers' mean insertion delay at the lead corner lies more than
+# clock_leaf_early ahead of all registers' mean gets pads in front of its driver, up to that mean.
+# Registers are sampled two a leaf.
+proc balance_leaves {label} {
+    set corner $::clock_lead_corner
+    set delay [dict get $::clock_pad_delay $corner]
+    set block [ord::get_db_block]
+    set leaves [dict create]
+    foreach inst [$block getInsts] {
+        if {![string match sg13g2_sdf* [[$inst getMaster] getName]]} continue
+        set clock_pin [$inst findITerm CLK]
+        if {[$clock_pin getNet] eq "NULL" || [strip_root $clock_pin] ne "clk_tap"} continue
+        set driver ""
+        foreach iterm [[$clock_pin getNet] getITerms] { if {[$iterm isOutputSignal]} { set driver [$iterm getInst] } }
+        if {$driver eq "" || ![regexp {^sg13g2_(buf|inv)_} [[$driver getMaster] getName]]} continue
+        dict lappend leaves [$driver getName] "[$inst getName]/CLK"
+    }
+    set means [dict create]
+    set total 0.0
+    set count 0
+    dict for {leaf pins} $leaves {
+        set times [lmap pin [list [lindex $pins 0] [lindex $pins end]] { clock_arrival $pin $corner }]
+        set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+        dict set means $leaf $mean
+        set total [expr {$total + $mean * [llength $pins]}]
+        incr count [llength $pins]
+    }
+    set register_mean [expr {$total / $count}]
+    set padded 0
+    dict for {leaf mean} $means {
+        if {$mean >= $register_mean - $::clock_leaf_early} continue
+        set pads [expr {max(1, int(floor(($register_mean - $mean) / $delay + 0.5)))}]
+        puts [format "%s leaf %-40s mean %.3f ns, registers %.3f ns, %d pads" $label $leaf $mean $register_mean $pads]
+        pad_root $leaf $pads
+        incr padded $pads
+    }
+    puts [format "%s leaves: %d leaves, registers' mean %.3f ns, %d pads" $label [dict size $means] $register_mean $padded]
+    return $padded
+}

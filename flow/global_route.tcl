@@ -37,6 +37,8 @@ global_route -start_incremental
 source [file join $flow_dir clock_balance.tcl]
 balance_strips global_route global_routing 1
 estimate_parasitics -global_routing
+balance_leaves global_route
+estimate_parasitics -global_routing
 
 repair_design
 repair_timing -setup

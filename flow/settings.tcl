@@ -223,6 +223,7 @@ set clock_sram_lead  0.65           ;# ns at the lead corner
 set clock_pad_cell   sg13g2_buf_2
 set clock_pad_delay  [dict create $slow_corner 0.105 $fast_corner 0.048]   ;# ns, one pad into the next
 set clock_balance_tolerance 0.02    ;# ns
+set clock_leaf_early 0.10           ;# ns at the lead corner, the slow register skew bar's half
 set clock_balance_samples 40        ;# sinks timed below each root
 set clock_balance_rounds 4
 
