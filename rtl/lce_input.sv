@@ -266,7 +266,27 @@ module lce_input #(
   assign frame_done = (frame_full && !beat_frame_start)
                    || this_line == {4'd0, active_frame_lines};
 
-  assign above_valid = !this_first && {1'b0, beat_column} < above_beats;
+  // The line above is looked up in the cycle that accepts a beat, against the
+  // line state that the beat before it leaves, so the half-cycle path into the
+  // line store's falling-edge registers carries no compare.
+  logic       first_next;
+  logic [9:0] above_beats_next;
+  logic       beat_above_valid;
+
+  assign first_next = line_start ? frame_start
+                    : beat_valid ? this_first
+                    : line_first;
+  assign above_beats_next = beat_valid && beat_line_end ? {1'b0, beat_column} + 10'd1 : above_beats;
+
+  always_ff @(posedge beat_clock or negedge reset_n) begin
+    if (!reset_n) begin
+      beat_above_valid <= 1'b0;
+    end else begin
+      beat_above_valid <= !first_next && {1'b0, column} < above_beats_next;
+    end
+  end
+
+  assign above_valid = beat_above_valid;
 
   // frame_count already counts the current frame, except on its first beat
   assign this_frame = beat_frame_start ? frame_count[15:0] : frame_count[15:0] - 16'd1;
