@@ -11,6 +11,13 @@ define layout_run
 $(LAYPNR) -no_splash -threads $(LAYOUT_THREADS) -exit $(1) > $(2) 2>&1 || { tail -30 $(2); exit 1; }
 endef
 
+# $(call router_check,SCRIPT,LOG) runs a check script in the router on four threads and leaves its
+# status to the caller. The spare access check needs the router's own detailed route, which judges
+# each instance's surroundings.
+define router_check
+$(LAYPNR) -no_splash -threads 4 -exit $(1) > $(2) 2>&1
+endef
+
 # INPUTS
 NUM_ENGINES ?= 2
 RTL_FILES ?= $(if $(wildcard rtl/files.f),$(shell sed -e 's://.*$$::' -e 's:\#.*$$::' rtl/files.f),$(wildcard rtl/*.sv))
