@@ -133,7 +133,7 @@ check-floorplan: $(LAYOUT_DIR)/placed.def
 IR_DIR ?= build/signoff/lce/ir
 CHECKS_DIR := build/checks
 LAYOUT_CHECKS := check-hold-buffers check-tie-nets check-current-density check-top-metal check-layout-masters check-pins \
-                 check-spares
+                 check-spares check-spare-access
 .PHONY: layout-checks own-checks $(LAYOUT_CHECKS)
 layout-checks: $(LAYOUT_CHECKS)
 
@@ -167,6 +167,16 @@ SPARES_USED ?=
 check-spares: $(LAYOUT_DIR)/final.def $(LAYOUT_DIR)/spares.txt build/kit/approved.txt
 	python3 scripts/check_spares.py --def $< --spares $(LAYOUT_DIR)/spares.txt --approved build/kit/approved.txt \
 	    --chains $(LAYOUT_DIR)/scan_chains.txt $(if $(SPARES_USED),--used $(SPARES_USED))
+
+# Every signal pin of every spare within the router's reach, with the base wires held as fixed metal.
+check-spare-access: $(LAYOUT_DIR)/final.def $(LAYOUT_DIR)/spares.txt scripts/spare_access_def.py scripts/check_spare_access.tcl
+	@mkdir -p $(CHECKS_DIR)
+	@python3 scripts/spare_access_def.py $< $(CHECKS_DIR)/spare_access.def --spares $(LAYOUT_DIR)/spares.txt
+	@DEF=$(CHECKS_DIR)/spare_access.def SPARES=$(LAYOUT_DIR)/spares.txt \
+	    $(call router_check,scripts/check_spare_access.tcl,$(CHECKS_DIR)/spare_access.log); status=$$?; \
+	    sed -n '/^\(PASS\|FAIL\) spare access/,$$p' $(CHECKS_DIR)/spare_access.log | grep . \
+	        || tail -5 $(CHECKS_DIR)/spare_access.log; \
+	    [ $$status -eq 0 ] && grep -q '^PASS ' $(CHECKS_DIR)/spare_access.log
 
 check-layout-masters: $(LAYOUT_DIR)/final.v $(LAYOUT_DIR)/final.gds build/kit/approved.txt
 	$(PYTHON_EXE) scripts/check_masters.py $(LAYOUT_DIR)/final.v --gds $(LAYOUT_DIR)/final.gds
@@ -204,12 +214,16 @@ signoff: gds views picture
 	    $(MAKE) --no-print-directory -k own-checks || status=1; exit $$status
 
 # The kit's extra DRC rules, outside make signoff for their run time (over an hour, mostly on one
-# core), in a copy of a configuration that turns them on. EXTRA_DRC_CONFIG picks the configuration.
+# core), in a copy of the configuration whose shared part turns them on. EXTRA_DRC_CONFIG picks the
+# configuration, and EXTRA_DRC_ARGS may name another layout folder (-D layout=FOLDER).
 EXTRA_DRC_CONFIG ?= $(SIGNOFF_CONFIG)
+EXTRA_DRC_ARGS ?=
 EXTRA_DRC_DIR := build/extra_drc
 .PHONY: extra-drc
 extra-drc:
 	mkdir -p $(EXTRA_DRC_DIR)
-	sed 's/^extra_rules = false/extra_rules = true/' $(EXTRA_DRC_CONFIG) > $(EXTRA_DRC_DIR)/$(notdir $(EXTRA_DRC_CONFIG))
-	grep -q '^extra_rules = true' $(EXTRA_DRC_DIR)/$(notdir $(EXTRA_DRC_CONFIG))
-	signoff run $(EXTRA_DRC_DIR)/$(notdir $(EXTRA_DRC_CONFIG)) --only drc --out $(EXTRA_DRC_DIR)/signoff
+	sed 's/^extra_rules = false/extra_rules = true/' signoff/lce.shared.toml > $(EXTRA_DRC_DIR)/lce.shared.toml
+	grep -q '^extra_rules = true' $(EXTRA_DRC_DIR)/lce.shared.toml
+	sed 's|"signoff/lce.shared.toml"|"$(EXTRA_DRC_DIR)/lce.shared.toml"|' $(EXTRA_DRC_CONFIG) > $(EXTRA_DRC_DIR)/$(notdir $(EXTRA_DRC_CONFIG))
+	grep -q '"$(EXTRA_DRC_DIR)/lce.shared.toml"' $(EXTRA_DRC_DIR)/$(notdir $(EXTRA_DRC_CONFIG))
+	signoff run $(EXTRA_DRC_DIR)/$(notdir $(EXTRA_DRC_CONFIG)) --only drc --out $(EXTRA_DRC_DIR)/signoff $(EXTRA_DRC_ARGS)

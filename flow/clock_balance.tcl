@@ -138,12 +138,35 @@ proc gate_register_mean {gate corner} {
 # LEAF BALANCE
 # The tree builder leaves a few leaves at the SRAM capture registers well ahead of the rest. Each
 # leaf below the tap whose registers' mean insertion delay at the lead corner lies more than
-# clock_leaf_early ahead of all registers' mean gets pads in front of its driver, up to that mean.
-# Registers are sampled two a leaf.
+# clock_leaf_early ahead of all registers' mean gets pads in front of its driver, up to that mean,
+# except below the port capture gates. Registers are sampled two a leaf.
 proc balance_leaves {label} {
     set corner $::clock_lead_corner
     set delay [dict get $::clock_pad_delay $corner]
     set block [ord::get_db_block]
+
+    # The port capture gates' registers run ahead of the mean on purpose, so their leaves keep it.
+    set kept [dict create]
+    foreach gate [$block getInsts] {
+        set gate_name [plain_name $gate]
+        set capture 0
+        foreach name $::port_capture_gates {
+            if {$gate_name eq $name || [string match clone_*_$name $gate_name]} { set capture 1 }
+        }
+        if {!$capture} continue
+        set front [list [[$gate findITerm GCLK] getNet]]
+        while {[llength $front]} {
+            set front [lassign $front net]
+            foreach iterm [$net getITerms] {
+                if {![$iterm isInputSignal]} continue
+                set inst [$iterm getInst]
+                if {![regexp {^sg13g2_(buf|inv)_} [[$inst getMaster] getName]]} continue
+                dict set kept [$inst getName] 1
+                foreach output [$inst getITerms] { if {[$output isOutputSignal]} { lappend front [$output getNet] } }
+            }
+        }
+    }
+
     set leaves [dict create]
     foreach inst [$block getInsts] {
         if {![string match sg13g2_sdf* [[$inst getMaster] getName]]} continue
@@ -152,6 +175,7 @@ proc balance_leaves {label} {
         set driver ""
         foreach iterm [[$clock_pin getNet] getITerms] { if {[$iterm isOutputSignal]} { set driver [$iterm getInst] } }
         if {$driver eq "" || ![regexp {^sg13g2_(buf|inv)_} [[$driver getMaster] getName]]} continue
+        if {[dict exists $kept [$driver getName]]} continue
         dict lappend leaves [$driver getName] "[$inst getName]/CLK"
     }
     set means [dict create]

@@ -7,6 +7,19 @@ set block [ord::get_db_block]
 set reports [file join $layout_dir reports]
 file mkdir $reports
 
+# SPARE OUTPUTS
+# The metal kept free over the spares' open outputs is given back, for a metal-only change to use.
+# The stages make no other obstruction.
+set freed 0
+foreach obstruction [$block getObstructions] {
+    if {[[[$obstruction getBBox] getTechLayer] getName] ne $spare_keep_layer} {
+        flow_fail "an obstruction on [[[$obstruction getBBox] getTechLayer] getName], which no stage makes"
+    }
+    odb::dbObstruction_destroy $obstruction
+    incr freed
+}
+puts "spare outputs: $freed obstructions removed"
+
 # FILL
 # Plain fill cells only: the kit's decap cells break rule M1.b.
 filler_placement $fill_cells

@@ -17,6 +17,31 @@ proc crowded_edges {report} {
     return $count
 }
 
+# SPARE OUTPUTS
+# A spare's outputs are open, so the router keeps no access to them, and a base wire over one would
+# bar it from a metal-only change. The layer above each open output's own shapes is kept free until
+# the finish. The pin's bounding box would also cover the gate's inputs, which its tie nets reach.
+set block [ord::get_db_block]
+set keep_layer [[[ord::get_db] getTech] findLayer $spare_keep_layer]
+set kept 0
+foreach inst [$block getInsts] {
+    if {![string match spare_* [$inst getName]]} continue
+    set transform [$inst getTransform]
+    foreach iterm [$inst getITerms] {
+        if {![$iterm isOutputSignal] || [$iterm getNet] ne "NULL"} continue
+        foreach mpin [[$iterm getMTerm] getMPins] {
+            foreach box [$mpin getGeometry] {
+                set shape [odb::new_Rect [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+                $transform apply $shape
+                odb::dbObstruction_create $block $keep_layer [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]
+            }
+        }
+        incr kept
+    }
+}
+if {!$kept} { flow_fail "no open spare output found" }
+puts "spare outputs: $kept kept free on $spare_keep_layer"
+
 # ROUTE
 # Without -allow_congestion the router stops on any gcell edge that its tracks can't carry, and the
 # stage fails before its database is written. Its report also lists edges that are only over the

@@ -193,6 +193,7 @@ set spare_search     40.0           ;# um
 set spare_reach      190.0          ;# um
 set spare_bin        20.0           ;# um, pin density bins
 set spare_sample     10.0           ;# um along a row
+set spare_keep_layer Metal2         ;# kept free over open spare outputs from global routing to the finish
 
 # CLOCK TREE
 # The structure is derived in the Lodos-LCE plan, Clock distribution. The SRAM columns cut the core

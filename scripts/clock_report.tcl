@@ -381,10 +381,11 @@ foreach macro $macros {
 # data), and of the half-cycle paths of the falling-edge registers, setup at slow and hold at fast,
 # in functional mode. This is what clocking the macros ahead of their registers trades, and the
 # half-cycle setup slack over the period is the duty-cycle error that the block can take.
+# The timer gives one path for each path group, so the worst is taken over them.
 proc worst_path_slack {side scene args} {
     set paths [find_timing_paths -path_delay $side -scene $scene -group_path_count 1 {*}$args]
     if {![llength $paths]} { return "" }
-    return [get_property [lindex $paths 0] slack]
+    return [tcl::mathfunc::min {*}[lmap path $paths { get_property $path slack }]]
 }
 
 out ""

@@ -146,6 +146,14 @@ needs = ["build/lce/final.def", "build/lce/spares.txt", "build/lce/scan_chains.t
 command = "python3 scripts/check_spares.py --def build/lce/final.def --spares build/lce/spares.txt --approved build/kit/approved.txt --chains build/lce/scan_chains.txt"
 says = "is floating"
 
+# Another net's Metal2 laid over a spare's open output, where a metal-only change would need a via.
+[[fault]]
+name = "layout_spare_pin_covered"
+build = "python3 tests/faults/layout_spare_pin_covered.py build/lce/final.def build/lce/final.def spare_63_or3_2_0"
+needs = ["build/lce/final.def", "build/lce/spares.txt"]
+command = "make -o build/lce/final.def -o build/lce/spares.txt check-spare-access"
+says = "spare_63_or3_2_0/X"
+
 # SIMULATION CHECKS
 [[fault]]
 name = "swapped_scan_inputs"

@@ -16,3 +16,8 @@ sdc = ["constraints/lce.shift.sdc"]
 [[goal]]
 figure = "power_mw"
 max = 188.8
+
+# POWER
+# The workload runs at the grade's period, so its activity is that of 140 MHz.
+[power]
+workload = "test=workload +period_ns=7.142"
