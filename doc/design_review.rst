@@ -882,3 +882,136 @@ ID changes in bit 0 alone; the change fits the spare mix (the reviewer's
 mapping took 18 to 20 gates); at least 62 apb_clk leaves are needed for 489
 registers, so one with at most seven sinks exists, and likewise on the apb
 reset tree; chain 15 grows from 489 to 490 flops and scan_out stays.
+
+Release 2.0 speed grade review
+------------------------------
+
+The plan's section Speed grade of release 2.0 was reviewed before the new
+base layout was built, by a reviewer who had no part in it and read only the
+requirements and the plan, with the kit's SRAM and cell Liberty to recompute
+figures. The reviewer recomputed the budgets at 7.142 ns at slow and fast,
+and worked the lead stage, the duty window, the two configurations against
+each other, power and the spare changes through it. S1 to S4 were found in
+the architecture plan's own review of the section and are carried here with
+the runs that cover them. V1 to V4 are the reviewer's.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 6 30 30
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S1
+     - A lead set on the global routes before hold repair, as in release
+       1.4, lost 0.06 to 0.13 ns at fast by sign-off (0.13 to 0.29 ns at
+       slow). Set at 0.65 ns, the capture registers would see 0.36 to
+       0.52 ns, and the read slack at 7.142 ns would be -0.07 to +0.09 ns.
+     - high
+     - The lead is set last by a stage of its own on the routed and
+       extracted layout (flow/sram_lead.tcl). It measures each macro's lead
+       at slow against the macro's own capture registers, with its read
+       slack and the slack of the falling-edge hop into it, trims only the
+       pads of the early SRAM nets, routes only the nets whose pins
+       changed, and stops the flow under +0.10 ns in either.
+     - r12: the stage took one pad out of four strips and rerouted the four pad
+       nets alone; leads 0.540 to 0.619 ns and read slack +0.168 to
+       +0.258 ns at slow (clock report, every corner); ``lce_140`` slack in
+       the release record.
+   * - S2
+     - The half-cycle paths need about 2.66 ns of high and 2.67 ns of low
+       time, so at 7.142 ns the block takes 37% to 63% high time, and a
+       35/65 clock fails by 0.16 ns.
+     - medium
+     - The clock report gives the window from the worst half-cycle slacks
+       at slow, and the integration notes give it for ``lce_140``. It must
+       cover 40% to 60%.
+     - r12 clock report: worst half-cycle slacks +0.909 ns into and +0.924 ns
+       out of the falling-edge registers, a window of 37.3% to 62.9%; the
+       integration notes, Clocks.
+   * - S3
+     - The fault that reverts revision 2's change patches the line with ID
+       4C434502 and no longer applies once revision 3 is in rtl/.
+     - medium
+     - ``registers_on_revision_1`` is rebased onto revision 3, and
+       ``registers_on_revision_2`` (revision 3 left out) stands beside it,
+       in the file that both configurations include.
+     - faults under ``lce`` (run s17, 16 of 16) and under both configurations
+       in the release record.
+   * - S4
+     - The register skew bar of 0.20 ns at slow was missed by release 1.4's
+       tree (0.213 ns), and the structures tried then gave 0.206 and
+       0.270 ns.
+     - low
+     - One new structure is tried. On the first layout (r11) the earliest
+       registers were not below a falling-edge copy but on three leaves of
+       the line store's read-data capture registers, so the structure tried
+       pads every leaf whose registers lie more than 0.10 ns ahead of the
+       registers' mean at slow, on the global routes, except below the port
+       capture gates.
+     - k9: 0.197 ns at slow and 0.135 ns at fast. On r12, after the input
+       stage change, 0.229 ns at slow: the earliest registers are then the
+       in_data capture registers, which the port capture step holds ahead of
+       the mean and the leaf pads leave alone. The bar stays listed at
+       k9's figure.
+   * - V1
+     - The sum of a macro's read slack and its hop slack does not depend on
+       the lead. If the lead stage accepts any hop of +0.10 ns, a lead that
+       just meets the read target can leave the hop under 0.714 ns, the
+       slack that a 60% high time needs, so the layout passes the stage and
+       misses the duty window.
+     - high
+     - The lead stage takes pads out only while every hop keeps
+       ``sram_hop_aim`` (0.72 ns, a tenth of the period with margin), and
+       goes below it only to reach the read floor. It aims the read slack
+       at +0.15 ns, so the rest of the sum goes to the hop.
+     - r12: every read slack +0.168 ns or more with every hop +0.924 ns or
+       more; the stage put no pad back since no hop was under 0.72 ns.
+   * - V2
+     - A hop at +0.10 ns under ``lce_140`` is at +0.497 ns under ``lce``, so
+       ``lce_140`` is not tighter than ``lce`` on half-cycle paths, and the
+       plan's claim that it is in every check is wrong.
+     - low
+     - The hop aim of 0.72 ns at 7.142 ns keeps every half-cycle path over
+       +1.1 ns at 7.936 ns. The plan now says that the half-cycle paths gain
+       only half the period difference.
+     - r12: half-cycle slacks of +0.909 ns and more at 7.142 ns; ``lce``'s
+       setup in the release record.
+   * - V3
+     - The lead stage reroutes on a routed database after the last hold
+       repair, and a removed first pad reroutes the trunk net that clocks
+       every register.
+     - medium
+     - The first pad of a strip stays, so the trunk's net is never rerouted.
+       The stage extracts and times the trimmed layout again and checks its
+       floors, and the ECO stage after it repairs setup and hold on the
+       extracted layout before the finish.
+     - r12: pads nearest the early buffers removed, 4 nets rerouted, no trunk
+       net touched; the ECO stage then made 34 changes and left 0 router
+       violations.
+   * - V4
+     - Every spare's outputs are open, so the router keeps no access point
+       for them, and a new route can cover more of them than release 1.5's
+       one or3_2.
+     - medium
+     - Metal2 is kept free over each open output's own shapes from global
+       routing to the finish, and the project's own check finds the
+       router's access points of every spare pin with every base wire held,
+       with the layout checks.
+     - The check fails on release 1.4's layout (149 pins, spare_69_or3_2_0/X
+       among them) and on the fault layout_spare_pin_covered, and passes on
+       r12 (10,250 pins of 3,500 spares) with Metal2 kept free over every
+       open output from global routing to the finish. Without that, trial
+       k9 left 117 pins shut in.
+
+Checked and holding: the read path at 7.142 ns needs a lead of at least
+0.53 ns at slow for +0.10 ns, and with no lead the period could be no
+shorter than 7.57 ns; the hop keeps 2.67 ns for clock-to-output, wire and the
+macro's setup, whose fall values reach 0.97 ns at a 595 ps slew; read data
+hold at fast keeps about 1.7 ns; hold into the macro keeps over 2 ns, also
+in shift; the out\_ and in\_ budgets are 2.89 and 3.69 ns; reset recovery
+keeps about +0.93 ns at 50% duty; power scales to 188.78 mW and static
+drop to 1.78 mV; the new spare group is 28 cells and 342.8 um2, 2.76% of the
+cell area over 126 groups.

@@ -823,3 +823,184 @@ extra-rule DRC on the ECO GDS                     no marker
 
 A metal-only change cannot move release 1.4's slow register skew of 0.213 ns,
 which stays open.
+
+Speed grade of release 2.0
+--------------------------
+
+Release 2.0 is a new base layout, every layer new, that closes pix_clk at
+140 MHz (7.142 ns), about 11% over the specification's 126 MHz. At the
+bench's bound of 7.5 pixels a cycle the block then takes 1.05 Gpixel/s, a
+12.6-megapixel frame at 83 frames/s. Function, outline, pins, pin order,
+clocks, modes, port prefixes and port budgets in ns are release 1.5's.
+Register interface revision 3, which release 1.5 added by a metal-only ECO,
+is now in the RTL, the model and the testbench, and the ECO's configuration
+and scripts retire. Release 1.5 is rebuilt from its own commit.
+
+One layout is signed off twice, as a part is binned. ``lce`` holds it to the
+specification's limits at 126 MHz, and ``lce_140`` to the same limits with
+pix_clk at 7.142 ns in func. The two functional constraint files differ only
+in the pix_clk period and share the rest. apb_clk (20 ns) and shift (40 ns)
+are unchanged. Every check of ``lce_140`` is at least as tight as the same
+check of ``lce``, but a half-cycle path gains only half the period
+difference (0.397 ns) at 126 MHz, so ``lce``'s setup target of +0.50 ns
+binds there unless the half-cycle paths keep over +0.10 ns at 7.142 ns.
+Synthesis and every layout stage time at 7.142 ns, so the 126 MHz sign-off
+is a check and not a target.
+
+Budgets at 7.142 ns
+~~~~~~~~~~~~~~~~~~~
+
+Figures are at the slow corner, after the setup uncertainty of 0.25 ns and the
+5% derates.
+
+======================================= ========================================================
+Path                                    Budget
+======================================= ========================================================
+SRAM read into the register at the pins 6.42 to 6.59 ns of clock-to-output, 6.74 to 6.92 ns
+                                        derated, and about 0.4 ns of wire, scan mux and setup.
+                                        Release 1.4 kept +0.631 ns at 7.936 ns (run s12) with a
+                                        lead of 0.27 to 0.40 ns, so the same lead leaves about
+                                        -0.16 ns here. The lead must reach 0.6 to 0.7 ns.
+falling-edge wrapper registers into     half a period, 3.571 ns, less the lead and 0.25 ns,
+the macro                               about 2.6 ns for clock-to-output, wire and the macro's
+                                        setup (A_MEN and A_WEN up to 0.97 ns at a 595 ps slew,
+                                        0.45 ns at 190 ps)
+rising registers into the falling-edge  3.571 ns less 0.25 ns, for a register and a 2:1 select
+wrapper registers
+engine loop (stage 4)                   6.89 ns, against about 3.3 ns of logic
+out_ ports                              7.142 - 4.0 - 0.25 = 2.89 ns from the registers' mean
+                                        clock arrival, for a register, the port buffer and the
+                                        north band's wire
+in_ ports                               7.142 - 3.2 - 0.25 = 3.69 ns, for the port buffer, wire
+                                        and capture
+reset recovery at pix_clk registers     release 1.4 kept +1.330 ns, worst at a falling-edge
+                                        register, which loses half of the 0.794 ns, so about
+                                        +0.93 ns
+======================================= ========================================================
+
+The read path sets the grade. The macro's Liberty gives no minimum cycle time,
+so its access time at slow is the bound, and with no lead the period could be
+no shorter than about 7.6 ns. The SRAM clock pins lead their capture
+registers on purpose, which is a bounded skew and not a balance. Hold at the
+macro's inputs stays met by the falling-edge launch, and the lead adds to it.
+The read data's hold at its capture register has the macro's clock-to-output
+at fast (2.32 ns) less the lead at fast, about 0.3 ns.
+
+Long paths found at placement at 7.142 ns are fixed at their cause:
+placement and the floorplan first, then the RTL where a report shows a logic
+path that no placement can meet. Every RTL change names the report that calls
+for it and keeps the locked testbench and the equivalence proofs passing.
+At placement every class but the read path kept its slack once the tree was
+in and the design repaired. The one RTL change is for the duty window: the
+input stage's compare of a beat's column against the line above fed the line
+store's falling-edge request registers, a half-cycle path that kept only
++0.569 ns on the first layouts (path classes of trial k9). The compare is now
+made in the cycle that accepts the beat, against the line state that the beat
+before it leaves, and registered with the beat, so the half-cycle path
+carries a register and the bank select alone.
+The SRAM read path is a single-cycle path. The macro's output changes after
+every edge at one read a cycle, so no multicycle path goes on it.
+
+SRAM lead
+~~~~~~~~~
+
+The tree keeps release 1.4's structure: one tap for every register below the
+trunk's middle buffer, the strips' falling-edge inverter copies, and an early
+buffer above each strip's SRAMs. Release 1.4 set the lead on the global
+routes, before hold repair, and lost 0.06 to 0.13 ns of it at fast by
+sign-off (0.13 to 0.29 ns at slow), which at 140 MHz is the whole margin. So
+the lead is now set last, by a stage of its own after detailed routing:
+
+- It reads the routed database with extracted parasitics and times the slow
+  corner with the derates.
+- For each macro it measures the lead against that macro's own capture
+  registers (their mean clock arrival less the macro's clock arrival), the
+  read slack, and the setup slack of the falling-edge hop into the macro.
+- It trims only the early SRAM nets, by the number of buf_2 pads in front of
+  each strip's early buffer, and routes only the nets that the trim changed.
+  The first pad of each strip stays, so the trunk's own net is never
+  rerouted.
+- A pad removed lengthens the lead and shortens the hop by the same amount,
+  so their sum is fixed. A macro's read slack and hop slack must add up to at
+  least 0.82 ns: +0.10 ns for the read and 0.72 ns, a tenth of the period with
+  margin, for the duty window below. The stage aims the read slack at
+  +0.15 ns and takes pads out only while every hop keeps 0.72 ns, and below
+  that only as far as the read floor needs. It puts a pad back where the read
+  slack has a pad to spare and the hop is under 0.72 ns.
+- It extracts and times the trimmed layout again, and stops the flow when a
+  read slack or a hop is under +0.10 ns. The ECO stage after it repairs setup
+  and hold on the extracted layout.
+
+The stages before it aim at a lead of 0.65 ns at slow, so that the trim is a
+pad or two. The clock report gives each macro's lead and read slack at every
+corner, beside the register skew and the mean insertion delay.
+
+Register skew keeps its bars of 0.20 ns at slow and 0.15 ns at fast. Release
+1.4's tree measured 0.213 ns at slow, where one falling-edge inverter copy
+drove eight registers 22 ps early, and the plan proposed a leaf buffer behind
+every inverter copy. On the first layout at 7.142 ns (r11) the skew was
+0.244 ns at slow and 0.157 ns at fast, and the earliest registers were not
+below a falling-edge copy: 24 of them hung on three leaves of the line store's
+read-data capture registers, 0.13 to 0.16 ns ahead of the registers' mean,
+and without them the skew would have been 0.195 ns. The structure tried
+instead pads the tree's early leaves. On the global routes, every leaf below
+the tap whose registers lie more than 0.10 ns ahead of the registers' mean at
+slow gets buf_2 pads in front of its buffer, up to that mean. Those are the
+read path's capture registers, so the pads also lengthen the lead that the
+lead stage then measures.
+
+Duty cycle
+~~~~~~~~~~
+
+The half-cycle paths need about 2.66 ns of high time and 2.67 ns of low time.
+With H the high time, a path into a falling-edge register has H, and a path
+out of one has T - H. From the worst setup slacks at 50%, s_rf into and s_fr
+out of the falling-edge registers, the block takes a high time from
+0.5 T - s_rf to 0.5 T + s_fr. At 7.142 ns that is about 37% to 63%, against
+33% to 70% at 126 MHz. The integration notes give the window from
+``lce_140``'s slacks, and it must cover at least 40% to 60%.
+
+Spare cells
+~~~~~~~~~~~
+
+The groups and their rules stay, with two changes from the release 1.5 ECO.
+Every pin of every spare must have an access point on the routed base: a base
+wire over the output of one or3_2 barred it in 1.5 (router message DRT-0073).
+The outputs are open, so the router keeps nothing free for them: trial k9
+left 117 of 10,414 spare pins, all outputs, under its own wires. From global
+routing to the finish the flow now keeps Metal2 free over every open spare
+output by an obstruction, which the finish removes. A check of the project's
+own finds the router's access points for the spares with every base wire
+held as fixed metal, and fails on release 1.4's layout (149 pins, among them
+the or3_2 that release 1.5 barred). The group's tiehi, which no
+metal-only change can connect without adding a cell, is replaced by a second
+or3_2, the master that 1.5 ran short of.
+
+Targets
+~~~~~~~
+
+================================================= ======================================
+Target                                            Bar
+================================================= ======================================
+sign-off, ``lce`` and ``lce_140``, one layout     SIGNOFF PASS, record renewed
+pix_clk setup at slow                             at least +0.10 ns under ``lce_140``,
+                                                  at least +0.50 ns under ``lce``
+SRAM read slack at slow, each macro               at least +0.10 ns, lead given at every
+                                                  corner
+worst hold                                        at least +0.150 ns slow, +0.014 ns fast
+hold buffers                                      at most 400, under 2% of cell area
+apb_clk, shift, recovery and removal              met in both configurations
+duty window at 140 MHz                            covers at least 40% to 60%
+pix_clk register skew, extracted                  0.20 ns slow, 0.15 ns fast, or listed
+pix_clk mean insertion at slow                    at most 2.0 ns
+reset trees                                       at most 10 buffers deep, no hold buffer
+power at the workload, typical corner             at most 188.8 mW under ``lce_140``
+                                                  (169.9 mW x 140/126), at most 169.9 mW
+                                                  under ``lce``
+IR drop, current density                          3% a rail, within the LEF's DC limits
+spares                                            as release 1.4, every pin with an access
+                                                  point
+equivalence, scan, four-state                     as release 1.4
+outline, pins, macros                             as release 1.5
+DRC, LVS, extra-rule DRC                          clean, no waiver, no marker
+================================================= ======================================
