@@ -996,15 +996,15 @@ the runs that cover them. V1 to V4 are the reviewer's.
        for them, and a new route can cover more of them than release 1.5's
        one or3_2.
      - medium
-     - Metal2 is kept free over each open output's own shapes from global
+     - One Metal2 track is kept free over each open output from global
        routing to the finish, and the project's own check finds the
        router's access points of every spare pin with every base wire held,
        with the layout checks.
      - The check fails on release 1.4's layout (149 pins, spare_69_or3_2_0/X
        among them) and on the fault layout_spare_pin_covered, and passes on
-       r12 (10,250 pins of 3,500 spares) with Metal2 kept free over every
-       open output from global routing to the finish. Without that, trial
-       k9 left 117 pins shut in.
+       r13 (10,250 pins of 3,500 spares) with a Metal2 track kept free over
+       every open output from global routing to the finish. Without that,
+       trial k9 left 117 pins shut in.
 
 Checked and holding: the read path at 7.142 ns needs a lead of at least
 0.53 ns at slow for +0.10 ns, and with no lead the period could be no

@@ -968,8 +968,10 @@ Every pin of every spare must have an access point on the routed base: a base
 wire over the output of one or3_2 barred it in 1.5 (router message DRT-0073).
 The outputs are open, so the router keeps nothing free for them: trial k9
 left 117 of 10,414 spare pins, all outputs, under its own wires. From global
-routing to the finish the flow now keeps Metal2 free over every open spare
-output by an obstruction, which the finish removes. A check of the project's
+routing to the finish the flow now keeps one Metal2 track free over every
+open spare output, on the pin's tallest shape, by an obstruction that the
+finish removes. Over the whole pin, the obstruction also closed the tracks of
+the gate's own inputs. A check of the project's
 own finds the router's access points for the spares with every base wire
 held as fixed metal, and fails on release 1.4's layout (149 pins, among them
 the or3_2 that release 1.5 barred). The group's tiehi, which no

@@ -19,28 +19,35 @@ proc crowded_edges {report} {
 
 # SPARE OUTPUTS
 # A spare's outputs are open, so the router keeps no access to them, and a base wire over one would
-# bar it from a metal-only change. The layer above each open output's own shapes is kept free until
-# the finish. The pin's bounding box would also cover the gate's inputs, which its tie nets reach.
+# bar it from a metal-only change. One track of the layer above each open output is kept free, over
+# the pin's tallest shape, until the finish. Covering the whole pin also closed the tracks that the
+# gate's own inputs are reached on.
 set block [ord::get_db_block]
 set keep_layer [[[ord::get_db] getTech] findLayer $spare_keep_layer]
+set track_pitch [dbu $track_pitch_x]
+set track_half [expr {[$keep_layer getWidth] / 2}]
 set kept 0
 foreach inst [$block getInsts] {
     if {![string match spare_* [$inst getName]]} continue
     set transform [$inst getTransform]
     foreach iterm [$inst getITerms] {
         if {![$iterm isOutputSignal] || [$iterm getNet] ne "NULL"} continue
+        set tallest ""
         foreach mpin [[$iterm getMTerm] getMPins] {
             foreach box [$mpin getGeometry] {
                 set shape [odb::new_Rect [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
                 $transform apply $shape
-                odb::dbObstruction_create $block $keep_layer [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]
+                if {$tallest eq "" || [$shape dy] > [$tallest dy]} { set tallest $shape }
             }
         }
+        set track [expr {round(([$tallest xMin] + [$tallest xMax]) / 2.0 / $track_pitch) * $track_pitch}]
+        odb::dbObstruction_create $block $keep_layer [expr {$track - $track_half}] [$tallest yMin] \
+            [expr {$track + $track_half}] [$tallest yMax]
         incr kept
     }
 }
 if {!$kept} { flow_fail "no open spare output found" }
-puts "spare outputs: $kept kept free on $spare_keep_layer"
+puts "spare outputs: $kept tracks kept free on $spare_keep_layer"
 
 # ROUTE
 # Without -allow_congestion the router stops on any gcell edge that its tracks can't carry, and the
