@@ -1,44 +1,25 @@
 Integration notes
 =================
 
-These notes are for the chip level that places the ``lce`` block. Release 1.5
-is release 1.4's layout (run r10) changed by a metal-only ECO (layout m3) to
-register interface revision 3, and the section Release 1.5 below gives what
-that changes. The other figures come from release 1.4's layout and its
-sign-off runs. Release 1.4 is
-a new base layout with register interface revision 2 (interface specification,
-Registers), reset trees built from the floorplan, one pix_clk tree below the
-trunk and spare cell groups for a metal-only ECO. The outline, pins and pin
-order, macro places, clocks, modes and port budgets are those of releases 1.2
-and 1.3.
+These notes are for the chip level that places the ``lce`` block. Release 2.0
+is a new base layout (run r12) with register interface revision 3 in the RTL
+(interface specification, Registers), timed at 140 MHz and signed off at two
+grades on the one layout: ``lce`` at the specification's 126 MHz and
+``lce_140`` at 140 MHz. The outline, pins and pin order, macro places, clocks,
+modes and port budgets in ns are those of releases 1.4 and 1.5.
 
-Release 1.5
------------
+Speed grades
+------------
 
-Release 1.5 adds APB_ERROR with its FAILED flag (interface specification,
-Registers). Every cell is where release 1.4 put it, fill included, and only
-metal and via masks change:
+================ ============= ==============================================
+Grade            pix_clk       Constraints of the functional mode
+================ ============= ==============================================
+``lce``          7.936 ns      ``lce_func_CORNER.sdc`` in the views
+``lce_140``      7.142 ns      ``lce_func140_CORNER.sdc`` in the views
+================ ============= ==============================================
 
-================================= ==============================================
-Layers                            Release 1.5 against release 1.4
-================================= ==============================================
-Metal1 to Metal5, Via1 to Via4    new masks (55 nets rewired)
-TopVia1, TopMetal1, TopVia2,      unchanged, held by the ECO's sign-off
-TopMetal2
-front-end layers, cells, fill     unchanged
-================================= ==============================================
-
-Metal5 and Via4 change because one rerouted net, the write data bit 0 behind
-its port buffer, had wires there; the new wiring itself stays on Metal2 to
-Metal4. The ECO uses 20 spare cells of five groups (52, 61, 69, 70 and 97).
-The new register is the spare flip-flop spare_70_sdfrbpq_2_0, which holds
-u_apb_regs.failed of the RTL under its spare name, on apb_clk leaf
-clknet_leaf_42_apb_clk and on the apb_rst_n tree. It stands in chain 15
-between u_bridge.statistics_copy[14] and [72], which now has 490 flops, so a
-chip-level scan controller must shift chain 15 one cycle longer than in
-release 1.4. The other 125 spare flip-flops and every unused spare keep their
-ties. ``make eco-views`` writes release 1.5's views to build/eco/layout/views;
-the ports, pins, abstract and port timing budgets are those of release 1.4.
+apb_clk (20 ns) and scan shift (40 ns) are the same in both. The layout,
+netlist, GDS, abstract and SPEF are one set for both grades.
 
 Views
 -----
@@ -56,7 +37,7 @@ lce.gds                          layout, cells merged, SRAM macros included
 lce.lef                          abstract with pins and blockages
 lce.def                          routed layout, fill included
 lce.v                            routed netlist, fill cells left out
-lce_MODE_CORNER.lib              timing model of mode func or shift
+lce_MODE_CORNER.lib              timing model of mode func (126 MHz), func140 or shift
 lce_CORNER.spef                  extracted parasitics at the corner's RC
 lce_MODE_CORNER.sdc              constraints of the mode, standing alone
 pin_order.txt, pin_order.tcl     pin order and the script that writes it
@@ -80,7 +61,7 @@ fast_1p32V_m40C   minimum      x 0.88
 
 The timing models are written against the block's own SDC without its driving
 cells, so the chip's drivers are counted once. There is one model for each
-mode, because case analysis on ``scan_en`` and ``test_mode`` decides which
+mode and grade, because case analysis on ``scan_en`` and ``test_mode`` decides which
 arcs a model holds. Neither model has an arc at ``scan_en`` or ``test_mode``,
 since both modes hold them constant. The models leave out the exceptions
 with ``-to``, which are the clock crossing bounds, and the SDC applies them
@@ -119,27 +100,27 @@ its first lines give the insertion it used. On the release layout:
 ================= ================= =================
 Corner            pix_clk (ns)      apb_clk (ns)
 ================= ================= =================
-slow_1p08V_125C   1.780 to 2.014    0.622 to 0.709
-typ_1p20V_25C     1.142 to 1.300    0.391 to 0.448
-fast_1p32V_m40C   0.775 to 0.889    0.261 to 0.302
+slow_1p08V_125C   1.781 to 2.015    0.606 to 0.691
+typ_1p20V_25C     1.139 to 1.296    0.383 to 0.439
+fast_1p32V_m40C   0.766 to 0.879    0.259 to 0.300
 ================= ================= =================
 
-Both modes have the same insertion. The port budgets assume that the chip's
-registers facing the block see the clock about this long after the block's
-clock pin, so the chip's tree should allow for it.
+Every mode and grade has the same insertion. The port budgets assume that the
+chip's registers facing the block see the clock about this long after the
+block's clock pin, so the chip's tree should allow for it.
 
 Timing of the models against flat timing of the routed layout is compared by
-``make view-correlation``, for both modes at all three corners. On r10 every
-port group agrees within 10 ps except output hold on ``out_*``, where the model
-is pessimistic by 118 ps at slow, 53 ps at typical and 57 ps at fast. The flat
-check captures against the reference register, whose clock path shares its
-first buffers with the launching register, and gets that common path back as
-clock reconvergence credit. The model captures at the block's clock pin and
-has no common path to credit, and keeps 54 ps of output hold at fast. The
-scan ports are timed against the clock of their own chain (Scan and test
-below), so no scan path depends on a clock crossing bound, and the scan group
-agrees within 10 ps in both modes. The
-figures are in the run record Views: timing models against flat timing.
+``make view-correlation``, for the three modes at all three corners. On r13
+every port group agrees within 8 ps except output hold on ``out_*``, where the
+model is pessimistic by 85 ps at slow, 69 ps at typical and 49 ps at fast, and
+keeps 11 ps of output hold at fast against the flat 60 ps. The flat check
+captures against the reference register, whose clock path shares its first
+buffers with the launching register, and gets that common path back as clock
+reconvergence credit. The model captures at the block's clock pin and has no
+common path to credit. Setup of the 140 MHz mode agrees within 5 ps (in_*
++0.777 ns, out_* +0.198 ns at slow). The scan ports are timed against the
+clock of their own chain (Scan and test below), so no scan path depends on a
+clock crossing bound.
 
 Outline and pins
 ----------------
@@ -171,21 +152,27 @@ Clocks and insertion delays
 pix_clk and apb_clk enter on the west edge and each drives its own tree. The
 pix_clk tree is the plan's (Clocks and resets, Clock distribution): a trunk
 along the north band's south edge to one tap, and the tree builder's tree
-below it for every register of the core. Register skew on r10 is 0.213 ns at
-slow and 0.105 ns at fast. The registers that capture in_data are clocked
-about 0.04 ns at fast ahead of the registers' mean. The mean insertion delays at the
-block's registers are in the SDC of the views table above. The chip's
-registers that face the block's ports should be clocked about that long
-after the block's clock pins, since the port budgets count from the block's
-mean register clock.
+below it for every register of the core. Register skew on r13 is 0.248 ns at
+slow and 0.145 ns at fast, the earliest registers being those that capture
+in_data, which are clocked ahead of the registers' mean so that the port's
+hold needs fewer buffers. The mean insertion delays at the block's registers
+are in the SDC of the views table above. The chip's registers that face the
+block's ports should be clocked about that long after the block's clock pins,
+since the port budgets count from the block's mean register clock.
 
-The SRAMs are clocked ahead of the registers around them, by 0.27 to 0.40 ns
-at slow and 0.12 to 0.19 ns at fast in run r10, which the read path uses. The
-registers on the falling edge of pix_clk assume the 50% duty cycle of the
-constraints. Their worst setup slacks at slow in r10 are 1.310 ns into them
-and 1.596 ns out of them, so the block takes a clock high time from 2.66 to
-5.56 ns (33% to 70% of the period) at slow, with the setup uncertainty
-already counted.
+The SRAMs are clocked ahead of the registers that capture their read data, by
+a lead that the layout's last clock stage sets at slow (plan, Speed grade of
+release 2.0). On r13 the lead is 0.551 to 0.623 ns at slow, 0.351 to
+0.392 ns at typical and 0.231 to 0.263 ns at fast, and the read path keeps
++0.178 ns at 140 MHz at slow.
+
+The registers on the falling edge of pix_clk assume the 50% duty cycle of the
+constraints. At 140 MHz their worst setup slacks at slow in r13 are 0.948 ns
+into them and 0.877 ns out of them, so the block takes a clock high time from
+2.623 to 4.448 ns, 36.7% to 62.3% of the 7.142 ns period, with the setup
+uncertainty already counted. At 126 MHz each half-cycle path gains half the
+period difference, 0.397 ns, so the high and low times needed stay the same
+and the window is 33.1% to 66.1% of 7.936 ns.
 
 Resets
 ------
@@ -197,15 +184,17 @@ through synchronizers inside the block. Each must be held low for at least
 the logic behind it is in reset, except on an edge within one period of the
 reset's fall, while the assertion is still on its way through the block's
 reset tree (same section). Each synchronizer drives a tree of at most six
-buffers, and the release reaches the last pix_clk register 4.03 ns after the
-clock edge at slow and 1.77 ns at fast (run r10, reset report).
+buffers, and the release reaches the last pix_clk register 4.00 ns after the
+clock edge at slow and 1.70 ns at fast (run r13, reset report).
 
 Spare cells
 -----------
 
-126 groups of spare cells (names ``spare_G_MASTER_N``) stand over the
+Groups of spare cells (names ``spare_G_MASTER_N``) stand over the
 standard-cell area, every row site within 200 um of one, for a metal-only ECO
-(plan, Base layout of release 1.4). Their inputs are tied low by their own tie
+(plan, Base layout of release 1.4). Each group holds two or3_2 and no tiehi
+from release 2.0 on, and every pin of every spare keeps an access point on
+the routed base. Their inputs are tied low by their own tie
 cells and their outputs are open, so they switch nothing. A chip-level flow
 must keep them: they are locked and marked so that the block's own repair
 leaves them alone, and removing them as unused logic would take away the
@@ -221,8 +210,7 @@ test_mode   0 in functional mode; 1 in scan, where it bypasses the reset
             synchronizers so that the resets come straight from the tester
 scan_en     shift enable of every scan flop, and test enable of the clock gates
 scan_in,    16 chains: 15 of 764 or 765 pix_clk flops, falling-edge flops at
-scan_out    the head of their chain, and one of 489 apb_clk flops (chain 15),
-            490 in release 1.5
+scan_out    the head of their chain, and one of 490 apb_clk flops (chain 15)
 =========== ==================================================================
 
 Shift runs at 25 MHz with test_mode and scan_en high, both clocks at 40 ns.

@@ -77,6 +77,15 @@ x6  6ddacef  DRC, extra   n/a     n/a     n/a    n/a      0     n/a       m3_rel
 s14 6ddacef  sign-off     +0.631  0.000   0.047  n/a      0     1,569,612 m3_release_1_5.rst
 s15 1043328  sign-off     +0.632  0.000   0.048  n/a      0     1,569,612 m3_release_1_5.rst
 s16 547c6a9  release      +0.632  0.000   0.048  n/a      0     1,569,612 m3_release_1_5.rst
+r11 0dc0dd8  final        +0.159  0.000   0.026  n/r      0     1,573,259 r13_release_2_0.rst
+s17 0dc0dd8  sign-off     +0.680  0.000   0.025  n/a      0     1,573,214 r13_release_2_0.rst
+k9  wc       final, GDS   +0.153  0.000   0.029  9        0     1,573,194 r13_release_2_0.rst
+r12 39580af  final        +0.168  0.000   0.038  15       0     1,573,987 r13_release_2_0.rst
+q5  39580af  sign-off     n/a     n/a     n/a    n/a      n/a   n/a       r13_release_2_0.rst
+r13 f734feb  final, GDS   +0.178  0.000   0.032  10       0     1,573,012 r13_release_2_0.rst
+q6  f734feb  sign-off     n/a     n/a     n/a    n/a      n/a   n/a       r13_release_2_0.rst
+x7  f734feb  DRC, extra   n/a     n/a     n/a    n/a      0     n/a       r13_release_2_0.rst
+s18 f734feb  sign-off     +0.158  0.000   0.034  n/a      0     1,573,012 r13_release_2_0.rst
 === ======== ============ ======= ======= ====== ======== ===== ========= =====================================
 
 Clock figures of the layouts that a release signed off, from ``make
@@ -90,6 +99,7 @@ r8  1.884 0.190  1.227 0.122  0.847 0.102  0.292 0.010  2,245 53,360    33.63
 r9  2.121 0.371  1.347 0.221  0.904 0.151  0.289 0.012  2,300 44,308    28.40
 r10 1.896 0.213  1.221 0.139  0.832 0.105  0.282 0.013  2,056 39,668    26.55
 m3  1.897 0.213  1.221 0.139  0.832 0.105  0.282 0.013  2,056 39,668    26.54
+r13 1.897 0.248  1.217 0.183  0.824 0.145  0.277 0.012  2,096 39,126    26.32
 === ============ ============ ============ ============ ===== ========= ========
 
 Cells and area are the buffers and inverters of both trees; the clock power
@@ -184,3 +194,26 @@ minutes: SIGNOFF PASS on lce (31 passed, record 16 of 16) and on lce_eco (32
 passed, record 16 of 16), every own check passing on both layouts, r10 and m3
 rebuilt exactly (DEF md5 0eb4dda8 and 9747435a). CI (.ci/run on a fresh clone,
 empty HOME) passed at 547c6a9 in 28 minutes beside it.
+
+r11 to r13 are layouts of release 2.0, timed at 7.142 ns; their slack is at
+7.142 ns and slow, from the finish stage. r11 is the first layout (commit
+0dc0dd8), k9 adds the leaf pads in the working copy on top of it, r12 is the
+flow at 39580af with the input stage change, and r13 is r12 from the tree
+stage on with one Metal2 track kept free over each open spare output; ``make``
+builds r13 from f734feb on. s17 is ``make signoff`` in the working copy on
+r11: SIGNOFF PASS on ``lce`` (31 passed, slack at 7.936 ns), after which its
+``lce_140`` run was stopped once r11 was superseded. q5 is ``signoff run
+signoff/lce_140.toml --only rtl,power,equiv`` on r12 (power 183.86 mW at
+140 MHz), and q6 is ``--only parasitics`` under ``lce_140`` on r13, which
+passed where r12's had found one open spare tie net (CI on 39580af stopped
+there).
+x7 is the drc check with the kit's extra rules on r13's GDS (``make extra-drc``
+with r13's folder in the working copy): 862 rules, no marker, 67 minutes. s18 is ``make signoff SIGNOFF_ARGS=--record`` from a fresh
+clone at f734feb beside the lock, with an empty build folder, 74 minutes: it
+rebuilt r13 exactly (final DEF 85853e9c), gave SIGNOFF PASS on ``lce`` (30
+passed, setup +0.687 ns at 7.936 ns) and on ``lce_140`` (30 passed, setup
++0.158 ns at 7.142 ns; the row gives these), every own check passing, and
+wrote both configurations' rows of runs/signoff.csv. CI (.ci/run on a fresh
+clone, empty HOME) passed at f734feb in 24.5 minutes beside it. The clock row
+of r13 is s18's clock report, its clock power s18's under ``lce`` (29.08 mW
+under ``lce_140``).

@@ -1,15 +1,29 @@
 name,figure,value
 lce,bench_pixels_per_cycle,8
-lce,cell_area_um2,1.56961e+06
+lce,cell_area_um2,1.57301e+06
 lce,core_area_um2,5.64336e+06
 lce,die_area_um2,5.94223e+06
 lce,excepted_endpoints,1394
 lce,exceptions,10
-lce,hold_slack_ns,0.047152
+lce,hold_slack_ns,0.033958
 lce,max_delays_ns,47.936
 lce,period_ns,7.936
-lce,power_mw,167.546
-lce,setup_slack_ns,0.630651
-lce,synth_cells,70419
-lce,timed_endpoints,72516
-lce,wire_length_um,5.69063e+06
+lce,power_mw,166.44
+lce,setup_slack_ns,0.687249
+lce,synth_cells,70430
+lce,timed_endpoints,72528
+lce,wire_length_um,5.65045e+06
+lce_140,bench_pixels_per_cycle,8
+lce_140,cell_area_um2,1.57301e+06
+lce_140,core_area_um2,5.64336e+06
+lce_140,die_area_um2,5.94223e+06
+lce_140,excepted_endpoints,1394
+lce_140,exceptions,10
+lce_140,hold_slack_ns,0.033958
+lce_140,max_delays_ns,47.142
+lce_140,period_ns,7.142
+lce_140,power_mw,183.73
+lce_140,setup_slack_ns,0.158312
+lce_140,synth_cells,70430
+lce_140,timed_endpoints,72528
+lce_140,wire_length_um,5.65045e+06
