@@ -916,10 +916,10 @@ the runs that cover them. V1 to V4 are the reviewer's.
        slack and the slack of the falling-edge hop into it, trims only the
        pads of the early SRAM nets, routes only the nets whose pins
        changed, and stops the flow under +0.10 ns in either.
-     - r12: the stage took one pad out of four strips and rerouted the four pad
-       nets alone; leads 0.540 to 0.619 ns and read slack +0.168 to
-       +0.258 ns at slow (clock report, every corner); ``lce_140`` slack in
-       the release record.
+     - r13: the stage took one pad out of four strips and rerouted the four pad
+       nets alone; leads 0.551 to 0.623 ns and read slack +0.178 to
+       +0.264 ns at slow (clock report, every corner); ``lce_140`` setup
+       +0.158 ns at slow, on the read path (s18).
    * - S2
      - The half-cycle paths need about 2.66 ns of high and 2.67 ns of low
        time, so at 7.142 ns the block takes 37% to 63% high time, and a
@@ -928,8 +928,8 @@ the runs that cover them. V1 to V4 are the reviewer's.
      - The clock report gives the window from the worst half-cycle slacks
        at slow, and the integration notes give it for ``lce_140``. It must
        cover 40% to 60%.
-     - r12 clock report: worst half-cycle slacks +0.909 ns into and +0.924 ns
-       out of the falling-edge registers, a window of 37.3% to 62.9%; the
+     - r13 clock report: worst half-cycle slacks +0.948 ns into and +0.877 ns
+       out of the falling-edge registers, a window of 36.7% to 62.3%; the
        integration notes, Clocks.
    * - S3
      - The fault that reverts revision 2's change patches the line with ID
@@ -938,8 +938,7 @@ the runs that cover them. V1 to V4 are the reviewer's.
      - ``registers_on_revision_1`` is rebased onto revision 3, and
        ``registers_on_revision_2`` (revision 3 left out) stands beside it,
        in the file that both configurations include.
-     - faults under ``lce`` (run s17, 16 of 16) and under both configurations
-       in the release record.
+     - faults 17 of 17 under ``lce`` and under ``lce_140`` (s18).
    * - S4
      - The register skew bar of 0.20 ns at slow was missed by release 1.4's
        tree (0.213 ns), and the structures tried then gave 0.206 and
@@ -955,7 +954,7 @@ the runs that cover them. V1 to V4 are the reviewer's.
        stage change, 0.229 ns at slow: the earliest registers are then the
        in_data capture registers, which the port capture step holds ahead of
        the mean and the leaf pads leave alone. The bar stays listed at
-       k9's figure.
+       k9's figure (0.248 ns at slow and 0.145 ns at fast on r13, s18).
    * - V1
      - The sum of a macro's read slack and its hop slack does not depend on
        the lead. If the lead stage accepts any hop of +0.10 ns, a lead that
@@ -967,7 +966,7 @@ the runs that cover them. V1 to V4 are the reviewer's.
        ``sram_hop_aim`` (0.72 ns, a tenth of the period with margin), and
        goes below it only to reach the read floor. It aims the read slack
        at +0.15 ns, so the rest of the sum goes to the hop.
-     - r12: every read slack +0.168 ns or more with every hop +0.924 ns or
+     - r13: every read slack +0.178 ns or more with every hop +0.877 ns or
        more; the stage put no pad back since no hop was under 0.72 ns.
    * - V2
      - A hop at +0.10 ns under ``lce_140`` is at +0.497 ns under ``lce``, so
@@ -977,8 +976,8 @@ the runs that cover them. V1 to V4 are the reviewer's.
      - The hop aim of 0.72 ns at 7.142 ns keeps every half-cycle path over
        +1.1 ns at 7.936 ns. The plan now says that the half-cycle paths gain
        only half the period difference.
-     - r12: half-cycle slacks of +0.909 ns and more at 7.142 ns; ``lce``'s
-       setup in the release record.
+     - r13: half-cycle slacks of +0.877 ns and more at 7.142 ns; ``lce``'s
+       setup +0.687 ns at slow (s18).
    * - V3
      - The lead stage reroutes on a routed database after the last hold
        repair, and a removed first pad reroutes the trunk net that clocks
@@ -988,9 +987,9 @@ the runs that cover them. V1 to V4 are the reviewer's.
        The stage extracts and times the trimmed layout again and checks its
        floors, and the ECO stage after it repairs setup and hold on the
        extracted layout before the finish.
-     - r12: pads nearest the early buffers removed, 4 nets rerouted, no trunk
-       net touched; the ECO stage then made 34 changes and left 0 router
-       violations.
+     - r13: pads nearest the early buffers removed, 4 nets rerouted, no trunk
+       net touched; the ECO stage after it left 0 router violations, and
+       hold keeps +0.034 ns at fast at sign-off (s18).
    * - V4
      - Every spare's outputs are open, so the router keeps no access point
        for them, and a new route can cover more of them than release 1.5's

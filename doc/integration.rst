@@ -141,10 +141,11 @@ Power
 The block's VDD and VSS pins are its TopMetal1 straps, north to south at a
 30 um pitch. TopMetal2 carries nothing in the block and is free for the chip's
 grid, which should drop onto every TopMetal1 strap with TopVia2 arrays. The
-block's own static drop, fed over all straps, is 0.126% on VDD and 0.132%
-on VSS at 167.5 mW (typical corner, workload run of sign-off run s11). The 3%
-budget of each rail is shared between the levels, since their drops add, so
-the chip's grid and package have the rest, about 2.9%.
+block's own static drop, fed over all straps, is 0.138% on VDD and 0.174%
+on VSS at 183.7 mW at 140 MHz, and 0.125% and 0.158% at 166.4 mW at 126 MHz
+(typical corner, workload run of sign-off run s18). The 3% budget of each rail
+is shared between the levels, since their drops add, so the chip's grid and
+package have the rest, about 2.8%.
 
 Clocks and insertion delays
 ---------------------------
@@ -235,5 +236,5 @@ Not run
 - Current density on signal nets. Only the supply nets were checked against
   the technology LEF's DC limits.
 
-The kit's extra DRC rules were run on the release layout (run x5 in runs/):
+The kit's extra DRC rules were run on the release layout (run x7 in runs/):
 862 rules, no marker, in 67 minutes.

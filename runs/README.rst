@@ -86,6 +86,7 @@ r13 f734feb  final, GDS   +0.178  0.000   0.032  10       0     1,573,012 r13_re
 q6  f734feb  sign-off     n/a     n/a     n/a    n/a      n/a   n/a       r13_release_2_0.rst
 x7  f734feb  DRC, extra   n/a     n/a     n/a    n/a      0     n/a       r13_release_2_0.rst
 s18 f734feb  sign-off     +0.158  0.000   0.034  n/a      0     1,573,012 r13_release_2_0.rst
+s19 0fecebc  release      +0.158  0.000   0.034  n/a      0     1,573,012 r13_release_2_0.rst
 === ======== ============ ======= ======= ====== ======== ===== ========= =====================================
 
 Clock figures of the layouts that a release signed off, from ``make
@@ -207,13 +208,20 @@ signoff/lce_140.toml --only rtl,power,equiv`` on r12 (power 183.86 mW at
 140 MHz), and q6 is ``--only parasitics`` under ``lce_140`` on r13, which
 passed where r12's had found one open spare tie net (CI on 39580af stopped
 there).
-x7 is the drc check with the kit's extra rules on r13's GDS (``make extra-drc``
-with r13's folder in the working copy): 862 rules, no marker, 67 minutes. s18 is ``make signoff SIGNOFF_ARGS=--record`` from a fresh
-clone at f734feb beside the lock, with an empty build folder, 74 minutes: it
-rebuilt r13 exactly (final DEF 85853e9c), gave SIGNOFF PASS on ``lce`` (30
-passed, setup +0.687 ns at 7.936 ns) and on ``lce_140`` (30 passed, setup
-+0.158 ns at 7.142 ns; the row gives these), every own check passing, and
-wrote both configurations' rows of runs/signoff.csv. CI (.ci/run on a fresh
-clone, empty HOME) passed at f734feb in 24.5 minutes beside it. The clock row
-of r13 is s18's clock report, its clock power s18's under ``lce`` (29.08 mW
-under ``lce_140``).
+
+x7 is the drc check with the kit's extra rules on r13's GDS (``make
+extra-drc`` with r13's folder in the working copy): 862 rules, no marker, 67
+minutes. s18 is ``make signoff SIGNOFF_ARGS=--record`` from a fresh clone at
+f734feb beside the lock, with an empty build folder, 74 minutes: it rebuilt
+r13 exactly (final DEF 85853e9c), gave SIGNOFF PASS on ``lce`` (30 passed,
+setup +0.687 ns at 7.936 ns) and on ``lce_140`` (30 passed, setup +0.158 ns at
+7.142 ns; the row gives these), every own check passing, and wrote both
+configurations' rows of runs/signoff.csv. CI (.ci/run on a fresh clone, empty
+HOME) passed at f734feb in 24.5 minutes beside it. The clock row of r13 is
+s18's clock report, its clock power s18's under ``lce`` (29.08 mW under
+``lce_140``).
+s19 is the release run of release 2.0 (``make signoff SIGNOFF_ARGS=--release``)
+from a fresh clone at 0fecebc beside the lock, with an empty build folder, 70
+minutes: r13 rebuilt exactly (final DEF 85853e9c), SIGNOFF PASS on ``lce`` and
+on ``lce_140`` (31 passed in each, record 16 of 16 in each), every own check
+passing.

@@ -142,6 +142,22 @@ The earliest register at slow is an in_data capture register behind the beat
 gate, so the slow skew bar of 0.20 ns stays open at 0.248 ns; k9's 0.197 ns
 is the best figure of the S4 structure.
 
+Sign-off
+--------
+
+s18 (``--record``, fresh clone at f734feb) and s19 (``--release``, fresh clone
+at 0fecebc) rebuilt r13 exactly and gave the same figures:
+
+::
+
+   SIGNOFF PASS lce: 31 passed; not applicable: frozen, rebuilt, levels
+   SIGNOFF PASS lce_140: 31 passed; not applicable: frozen, rebuilt, levels
+   lce      setup/func/slow_1p08V_125C : 0.68725 ns, scan_in[14] to ...macro_data[4]$_DFF_N_/SCD
+   lce_140  setup/func/slow_1p08V_125C : 0.15831 ns, ...g_half[1].g_part[0].u_sram.u_macro/A_DOUT[15] to ...
+   both     hold/func/fast_1p32V_m40C  : 0.033963 ns, u_packer_1.stage_complete to u_input.lane1_pixels[88] SCD
+   goals    power_mw : 166.44 (at most 169.9)  /  183.73 (at most 188.8)
+   faults   17 of 17 items passed (both)
+
 Before and after
 ----------------
 
