@@ -146,7 +146,8 @@ Sign-off
 --------
 
 s18 (``--record``, fresh clone at f734feb) and s19 (``--release``, fresh clone
-at 0fecebc) rebuilt r13 exactly and gave the same figures:
+at 0fecebc) rebuilt r13 exactly and gave the same figures. s19's verdicts,
+where s18 had the record not applicable, since it wrote it:
 
 ::
 
