@@ -64,7 +64,7 @@ equivalence: $(EQCHECK_DIR)/pass
 # Each stage reads the database of the one before it from LAYOUT_DIR and saves
 # its own, so a change reruns only the stages after it.
 LAYOUT_DIR ?= build/lce
-LAYOUT_COMMON := flow/common.tcl flow/settings.tcl flow/rc.tcl
+LAYOUT_COMMON := flow/common.tcl flow/settings.tcl flow/rc.tcl $(LAYOUT_SETTINGS)
 LAYOUT_SDC := constraints/lce_140.func.sdc constraints/lce.func.sdc constraints/lce.func_ports.sdc constraints/lce.shift.sdc constraints/lce.shared.sdc constraints/lce.scan_chains.tcl
 define layout_stage
 mkdir -p $(LAYOUT_DIR)/reports
@@ -120,6 +120,15 @@ path-classes: scripts/path_classes.tcl
 	STAGE=$(PATH_STAGE) PARASITICS=$(PATH_PARASITICS) LAYOUT_DIR=$(LAYOUT_DIR) $(LAYPNR) -no_splash -threads $(LAYOUT_THREADS) \
 	    -exit scripts/path_classes.tcl > $(LAYOUT_DIR)/path_classes_$(PATH_STAGE).log 2>&1; \
 	    status=$$?; sed -n '/^Path classes/,$$p' $(LAYOUT_DIR)/path_classes_$(PATH_STAGE).log; exit $$status
+
+# Cell density of each space between the SRAM columns and of the north band, on a stage's database.
+DENSITY_STAGE ?= placed
+.PHONY: strip-density
+strip-density: scripts/strip_density.tcl
+	@STAGE=$(DENSITY_STAGE) LAYOUT_DIR=$(LAYOUT_DIR) $(LAYPNR) -no_splash -threads 4 -exit scripts/strip_density.tcl \
+	    > $(LAYOUT_DIR)/strip_density_$(DENSITY_STAGE).log 2>&1; status=$$?; \
+	    sed -n '/^Strip density/,$$p' $(LAYOUT_DIR)/strip_density_$(DENSITY_STAGE).log; \
+	    [ $$status -eq 0 ] || { tail -5 $(LAYOUT_DIR)/strip_density_$(DENSITY_STAGE).log; exit 1; }
 
 reset-report: $(LAYOUT_DIR)/final.odb scripts/reset_report.tcl
 	LAYOUT_DIR=$(LAYOUT_DIR) $(LAYPNR) -no_splash -threads $(LAYOUT_THREADS) -exit scripts/reset_report.tcl > $(LAYOUT_DIR)/reset_report.log 2>&1; \
