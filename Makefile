@@ -8,6 +8,10 @@ NUM_ENGINES ?= 2
 LAYOUT_DIR := build/lce
 SIGNOFF_CONFIG := signoff/lce.toml
 GRADE_CONFIG := signoff/lce_140.toml
+# A layout's own settings, read after flow/settings.tcl by every stage and check. r13 has none.
+LAYOUT_SETTINGS :=
+export LAYOUT_SETTINGS
+DIE_AREA := 0 0 2971.68 1999.62
 
 include tools/tools.mk
 
@@ -36,10 +40,10 @@ $(LAYOUT_DIR)/%.png: $(LAYOUT_DIR)/%.def scripts/layout_picture.tcl
 	QT_QPA_PLATFORM=offscreen DEF=$< PNG=$@ openroad -no_splash -exit scripts/layout_picture.tcl > $(LAYOUT_DIR)/$*_picture.log 2>&1 || { tail -20 $(LAYOUT_DIR)/$*_picture.log; exit 1; }
 # The spare groups and the reset trees over the cells, with the other wires left out.
 $(LAYOUT_DIR)/spares.png: $(LAYOUT_DIR)/final.def scripts/layout_picture.tcl
-	QT_QPA_PLATFORM=offscreen DEF=$< PNG=$@ AREA="0 0 2971.68 1999.62" HIGHLIGHT="spare_*" WIDTH=1000 \
+	QT_QPA_PLATFORM=offscreen DEF=$< PNG=$@ AREA="$(DIE_AREA)" HIGHLIGHT="spare_*" WIDTH=1000 \
 	    openroad -gui -no_splash -exit scripts/layout_picture.tcl > $(LAYOUT_DIR)/spares_picture.log 2>&1 || { tail -20 $(LAYOUT_DIR)/spares_picture.log; exit 1; }
 $(LAYOUT_DIR)/reset_trees.png: $(LAYOUT_DIR)/final.def scripts/layout_picture.tcl
-	QT_QPA_PLATFORM=offscreen DEF=$< PNG=$@ AREA="0 0 2971.68 1999.62" HIGHLIGHT="reset_*" HIGHLIGHT_NETS="reset_*" WIDTH=1000 \
+	QT_QPA_PLATFORM=offscreen DEF=$< PNG=$@ AREA="$(DIE_AREA)" HIGHLIGHT="reset_*" HIGHLIGHT_NETS="reset_*" WIDTH=1000 \
 	    openroad -gui -no_splash -exit scripts/layout_picture.tcl > $(LAYOUT_DIR)/reset_picture.log 2>&1 || { tail -20 $(LAYOUT_DIR)/reset_picture.log; exit 1; }
 # Use of each gcell edge by the global routes, against its adjusted capacity.
 congestion: $(LAYOUT_DIR)/congestion.png
@@ -131,7 +135,7 @@ check-floorplan: $(LAYOUT_DIR)/placed.def
 # LAYOUT CHECKS
 # They run after the sign-off command and read the files of its IR run.
 IR_DIR ?= build/signoff/lce/ir
-CHECKS_DIR := build/checks
+CHECKS_DIR ?= build/checks
 LAYOUT_CHECKS := check-hold-buffers check-tie-nets check-current-density check-top-metal check-layout-masters check-pins \
                  check-spares check-spare-access
 .PHONY: layout-checks own-checks $(LAYOUT_CHECKS)
@@ -196,22 +200,52 @@ signoff-ci: build/kit/approved.txt
 # The command's own constraint, layout and timing checks on the layout that CI routed, under the
 # speed grade. A negative slack or a router violation passes only where signoff/pending lists it.
 SIGNOFF_LAYOUT_CHECKS := sdc,constrained,exceptions,corners,macros,placement,grid,routing,antenna,parasitics,slack
+SIGNOFF_LAYOUT_OUT ?= build/signoff_layout
 signoff-layout: $(LAYOUT_DIR)/final.def build/kit/approved.txt
-	signoff run $(GRADE_CONFIG) --only $(SIGNOFF_LAYOUT_CHECKS) --out build/signoff_layout -j 6
+	signoff run $(GRADE_CONFIG) --only $(SIGNOFF_LAYOUT_CHECKS) --out $(SIGNOFF_LAYOUT_OUT) -j 6
 
-ci: tools-check model-test unit-bridge signoff-ci check-masters equivalence placed check-floorplan early routed \
-    signoff-layout equivalence-routed
+# Both layouts go through detailed routing, the lead stage and the ECO stage side by side, and the
+# derivative's checks follow r13's.
+ci: tools-check model-test unit-bridge signoff-ci check-masters equivalence
+	$(MAKE) --no-print-directory layouts LAYOUT_TARGETS=routed
+	$(MAKE) --no-print-directory check-floorplan early signoff-layout equivalence-routed
+	$(MAKE) --no-print-directory $(COMPACT) check-floorplan early signoff-layout equivalence-routed
 
 # Both configurations judge the one layout, lce at the specification's 126 MHz and lce_140 at the
 # speed grade, and the own checks run once after them. Every script runs, whatever the command's
 # verdict, and the target fails if any of them failed.
 # SIGNOFF_ARGS=--record renews runs/signoff.csv after a change that moves the main figures.
 SIGNOFF_ARGS ?=
-signoff: gds views picture
+signoff: layouts
 	status=0; \
 	    signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_ARGS) || status=1; \
 	    signoff run $(GRADE_CONFIG) $(SIGNOFF_ARGS) || status=1; \
-	    $(MAKE) --no-print-directory -k own-checks || status=1; exit $$status
+	    signoff run $(COMPACT_CONFIG) $(SIGNOFF_ARGS) || status=1; \
+	    $(MAKE) --no-print-directory -k own-checks || status=1; \
+	    $(MAKE) --no-print-directory -k $(COMPACT) own-checks path-classes || status=1; exit $$status
+
+# COMPACT DERIVATIVE
+# The same netlist laid out in the second SoC's slot, in a folder of its own with its own settings.
+# r13's results repeat at eight router threads, so the derivative takes six beside it.
+COMPACT_CONFIG := signoff/lce_compact.toml
+COMPACT_DIR := build/lce_compact
+COMPACT := LAYOUT_DIR=$(COMPACT_DIR) LAYOUT_SETTINGS=flow/settings_compact.tcl LAYOUT_THREADS=6 \
+           SIGNOFF_CONFIG=$(COMPACT_CONFIG) GRADE_CONFIG=$(COMPACT_CONFIG) DIE_AREA="0 0 2679.84 1999.62" \
+           VIEW_MODES="func shift" IR_DIR=build/signoff/lce_compact/ir CHECKS_DIR=$(COMPACT_DIR)/checks \
+           SIM_DIR=$(COMPACT_DIR)/sim SIGNOFF_LAYOUT_OUT=build/signoff_layout_compact
+.PHONY: layouts
+compact-%: build/synth/lce.v build/kit/approved.txt flow/pin_order.txt
+	$(MAKE) --no-print-directory $(COMPACT) $*
+
+# Both layouts side by side, each with its own log.
+LAYOUT_TARGETS ?= gds views picture
+layouts: build/synth/lce.v build/kit/approved.txt flow/pin_order.txt
+	mkdir -p $(COMPACT_DIR)
+	$(MAKE) --no-print-directory $(LAYOUT_TARGETS) > build/lce.make.log 2>&1 & r13=$$!; \
+	    $(MAKE) --no-print-directory $(COMPACT) $(LAYOUT_TARGETS) > $(COMPACT_DIR).make.log 2>&1 & compact=$$!; \
+	    status=0; \
+	    wait $$r13 || { tail -30 build/lce.make.log; status=1; }; \
+	    wait $$compact || { tail -30 $(COMPACT_DIR).make.log; status=1; }; exit $$status
 
 # The kit's extra DRC rules, outside make signoff for their run time (over an hour, mostly on one
 # core), in a copy of the configuration whose shared part turns them on. EXTRA_DRC_CONFIG picks the

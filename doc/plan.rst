@@ -197,6 +197,15 @@ Outline
     height, which leaves a north band of 350 um for the port logic and the
     119 west pins at a pitch of 2.52 um.
 
+    The second SoC has a slot of at most 2,680 x 2,000 um for the block, with
+    the same edges, and takes the same netlist and pins. That outline is the
+    second SoC's requirement, not a choice of ours, so it stands in the
+    derivative's own limits and is laid out as a layout of its own, the
+    compact derivative below. On the site grid its core is 5,455 sites by
+    513 rows, 2,618.40 x 1,939.14 um (5.077 mm2), and its die 2,679.84 x
+    1,999.62 um, 5,358,662 um2 (aspect 1.34, start at 70.1%). The outline
+    above, 3:2 at 63%, stays the outline of ``lce``.
+
 Clocks and resets
 -----------------
 
@@ -1004,5 +1013,198 @@ spares                                            as release 1.4, every pin with
                                                   point
 equivalence, scan, four-state                     as release 1.4
 outline, pins, macros                             as release 1.5
+DRC, LVS, extra-rule DRC                          clean, no waiver, no marker
+================================================= ======================================
+
+Compact derivative of release 2.1
+---------------------------------
+
+A second SoC takes the encoder unchanged in function, pins, clocks and
+constraints, in a slot 2,680 um wide and 2,000 um tall with the same edges.
+Release 2.1 lays the same synthesized netlist out a second time in that
+outline and signs it off at the specification's 126 MHz as
+``lce_compact``. Release 2.0's layout r13, signed off as ``lce`` and
+``lce_140``, stays as it is, and make still rebuilds it exactly.
+
+The derivative has its own settings file, read after the released settings
+by the same stages. It holds the outline, the floorplan, the period that the
+stages time at, the thread count and the bounds of the floorplan check. The
+released settings do not change, so r13 is rebuilt from the same inputs. Its
+layout goes to a folder of its own and its configuration reads only that
+folder.
+
+Outline and area
+~~~~~~~~~~~~~~~~
+
+The ring margins stay (30.72 um east and west, 30.24 um north and south), so
+the core is 5,455 sites by 513 rows, 2,618.40 x 1,939.14 um, and the die
+2,679.84 x 1,999.62 um. The die area of 5,358,662 um2 is 9.8% under
+release 2.0's 5,942,231 um2, inside the derivative's goal of 5,340,000 to
+5,360,000 um2. The height is unchanged, so the rows, the macro columns and
+the 350 um north band keep their sizes, and only the width shrinks by
+291.84 um.
+
+================================== ============= ===============
+Area                               r13           derivative
+================================== ============= ===============
+core                               5.643 mm2     5.077 mm2
+macros                             2.101 mm2     2.101 mm2
+cells at the start (RTL freeze)    1.456 mm2     1.456 mm2
+start utilization                  63.0%         70.1%
+cells after the tree, repair and   1.573 mm2     same, expected
+spares (r13)
+end utilization                    65.1%         about 72.4%
+hard keep-outs                     2.307 mm2     2.307 mm2
+left for standard cells            3.336 mm2     2.770 mm2
+average use of what is left        47.2%         56.8%
+================================== ============= ===============
+
+The hard keep-outs are the seven columns with their halos (6 um on the pin
+side, 10 um behind) up to 10 um over the column tops at 1,590.46 um, and the
+30 um gap between W1 and W2. The halos of columns 1 and 7 that would lie
+outside the core are cut off, so the keep-outs are 1,441.6 um x 1,600.5 um.
+The rate buffer and W1 channels keep their 50% partial blockage. Counted at
+that limit they take 0.286 mm2 more, so the engine regions and the north band
+carry about 63% at the end.
+
+The floorplan check takes its bounds from the layout's settings. For the
+derivative the core aspect is 1.35 (1.30 to 1.40 passes) and the start
+utilization 69% to 71%. The check measures the placed cells without the spare
+groups, which were planned after the outline was fixed, and reports the
+spares beside them. r13's placed cells take 1.481 mm2 (63.5% of its core with
+the macros), which gives 70.6% in the derivative's core, and the spares add
+0.8 points. ``lce``'s bounds (1.45 to 1.55, 62% to 70%) stay. r13's upper
+bound of 70% was set on the first layout, and no run records a block that
+failed to route above it. The derivative's trial measures whether about 72%
+after the tree and repair routes.
+
+Floorplan trial
+~~~~~~~~~~~~~~~
+
+Trial A keeps the released column structure and the released channels, and
+takes the width out of the engine regions:
+
+============================== ========= ============
+Space                          r13       derivative
+============================== ========= ============
+seven turned columns           1,339.4   1,339.4 um
+rate buffer channels (1-2, 6-7) 150 each  150 each
+W1 channel (3-4)               100       100
+W1 and W2 back to back (4-5)   30        30
+engine regions (2-3, 5-6)      570.4     424.5 each
+============================== ========= ============
+
+The channels cannot narrow much. Each rate buffer macro has about 140
+registers at its pins (64 read-data captures and 76 falling-edge launches),
+about 560 registers of 65.3 um2 in a rate buffer channel, which take 96% of
+what a 60 um channel would allow under its 50% blockage, and each channel
+carries about 280 nets north on Metal2 and Metal4. Each engine, at about
+0.6 mm2 of cells, no longer fits its strip of 424.5 x 1,590 um and fills
+more of the north band above it than on r13. Both buses, the merger and the
+engines then meet in 57% of the die's width instead of 52%.
+
+The trial is judged at placement and global route at 7.936 ns, on:
+
+- the cell density of each strip and of the north band;
+- the global route edges over their hard capacity and over their adjusted
+  capacity;
+- the congestion map near the pin window;
+- the worst setup path of each path class at slow.
+
+Detailed routing starts only when three conditions hold. No edge is over its
+hard capacity, no more edges are over their adjusted capacity than on r13
+(10), and every path class is within about 5% of the period (-0.40 ns) at
+placement. r13 itself had 10 edges over adjusted capacity with tracks still
+free, so a gate of no overflow at all would stop every layout the project has
+made. The count moves by several edges between layouts of one netlist (r12,
+which r13 repeats from the tree on, had 15, and earlier clean layouts 13 to
+18), so a trial near the bound is judged by where its crowded edges lie as
+well as by their number.
+
+If trial A misses the gate, floorplan B is designed from the data flow and
+judged on the same figures. The candidate puts each rate buffer's two
+columns beside its own engine, so that the engine regions face two columns
+each, the packer moves into its engine region, and the rate buffer channels
+go. The run record gives the reason for the choice.
+
+Timing, clock and power
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The derivative times at 7.936 ns, the specification's period, from
+placement on. Synthesis is shared and stays at 7.142 ns. r13 met ``lce``'s
++0.50 ns setup target only because its stages timed at 7.142 ns, which hid
+0.794 ns of margin on full-cycle paths and 0.397 ns on half-cycle paths. The
+derivative's repair after the tree, on the global routes and in the ECO
+stage therefore aims at +0.50 ns of setup slack instead of zero. The SRAM
+read path gains the 0.794 ns of the period difference against r13's
++0.178 ns, and hold on the read data does not depend on the period. The
+falling-edge launch into the macros gains 0.397 ns of hold.
+
+The clock structure and every clock stage are r13's. The trunk, tap, strip
+inverter copies, early SRAM buffers, leaf pads and reset trees are built by
+the same stages on the new geometry. The way from the root to the trunk
+buffer at the core's middle is 146 um shorter, and the tap still drives
+every register, so the mean insertion is expected to stay near r13's
+1.897 ns. The clock report measures it. The lead stage keeps its read
+floor of +0.10 ns on every macro. Its hop aim becomes 0.80 ns, a tenth of
+7.936 ns with margin, so that the duty window at 126 MHz covers 40% to 60%.
+
+The power grid keeps its straps and pitches (TopMetal1 north to south every
+30 um, Metal5 east to west over the columns). The same netlist at the same
+period and workload draws about r13's 166.4 mW under ``lce``, with a little
+less wire. The static drop and the Metal1 current density scale with the
+local current, which the denser engine regions raise by well under a factor
+of two, against r13's 0.125% drop and 44.7% of the current limit.
+
+Spares keep their mix, reach and rules. The stage counts its groups from
+the new outline, and every row site must lie within 200 um of a group.
+
+Build and checks
+~~~~~~~~~~~~~~~~
+
+make builds both layouts from the one synthesized netlist. r13 keeps its
+eight router threads, since its results repeat only at a fixed count, and
+the derivative runs beside it on six. CI runs both flows through detailed
+routing and the lead stage in parallel, proves both routed netlists equal to
+the RTL, runs the sign-off command's lock, design and bench groups once for
+the RTL, and the layout checks on both layouts. The checks after routing
+also run for both layouts side by side, since in series they would take CI
+well past its 30 minutes. ``make signoff`` signs off
+``lce``, ``lce_140`` and ``lce_compact`` and runs every own check on both
+layouts. The derivative gets hand-off views of its own (GDS, LEF, Liberty of
+func and shift, netlist, SPEF and SDC).
+
+Targets
+~~~~~~~
+
+================================================= ======================================
+Target                                            Bar
+================================================= ======================================
+sign-off                                          SIGNOFF PASS under ``lce_compact``,
+                                                  ``lce`` and ``lce_140`` still pass on
+                                                  r13 rebuilt exactly
+outline                                           die 2,679.84 x 1,999.62 um, start 69%
+                                                  to 71%
+pins                                              released order, 456 north pins over
+                                                  1,532 um centred, west pins beside the
+                                                  north band
+pix_clk setup at slow                             at least +0.50 ns at 7.936 ns
+SRAM read slack at slow, each macro               at least +0.10 ns, lead given at every
+                                                  corner
+worst hold                                        at least +0.150 ns slow, +0.014 ns fast
+hold buffers                                      at most 400, under 2% of cell area,
+                                                  or listed with r13's cause
+apb_clk, shift, recovery and removal              met
+duty window at 126 MHz                            covers at least 40% to 60%
+pix_clk register skew, extracted                  0.20 ns slow, 0.15 ns fast, or listed
+pix_clk mean insertion at slow                    at most 2.0 ns
+reset trees                                       at most 10 buffers deep, no hold buffer
+power at the workload, typical corner             at most 169.9 mW
+IR drop, current density                          3% a rail, within the LEF's DC limits
+routing                                           the trial's gate before detailed
+                                                  routing, no router violation after it
+spares                                            as release 2.0
+equivalence, scan, four-state                     as release 2.0, on the derivative's
+                                                  netlist
 DRC, LVS, extra-rule DRC                          clean, no waiver, no marker
 ================================================= ======================================

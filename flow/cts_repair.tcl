@@ -18,7 +18,7 @@ repair_design
 report_slack "design rules"
 
 # SETUP
-repair_timing -setup
+repair_timing -setup -setup_margin $repair_setup_margin
 report_slack "setup"
 
 # HOLD

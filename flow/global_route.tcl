@@ -73,7 +73,7 @@ balance_leaves global_route
 estimate_parasitics -global_routing
 
 repair_design
-repair_timing -setup
+repair_timing -setup -setup_margin $repair_setup_margin
 repair_timing -hold -hold_margin $global_route_hold_margin -hold_missed_only
 detailed_placement
 if {[catch {global_route -end_incremental -congestion_report_file $congestion_report} message]} {

@@ -49,6 +49,9 @@ set core_rows     513               ;# 1939.14 um
 # Margin for the supply ring, kept on the site and track grid.
 set core_margin_x 30.72             ;# 64 sites
 set core_margin_y 30.24             ;# 8 rows, 72 Metal1 tracks
+# Bounds of the floorplan check
+set floorplan_aspect {1.45 1.55}    ;# core width over height
+set limits_file   signoff/lce.limits.toml
 
 set signal_layers {Metal1 Metal2 Metal3 Metal4 Metal5}
 set min_signal_layer Metal2
@@ -147,8 +150,8 @@ set place_seed       1
 set max_port_fanout  8              ;# Liberty default_max_fanout
 set tie_pins         {sg13g2_tiehi/L_HI sg13g2_tielo/L_LO}
 set tie_separation   0.5            ;# um between a tie cell and its load
-# The outline is sized for this share at placement. The tree and timing repair add several points,
-# and a block over about 70% after them did not route.
+# Bounds of the floorplan check on the placed cells, spare groups aside. The outline is sized for the
+# start, and the upper bound was set on the first layout, not from a block that failed to route.
 set start_utilization 0.63
 set max_utilization  0.70
 
@@ -241,6 +244,8 @@ set port_capture_levels 3
 # what still misses 20 ps.
 set cts_hold_margin 0.05
 set global_route_hold_margin 0.03
+# Setup is repaired to zero slack at the period that the stages time at.
+set repair_setup_margin 0.0
 
 # SRAM LEAD
 # The stage after detailed routing trims each strip's pads so that its macros' worst read slack at
@@ -270,3 +275,9 @@ set eco_cap_margin   0
 
 # FINISH
 set fill_cells       {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+
+# LAYOUT
+# A second layout of the same netlist names a file of its own here, which is read last and sets only
+# what differs from this layout.
+set layout_settings [setting LAYOUT_SETTINGS {}]
+if {$layout_settings ne ""} { source $layout_settings }

@@ -18,8 +18,7 @@ proc guarded {name body} {
 
 # INPUTS
 source flow/settings.tcl
-set def_file [setting DEF build/lce/placed.def]
-set limits_file signoff/lce.limits.toml
+set def_file [setting DEF [file join $layout_dir placed.def]]
 foreach path [list $def_file $pin_order_file $limits_file $tech_lef $cell_lef $sram_lef] {
     if {![file readable $path]} { result 0 inputs "missing $path"; finish }
 }
@@ -56,18 +55,27 @@ guarded outline {
     set ratio [expr {$core_width / $core_height}]
     result [expr {abs($core_width - $expected_width) < 0.01 && abs($core_height - $expected_height) < 0.01}] outline \
         [format "core %.2f x %.2f um, settings %.2f x %.2f um" $core_width $core_height $expected_width $expected_height]
-    result [expr {$ratio > 1.45 && $ratio < 1.55}] outline [format "aspect %.3f, 3:2 with the long edge north" $ratio]
+    lassign $floorplan_aspect least_ratio most_ratio
+    result [expr {$ratio > $least_ratio && $ratio < $most_ratio}] outline \
+        [format "aspect %.3f of %.2f to %.2f, long edge north" $ratio $least_ratio $most_ratio]
     set margins [list [um [expr {[$core xMin] - [$die xMin]}]] [um [expr {[$core yMin] - [$die yMin]}]] \
                       [um [expr {[$die xMax] - [$core xMax]}]] [um [expr {[$die yMax] - [$core yMax]}]]]
     result [expr {[tcl::mathfunc::min {*}$margins] >= 20.0}] outline "die margin [join $margins { }] um, at least 20 for the ring"
 }
 
 # UTILIZATION
+# The spare groups are counted apart, since the outline was sized before they were planned.
 guarded utilization {
     set cell_area 0.0
+    set spare_area 0.0
     foreach inst $cells {
         set box [$inst getBBox]
-        set cell_area [expr {$cell_area + double([$box getDX]) * [$box getDY]}]
+        set area [expr {double([$box getDX]) * [$box getDY]}]
+        if {[string match spare_* [plain $inst]]} {
+            set spare_area [expr {$spare_area + $area}]
+        } else {
+            set cell_area [expr {$cell_area + $area}]
+        }
     }
     set macro_area 0.0
     foreach inst $srams {
@@ -79,9 +87,10 @@ guarded utilization {
     # Placement may add a little to the area that sized the outline, never take from it.
     set least [expr {$start_utilization - 0.01}]
     result [expr {$used >= $least && $used <= $max_utilization}] utilization [format \
-        "%.1f%% of the core (cells %.3f mm2, macros %.3f mm2), from %.0f%% to %.0f%%" \
+        "%.1f%% of the core (cells %.3f mm2, macros %.3f mm2), from %.0f%% to %.0f%%, spares %.3f mm2 more" \
         [expr {100 * $used}] [expr {$cell_area / $units / $units / 1e6}] \
-        [expr {$macro_area / $units / $units / 1e6}] [expr {100 * $least}] [expr {100 * $max_utilization}]]
+        [expr {$macro_area / $units / $units / 1e6}] [expr {100 * $least}] [expr {100 * $max_utilization}] \
+        [expr {$spare_area / $units / $units / 1e6}]]
 }
 
 # MACROS

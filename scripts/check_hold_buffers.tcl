@@ -6,7 +6,7 @@ proc verdict {ok text} {
 }
 
 # INPUTS
-set def_file [setting DEF build/lce/final.def]
+set def_file [setting DEF [file join $layout_dir final.def]]
 set max_share 2.0                   ;# percent of standard-cell area, the specification's target
 foreach path [list $def_file $tech_lef $cell_lef $sram_lef] {
     if {![file readable $path]} { verdict 0 "missing $path" }

@@ -6,7 +6,7 @@ proc verdict {ok text} {
 }
 
 # INPUTS
-set def_file [setting DEF build/lce/final.def]
+set def_file [setting DEF [file join $layout_dir final.def]]
 set pin_order_file [setting PIN_ORDER $pin_order_file]
 foreach path [list $def_file $pin_order_file $tech_lef $cell_lef $sram_lef] {
     if {![file readable $path]} { verdict 0 "missing $path" }

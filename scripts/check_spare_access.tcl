@@ -28,7 +28,7 @@ proc unreached_pins {output} {
 # INPUTS
 # DEF is the copy made by scripts/spare_access_def.py, with every base wire held as special wiring.
 set def_file [setting DEF build/checks/spare_access.def]
-set spares_file [setting SPARES build/lce/spares.txt]
+set spares_file [setting SPARES [file join $layout_dir spares.txt]]
 foreach path [list $def_file $spares_file $tech_lef $cell_lef $sram_lef] {
     if {![file readable $path]} { verdict 0 "missing $path" }
 }

@@ -116,6 +116,9 @@ def main():
     parser.add_argument("--grid", required=True, help="die, gcells, layers and macros as the global route stage writes them")
     parser.add_argument("--scale", type=int, default=3, help="pixels a gcell")
     parser.add_argument("--out", required=True)
+    parser.add_argument("--window", type=float, nargs=4, metavar=("X0", "Y0", "X1", "Y1"),
+                        help="also give the figures of this window, in um")
+    parser.add_argument("--dbu", type=int, default=1000, help="database units a um")
     args = parser.parse_args()
 
     die, gcell, layers, macros = read_grid(args.grid)
@@ -144,6 +147,15 @@ def main():
     over = sum(1 for value in flat if value > 1.0)
     print(f"{columns} x {rows} gcells, {len(macros)} macros; worst edge {flat[-1]:.2f} of the adjusted capacity, "
           f"{over} gcells over it, 99th percentile {flat[int(0.99 * (len(flat) - 1))]:.2f}")
+    if args.window:
+        x0, y0, x1, y1 = (round(value * args.dbu) for value in args.window)
+        inside = sorted(worst[j][i] for j in range(rows) for i in range(columns)
+                        if x0 <= (i + 0.5) * gcell[0] < x1 and y0 <= (j + 0.5) * gcell[1] < y1)
+        if not inside:
+            fail("the window holds no gcell")
+        print(f"window {' '.join(f'{value:g}' for value in args.window)} um: {len(inside)} gcells, worst edge "
+              f"{inside[-1]:.2f}, {sum(1 for value in inside if value > 1.0)} over the adjusted capacity, "
+              f"99th percentile {inside[int(0.99 * (len(inside) - 1))]:.2f}, mean {sum(inside) / len(inside):.2f}")
     print(f"wrote {args.out}")
 
 

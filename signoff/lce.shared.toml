@@ -1,8 +1,5 @@
 design = "design.json"
 
-[vars]
-layout = "build/lce"                  # another layout folder: -D layout=FOLDER
-
 [files]
 synth = "build/synth/lce.v"
 def = "$layout/final.def"
@@ -89,77 +86,77 @@ modes = ["shift"]
 reason = "test_mode bypasses the reset synchronizers, so in shift the resets come straight from the tester"
 
 # LAYOUT CHECKS
-# Each of the project's own layout checks, seen failing on a damaged copy.
+# Each of the project's own layout checks, seen failing on a damaged copy of the configuration's layout.
 [[fault]]
 name = "layout_hold_buffers_over_budget"
-build = "python3 tests/faults/layout_hold_upsize.py build/lce/final.def build/lce/final.def"
-needs = ["build/lce/final.def"]
-command = "openroad -no_splash -exit scripts/check_hold_buffers.tcl"
+build = "python3 tests/faults/layout_hold_upsize.py $layout/final.def $layout/final.def"
+needs = ["$layout/final.def"]
+command = "LAYOUT_SETTINGS=$settings DEF=$layout/final.def openroad -no_splash -exit scripts/check_hold_buffers.tcl"
 says = "FAIL hold buffers"
 
 [[fault]]
 name = "layout_tie_net_buffered"
-build = "python3 tests/faults/layout_tie_buffered.py build/lce/final.def build/lce/final.def"
-needs = ["build/lce/final.def"]
-command = "openroad -no_splash -exit scripts/check_tie_nets.tcl"
+build = "python3 tests/faults/layout_tie_buffered.py $layout/final.def $layout/final.def"
+needs = ["$layout/final.def"]
+command = "LAYOUT_SETTINGS=$settings DEF=$layout/final.def openroad -no_splash -exit scripts/check_tie_nets.tcl"
 says = "fed by a tie cell"
 
 [[fault]]
 name = "layout_current_over_limit"
 build = "python3 tests/faults/layout_current_raised.py tests/faults/layout_ir/VDD.current.csv tests/faults/layout_ir/VDD.current.csv"
-needs = ["build/lce/final.def"]
-command = "python3 scripts/check_current_density.py --ir-dir tests/faults/layout_ir --def build/lce/final.def VDD"
+needs = ["$layout/final.def"]
+command = "python3 scripts/check_current_density.py --ir-dir tests/faults/layout_ir --def $layout/final.def VDD"
 says = "over the limit"
 
 [[fault]]
 name = "layout_top_metal_lines"
-build = "python3 tests/faults/layout_top_metal_lines.py build/lce/final.gds build/lce/final.gds"
-needs = ["build/lce/final.gds"]
-command = "python3 scripts/check_top_metal.py build/lce/final.gds"
+build = "python3 tests/faults/layout_top_metal_lines.py $layout/final.gds $layout/final.gds"
+needs = ["$layout/final.gds"]
+command = "python3 scripts/check_top_metal.py $layout/final.gds"
 says = "shapes on TopMetal2"
 
 [[fault]]
 name = "layout_removed_cell_in_gds"
-build = "python3 tests/faults/layout_renamed_cell.py build/lce/final.gds build/lce/final.gds"
-needs = ["build/lce/final.gds", "build/lce/final.v"]
-command = "python3 scripts/check_masters.py build/lce/final.v --gds build/lce/final.gds"
+build = "python3 tests/faults/layout_renamed_cell.py $layout/final.gds $layout/final.gds"
+needs = ["$layout/final.gds", "$layout/final.v"]
+command = "python3 scripts/check_masters.py $layout/final.v --gds $layout/final.gds"
 says = "not on the approved list"
 
 [[fault]]
 name = "layout_pin_out_of_order"
-build = "python3 tests/faults/layout_pin_moved.py build/lce/final.def build/lce/final.def"
-needs = ["build/lce/final.def"]
-command = "openroad -no_splash -exit scripts/check_pins.tcl"
+build = "python3 tests/faults/layout_pin_moved.py $layout/final.def $layout/final.def"
+needs = ["$layout/final.def"]
+command = "LAYOUT_SETTINGS=$settings DEF=$layout/final.def openroad -no_splash -exit scripts/check_pins.tcl"
 says = "out of order"
 
 [[fault]]
 name = "layout_spare_group_removed"
-build = "python3 tests/faults/layout_spare_group_removed.py build/lce/final.def build/lce/final.def"
-needs = ["build/lce/final.def", "build/lce/spares.txt", "build/lce/scan_chains.txt"]
-command = "python3 scripts/check_spares.py --def build/lce/final.def --spares build/lce/spares.txt --approved build/kit/approved.txt --chains build/lce/scan_chains.txt"
+build = "python3 tests/faults/layout_spare_group_removed.py $layout/final.def $layout/final.def"
+needs = ["$layout/final.def", "$layout/spares.txt", "$layout/scan_chains.txt"]
+command = "python3 scripts/check_spares.py --def $layout/final.def --spares $layout/spares.txt --approved build/kit/approved.txt --chains $layout/scan_chains.txt"
 says = "is not in the layout"
 
 [[fault]]
 name = "layout_spare_input_floating"
-build = "python3 tests/faults/layout_spare_input_floating.py build/lce/final.def build/lce/final.def"
-needs = ["build/lce/final.def", "build/lce/spares.txt", "build/lce/scan_chains.txt"]
-command = "python3 scripts/check_spares.py --def build/lce/final.def --spares build/lce/spares.txt --approved build/kit/approved.txt --chains build/lce/scan_chains.txt"
+build = "python3 tests/faults/layout_spare_input_floating.py $layout/final.def $layout/final.def"
+needs = ["$layout/final.def", "$layout/spares.txt", "$layout/scan_chains.txt"]
+command = "python3 scripts/check_spares.py --def $layout/final.def --spares $layout/spares.txt --approved build/kit/approved.txt --chains $layout/scan_chains.txt"
 says = "is floating"
 
 # Another net's Metal2 laid over a spare's open output, where a metal-only change would need a via.
 [[fault]]
 name = "layout_spare_pin_covered"
-build = "python3 tests/faults/layout_spare_pin_covered.py build/lce/final.def build/lce/final.def spare_63_or3_2_0"
-needs = ["build/lce/final.def", "build/lce/spares.txt"]
-command = "make -o build/lce/final.def -o build/lce/spares.txt check-spare-access"
+build = "python3 tests/faults/layout_spare_pin_covered.py $layout/final.def $layout/final.def spare_63_or3_2_0"
+needs = ["$layout/final.def", "$layout/spares.txt"]
+command = "make -o $layout/final.def -o $layout/spares.txt LAYOUT_DIR=$layout LAYOUT_SETTINGS=$settings CHECKS_DIR=$layout/checks check-spare-access"
 says = "spare_63_or3_2_0/X"
 
 # SIMULATION CHECKS
 [[fault]]
 name = "swapped_scan_inputs"
-build = "python3 tests/faults/swap_scan_inputs.py build/lce/final.v build/lce/scan_chains.txt build/lce/final.v"
-needs = ["build/lce/final.v", "build/lce/scan_chains.txt"]
-command = "make -o build/lce/final.v scan-shift"
+build = "python3 tests/faults/swap_scan_inputs.py $layout/final.v $layout/scan_chains.txt $layout/final.v"
+needs = ["$layout/final.v", "$layout/scan_chains.txt"]
+command = "make -o $layout/final.v LAYOUT_DIR=$layout scan-shift"
 says = "SCAN SHIFT FAIL"
 
 [[fault]]
@@ -205,6 +202,6 @@ says = "BENCH FAIL"
 [[fault]]
 name = "scan_chains_against_constraints"
 build = "sed -i 's/pix_clk {0 1 /pix_clk {1 /; s/apb_clk {15}/apb_clk {0 15}/' constraints/lce.scan_chains.tcl"
-needs = ["build/lce/6_reset_tree.odb"]
-command = "make -o build/lce/6_reset_tree.odb build/lce/7_scan_stitch.odb"
+needs = ["$layout/6_reset_tree.odb"]
+command = "make -o $layout/6_reset_tree.odb LAYOUT_DIR=$layout LAYOUT_SETTINGS=$settings $layout/7_scan_stitch.odb"
 says = "the constraints state"

@@ -1,5 +1,12 @@
 include = ["signoff/lce_140.limits.toml", "signoff/lce.shared.toml"]
 
+# LAYOUT
+# Release 2.0's layout r13. settings names the layout's own settings file, which the project's checks
+# read after flow/settings.tcl, and r13 has none.
+[vars]
+layout = "build/lce"                  # another layout folder: -D layout=FOLDER
+settings = ""
+
 # MODES
 # The 140 MHz speed grade, on lce's layout.
 [[mode]]
