@@ -192,10 +192,10 @@ own-checks: check-floorplan layout-checks clock-report reset-report hold-classes
 early: $(LAYOUT_DIR)/placed.def build/kit/approved.txt
 	signoff run $(GRADE_CONFIG) --early $<
 
-# Mutants and coverage run from RTL freeze on. The speed grade has the same sources and bench.
+# Mutants and coverage run from RTL freeze on. Every configuration has the same sources and bench,
+# so they run once, under lce.
 signoff-ci: build/kit/approved.txt
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage -j 6
-	signoff run $(GRADE_CONFIG) --only lock,design,bench --out build/signoff_grade_bench -j 6
 
 # The command's own constraint, layout and timing checks on the layout that CI routed, under the
 # speed grade. A negative slack or a router violation passes only where signoff/pending lists it.
@@ -204,12 +204,20 @@ SIGNOFF_LAYOUT_OUT ?= build/signoff_layout
 signoff-layout: $(LAYOUT_DIR)/final.def build/kit/approved.txt
 	signoff run $(GRADE_CONFIG) --only $(SIGNOFF_LAYOUT_CHECKS) --out $(SIGNOFF_LAYOUT_OUT) -j 6
 
-# Both layouts go through detailed routing, the lead stage and the ECO stage side by side, and the
-# derivative's checks follow r13's.
+# Both layouts go through detailed routing, the lead stage and the ECO stage side by side, and then
+# through their checks side by side, each with its own log.
+.PHONY: ci-layout
+ci-layout: check-floorplan early signoff-layout equivalence-routed
 ci: tools-check model-test unit-bridge signoff-ci check-masters equivalence
 	$(MAKE) --no-print-directory layouts LAYOUT_TARGETS=routed
-	$(MAKE) --no-print-directory check-floorplan early signoff-layout equivalence-routed
-	$(MAKE) --no-print-directory $(COMPACT) check-floorplan early signoff-layout equivalence-routed
+	$(MAKE) --no-print-directory ci-layout > build/lce.ci.log 2>&1 & r13=$$!; \
+	    $(MAKE) --no-print-directory $(COMPACT) ci-layout > $(COMPACT_DIR).ci.log 2>&1 & compact=$$!; \
+	    status=0; \
+	    wait $$r13 || status=1; wait $$compact || status=1; \
+	    for log in build/lce.ci.log $(COMPACT_DIR).ci.log; do \
+	        echo "== $$log"; grep -E '^(PASS|FAIL) |SIGNOFF|EQUIVALENT|Verdict' $$log | tail -12; \
+	    done; \
+	    [ $$status -eq 0 ] || { tail -40 build/lce.ci.log $(COMPACT_DIR).ci.log; exit 1; }
 
 # Both configurations judge the one layout, lce at the specification's 126 MHz and lce_140 at the
 # speed grade, and the own checks run once after them. Every script runs, whatever the command's

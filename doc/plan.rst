@@ -1122,13 +1122,50 @@ which r13 repeats from the tree on, had 15, and earlier clean layouts 13 to
 well as by their number.
 
 If trial A misses the gate, floorplan B is designed from the data flow and
-judged on the same figures. The candidate puts each rate buffer's two
-columns beside its own engine, so that the engine regions face two columns
-each, the packer moves into its engine region, and the rate buffer channels
-go. The run record gives the reason for the choice.
+judged on the same figures.
+
+Trial A kept every class over +0.8 ns at global route but had 42 edges over
+the adjusted capacity, in three places: engine 1's palette history packed
+into the corner between its region and column 6's top, the merger's CRC-32
+under the out\_ pins (r13's one crowded spot), and the cells at W0's pins.
+The engine regions held 64% of their room and the north band 60%, against
+56% and 40% on r13.
+
+Floorplan B gives the engines the width of one rate buffer channel. Each
+packer moves into its engine region, and the half of its rate buffer next to
+the region (half 1, columns 2 and 6) is turned to face it. Half 0 (columns 1
+and 7) keeps a channel of 80 um for its own 280 pin registers and the 140 or
+so read-data nets that it sends north. Its write data cross column 2 or 6 on
+Metal5, as W1's bits cross the line store. The channels take 290 um in place
+of 430 um, so each engine region is 494.6 um wide and faces two columns, and
+the strips hold 62% and the north band 57% after the tree and repair.
+
+================================ ========= ========= ========= =========
+Figure at global route, 7.936 ns r13       A         B         B at 65%
+================================ ========= ========= ========= =========
+edges over hard capacity         0         0         0         0
+edges over adjusted capacity     10        42        22        35
+engine strips, north band        56%, 40%  64%, 60%  62%, 57%  62%, 58%
+worst path class at slow (ns)    n/a       +0.830    +0.715    n/r
+================================ ========= ========= ========= =========
+
+The worst class is the merger and CRC on A and the SRAM read on B, and n/r
+is not run. r13 was timed at 7.142 ns.
+
+B removed the corner spot and halved the count, and the third trial, which
+lowered the placement's bin target from 70% to 65% to spread the CRC and the
+cells at W0's pins, made both spots larger. After these three attempts the
+routing gate stays missed and listed. B's remaining edges lie over the CRC's
+XOR trees, where the router still had free tracks, and detailed routing of B
+left no violation, so the derivative is built on B.
 
 Timing, clock and power
 ~~~~~~~~~~~~~~~~~~~~~~~
+
+The leaf pads of release 2.0 start at 0.08 ns ahead of the registers' mean
+on the derivative, 20 ps inside half the skew bar, since the detailed routes
+moved the earliest read-data capture leaf 7 ps further ahead of the pads'
+aim on the first routed layout of B (skew 0.202 ns at slow).
 
 The derivative times at 7.936 ns, the specification's period, from
 placement on. Synthesis is shared and stays at 7.142 ns. r13 met ``lce``'s

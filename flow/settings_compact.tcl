@@ -40,3 +40,8 @@ set sram_hop_aim     0.80
 # so repair aims at the specification's +0.50 ns setup target instead of zero.
 set repair_setup_margin 0.50
 set eco_setup_margin 0.50
+
+# CLOCK TREE
+# The routes after the leaf pads moved the earliest read-data capture leaf 7 ps further ahead at
+# slow (trial d2: 0.107 ns ahead, skew 0.202 ns), so the pads start 20 ps inside the bar's half.
+set clock_leaf_early 0.08

@@ -23,7 +23,9 @@ report_scene_slack
 # Each mode's constraints with port delays against the clocks at the block's pins, measured at
 # this corner. The two grades share the functional mode's tree and differ in the pix_clk period.
 # The copy without driving cells serves the timing view below.
-set mode_scenes [dict create func $corner func140 $corner shift shift_$corner]
+set mode_scenes [dict create]
+foreach mode [dict keys $grade_sdc] { dict set mode_scenes $mode $corner }
+dict set mode_scenes shift shift_$corner
 set mode_files [dict merge $grade_sdc [dict create shift $shift_sdc]]
 dict for {mode scene} $mode_scenes {
     set_mode [expr {$mode eq "shift" ? "shift" : "func"}]

@@ -5,7 +5,7 @@ set mode [setting VIEW_MODE func]
 set corner [setting VIEW_CORNER $slow_corner]
 set views_dir [file join $layout_dir views]
 set out_dir [setting CORRELATION_DIR [file join $layout_dir view_correlation]]
-set modes {func func140 shift}
+set modes [concat [dict keys $grade_sdc] shift]
 set corners [list $slow_corner $typical_corner $fast_corner]
 set groups {in_* out_* apb_p* scan_*}
 set checks {setup max hold min}

@@ -21,3 +21,13 @@ sdc = ["constraints/lce.shift.sdc"]
 [[goal]]
 figure = "power_mw"
 max = 169.9
+
+# OUTLINE
+# The floorplan check holds the derivative to its own bounds, so release 2.0's wider outline in the
+# derivative's folder must fail it.
+[[fault]]
+name = "compact_outline_of_wrong_aspect"
+build = "cp build/lce/placed.def build/lce_compact/placed.def"
+needs = ["build/lce/placed.def", "build/lce_compact/placed.def"]
+command = "LAYOUT_SETTINGS=flow/settings_compact.tcl DEF=build/lce_compact/placed.def openroad -no_splash -exit scripts/check_floorplan.tcl"
+says = "FAIL outline      aspect"
