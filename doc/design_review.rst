@@ -1014,3 +1014,147 @@ in shift; the out\_ and in\_ budgets are 2.89 and 3.69 ns; reset recovery
 keeps about +0.93 ns at 50% duty; power scales to 188.78 mW and static
 drop to 1.78 mV; the new spare group is 28 cells and 342.8 um2, 2.76% of the
 cell area over 126 groups.
+
+Release 2.1 compact derivative review
+-------------------------------------
+
+The plan's section Compact derivative of release 2.1 was reviewed before the
+first layout of the derivative, by a reviewer who had no part in it and read
+the requirements and the plan, with the released floorplan settings, macro
+stage, run table, congestion picture and the SRAM's LEF to recompute figures.
+The reviewer recomputed the outline on the site grid, the areas, the channel
+and engine widths, the pin window and the thread split, and worked the
+routing gate, the timing aims, the floorplan check and CI's time through it.
+D1 to D5 were found in the architecture plan's own review of the section and
+are carried here with the runs that cover them. C1 to C8 are the reviewer's.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 6 30 30
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - D1
+     - A rate buffer channel narrowed to 60 um leaves 48 um between its pin
+       side halos, 38,171 um2 under the 50% blockage, against 560 pin
+       registers of 65.32 um2 (96%), and about 150 usable tracks a layer
+       against some 280 nets going north.
+     - high
+     - Trial A keeps the released channels and takes the width out of the
+       engine regions (424.5 um). Floorplan B narrows a channel only where
+       it serves one half's 280 registers and 140 read-data nets (80 um).
+     - Trials d1 and d2: strip densities, overflow and congestion map in
+       runs/d4_release_2_1.rst. The 80 um channels hold 21% and 24% of their
+       area in cells (floorplan check on d4).
+   * - D2
+     - The free area of 2.84 mm2 was the core less the macros alone. With
+       the hard keep-outs the first slot of 2,610 um would have ended at
+       74.3%, and its die area was misstated.
+     - high
+     - Slot of 2,680 x 2,000 um, die 2,679.84 x 1,999.62 um
+       (5,358,662 um2), start 70.1%, about 72.4% at the end. The trial
+       measures whether that routes.
+     - Floorplan check on d4 (70.7% of the core with the placed cells, spares
+       apart); 0 router violations after detailed routing on d4.
+   * - D3
+     - The gate "no overflow before detailed routing" fails on every layout
+       the project has made, r13 included (10 edges over the adjusted
+       capacity with free tracks).
+     - medium
+     - Gate of three parts: no edge over its hard capacity, at most r13's
+       10 edges over the adjusted capacity, every path class within about
+       5% of the period.
+     - Trials d1, d2, d3 and d5 in the run table. The second part stays
+       missed at 22 edges (d2) after four attempts, listed in
+       signoff/pending.
+   * - D4
+     - The floorplan check passed an aspect of 1.45 to 1.55 and a start up
+       to 70% only, and a channel rule changed in the one settings file
+       would move r13's columns.
+     - medium
+     - The derivative's outline, floorplan and check bounds stand in
+       flow/settings_compact.tcl, read after the released settings, and
+       the check takes its bounds from the layout's settings.
+     - check-floorplan passes on both layouts and fails on release 2.0's
+       outline under the derivative's settings (fault
+       compact_outline_of_wrong_aspect, aspect 1.501 of 1.30 to 1.40);
+       r13 rebuilt exactly (final DEF 85853e9c) in trial r13check and in
+       s20.
+   * - D5
+     - CI took 24.5 to 28 minutes for one layout, so a second flow in
+       series would take 45 to 50 minutes.
+     - medium
+     - Both flows, and then both layouts' checks, run side by side with the
+       threads split (8 and 6), and the command's lock, design and bench
+       run once for the RTL.
+     - CI time of the first landing of release 2.1 in the run record.
+   * - C1
+     - r13 met lce's +0.50 ns only because its stages timed at 7.142 ns.
+       The derivative's stages time at 7.936 ns and repair to zero, so a
+       class left between +0.05 and +0.49 ns passes every stage and CI and
+       misses the target.
+     - high
+     - Repair after the tree, on the global routes and in the ECO stage
+       aims at +0.50 ns of setup slack on the derivative.
+     - d4: setup +0.676 ns at slow in the flow; sign-off in s20.
+   * - C2
+     - The floorplan check measures placed.def with its spare groups, which
+       gives 71.4% in the derivative's core against a bound of 71%.
+     - medium
+     - The check counts the placed cells without the spare groups, which
+       were planned after the outline, and gives the spares beside them.
+     - d4: 70.7% with 0.039 mm2 of spares apart; r13 63.5%.
+   * - C3
+     - The adjusted-capacity count moves by several edges between layouts of
+       one netlist (r12 15, r13 10, earlier clean layouts 13 to 18), so the
+       gate can stop a layout that routes clean.
+     - medium
+     - The gate is kept as set. Where a trial misses it, the record gives
+       where the crowded edges lie, and after three attempts the miss is
+       listed and the best trial is routed.
+     - d2's 22 edges: 17 over the merger's CRC-32, 4 at W0's pins; d4
+       routed with 0 violations.
+   * - C4
+     - The derivative's checks after routing, run after r13's, would add
+       their whole time to CI.
+     - medium
+     - Both layouts' checks after routing run side by side.
+     - CI time in the run record.
+   * - C5
+     - The keep-outs were given as 2.339 mm2, but the halos of columns 1
+       and 7 that lie outside the core are cut off.
+     - low
+     - Keep-outs 1,441.6 um x 1,600.5 um, 2.307 mm2; 2.770 mm2 left, 56.8%
+       on average.
+     - Plan table.
+   * - C6
+     - The trunk was said to shorten by 292 um, which can only lower the
+       insertion; the trunk buffer is at the middle, so the way to it
+       shortens by 146 um, and leaf pads can add delay.
+     - low
+     - Insertion expected near r13's 1.897 ns and measured.
+     - d4 clock report: mean insertion 1.895 ns at slow.
+   * - C7
+     - The hold buffer target repeats a bar that r13 misses for a cause that
+       the outline does not change.
+     - low
+     - The row reads "or listed with r13's cause".
+     - d4: 228 hold buffers, under the bar of 400.
+   * - C8
+     - The released settings said that a block over about 70% did not
+       route, which no run records.
+     - low
+     - The comment now says that the bound was set on the first layout.
+     - flow/settings.tcl.
+
+Checked and holding: the die fits the slot on the site grid and one more
+site or row would not; the aspect is 1.350 for the core; the start is 70.06%;
+the engine regions of trial A are 424.51 um; the column tops are at
+1,590.46 um and the north band 348.68 um; the 456 north pins span
+1,532.16 um with 33.9 um to spare each side; the port budgets at 7.936 ns are
+3.69 ns out and 4.49 ns in; the read slack gains 0.794 ns; power, drop,
+current density and the ring stay within their limits; 8 and 6 router
+threads fit the machine's 15 cores.

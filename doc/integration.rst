@@ -224,6 +224,48 @@ The SRAM macros are not on the chains, and their contents are not kept in
 scan. The chain order is the one written by the scan stitching stage
 (build/lce/scan_chains.txt).
 
+Compact derivative (release 2.1)
+--------------------------------
+
+The second SoC places ``lce_compact``: the same netlist, pins, pin order,
+clocks, modes and port budgets as ``lce``, laid out in a slot of 2,680 x
+2,000 um and signed off at 126 MHz. ``make compact-views`` writes its views
+to ``build/lce_compact/views`` with the file names above, for the modes
+``func`` and ``shift`` only.
+
+The die is 2,679.84 x 1,999.62 um with the long edge north, 9.8% less area
+than ``lce``. The north pins keep their order and pitch, 456 pins from 574.08
+to 2,106.24 um from the die's west edge, centred on the narrower edge. Each
+north pin stands 145.44 um further west than on ``lce`` (719.52 to
+2,251.68 um), and the window starts at 539.92 um in place of 685.84 um. The
+west pins keep their places, from 1,646.40 to 1,943.76 um.
+
+================= ================= =================
+Corner            pix_clk (ns)      apb_clk (ns)
+================= ================= =================
+slow_1p08V_125C   1.781 to 2.012    0.620 to 0.706
+typ_1p20V_25C     1.125 to 1.279    0.390 to 0.447
+fast_1p32V_m40C   0.745 to 0.854    0.261 to 0.301
+================= ================= =================
+
+The table gives the insertion delays at the registers, early to late, from
+the views of layout d4. Register skew is 0.187 ns at slow and 0.130 ns at
+fast. The SRAMs lead their capture registers by 0.467 to 0.570 ns at slow,
+0.281 to 0.356 ns at typical and 0.175 to 0.237 ns at fast, and the read path
+keeps +0.676 ns at slow.
+
+The half-cycle paths keep 1.264 ns into the falling-edge registers and
+1.611 ns out of them at slow, so the block takes a clock high time from 2.733
+to 5.579 ns, 34.4% to 70.3% of 7.936 ns, with the setup uncertainty counted.
+
+The block draws 167.26 mW at the typical corner on the workload at 126 MHz,
+26.42 mW of it in the clock network, and its static drop is 0.180% on VDD and
+0.185% on VSS (run s20). The supply pins are its 89 TopMetal1 straps at the
+same 30 um pitch.
+
+The timing models of d4 agree with flat timing within 7 ps in setup. Their
+out\_ hold is pessimistic by 34 to 77 ps, as on ``lce``.
+
 Not run
 -------
 

@@ -877,10 +877,10 @@ the macro                               about 2.6 ns for clock-to-output, wire a
 rising registers into the falling-edge  3.571 ns less 0.25 ns, for a register and a 2:1 select
 wrapper registers
 engine loop (stage 4)                   6.89 ns, against about 3.3 ns of logic
-out_ ports                              7.142 - 4.0 - 0.25 = 2.89 ns from the registers' mean
+out\_ ports                             7.142 - 4.0 - 0.25 = 2.89 ns from the registers' mean
                                         clock arrival, for a register, the port buffer and the
                                         north band's wire
-in_ ports                               7.142 - 3.2 - 0.25 = 3.69 ns, for the port buffer, wire
+in\_ ports                              7.142 - 3.2 - 0.25 = 3.69 ns, for the port buffer, wire
                                         and capture
 reset recovery at pix_clk registers     release 1.4 kept +1.330 ns, worst at a falling-edge
                                         register, which loses half of the 0.794 ns, so about
@@ -1084,15 +1084,15 @@ Floorplan trial
 Trial A keeps the released column structure and the released channels, and
 takes the width out of the engine regions:
 
-============================== ========= ============
-Space                          r13       derivative
-============================== ========= ============
-seven turned columns           1,339.4   1,339.4 um
-rate buffer channels (1-2, 6-7) 150 each  150 each
-W1 channel (3-4)               100       100
-W1 and W2 back to back (4-5)   30        30
-engine regions (2-3, 5-6)      570.4     424.5 each
-============================== ========= ============
+================================ ========= ============
+Space (um)                       r13       derivative
+================================ ========= ============
+seven turned columns             1,339.4   1,339.4
+rate buffer channels (1-2, 6-7)  150 each  150 each
+W1 channel (3-4)                 100       100
+W1 and W2 back to back (4-5)     30        30
+engine regions (2-3, 5-6)        570.4     424.5 each
+================================ ========= ============
 
 The channels cannot narrow much. Each rate buffer macro has about 140
 registers at its pins (64 read-data captures and 76 falling-edge launches),
@@ -1113,8 +1113,10 @@ The trial is judged at placement and global route at 7.936 ns, on:
 
 Detailed routing starts only when three conditions hold. No edge is over its
 hard capacity, no more edges are over their adjusted capacity than on r13
-(10), and every path class is within about 5% of the period (-0.40 ns) at
-placement. r13 itself had 10 edges over adjusted capacity with tracks still
+(10), and every path class is within about 5% of the period (-0.40 ns) on
+the global routes, after the tree and its repair. At placement the clocks are
+ideal and the placement's own buffering is not yet repaired, so those figures
+are recorded but do not gate. r13 itself had 10 edges over adjusted capacity with tracks still
 free, so a gate of no overflow at all would stop every layout the project has
 made. The count moves by several edges between layouts of one netlist (r12,
 which r13 repeats from the tree on, had 15, and earlier clean layouts 13 to
@@ -1140,24 +1142,31 @@ Metal5, as W1's bits cross the line store. The channels take 290 um in place
 of 430 um, so each engine region is 494.6 um wide and faces two columns, and
 the strips hold 62% and the north band 57% after the tree and repair.
 
-================================ ========= ========= ========= =========
-Figure at global route, 7.936 ns r13       A         B         B at 65%
-================================ ========= ========= ========= =========
-edges over hard capacity         0         0         0         0
-edges over adjusted capacity     10        42        22        35
-engine strips, north band        56%, 40%  64%, 60%  62%, 57%  62%, 58%
-worst path class at slow (ns)    n/a       +0.830    +0.715    n/r
-================================ ========= ========= ========= =========
+============================ ======== ======== ======== ========== ==========
+Figure at global route       r13      A        B        B, 65% bin B, merger
+                                                                   area 45%
+============================ ======== ======== ======== ========== ==========
+edges over hard capacity     0        0        0        0          0
+edges over adjusted capacity 10       42       22       35         40
+engine strips                56%      64%      62%      62%        66%
+north band                   40%      60%      57%      58%        50%
+worst path class at slow     n/a      +0.830   +0.715   n/r        n/r
+============================ ======== ======== ======== ========== ==========
 
-The worst class is the merger and CRC on A and the SRAM read on B, and n/r
-is not run. r13 was timed at 7.142 ns.
+The worst class, in ns at 7.936 ns, is the merger and CRC on A and the SRAM
+read on B, and n/r is not run. r13 was timed at 7.142 ns.
 
-B removed the corner spot and halved the count, and the third trial, which
-lowered the placement's bin target from 70% to 65% to spread the CRC and the
-cells at W0's pins, made both spots larger. After these three attempts the
-routing gate stays missed and listed. B's remaining edges lie over the CRC's
-XOR trees, where the router still had free tracks, and detailed routing of B
-left no violation, so the derivative is built on B.
+B removed the corner spot and halved the count. Two more trials aimed at the
+CRC spot, where 17 of B's 22 edges lie. The CRC's XOR trees gather bits from
+the whole 870 um of the out\_ pins, so their horizontal wires cross the
+middle of that span, and the tracks there grow with the height over which
+the trees spread. A bin target of 65% in place of 70% spread every cell and
+made both spots larger. A partial blockage of 45% over the north band under
+the out\_ pins spread the merger and cut its spot to 7 edges, but the
+engines it pushed back into their strips (66%) crowded W0's pins and engine
+1's corner with 32 more. After these four attempts the routing gate stays
+missed and listed. B's remaining edges still had free tracks, and detailed
+routing of B left no violation, so the derivative is built on B.
 
 Timing, clock and power
 ~~~~~~~~~~~~~~~~~~~~~~~

@@ -87,6 +87,14 @@ q6  f734feb  sign-off     n/a     n/a     n/a    n/a      n/a   n/a       r13_re
 x7  f734feb  DRC, extra   n/a     n/a     n/a    n/a      0     n/a       r13_release_2_0.rst
 s18 f734feb  sign-off     +0.158  0.000   0.034  n/a      0     1,573,012 r13_release_2_0.rst
 s19 0fecebc  release      +0.158  0.000   0.034  n/a      0     1,573,012 r13_release_2_0.rst
+v1  wc       final        +0.178  0.000   0.032  10       0     1,573,012 d4_release_2_1.rst
+d1  wc       global route +0.585  0.000   0.031  42       n/a   1,575,318 d4_release_2_1.rst
+d2  4d5850c  final        +0.681  0.000   0.041  22       0     1,575,273 d4_release_2_1.rst
+d3  wc       global route +0.517  0.000   0.030  35       n/a   1,568,335 d4_release_2_1.rst
+d5  wc       global route +0.590  0.000   0.032  40       n/a   1,570,089 d4_release_2_1.rst
+d4  0ae1fb3  final, GDS   +0.676  0.000   0.043  24       0     1,575,424 d4_release_2_1.rst
+x8  0ae1fb3  DRC, extra   n/a     n/a     n/a    n/a      0     n/a       d4_release_2_1.rst
+s20 0ae1fb3  sign-off     +0.695  0.000   0.042  n/a      0     1,575,424 d4_release_2_1.rst
 === ======== ============ ======= ======= ====== ======== ===== ========= =====================================
 
 Clock figures of the layouts that a release signed off, from ``make
@@ -101,6 +109,7 @@ r9  2.121 0.371  1.347 0.221  0.904 0.151  0.289 0.012  2,300 44,308    28.40
 r10 1.896 0.213  1.221 0.139  0.832 0.105  0.282 0.013  2,056 39,668    26.55
 m3  1.897 0.213  1.221 0.139  0.832 0.105  0.282 0.013  2,056 39,668    26.54
 r13 1.897 0.248  1.217 0.183  0.824 0.145  0.277 0.012  2,096 39,126    26.32
+d4  1.895 0.187  1.202 0.138  0.800 0.130  0.281 0.015  2,061 38,966    26.42
 === ============ ============ ============ ============ ===== ========= ========
 
 Cells and area are the buffers and inverters of both trees; the clock power
@@ -225,3 +234,23 @@ from a fresh clone at 0fecebc beside the lock, with an empty build folder, 70
 minutes: r13 rebuilt exactly (final DEF 85853e9c), SIGNOFF PASS on ``lce`` and
 on ``lce_140`` (31 passed in each, record 16 of 16 in each), every own check
 passing.
+
+v1 and d1 to d5 are the runs of release 2.1. v1 rebuilt r13 from the
+working copy with the derivative's changes to the shared scripts in, and gave
+r13's final DEF (md5 85853e9c). d1 to d5 are layouts of the compact
+derivative, timed at 7.936 ns; their slack is at 7.936 ns and slow, from the
+global route or finish stage. d1 is floorplan A (the released columns), d2
+floorplan B, d3 B at a bin target of 65%, d5 B with the north band under the
+out\_ pins held to 45%, and d4 is B with the leaf pads from 0.08 ns, which
+``make`` builds into build/lce_compact from 0ae1fb3 on (final DEF
+bc8f8ae4). Overflow of d1 to d5 is at the end of global routing. x8 is the
+drc check with the kit's extra rules on d4's GDS (``make extra-drc
+EXTRA_DRC_CONFIG=signoff/lce_compact.toml``): 862 rules, no marker, 61
+minutes. s20 is ``make signoff SIGNOFF_ARGS=--record`` from a fresh clone at
+0ae1fb3 beside the lock, with an empty build folder, 107 minutes: it rebuilt
+r13 (final DEF 85853e9c) and d4 (bc8f8ae4) exactly, gave SIGNOFF PASS on
+``lce`` and ``lce_140`` (30 passed in each) and on ``lce_compact`` (30 passed,
+setup +0.695 ns at 7.936 ns; the row gives these), every own check passing on
+both layouts, and wrote ``lce_compact``'s rows of runs/signoff.csv (those of
+``lce`` and ``lce_140`` came out unchanged). The clock row of d4 is its clock
+report, its clock power s20's.

@@ -27,3 +27,17 @@ lce_140,setup_slack_ns,0.158312
 lce_140,synth_cells,70430
 lce_140,timed_endpoints,72528
 lce_140,wire_length_um,5.65045e+06
+lce_compact,bench_pixels_per_cycle,8
+lce_compact,cell_area_um2,1.57542e+06
+lce_compact,core_area_um2,5.07744e+06
+lce_compact,die_area_um2,5.35866e+06
+lce_compact,excepted_endpoints,1394
+lce_compact,exceptions,10
+lce_compact,hold_slack_ns,0.041951
+lce_compact,max_delays_ns,47.936
+lce_compact,period_ns,7.936
+lce_compact,power_mw,167.26
+lce_compact,setup_slack_ns,0.694532
+lce_compact,synth_cells,70430
+lce_compact,timed_endpoints,72528
+lce_compact,wire_length_um,5.6056e+06

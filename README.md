@@ -9,9 +9,77 @@ line on a 256-bit stream. It is one flat level, `lce`, on IHP SG13G2 with a
 yield-approved subset of the standard cells and fourteen 512x64 SRAMs. One
 layout is signed off at two grades: `lce` at the specification's 126 MHz and
 `lce_140` at 140 MHz, which takes 1.05 Gpixel/s, a 12.6-megapixel frame at
-83 frames/s.
+83 frames/s. A second layout of the same netlist, `lce_compact`, fits the
+second SoC's slot of 2,680 x 2,000 um at 126 MHz.
 
 ![Routed layout](doc/images/lce_routed.png)
+
+**Release 2.1** adds the compact derivative beside release 2.0's layout. The
+same netlist, pins, clocks and constraints are laid out a second time in the
+second SoC's slot, a die of 2,679.84 x 1,999.62 um, 583,569 um2 (9.8%) less
+than release 2.0's, and signed off at the specification's 126 MHz as
+`lce_compact` (signoff/lce_compact.toml, with the locked limits of the slot).
+Release 2.0's layout r13 is rebuilt exactly and still signed off under `lce`
+and `lce_140`. From a fresh clone with an empty build folder, `make signoff
+SIGNOFF_ARGS=--record` at 0ae1fb3 (run s20, 107 minutes) rebuilt both layouts
+exactly and gave SIGNOFF PASS under `lce`, `lce_140` and `lce_compact` (30
+passed in each), with every own check passing on both layouts.
+(doc/images/lce_compact_routed.png shows the derivative's layout.)
+
+What changed, in the plan's section Compact derivative of release 2.1, the
+design review's Release 2.1 compact derivative review table (D1 to D5, C1 to
+C8) and the run record Release 2.1:
+
+- The derivative's outline, floorplan, period, repair margin, leaf pad start,
+  thread count and check bounds stand in flow/settings_compact.tcl, which
+  every stage and check reads after the released settings when the layout
+  names it. `make compact-TARGET` runs any target on the derivative in
+  build/lce_compact, and `make layouts` builds both layouts side by side.
+- Floorplan B: each packer stands in its engine region beside the rate buffer
+  half that faces it, the other half keeps an 80 um channel, and the engine
+  regions are 494.6 um wide. The released columns (trial d1) had 42 gcell
+  edges over the router's adjusted capacity at global route, B 22.
+- The derivative's stages time at 7.936 ns and repair to +0.50 ns of setup
+  slack; its leaf pads start 0.08 ns ahead of the registers' mean.
+- The floorplan check takes its bounds from the layout's settings and counts
+  the spare groups apart; the layout faults damage the configuration's own
+  layout, and `compact_outline_of_wrong_aspect` plants release 2.0's outline
+  in the derivative's folder.
+- CI routes both layouts and checks them side by side, and runs the sign-off
+  command's lock, design and bench once.
+
+| Target | Bar | `lce_compact` (126 MHz) | Run |
+|---|---|---|---|
+| Sign-off | SIGNOFF PASS under `lce_compact`; `lce` and `lce_140` still PASS on r13, rebuilt exactly | PASS, 30 passed; `lce` PASS, `lce_140` PASS | s20 |
+| Outline | die 2,679.84 x 1,999.62 um (5,340,000 to 5,360,000 um2), long edge north; start 69% to 71% | 5,358,662 um2; core aspect 1.350; 70.7% with the placed cells, spares apart | s20 (goals, check-floorplan) |
+| Pins | released order; 456 north pins over 1,532 um, centred; west pins beside the north band | 574.08 to 2,106.24 um, centre off by 0.14 um; west 1,646.40 to 1,943.76 um | s20 (check-pins) |
+| pix_clk setup, slow | at least +0.50 ns at 7.936 ns | +0.695 ns | s20 |
+| SRAM read | every macro at least +0.10 ns at slow; lead at every corner | +0.676 ns worst (flow); lead 0.467 to 0.570 ns slow, 0.281 to 0.356 typical, 0.175 to 0.237 fast | d4 (clock report) |
+| Hold | at least +0.150 ns slow, +0.014 ns fast; at most 400 buffers, under 2% | +0.190 ns slow, +0.042 ns fast; 228 buffers, 0.13% | s20 |
+| apb_clk, shift, recovery, removal | met | met; recovery +1.396 ns; removal +0.346 ns func, +0.150 ns shift at fast | s20 |
+| Duty window at 126 MHz | covers 40% to 60% | 34.4% to 70.3% | d4 (clock report) |
+| Register skew | 0.20 ns slow, 0.15 ns fast | 0.187 ns, 0.130 ns | d4 (clock report) |
+| pix_clk mean insertion, slow | at most 2.0 ns | 1.895 ns | d4 (clock report) |
+| Reset trees | at most 10 deep; no hold buffer on a reset net | passes | s20 (reset-report) |
+| Power, typical, workload | at most 169.9 mW; clock network given | 167.26 mW, clock 26.42 mW | s20 (goals) |
+| IR drop, current density | 3% per rail; LEF DC limits | 0.180% VDD, 0.185% VSS; 40.5% of the Metal1 limit | s20 |
+| Routing | no edge over hard capacity, at most 10 over the adjusted capacity, classes within 5% before detailed routing; no router violation after it | **24 edges over the adjusted capacity (missed, listed; 22 on trial d2)**, none over hard capacity, classes +0.715 ns or more; 0 router violations | d4, d2 |
+| Spares | every row site within 200 um; 1% to 3%; tied, open, not moved; every pin with an access point | 115 groups, farthest site 172.8 um, 2.45%; 9,430 pins with an access point | s20 |
+| Equivalence, scan, four-state | final netlist equal to synthesis and RTL; shift through every chain; no unknown control output | 11,957 of 11,957 against the synthesis; 11,924 proved and 33 on 64 random runs against the RTL; 16 chains; passes | s20 |
+| Bench, coverage, mutants, faults | as release 2.0; faults fail under every configuration | 16 of 16, 8.000 pixels a cycle; 100% lines, 99.7% branches; 30 of 30, 20 of 20; 18 of 18 (17 of 17 under `lce` and `lce_140`) | s20 |
+| DRC, LVS | clean, no waiver; extra rules with no marker | 0 and 0 (590 rules); extra rules 862, no marker | s20, x8 |
+| Hand-off views | GDS, LEF, Liberty of func and shift, netlist, SPEF, SDC; correlated at 7.936 ns | setup within 7 ps of flat timing; out_ hold model pessimistic by 34 to 77 ps | d4 (view-correlation) |
+
+Open in release 2.1, with the reasons in the run record Release 2.1 and
+signoff/pending:
+
+- The routing gate's second part: 24 gcell edges over the router's adjusted
+  capacity on the derivative (22 on trial d2) against r13's 10, after four
+  floorplans. They lie over the merger's CRC-32 under the out_ pins and at
+  W0's pins, where the router still had free tracks, and detailed routing
+  left no violation. The derivative is signed off; this target of the
+  release is not met.
+- Release 2.0's items below stay open on r13.
 
 **Release 2.0** is commit 0fecebc. It is a new base layout, every layer new,
 that closes pix_clk at 140 MHz, with register interface revision 3 (APB_ERROR
@@ -134,11 +202,11 @@ Runs are described in runs/, where the run table gives the commit of each.
 | model/ | reference model of the encoder and a decoder, with self-tests |
 | tests/ | test inputs written by the project (cases/), the damaged inputs that each own check was seen to fail on (faults/), the one-engine bench and the bridge's unit bench |
 | constraints/ | SDC of the functional mode at each grade (lce.func.sdc at 126 MHz, lce_140.func.sdc at 140 MHz, with what they share) and of the shift mode |
-| flow/ | layout stages from floorplan to fill, their settings and the pin order |
+| flow/ | layout stages from floorplan to fill, their settings (settings_compact.tcl for the derivative) and the pin order |
 | scripts/ | approved cell subset, the project's own checks, GDS merge, pictures |
 | eco/cases/ | the register transfers that the model writes, which the locked testbench reads (revision 3; revision 2 beside it) |
 | tools/ | everything that names the team's synthesis, layout, simulation and equivalence tools; see tools/README.rst |
-| signoff/ | sign-off configuration and the specification's locked limits |
+| signoff/ | sign-off configurations (lce, lce_140, lce_compact, with what they share) and the specification's locked limits |
 | doc/ | plan, interface specification, design review, verification and integration notes |
 | runs/ | run table and records |
 
@@ -149,23 +217,27 @@ Verilator, the team's tools listed in tools/README.rst, and the `signoff`
 command, which is the project's sign-off.
 
 ```
-make            # approved cells, synthesis, layout to GDS at 7.142 ns, pictures
+make            # approved cells, synthesis, r13's layout to GDS at 7.142 ns, pictures
+make layouts    # r13 and the compact derivative side by side: GDS, views, pictures
+make compact-gds        # any target on the derivative (build/lce_compact), here its GDS
 make ci         # the test command (.ci/run calls it): model tests; the
                 # bridge's unit bench; sign-off's lock, design, bench, mutants
-                # and coverage under lce, and lock, design and bench under
-                # lce_140; master check; equivalence; layout through routing,
-                # the SRAM lead stage and the ECO stage; floorplan check; early
-                # sign-off on the placed design; sign-off's constraint, layout
-                # and timing checks on the routed layout under lce_140;
-                # equivalence of the routed netlist (24.5 minutes at f734feb)
+                # and coverage under lce; master check; equivalence; both
+                # layouts through routing, the SRAM lead stage and the ECO
+                # stage side by side; then for each layout, side by side, the
+                # floorplan check, early sign-off on the placed design,
+                # sign-off's constraint, layout and timing checks on the routed
+                # layout (r13 under lce_140, the derivative under lce_compact)
+                # and equivalence of the routed netlist
 make views      # hand-off views in build/lce/views: GDS, abstract LEF, Liberty
                 # per mode and grade and SPEF per corner, self-contained SDC per
                 # mode, grade and corner, netlist, DEF, pin order, approved-list
                 # script
 make view-correlation  # timing models against flat timing, every mode, grade and corner
 make path-classes      # worst setup path of each path class at a stage (PATH_STAGE)
-make signoff    # GDS, views and pictures, the whole sign-off under lce and
-                # under lce_140 on the one layout, and the project's own checks
+make signoff    # both layouts with their GDS, views and pictures, the whole
+                # sign-off under lce, lce_140 and lce_compact, and the project's
+                # own checks on both layouts
 make extra-drc  # the kit's extra DRC rules on the GDS (over an hour)
 ```
 
