@@ -1090,7 +1090,8 @@ are carried here with the runs that cover them. C1 to C8 are the reviewer's.
      - Both flows, and then both layouts' checks, run side by side with the
        threads split (8 and 6), and the command's lock, design and bench
        run once for the RTL.
-     - CI time of the first landing of release 2.1 in the run record.
+     - CI (.ci/run on a fresh clone with an empty HOME) passed at f7a60ae
+       in 23.1 minutes, against 24.5 minutes for r13 alone at f734feb.
    * - C1
      - r13 met lce's +0.50 ns only because its stages timed at 7.142 ns.
        The derivative's stages time at 7.936 ns and repair to zero, so a
@@ -1122,7 +1123,8 @@ are carried here with the runs that cover them. C1 to C8 are the reviewer's.
        their whole time to CI.
      - medium
      - Both layouts' checks after routing run side by side.
-     - CI time in the run record.
+     - CI at f7a60ae: 23.1 minutes in all, with the sign-off command's
+       layout checks taking 11 to 13 minutes on each layout side by side.
    * - C5
      - The keep-outs were given as 2.339 mm2, but the halos of columns 1
        and 7 that lie outside the core are cut off.

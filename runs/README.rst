@@ -253,4 +253,7 @@ r13 (final DEF 85853e9c) and d4 (bc8f8ae4) exactly, gave SIGNOFF PASS on
 setup +0.695 ns at 7.936 ns; the row gives these), every own check passing on
 both layouts, and wrote ``lce_compact``'s rows of runs/signoff.csv (those of
 ``lce`` and ``lce_140`` came out unchanged). The clock row of d4 is its clock
-report, its clock power s20's.
+report, its clock power s20's. CI (.ci/run on a fresh clone, empty HOME)
+passed at f7a60ae in 23.1 minutes, with both layouts routed and checked side
+by side, so it leaves nothing of the derivative to ``make signoff`` beyond
+what it left of r13.

@@ -228,7 +228,7 @@ make ci         # the test command (.ci/run calls it): model tests; the
                 # floorplan check, early sign-off on the placed design,
                 # sign-off's constraint, layout and timing checks on the routed
                 # layout (r13 under lce_140, the derivative under lce_compact)
-                # and equivalence of the routed netlist
+                # and equivalence of the routed netlist (23 minutes at f7a60ae)
 make views      # hand-off views in build/lce/views: GDS, abstract LEF, Liberty
                 # per mode and grade and SPEF per corner, self-contained SDC per
                 # mode, grade and corner, netlist, DEF, pin order, approved-list
