@@ -95,6 +95,7 @@ d5  wc       global route +0.590  0.000   0.032  40       n/a   1,570,089 d4_rel
 d4  0ae1fb3  final, GDS   +0.676  0.000   0.043  24       0     1,575,424 d4_release_2_1.rst
 x8  0ae1fb3  DRC, extra   n/a     n/a     n/a    n/a      0     n/a       d4_release_2_1.rst
 s20 0ae1fb3  sign-off     +0.695  0.000   0.042  n/a      0     1,575,424 d4_release_2_1.rst
+s21 f7a60ae  release      +0.695  0.000   0.042  n/a      0     1,575,424 d4_release_2_1.rst
 === ======== ============ ======= ======= ====== ======== ===== ========= =====================================
 
 Clock figures of the layouts that a release signed off, from ``make
@@ -257,3 +258,9 @@ report, its clock power s20's. CI (.ci/run on a fresh clone, empty HOME)
 passed at f7a60ae in 23.1 minutes, with both layouts routed and checked side
 by side, so it leaves nothing of the derivative to ``make signoff`` beyond
 what it left of r13.
+s21 is the release run of release 2.1 (``make signoff SIGNOFF_ARGS=--release``)
+from a fresh clone at f7a60ae beside the lock, with an empty build folder, 104
+minutes: r13 and d4 rebuilt exactly (final DEF 85853e9c and bc8f8ae4), SIGNOFF
+PASS on ``lce``, ``lce_140`` and ``lce_compact`` (31 passed in each, record 16
+of 16 in each), every own check passing on both layouts. Between s20's commit
+and f7a60ae only documents, pictures, run records and signoff/pending changed.

@@ -179,11 +179,22 @@ and those of ``lce`` and ``lce_140`` came out unchanged. The kit's extra DRC
 rules ran on d4's GDS as x8: 862 rules, no marker, 61 minutes (the GDS of
 the working copy, equal to s20's but for the dates in its records).
 
+s21, the release run (``--release``) from a fresh clone at f7a60ae, rebuilt
+both layouts exactly again and took 104 minutes::
+
+   SIGNOFF PASS lce: 31 passed; not applicable: frozen, rebuilt, levels
+   SIGNOFF PASS lce_140: 31 passed; not applicable: frozen, rebuilt, levels
+   SIGNOFF PASS lce_compact: 31 passed; not applicable: frozen, rebuilt, levels
+
+with the record 16 of 16 in each and every own check passing on both
+layouts. CI (.ci/run on a fresh clone, empty HOME) passed at f7a60ae in 23.1
+minutes.
+
 Before and after
 ----------------
 
 Sign-off figures of r13 under ``lce`` (s19) against d4 under
-``lce_compact`` (s20), both at 7.936 ns, and the project's own checks on each
+``lce_compact`` (s20, the same in s21), both at 7.936 ns, and the project's own checks on each
 layout:
 
 =================================== =============== ===============

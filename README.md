@@ -14,16 +14,19 @@ second SoC's slot of 2,680 x 2,000 um at 126 MHz.
 
 ![Routed layout](doc/images/lce_routed.png)
 
-**Release 2.1** adds the compact derivative beside release 2.0's layout. The
+**Release 2.1** is commit f7a60ae. It adds the compact derivative beside release 2.0's layout. The
 same netlist, pins, clocks and constraints are laid out a second time in the
 second SoC's slot, a die of 2,679.84 x 1,999.62 um, 583,569 um2 (9.8%) less
 than release 2.0's, and signed off at the specification's 126 MHz as
 `lce_compact` (signoff/lce_compact.toml, with the locked limits of the slot).
 Release 2.0's layout r13 is rebuilt exactly and still signed off under `lce`
 and `lce_140`. From a fresh clone with an empty build folder, `make signoff
-SIGNOFF_ARGS=--record` at 0ae1fb3 (run s20, 107 minutes) rebuilt both layouts
-exactly and gave SIGNOFF PASS under `lce`, `lce_140` and `lce_compact` (30
-passed in each), with every own check passing on both layouts.
+SIGNOFF_ARGS=--release` at that commit (run s21, 104 minutes) rebuilt both
+layouts exactly (final DEF 85853e9c and bc8f8ae4) and gave SIGNOFF PASS under
+`lce`, `lce_140` and `lce_compact` (31 passed in each, record 16 of 16 in
+each), with every own check passing on both layouts. The run before it, s20
+(`--record`, from a fresh clone at 0ae1fb3), wrote `lce_compact`'s rows of
+runs/signoff.csv.
 (doc/images/lce_compact_routed.png shows the derivative's layout.)
 
 What changed, in the plan's section Compact derivative of release 2.1, the
@@ -50,24 +53,24 @@ C8) and the run record Release 2.1:
 
 | Target | Bar | `lce_compact` (126 MHz) | Run |
 |---|---|---|---|
-| Sign-off | SIGNOFF PASS under `lce_compact`; `lce` and `lce_140` still PASS on r13, rebuilt exactly | PASS, 30 passed; `lce` PASS, `lce_140` PASS | s20 |
-| Outline | die 2,679.84 x 1,999.62 um (5,340,000 to 5,360,000 um2), long edge north; start 69% to 71% | 5,358,662 um2; core aspect 1.350; 70.7% with the placed cells, spares apart | s20 (goals, check-floorplan) |
-| Pins | released order; 456 north pins over 1,532 um, centred; west pins beside the north band | 574.08 to 2,106.24 um, centre off by 0.14 um; west 1,646.40 to 1,943.76 um | s20 (check-pins) |
-| pix_clk setup, slow | at least +0.50 ns at 7.936 ns | +0.695 ns | s20 |
+| Sign-off | SIGNOFF PASS under `lce_compact`; `lce` and `lce_140` still PASS on r13, rebuilt exactly | PASS, 31 passed; `lce` PASS and `lce_140` PASS, 31 passed each | s21 |
+| Outline | die 2,679.84 x 1,999.62 um (5,340,000 to 5,360,000 um2), long edge north; start 69% to 71% | 5,358,662 um2; core aspect 1.350; 70.7% with the placed cells, spares apart | s21 (goals, check-floorplan) |
+| Pins | released order; 456 north pins over 1,532 um, centred; west pins beside the north band | 574.08 to 2,106.24 um, centre off by 0.14 um; west 1,646.40 to 1,943.76 um | s21 (check-pins) |
+| pix_clk setup, slow | at least +0.50 ns at 7.936 ns | +0.695 ns | s21 |
 | SRAM read | every macro at least +0.10 ns at slow; lead at every corner | +0.676 ns worst (flow); lead 0.467 to 0.570 ns slow, 0.281 to 0.356 typical, 0.175 to 0.237 fast | d4 (clock report) |
-| Hold | at least +0.150 ns slow, +0.014 ns fast; at most 400 buffers, under 2% | +0.190 ns slow, +0.042 ns fast; 228 buffers, 0.13% | s20 |
-| apb_clk, shift, recovery, removal | met | met; recovery +1.396 ns; removal +0.346 ns func, +0.150 ns shift at fast | s20 |
+| Hold | at least +0.150 ns slow, +0.014 ns fast; at most 400 buffers, under 2% | +0.190 ns slow, +0.042 ns fast; 228 buffers, 0.13% | s21 |
+| apb_clk, shift, recovery, removal | met | met; recovery +1.396 ns; removal +0.346 ns func, +0.150 ns shift at fast | s21 |
 | Duty window at 126 MHz | covers 40% to 60% | 34.4% to 70.3% | d4 (clock report) |
 | Register skew | 0.20 ns slow, 0.15 ns fast | 0.187 ns, 0.130 ns | d4 (clock report) |
 | pix_clk mean insertion, slow | at most 2.0 ns | 1.895 ns | d4 (clock report) |
-| Reset trees | at most 10 deep; no hold buffer on a reset net | passes | s20 (reset-report) |
-| Power, typical, workload | at most 169.9 mW; clock network given | 167.26 mW, clock 26.42 mW | s20 (goals) |
-| IR drop, current density | 3% per rail; LEF DC limits | 0.180% VDD, 0.185% VSS; 40.5% of the Metal1 limit | s20 |
+| Reset trees | at most 10 deep; no hold buffer on a reset net | passes | s21 (reset-report) |
+| Power, typical, workload | at most 169.9 mW; clock network given | 167.26 mW, clock 26.42 mW | s21 (goals) |
+| IR drop, current density | 3% per rail; LEF DC limits | 0.180% VDD, 0.185% VSS; 40.5% of the Metal1 limit | s21 |
 | Routing | no edge over hard capacity, at most 10 over the adjusted capacity, classes within 5% before detailed routing; no router violation after it | **24 edges over the adjusted capacity (missed, listed; 22 on trial d2)**, none over hard capacity, classes +0.715 ns or more; 0 router violations | d4, d2 |
-| Spares | every row site within 200 um; 1% to 3%; tied, open, not moved; every pin with an access point | 115 groups, farthest site 172.8 um, 2.45%; 9,430 pins with an access point | s20 |
-| Equivalence, scan, four-state | final netlist equal to synthesis and RTL; shift through every chain; no unknown control output | 11,957 of 11,957 against the synthesis; 11,924 proved and 33 on 64 random runs against the RTL; 16 chains; passes | s20 |
-| Bench, coverage, mutants, faults | as release 2.0; faults fail under every configuration | 16 of 16, 8.000 pixels a cycle; 100% lines, 99.7% branches; 30 of 30, 20 of 20; 18 of 18 (17 of 17 under `lce` and `lce_140`) | s20 |
-| DRC, LVS | clean, no waiver; extra rules with no marker | 0 and 0 (590 rules); extra rules 862, no marker | s20, x8 |
+| Spares | every row site within 200 um; 1% to 3%; tied, open, not moved; every pin with an access point | 115 groups, farthest site 172.8 um, 2.45%; 9,430 pins with an access point | s21 |
+| Equivalence, scan, four-state | final netlist equal to synthesis and RTL; shift through every chain; no unknown control output | 11,957 of 11,957 against the synthesis; 11,924 proved and 33 on 64 random runs against the RTL; 16 chains; passes | s21 |
+| Bench, coverage, mutants, faults | as release 2.0; faults fail under every configuration | 16 of 16, 8.000 pixels a cycle; 100% lines, 99.7% branches; 30 of 30, 20 of 20; 18 of 18 (17 of 17 under `lce` and `lce_140`) | s21 |
+| DRC, LVS | clean, no waiver; extra rules with no marker | 0 and 0 (590 rules); extra rules 862, no marker | s21, x8 |
 | Hand-off views | GDS, LEF, Liberty of func and shift, netlist, SPEF, SDC; correlated at 7.936 ns | setup within 7 ps of flat timing; out_ hold model pessimistic by 34 to 77 ps | d4 (view-correlation) |
 
 Open in release 2.1, with the reasons in the run record Release 2.1 and
