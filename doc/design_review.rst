@@ -1047,7 +1047,7 @@ are carried here with the runs that cover them. C1 to C8 are the reviewer's.
        engine regions (424.5 um). Floorplan B narrows a channel only where
        it serves one half's 280 registers and 140 read-data nets (80 um).
      - Trials d1 and d2: strip densities, overflow and congestion map in
-       runs/d4_release_2_1.rst. The 80 um channels hold 21% and 24% of their
+       the run record Release 2.1. The 80 um channels hold 21% and 24% of their
        area in cells (floorplan check on d4).
    * - D2
      - The free area of 2.84 mm2 was the core less the macros alone. With
