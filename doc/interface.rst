@@ -116,17 +116,27 @@ in_ready is low only:
 - with ``NUM_ENGINES`` = 1, in every cycle after an accepted beat (one beat in
   two cycles);
 - while the rate buffer half that the next beat's line will be written to still
-  holds words of the line two before it that the output side has not read, at
-  or after the next beat's index in its line (see Rate buffer halves below).
+  holds body words of the line two before it that the output side has not
+  read, and either 13 or more of them are left or the next beat's index in its
+  line is at least the number already read (see Rate buffer halves below).
 
-A line stored in a rate buffer half is read word by word. Beat j of a line
-(counting from 0) produces output words with indices j or lower only, so beat
-j is accepted only when the output side has read more than j words of the
-earlier line in that half, or has read all of that line. No beat is lost and no
-packet is cut. With out_ready high the output side reads one word a cycle, and
-in_ready stays high for line widths of at least ``W_min`` pixels (the plan
-derives ``W_min`` from the pipeline latency). When out_ready stays low,
-in_ready falls within the current line and rises again as words are read.
+A line stored in a rate buffer half is read one body word of each lane at a
+time. Beat j of a line (counting from 0) is accepted only when the output side
+has read all of the earlier line in that half, or has read more than j of its
+body words and has fewer than 13 left to read. Beat j produces words with
+indices j or lower only, so no word is written before the earlier line's word
+at that index has been read, and the window of 13 words keeps the new line's
+writes off the last reads of the earlier one. No beat is lost and no packet is
+cut. With out_ready high the output side reads one word a cycle, and in_ready
+stays high for line widths of at least ``W_min`` pixels (the plan derives
+``W_min`` from the pipeline latency). When out_ready stays low, in_ready falls
+within the current line or at the start of the next, and rises again as words
+are read.
+
+Once out_ready is high again and stays high, with lines of one width of at
+least ``W_min`` pixels, in_ready can fall only within the line in progress when
+out_ready rises and the line after it. From the next line on it stays high and
+the block takes every beat offered.
 
 Packet output
 -------------
@@ -148,12 +158,12 @@ are the bits past the end of a lane in its last word. Packets leave in line
 order. The block holds out_data and the flags stable while out_valid is high
 and out_ready is low.
 
-out_valid can fall between the beats of a packet while a later line is being
-written into the rate buffer half that the packet is read from, since a write
-takes the macros ahead of a read (see Shared resources). This happens only
-after out_ready has been low long enough for the input to catch up with the
-output. With out_ready held high and lines of at least ``W_min`` pixels the
-beats of a packet follow one another with no gap.
+out_valid can fall between the beats of packet m only within its last 13 body
+beats, while line m + 2 is written into the rate buffer half that the packet is
+read from, since a write takes the macros ahead of a read (see Shared
+resources). This happens only after out_ready has been low long enough for the
+input to catch up with the output. With out_ready held high and lines of at
+least ``W_min`` pixels the beats of a packet follow one another with no gap.
 
 Header
 ~~~~~~

@@ -60,8 +60,9 @@ Rate buffer to merger
 Merger to input stage
     ``read_sequence[1:0]``, the sequence number (modulo 4) of the oldest line
     not yet wholly read from the rate buffers, and ``read_words[9:0]``, the
-    body words of that line read so far. Beat j of line sequence L is accepted
-    only if ``read_sequence`` is L - 1 or L (modulo 4), or is L - 2 and
+    body words of that line read so far once fewer than 13 are left to read,
+    and 0 before that. Beat j of line sequence L is accepted only if
+    ``read_sequence`` is L - 1 or L (modulo 4), or is L - 2 and
     ``read_words`` is more than j.
 
 Input stage to merger
@@ -135,24 +136,44 @@ Output
 Minimum width with no stall
     Let P be the cycles from a line's last accepted beat to the last write
     of its words, and B the line's beats. A line's packet starts once its
-    last word is written and takes at most ``ceil(0.766 B) + 2`` beats. Line
-    n + 2 may write word j of half ``n mod 2`` once the merger has read more
-    than j words of line n. With out_ready high the merger reads one word a
-    cycle and the packer writes at most 0.766 words a cycle, so the writer
-    never catches the reader once it is behind it. In steady state packets
-    take no longer than lines if ``0.766 B + 2 <= B``, that is B >= 9 beats
-    (72 pixels), the bandwidth bound. The in_ready rule adds a second bound:
-    beat 0 of line n + 2 is taken only once the merger has read a word of line
-    n. Line n's last word is written P cycles after its last beat, and the
-    merger reads its first body word about three cycles later (header beat and
-    read latency), so B must be at least P + 3 beats. Together
-    ``W_min = 8 max(9, P + 3)`` pixels. The input stage takes 4 cycles from
-    an accepted beat to the engines,
-    the engine 6 and the packer 2 to 3, so P is about 13 cycles and the bound
-    is 16 beats. In the bench with incompressible lines and out_ready high,
-    in_ready stayed high from 128 pixels up and fell at every width tried
-    below (8 to 120 pixels), so ``W_min`` is 128 pixels. The bench's run
-    ``test=widths`` holds it there.
+    last word is written and takes at most ``ceil(0.766 B) + 2`` beats. In
+    steady state packets take no longer than lines if ``0.766 B + 2 <= B``,
+    that is B >= 9 beats (72 pixels), the bandwidth bound. The in_ready rule
+    adds a second bound: beat 0 of line n + 2 is taken only once the merger
+    has read a word of line n. Line n's last word is written P cycles after
+    its last beat, and the merger reads its first body word about three
+    cycles later (header beat and read latency), so B must be at least P + 3
+    beats. Together ``W_min = 8 max(9, P + 3)`` pixels. The input stage takes
+    4 cycles from an accepted beat to the engines, the engine 6 and the
+    packer 2 to 3, so P is about 13 cycles and the bound is 16 beats. In the
+    bench with incompressible lines and out_ready high, in_ready stayed high
+    from 128 pixels up and fell at every width tried below (8 to 120 pixels),
+    so ``W_min`` is 128 pixels. The bench's run ``test=widths`` holds it
+    there.
+
+Read window
+    A half is one pair of single-port macros, and a packer write takes them
+    ahead of a merger read. Line n + 2 is written into the half that line n
+    is read from, and reads that meet writes in most cycles fall to about
+    half a word a cycle, below the rate at which the packers write raw data
+    (0.766 words a beat in each lane). If line n + 2 could start as soon as
+    the merger had read more than j words of line n, a stall of out_ready
+    long enough to let the input catch up would leave the two overlapping
+    for good, with the input held to the merger's pace. The merger therefore
+    shows its progress only once fewer than 13 body words of line n are left
+    to read, and line n + 2 starts no earlier. Its first write comes at
+    least 12 cycles after its first beat, when raw data fills the first word
+    from two beats, and in_ready follows the reads a cycle late, so the last
+    12 reads end before that write. A 16-beat line has at most
+    ``ceil(16 x 98 / 128) = 13`` words, so lines of ``W_min`` never wait for
+    the window, and ``W_min`` stays 128 pixels. A window of 12 words held
+    in_ready low at 128 and 136 pixels, and one of 14 left reads and writes
+    meeting for good at 168 pixels after a stall, so the window is exact at
+    13 (runs w2 and w3). After out_ready rises the merger reads without
+    meeting a write, so it gains on the input by
+    ``B - ceil(0.766 B) - 2`` cycles a line. in_ready can fall in the line
+    in progress when out_ready rises and in the line after it, and stays
+    high after that for every width from ``W_min`` to 4,096 pixels.
 
 SRAM read path
     At the slow corner the macro's clock-to-output is 6.42 to 6.59 ns

@@ -123,7 +123,8 @@ module lce_input #(
 
   // READY
   // Beat j of line L may enter when the merger has finished line L-2 or has
-  // read more than j of its words. The three candidates for the next beat's
+  // read more than j of its words with fewer than 13 left. The merger shows
+  // read_words as 0 until then. The three candidates for the next beat's
   // position are compared ahead and the port picks one.
   logic [1:0] sequence_back_one;
   logic [1:0] sequence_back_two;

@@ -189,8 +189,31 @@ module lce_merger (
     end
   end
 
+  // READ PROGRESS
+  // The input stage sees the read progress only once fewer than 13 body words
+  // of the line are left. The line two on, which goes to this half, then
+  // starts so late that these reads end before its first write, at least 12
+  // cycles after its first beat. A write takes the macros ahead of a read, and
+  // reads that keep meeting writes fall below the write rate. A 16-beat line
+  // has at most 13 words, so lines of W_min never wait for the window.
+  localparam int PROGRESS_WINDOW = 13;
+
+  logic [8:0] words_left;     // body words of the head line not yet read
+  logic       progress_shown;
+
+  always_ff @(posedge clock or negedge reset_n) begin
+    if (!reset_n) begin
+      words_left <= '0;
+    end else if (issue_header) begin
+      words_left <= head_words0 > head_words1 ? head_words0 : head_words1;
+    end else if (issue_body) begin
+      words_left <= words_left - 9'd1;
+    end
+  end
+
+  assign progress_shown = words_left < 9'(PROGRESS_WINDOW);
   assign read_sequence = head;
-  assign read_words = {1'b0, read_index};
+  assign read_words = progress_shown ? {1'b0, read_index} : 10'd0;
 
   // TOKENS IN FLIGHT
   // Stage 2 meets the read data in the capture registers of the rate buffers.

@@ -1546,6 +1546,28 @@ package lce_bench_pkg;
       end
       wait_drained();
 
+      // One short stall in steady incompressible traffic: with out_ready high
+      // again the block must be back at full rate, in_ready high from the
+      // fourth line after the stall on.
+      note("a 300-cycle stall in full-width random lines, then in_ready high from the fourth line on");
+      begin
+        int first_line;
+        first_line = model.lines_coded;
+        send_frame(4096, 8, CONTENT_NOISE);
+        send_frame(4096, 8, CONTENT_NOISE);
+        while (model.lines_coded < first_line + 3)
+          @(posedge vif.pix_clk);
+        while (model.beat_index < 200)
+          @(posedge vif.pix_clk);
+        stall_cycles = 300;
+        while (stall_cycles != 0)
+          @(posedge vif.pix_clk);
+        strict_from_line = model.lines_coded + 4;
+        strict_ready = 1;
+        wait_drained();
+        strict_ready = 0;
+      end
+
       note("random out_ready and source gaps at 512 pixels");
       configure(1'b1, 512, 6);
       ready_percent = 35;
