@@ -60,3 +60,28 @@ unit-bridge: $(BRIDGE_SOURCES)
 	$(call sim_run,$(BRIDGE_DIR)/random_start.log,UNIT,--top lce_cdc_bridge_tb \
 	    --two-state=random:$(SIM_SEED) --two-state-module lce_cdc_bridge $(BRIDGE_SOURCES))
 	$(call sim_run,$(BRIDGE_DIR)/four_state.log,UNIT,--top lce_cdc_bridge_tb $(BRIDGE_SOURCES))
+
+# RECOVERY AFTER AN OUT_READY STALL
+# One 300-cycle stall in incompressible lines of each width, with both engine counts and the input
+# at its full and at the sensor's rate. A run fails when in_ready falls before the stall, or later
+# than the line after the one in progress when out_ready rises. RECOVERY_MERGER may name a damaged
+# copy of the merger.
+RECOVERY_MERGER ?= rtl/lce_merger.sv
+RECOVERY_DIR ?= build/recovery
+RECOVERY_WIDTHS := 16 17 21 24 32 64 128 256 512
+RECOVERY_SOURCES = $(filter-out rtl/lce_merger.sv,$(RTL_FILES)) $(RECOVERY_MERGER) tb/lce_sram_model.sv \
+                   tb/lce_macro_pins_pkg.sv tests/lce_recovery_tb.sv
+RECOVERY_MODELS = -v $(KIT_CELL_MODEL) -v $(KIT_REF)/sg13g2_stdcell/verilog/sg13g2_udp.v
+
+.PHONY: recovery
+recovery: $(RECOVERY_SOURCES)
+	@mkdir -p $(RECOVERY_DIR)
+	@for engines in 2 1; do for beats in $(RECOVERY_WIDTHS); do for valid in 16 15; do \
+	    lines=$$(( 40000 / beats )); [ $$lines -gt 4000 ] && lines=4000; [ $$lines -lt 50 ] && lines=50; \
+	    log=$(RECOVERY_DIR)/e$${engines}_b$${beats}_v$${valid}.log; \
+	    $(POPPY_SIM) --top lce_recovery_tb -G ENGINES=$$engines $(RECOVERY_MODELS) $(RECOVERY_SOURCES) \
+	        +beats=$$beats +lines=$$lines +valid=$$valid +stall=300 +stall_at=3000 +max_lines=1 > $$log 2>&1; \
+	    status=$$?; \
+	    echo "engines $$engines, $$beats beats, in_valid $$valid/16: $$(grep -E '^LAST LOW' $$log) $$(grep -E '^RECOVERY (PASS|FAIL)' $$log)"; \
+	    [ $$status -eq 0 ] && grep -q '^RECOVERY PASS' $$log || failed=1; \
+	done; done; done; [ -z "$$failed" ]
