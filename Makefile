@@ -186,7 +186,7 @@ check-layout-masters: $(LAYOUT_DIR)/final.v $(LAYOUT_DIR)/final.gds build/kit/ap
 	$(PYTHON_EXE) scripts/check_masters.py $(LAYOUT_DIR)/final.v --gds $(LAYOUT_DIR)/final.gds
 
 # The project's own scripts on the final layout, after the sign-off command.
-own-checks: check-floorplan layout-checks clock-report reset-report hold-classes scan-shift four-state unit-bridge
+own-checks: check-floorplan layout-checks clock-report reset-report hold-classes scan-shift four-state unit-bridge recovery
 
 # SIGN-OFF
 early: $(LAYOUT_DIR)/placed.def build/kit/approved.txt
@@ -198,7 +198,7 @@ signoff-ci: build/kit/approved.txt
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage -j 6
 
 # The command's own constraint, layout and timing checks on the layout that CI routed, under the
-# speed grade. A negative slack or a router violation passes only where signoff/pending lists it.
+# speed grade. A negative slack or a router violation passes only where tb/pending lists it.
 SIGNOFF_LAYOUT_CHECKS := sdc,constrained,exceptions,corners,macros,placement,grid,routing,antenna,parasitics,slack
 SIGNOFF_LAYOUT_OUT ?= build/signoff_layout
 signoff-layout: $(LAYOUT_DIR)/final.def build/kit/approved.txt
@@ -208,7 +208,7 @@ signoff-layout: $(LAYOUT_DIR)/final.def build/kit/approved.txt
 # through their checks side by side, each with its own log.
 .PHONY: ci-layout
 ci-layout: check-floorplan early signoff-layout equivalence-routed
-ci: tools-check model-test unit-bridge signoff-ci check-masters equivalence
+ci: tools-check model-test unit-bridge recovery signoff-ci check-masters equivalence
 	$(MAKE) --no-print-directory layouts LAYOUT_TARGETS=routed
 	$(MAKE) --no-print-directory ci-layout > build/lce.ci.log 2>&1 & r13=$$!; \
 	    $(MAKE) --no-print-directory $(COMPACT) ci-layout > $(COMPACT_DIR).ci.log 2>&1 & compact=$$!; \

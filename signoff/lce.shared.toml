@@ -165,6 +165,14 @@ patch = "tests/faults/merger_reading_no_reset.patch"
 command = "make four-state"
 says = "FOUR STATE FAIL"
 
+# The merger shows its read progress at every count, as in release 2.1. Only the recovery runs see the
+# block stay below the offered rate after an out_ready stall.
+[[fault]]
+name = "merger_without_read_window"
+patch = "tests/faults/merger_without_read_window.patch"
+command = "make recovery"
+says = "RECOVERY FAIL"
+
 # Every packet stays correct with the bank parity restarting at each frame, so only the bench's line store
 # checks catch it. The edges run has frames of odd height.
 [[fault]]
