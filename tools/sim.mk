@@ -64,24 +64,34 @@ unit-bridge: $(BRIDGE_SOURCES)
 # RECOVERY AFTER AN OUT_READY STALL
 # One 300-cycle stall in incompressible lines of each width, with both engine counts and the input
 # at its full and at the sensor's rate. A run fails when in_ready falls before the stall, or later
-# than the line after the one in progress when out_ready rises. RECOVERY_MERGER may name a damaged
-# copy of the merger.
+# than the line after the one in progress when out_ready rises. Then, with no stall, a frame of wide
+# lines followed by one of narrower lines, where a run fails on any pause inside a packet.
+# RECOVERY_MERGER may name a damaged copy of the merger.
 RECOVERY_MERGER ?= rtl/lce_merger.sv
 RECOVERY_DIR ?= build/recovery
 RECOVERY_WIDTHS := 16 17 21 24 32 64 128 256 512
+RECOVERY_DROPS := 512/16 512/1 64/2
 RECOVERY_SOURCES = $(filter-out rtl/lce_merger.sv,$(RTL_FILES)) $(RECOVERY_MERGER) tb/lce_sram_model.sv \
                    tb/lce_macro_pins_pkg.sv tests/lce_recovery_tb.sv
 RECOVERY_MODELS = -v $(KIT_CELL_MODEL) -v $(KIT_REF)/sg13g2_stdcell/verilog/sg13g2_udp.v
+
+# $(call recovery_run,LOG,ENGINES,ARGUMENTS) runs one case and prints its verdict.
+define recovery_run
+$(POPPY_SIM) --top lce_recovery_tb -G ENGINES=$(2) $(RECOVERY_MODELS) $(RECOVERY_SOURCES) $(3) > $(1) 2>&1; \
+status=$$?; \
+echo "$$(basename $(1) .log): $$(grep -E '^(LAST LOW|STEADY)' $(1) | tr '\n' ' ')$$(grep -E '^RECOVERY (PASS|FAIL)' $(1))"; \
+[ $$status -eq 0 ] && grep -q '^RECOVERY PASS' $(1) || failed=1
+endef
 
 .PHONY: recovery
 recovery: $(RECOVERY_SOURCES)
 	@mkdir -p $(RECOVERY_DIR)
 	@for engines in 2 1; do for beats in $(RECOVERY_WIDTHS); do for valid in 16 15; do \
 	    lines=$$(( 40000 / beats )); [ $$lines -gt 4000 ] && lines=4000; [ $$lines -lt 50 ] && lines=50; \
-	    log=$(RECOVERY_DIR)/e$${engines}_b$${beats}_v$${valid}.log; \
-	    $(POPPY_SIM) --top lce_recovery_tb -G ENGINES=$$engines $(RECOVERY_MODELS) $(RECOVERY_SOURCES) \
-	        +beats=$$beats +lines=$$lines +valid=$$valid +stall=300 +stall_at=3000 +max_lines=1 > $$log 2>&1; \
-	    status=$$?; \
-	    echo "engines $$engines, $$beats beats, in_valid $$valid/16: $$(grep -E '^LAST LOW' $$log) $$(grep -E '^RECOVERY (PASS|FAIL)' $$log)"; \
-	    [ $$status -eq 0 ] && grep -q '^RECOVERY PASS' $$log || failed=1; \
-	done; done; done; [ -z "$$failed" ]
+	    $(call recovery_run,$(RECOVERY_DIR)/e$${engines}_b$${beats}_v$${valid}.log,$$engines,+beats=$$beats \
+	        +lines=$$lines +valid=$$valid +stall=300 +stall_at=3000 +max_lines=1); \
+	done; done; \
+	for drop in $(RECOVERY_DROPS); do \
+	    $(call recovery_run,$(RECOVERY_DIR)/e$${engines}_drop$${drop/\//_}.log,$$engines,+beats=$${drop%/*} \
+	        +lines=2 +narrow_beats=$${drop#*/} +narrow_lines=40 +valid=16 +stall=0); \
+	done; done; [ -z "$$failed" ]
