@@ -153,27 +153,29 @@ Minimum width with no stall
 
 Read window
     A half is one pair of single-port macros, and a packer write takes them
-    ahead of a merger read. Line n + 2 is written into the half that line n
-    is read from, and reads that meet writes in most cycles fall to about
-    half a word a cycle, below the rate at which the packers write raw data
-    (0.766 words a beat in each lane). If line n + 2 could start as soon as
-    the merger had read more than j words of line n, a stall of out_ready
-    long enough to let the input catch up would leave the two overlapping
-    for good, with the input held to the merger's pace. The merger therefore
-    shows its progress only once fewer than 13 body words of line n are left
-    to read, and line n + 2 starts no earlier. Its first write comes at
-    least 12 cycles after its first beat, when raw data fills the first word
-    from two beats, and in_ready follows the reads a cycle late, so the last
-    12 reads end before that write. A 16-beat line has at most
-    ``ceil(16 x 98 / 128) = 13`` words, so lines of ``W_min`` never wait for
-    the window, and ``W_min`` stays 128 pixels. A window of 12 words held
-    in_ready low at 128 and 136 pixels, and one of 14 left reads and writes
-    meeting for good at 168 pixels after a stall, so the window is exact at
-    13 (runs w2 and w3). After out_ready rises the merger reads without
-    meeting a write, so it gains on the input by
-    ``B - ceil(0.766 B) - 2`` cycles a line. in_ready can fall in the line
-    in progress when out_ready rises and in the line after it, and stays
-    high after that for every width from ``W_min`` to 4,096 pixels.
+    ahead of a merger read. Line n + 2 is written into the half that line n is
+    read from, and reads that meet writes in most cycles fall to about half a
+    word a cycle, below the rate at which the packers write raw data (0.766
+    words a beat in each lane). If line n + 2 could start as soon as the
+    merger had read more than j words of line n, a stall of out_ready long
+    enough to let the input catch up would leave the two overlapping for good,
+    with the input held to the merger's pace. The merger therefore shows its
+    progress only once fewer than 13 body words of line n are left to read,
+    and line n + 2 starts no earlier. Its first write comes at least 12 cycles
+    after its first beat, when raw data fills the first word from two beats,
+    and in_ready follows the reads a cycle late, so the last 12 reads end
+    before that write. A 16-beat line has at most ``ceil(16 x 98 / 128) = 13``
+    words, so lines of ``W_min`` never wait for the window, and ``W_min``
+    stays 128 pixels. A window of 12 words held in_ready low at 128 and 136
+    pixels, and one of 14 left reads and writes meeting for good at 168 pixels
+    after a stall and paused a packet when the width fell to one beat, so the
+    window is exact at 13 (runs w2 and w3). With out_ready held high no read
+    ever waits for a write, so a packet never pauses, also when the width
+    falls. After out_ready rises the merger reads without meeting a write, so
+    it gains on the input by ``B - ceil(0.766 B) - 2`` cycles a line. in_ready
+    can fall in the line in progress when out_ready rises and in the line
+    after it, and stays high after that for every width from ``W_min`` to
+    4,096 pixels.
 
 SRAM read path
     At the slow corner the macro's clock-to-output is 6.42 to 6.59 ns
@@ -263,8 +265,8 @@ its flops:
 ======== ======= ======================================
 Chains   Clock   Flops
 ======== ======= ======================================
-0 to 14  pix_clk 764 or 765 each
-15       apb_clk 489
+0 to 14  pix_clk 765 or 766 each
+15       apb_clk 490
 ======== ======= ======================================
 
 Falling-edge flops stand at the head of their chain, since the approved list

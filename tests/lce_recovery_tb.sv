@@ -49,6 +49,8 @@ module lce_recovery_tb;
   int max_recovery = -1;    // bound on the last in_ready low after the stall, in cycles
   int max_lines = -1;       // bound on its line, counted from the line in progress when out_ready rises
   int seed = 1;
+  int narrow_beats = 0;     // a frame of narrower lines after the others
+  int narrow_lines = 0;
 
   task automatic apb_write(input logic [11:0] address, input logic [31:0] data);
     @(posedge apb_clk);
@@ -79,6 +81,7 @@ module lce_recovery_tb;
   int     window_beats = 0;
   int     window_lows = 0;
   int     steady_lows = 0;         // before the stall
+  int     steady_gaps = 0;
   bit     in_packet = 0;
   bit     accepted_previous = 0;
   bit     low;                     // in_ready low with no beat taken in the cycle before
@@ -90,8 +93,10 @@ module lce_recovery_tb;
     end
     low = in_valid && !in_ready && !(ENGINES == 1 && accepted_previous);
     accepted_previous = in_valid && in_ready;
-    if (first_beat >= 0 && out_ready && stall_end < 0)
+    if (first_beat >= 0 && out_ready && stall_end < 0) begin
       steady_lows += int'(low);
+      steady_gaps += int'(in_packet && !out_valid);
+    end
     if (stall_end >= 0 && cycle > stall_end) begin
       if (low) begin
         last_low = cycle;
@@ -125,11 +130,11 @@ module lce_recovery_tb;
   end
 
   // SOURCE
-  task automatic next_beat(input int line, input int beat);
+  task automatic next_beat(input int beat, input int width, input bit first);
     for (int word = 0; word < 6; word++)
       in_data[32 * word +: 32] <= $urandom();
-    in_sof <= line % lines == 0 && beat == 0;
-    in_eol <= beat == beats - 1;
+    in_sof <= first && beat == 0;
+    in_eol <= beat == width - 1;
   endtask
 
   initial begin
@@ -144,6 +149,8 @@ module lce_recovery_tb;
     void'($value$plusargs("max_recovery=%d", max_recovery));
     void'($value$plusargs("max_lines=%d", max_lines));
     void'($value$plusargs("seed=%d", seed));
+    void'($value$plusargs("narrow_beats=%d", narrow_beats));
+    void'($value$plusargs("narrow_lines=%d", narrow_lines));
     void'($urandom(seed));
 
     // resets and configuration
@@ -162,9 +169,13 @@ module lce_recovery_tb;
 
     // frames, with in_valid high in valid_of_16 cycles of 16
     @(posedge pix_clk);
-    for (int line = 0; line < lines * frames; line++) begin
-      for (int beat = 0; beat < beats; beat++) begin
-        next_beat(line, beat);
+    for (int line = 0; line < lines * frames + narrow_lines; line++) begin
+      int width;
+      bit first;
+      width = line < lines * frames ? beats : narrow_beats;
+      first = line < lines * frames ? line % lines == 0 : line == lines * frames;
+      for (int beat = 0; beat < width; beat++) begin
+        next_beat(beat, width, first);
         in_valid <= 1'b0;
         while ($urandom_range(15) >= valid_of_16)
           @(posedge pix_clk);
@@ -177,7 +188,7 @@ module lce_recovery_tb;
 
   // STALL
   initial begin
-    wait (first_beat >= 0);
+    wait (first_beat >= 0 && stall > 0);
     wait (cycle == first_beat + stall_at);
     out_ready <= 1'b0;
     repeat (stall) @(posedge pix_clk);
@@ -190,13 +201,14 @@ module lce_recovery_tb;
   initial begin
     longint limit;
     wait (first_beat >= 0);
-    limit = first_beat + 64'(stall_at + stall) + 64'(lines * frames) * 64'(beats) * 3 + 10000;
-    while (packets < lines * frames && cycle < limit)
+    limit = first_beat + 64'(stall_at + stall) + 64'(lines * frames * beats + narrow_lines * narrow_beats) * 3 + 10000;
+    while (packets < lines * frames + narrow_lines && cycle < limit)
       @(posedge pix_clk);
     repeat (2) @(posedge pix_clk);
-    $display("RECOVERY engines=%0d beats=%0d valid=%0d/16 stall=%0d at line %0d", ENGINES, beats, valid_of_16,
-             stall, stall_line);
-    $display("STEADY in_ready low in %0d cycles before the stall", steady_lows);
+    $display("RECOVERY engines=%0d beats=%0d then %0d lines of %0d, valid=%0d/16 stall=%0d at line %0d", ENGINES,
+             beats, narrow_lines, narrow_beats, valid_of_16, stall, stall_line);
+    $display("STEADY in_ready low in %0d cycles and out_valid low inside packets in %0d before the stall",
+             steady_lows, steady_gaps);
     $display("RATE %0.3f beats a cycle from %0d to %0d cycles after the stall, in_ready low in %0d cycles",
              real'(window_beats) / real'(window), window_start, window_start + window, window_lows);
     if (last_low < 0)
@@ -205,7 +217,9 @@ module lce_recovery_tb;
       $display("LAST LOW %0d cycles after out_ready rises, %0d lines after the line in progress then",
                last_low - stall_end, last_low_line - rise_line);
     $display("GAPS %0d cycles inside packets after the stall", gaps);
-    if (steady_lows > 0)
+    if (steady_gaps > 0)
+      $display("RECOVERY FAIL: out_valid low inside packets in %0d cycles before the stall", steady_gaps);
+    else if (steady_lows > 0 && narrow_lines == 0)
       $display("RECOVERY FAIL: in_ready low in %0d cycles before the stall", steady_lows);
     else if (packets < lines * frames)
       $display("RECOVERY FAIL: %0d of %0d packets by cycle %0d", packets, lines * frames, cycle);
