@@ -210,8 +210,12 @@ Port        Use
 test_mode   0 in functional mode; 1 in scan, where it bypasses the reset
             synchronizers so that the resets come straight from the tester
 scan_en     shift enable of every scan flop, and test enable of the clock gates
-scan_in,    16 chains: 15 of 764 or 765 pix_clk flops, falling-edge flops at
-scan_out    the head of their chain, and one of 490 apb_clk flops (chain 15)
+scan_in,    16 chains: 15 of 765 or 766 pix_clk flops, falling-edge flops at
+scan_out    the head of their chain, and one of 490 apb_clk flops (chain 15).
+            With test_mode and scan_en low the scan ports have no function.
+            scan_in is ignored, and scan_out[k] follows the last flop of chain
+            k in the netlist (the RTL ties it low), so the chip must not use
+            it then
 =========== ==================================================================
 
 Shift runs at 25 MHz with test_mode and scan_en high, both clocks at 40 ns.

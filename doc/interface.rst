@@ -44,15 +44,18 @@ scan_out       out   16     scan chain outputs
 
 in_ready, out_valid, out_sop, out_eop, out_data, apb_prdata, apb_pready and
 apb_pslverr are driven from registers. With test_mode and scan_en low the scan
-ports have no function and scan_out is low.
+ports have no function. scan_in is ignored, and scan_out[k] follows the last
+flop of chain k in the netlist (the RTL ties it low), so the chip must not use
+it then.
 
 Pixel input
 -----------
 
 A beat is accepted on a rising edge of pix_clk with in_valid and in_ready
 high. The source may raise in_valid at any time and must hold in_data, in_sof
-and in_eol stable while in_valid is high and in_ready is low. in_ready may
-change whether or not in_valid is high.
+and in_eol stable while in_valid is high and in_ready is low, and in_valid may
+fall again before the beat is accepted. in_ready may change whether or not
+in_valid is high.
 
 Lines and frames
 ~~~~~~~~~~~~~~~~
@@ -85,21 +88,28 @@ no packet, when:
   coding was last disabled;
 - the active configuration has ``ENABLE`` low.
 
+A discarded beat starts no frame and no line. The frame number, FRAME_COUNT
+and IN_FRAME do not count it.
+
 Configuration
 ~~~~~~~~~~~~~
 
 The register side holds the configuration (``ENABLE``, ``LINE_BEATS``,
 ``FRAME_LINES``) and sends the whole set to the pixel side after every write to
-``CTRL`` or ``GEOMETRY``, after its own reset ends, and when the pixel side asks
-for it. The pixel side keeps the last set received as pending and makes it
-active when it accepts a beat with in_sof, before that beat is coded, so a
-frame is always coded with one configuration. A set that arrives while a beat
-with in_sof is being accepted applies at the following in_sof.
+``CTRL`` or ``GEOMETRY``, after its own reset ends, and when the pixel side
+asks for it. The pixel side keeps the last set received as pending and makes it
+active when it accepts a beat with in_sof that starts a line, before that beat
+is coded, so a frame is always coded with one configuration. A set that arrives
+while a beat with in_sof is being accepted applies at the following in_sof.
+
+With both sides out of reset, a set lands at most 20 apb_clk cycles after the
+access phase of its write ends.
 
 After its reset the pixel side has no active configuration and holds in_ready
 low. It asks for the set, makes the first set received active at once, and
 then raises in_ready. Beats are then discarded until a beat with in_sof, as
-above.
+above. in_ready rises at most 400 ns after the later of the two resets ends
+(apb_clk at 20 ns, pix_clk at 7.936 ns).
 
 A set is taken by the pixel side only if the register side stayed out of reset
 from the start of the transfer until three pix_clk cycles after it ended. A
@@ -127,11 +137,17 @@ body words and has fewer than 13 left to read. Beat j produces words with
 indices j or lower only, so no word is written before the earlier line's word
 at that index has been read, and the window of 13 words keeps the new line's
 writes off the last reads of the earlier one. No beat is lost and no packet is
-cut. With out_ready high the output side reads one word a cycle, and in_ready
-stays high for line widths of at least ``W_min`` pixels (the plan derives
-``W_min`` from the pipeline latency). When out_ready stays low, in_ready falls
-within the current line or at the start of the next, and rises again as words
-are read.
+cut. in_ready is registered and follows the reads a cycle late. The output
+side reads at most six body words of a lane ahead of the body beats that
+out_data has delivered.
+
+With out_ready high the output side reads one word a cycle, and in_ready stays
+high for line widths of at least ``W_min`` pixels (the plan derives ``W_min``
+from the pipeline latency) while the width does not fall. After a line of B
+beats, narrower lines can hold in_ready low until its packet of at most
+``ceil(0.766 B) + 2`` beats has been read. When out_ready stays low, in_ready
+falls within the current line or at the start of the next, and rises again as
+words are read.
 
 Once out_ready is high again and stays high, with lines of one width of at
 least ``W_min`` pixels, in_ready can fall only within the line in progress when
@@ -158,12 +174,16 @@ are the bits past the end of a lane in its last word. Packets leave in line
 order. The block holds out_data and the flags stable while out_valid is high
 and out_ready is low.
 
-out_valid can fall between the beats of packet m only within its last 13 body
-beats, while line m + 2 is written into the rate buffer half that the packet is
-read from, since a write takes the macros ahead of a read (see Shared
-resources). This happens only after out_ready has been low long enough for the
-input to catch up with the output. With out_ready held high and lines of at
-least ``W_min`` pixels the beats of a packet follow one another with no gap.
+With out_ready held high the beats of a packet follow one another with no gap,
+at every line width and when the width falls. out_valid can fall between the
+beats of packet m only while line m + 2 is written into the rate buffer half
+that the packet is read from, from that line's first beat until at most 20
+pix_clk cycles after its last beat is accepted, and only once out_ready has
+been low in that time, since a write takes the macros ahead of a read (see
+Shared resources). Such a pause falls within the packet's last 13 body beats.
+
+With the output idle, a line's header is presented at most 24 pix_clk cycles
+after its last beat is accepted.
 
 Header
 ~~~~~~
@@ -172,7 +192,7 @@ Header
 Bits      Field
 ========= ========================================================================
 15:0      frame number, modulo 2^16; 0 for the first frame after a pixel-side reset
-31:16     line number within the frame, from 0
+31:16     line number within the frame, from 0, modulo 2^16
 47:32     pixels in the line (8 times its beats)
 48        first line of a frame
 49        marker error in this line
@@ -214,10 +234,10 @@ Prediction
 
 Each of the 12 sub-pixels of a group (pixel 0 R, G, B, pixel 1 R, G, B, and
 so on) is predicted by the median edge detector from the same component of
-three neighbours: a (left), b (above) and c (above-left). A neighbour outside
-the frame's current line or the line above is 0: a and c are 0 in column 0, b
-and c are 0 in line 0 of a frame, and b and c are 0 at columns at or past the
-length of the line above.
+three neighbours: a (left), b (above) and c (above-left). These neighbours are
+0: a and c in column 0, b and c in line 0 of a frame, and b and c wherever the
+pixel's column is at or past the length of the line above (c too in the first
+such column, although its pixel lies within the line above).
 
 ::
 
@@ -306,7 +326,7 @@ Offset  Name           Type  Reset    Fields
 0x008   GEOMETRY       RW    0FFF01FF bits 8:0 LINE_BEATS (beats per line minus 1),
                                       bits 27:16 FRAME_LINES (lines per frame minus 1)
 0x00C   STATUS         RO    0        bit 0 CONFIGURED (the pixel side holds a set),
-                                      bit 1 IN_FRAME (coding a frame)
+                                      bit 1 IN_FRAME (see below)
 0x010   FRAME_COUNT    RO    0        frames started
 0x014   LINE_COUNT     RO    0        packets sent (trailer accepted)
 0x018   ERROR_COUNT    RO    0        beats with a marker error
@@ -328,17 +348,21 @@ register side is in reset no transfer completes, so nothing sets FAILED then.
 Software that reads a pixel-side register straight after a register-side reset
 should note that such a read can fail (see below), and it then sets FAILED.
 
-Unwritten bits of RW registers read as 0. STATUS and the counters are
-pixel-side registers. The pixel side counts in pix_clk (32 bits, wrapping),
-and sends a snapshot of them to the register side whenever the previous
-snapshot has been taken, so a read returns values at most about 20 apb_clk
-cycles old. A read of a pixel-side register while the pixel side is in reset
-ends with apb_pslverr high and apb_prdata zero; the register side learns of
-that reset through its own synchronizer, so a read within 3 apb_clk cycles of
-the reset's start or end may see either outcome. After a register-side reset
-that synchronizer starts from "in reset", so a read of a pixel-side register
-whose access phase ends at edge 5 or earlier (edges counted as below) also
-ends with apb_pslverr high and apb_prdata zero, with the pixel side running.
+Unwritten bits of RW registers read as 0. IN_FRAME is 1 from a frame's first
+coded beat until its line FRAME_LINES ends, 0 while beats are discarded, and
+free during lines past the frame height. STATUS and the counters are pixel-side
+registers. The pixel side counts in pix_clk (32 bits, wrapping), and sends a
+snapshot of them to the register side whenever the previous snapshot has been
+taken, so a read returns values at most 20 apb_clk cycles old. Each event is
+counted at most 16 pix_clk cycles after the beat or the trailer that makes it:
+a beat's groups and marker error, a frame's first beat, a packet's trailer. A
+read of a pixel-side register while the pixel side is in reset ends with
+apb_pslverr high and apb_prdata zero; the register side learns of that reset
+through its own synchronizer, so a read within 3 apb_clk cycles of the reset's
+start or end may see either outcome. After a register-side reset that
+synchronizer starts from "in reset", so a read of a pixel-side register whose
+access phase ends at edge 5 or earlier (edges counted as below) also ends with
+apb_pslverr high and apb_prdata zero, with the pixel side running.
 
 After a register-side reset alone, with the pixel side running, STATUS and the
 counters read 0 until the first snapshot lands. The register side commits a
@@ -350,7 +374,8 @@ edge 16 or 17, depending on the phase of pix_clk (apb_clk at 20 ns and
 pix_clk at 7.936 ns). A read of STATUS or a counter whose access phase ends at
 edge 16 or earlier returns 0, one whose access phase ends at edge 19 or later
 returns the snapshot, and one that ends at edge 17 or 18 may see either. An
-access phase can end at edge 4 at the earliest.
+access phase can end at edge 4 at the earliest, and a transfer whose access
+phase is under way at edge 4 ends there.
 
 After a pixel-side reset alone, the register side clears its copy of STATUS
 and the counters while it sees the pixel side in reset, and reads in that time
@@ -361,11 +386,11 @@ apb_clk cycles after pix_rst_n rises (apb_clk at 20 ns and pix_clk at
 so each read returns the value of one snapshot, while two reads may see
 different snapshots.
 
-A write takes effect on the pixel side at the next beat with in_sof after the
-set lands, as in Configuration. Two writes in one frame: the last set to land
-before the in_sof wins. A read of CTRL or GEOMETRY returns the register side's
-value, which may not yet be active, and sees a write in the transfer just
-before it.
+A write's set lands at most 20 apb_clk cycles after its access phase ends and
+takes effect on the pixel side at the next beat with in_sof after that, as in
+Configuration. Two writes in one frame: the last set to land before the in_sof
+wins. A read of CTRL or GEOMETRY returns the register side's value, which may
+not yet be active, and sees a write in the transfer just before it.
 
 Register interface revisions
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
