@@ -65,12 +65,15 @@ unit-bridge: $(BRIDGE_SOURCES)
 # One 300-cycle stall in incompressible lines of each width, with both engine counts and the input
 # at its full and at the sensor's rate. A run fails when in_ready falls before the stall, or later
 # than the line after the one in progress when out_ready rises. Then, with no stall, a frame of wide
-# lines followed by one of narrower lines, where a run fails on any pause inside a packet.
+# lines followed by one of narrower lines, where a run fails on any pause inside a packet. Last, a
+# 3,000-cycle stall at two phases, where a run fails if in_ready first falls after the first beat of
+# the line after the next.
 # RECOVERY_MERGER may name a damaged copy of the merger.
 RECOVERY_MERGER ?= rtl/lce_merger.sv
 RECOVERY_DIR ?= build/recovery
 RECOVERY_WIDTHS := 16 17 21 24 32 64 128 256 512
 RECOVERY_DROPS := 512/16 512/1 64/2
+RECOVERY_FALLS := 3000 3011
 RECOVERY_SOURCES = $(filter-out rtl/lce_merger.sv,$(RTL_FILES)) $(RECOVERY_MERGER) tb/lce_sram_model.sv \
                    tb/lce_macro_pins_pkg.sv tests/lce_recovery_tb.sv
 RECOVERY_MODELS = -v $(KIT_CELL_MODEL) -v $(KIT_REF)/sg13g2_stdcell/verilog/sg13g2_udp.v
@@ -79,7 +82,7 @@ RECOVERY_MODELS = -v $(KIT_CELL_MODEL) -v $(KIT_REF)/sg13g2_stdcell/verilog/sg13
 define recovery_run
 $(POPPY_SIM) --top lce_recovery_tb -G ENGINES=$(2) $(RECOVERY_MODELS) $(RECOVERY_SOURCES) $(3) > $(1) 2>&1; \
 status=$$?; \
-echo "$$(basename $(1) .log): $$(grep -E '^(LAST LOW|STEADY)' $(1) | tr '\n' ' ')$$(grep -E '^RECOVERY (PASS|FAIL)' $(1))"; \
+echo "$$(basename $(1) .log): $$(grep -E '^(LAST LOW|STEADY|FALL)' $(1) | tr '\n' ' ')$$(grep -E '^RECOVERY (PASS|FAIL)' $(1))"; \
 [ $$status -eq 0 ] && grep -q '^RECOVERY PASS' $(1) || failed=1
 endef
 
@@ -94,4 +97,8 @@ recovery: $(RECOVERY_SOURCES)
 	for drop in $(RECOVERY_DROPS); do \
 	    $(call recovery_run,$(RECOVERY_DIR)/e$${engines}_drop$${drop/\//_}.log,$$engines,+beats=$${drop%/*} \
 	        +lines=2 +narrow_beats=$${drop#*/} +narrow_lines=40 +valid=16 +stall=0); \
+	done; \
+	for phase in $(RECOVERY_FALLS); do \
+	    $(call recovery_run,$(RECOVERY_DIR)/e$${engines}_fall$${phase}.log,$$engines,+beats=512 +lines=50 \
+	        +valid=16 +stall=3000 +stall_at=$$phase +max_lines=1); \
 	done; done; [ -z "$$failed" ]
