@@ -74,6 +74,10 @@ module lce_recovery_tb;
   int     last_low_line = -1;
   int     stall_line = -1;
   int     rise_line = -1;              // line in progress when out_ready rises
+  int     fall_line = -1;              // line in progress when out_ready falls
+  int     first_low_line = -1;         // first in_ready low while out_ready is low
+  int     first_low_beat = -1;
+  int     stall_beats = 0;             // beats taken while out_ready is low
   int     line_index = 0;          // lines accepted since the first beat
   int     beat_index = 0;
   int     packets = 0;
@@ -90,6 +94,14 @@ module lce_recovery_tb;
     cycle++;
     if (first_beat >= 0 && stall_end < 0 && cycle == first_beat + stall_at) begin
       stall_line = line_index;
+      fall_line = line_index;
+    end
+    if (fall_line >= 0 && stall_end < 0 && !out_ready) begin
+      if (low && first_low_line < 0) begin
+        first_low_line = line_index;
+        first_low_beat = beat_index;
+      end
+      stall_beats += int'(in_valid && in_ready);
     end
     low = in_valid && !in_ready && !(ENGINES == 1 && accepted_previous);
     accepted_previous = in_valid && in_ready;
@@ -216,13 +228,19 @@ module lce_recovery_tb;
     else
       $display("LAST LOW %0d cycles after out_ready rises, %0d lines after the line in progress then",
                last_low - stall_end, last_low_line - rise_line);
+    if (first_low_line >= 0)
+      $display("FALL in_ready first low at beat %0d of line %0d after the one in progress when out_ready fell, %0d beats taken",
+               first_low_beat, first_low_line - fall_line, stall_beats);
     $display("GAPS %0d cycles inside packets after the stall", gaps);
     if (steady_gaps > 0)
       $display("RECOVERY FAIL: out_valid low inside packets in %0d cycles before the stall", steady_gaps);
     else if (steady_lows > 0 && narrow_lines == 0)
       $display("RECOVERY FAIL: in_ready low in %0d cycles before the stall", steady_lows);
-    else if (packets < lines * frames)
-      $display("RECOVERY FAIL: %0d of %0d packets by cycle %0d", packets, lines * frames, cycle);
+    else if (first_low_line - fall_line > 2 || (first_low_line - fall_line == 2 && first_low_beat > 0))
+      $display("RECOVERY FAIL: in_ready fell first at beat %0d of line %0d after the one in progress", first_low_beat,
+               first_low_line - fall_line);
+    else if (packets < lines * frames + narrow_lines)
+      $display("RECOVERY FAIL: %0d of %0d packets by cycle %0d", packets, lines * frames + narrow_lines, cycle);
     else if (max_recovery >= 0 && last_low >= 0 && last_low - stall_end > max_recovery)
       $display("RECOVERY FAIL: in_ready low %0d cycles after out_ready rises, bound %0d", last_low - stall_end,
                max_recovery);
