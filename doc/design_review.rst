@@ -1160,3 +1160,112 @@ the engine regions of trial A are 424.51 um; the column tops are at
 3.69 ns out and 4.49 ns in; the read slack gains 0.794 ns; power, drop,
 current density and the ring stay within their limits; 8 and 6 router
 threads fit the machine's 15 cores.
+
+Rate buffer read window review
+------------------------------
+
+The read window of the rate buffer (plan, Sizes and budgets, Read window, and
+the interface specification's Back-pressure and Packet output) changes the
+in_ready rule, so it was reviewed before the new layouts by a reviewer who had
+no part in it and read only the requirements, the plan and the interface
+specification. The reviewer worked raw lines of 16 to 512 beats, stalls of 1
+to 1,000 cycles, a fall in width, one engine and a pixel-side reset through a
+cycle model built from the plan's latencies, which gave the plan's window
+figures back. No case lets a word be written before its read. W1 to W6 are the
+faults in the stated claims and wording.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 6 30 30
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - W1
+     - The specification said that with out_ready low in_ready falls within
+       the current line or at the start of the next. At 4,096 pixels, with
+       out_ready falling once fewer than 13 words of a packet are left, the
+       block takes the next line up to beat 387; falling just after a packet
+       ends, it takes the whole next line and first falls at beat 0 of the
+       line after (up to 619 beats taken).
+     - medium
+     - The specification states the bound: the rest of the line in progress
+       and the whole next line, with in_ready low at the latest at the first
+       beat of the line after that.
+     - ``make recovery``: 3,000-cycle stalls at two phases with both engine
+       counts fail on a first low past that beat; in run w5 they took 583
+       and 572 beats (547 and 542 with one engine). A sweep of 194 stall
+       phases at 512 and 64 beats (run w6) took up to 611 beats (817 with one
+       engine) and never fell later.
+   * - W2
+     - A 4,096-pixel frame followed by 128-pixel lines holds in_ready low for
+       about 379 cycles with out_ready high, and an early in_eol on one beat
+       makes the next full line wait about 394, against "in_ready stays high
+       for widths of at least W_min" in the specification and the plan's
+       Throughput entry. The rule before the window stalled as long.
+     - medium
+     - The specification and the plan limit the claim to lines of one width
+       and state the wait after a line shorter than the one before it, until
+       the longer line's packet of at most ``ceil(98 B / 128) + 2`` beats has
+       been read. The requirement that the encoder never stalls its input
+       holds for lines of one width of at least W_min; a source that drops
+       the width must allow for the wait.
+     - ``make recovery`` (run w5): the falls from 512 to 16 and 1 beats and
+       from 64 to 2 hold in_ready low for 378, 659 and 315 cycles with two
+       engines, with no pause inside a packet.
+   * - W3
+     - The plan said the merger reads without meeting a write after out_ready
+       rises. A one-cycle drop of out_ready in the last 12 body beats of a
+       packet, once line n + 2 has started, leaves those reads behind its
+       writes: a 3-cycle pause at 128 pixels, up to 4 cycles a word and 34 in
+       one packet at 1,024 pixels.
+     - low
+     - The plan says that only the packet in progress can meet writes, up to
+       4 cycles a word, and that the halves are not strictly one written
+       while the other is read. The specification's pause statement drops
+       "long enough" and bounds a pause to line n + 2's writes and the
+       packet's last 13 body beats.
+     - Worked by the reviewer's cycle model only; ``make recovery`` checks
+       that no pause occurs with out_ready held high. A one-cycle drop at
+       that point is not simulated.
+   * - W4
+     - With one engine in_ready is low after every accepted beat, against
+       "stays high for widths of at least W_min" and "takes every beat
+       offered".
+     - low
+     - Both sentences except the one-in-two pacing of ``NUM_ENGINES`` = 1.
+     - Bench run ``test=widths`` in the one-engine bench; ``make recovery``
+       does not count the pacing lows.
+   * - W5
+     - ``ceil(0.766 B) + 2`` is one beat high at 53 widths (395 at 4,096
+       pixels against 394), since 0.766 is above 98 / 128.
+     - low
+     - The specification and the plan's packet bound and gain per line use
+       ``ceil(98 B / 128) + 2``.
+     - Plan, Minimum width with no stall and Read window.
+   * - W6
+     - in_ready cannot see in_sof. With ENABLE written low during a frame and
+       out_ready low, a next beat with in_sof would be discarded and needs no
+       room, but one without in_sof would be coded into a half still unread,
+       so in_ready must be low, which the specification's list did not allow.
+     - low
+     - The list applies to the half that the next beat's line is written to
+       if the beat is coded, and a beat that is then discarded can wait as
+       well.
+     - The RTL's rule (a beat that is sure to be discarded needs no room)
+       is unchanged; the wording was read against it, not simulated.
+
+Checked and holding: in_ready stays high for every raw width from 16 to 512
+beats with out_ready high, with no slack at 16 and 17 beats; a window of 12
+fails at 128 and 136 pixels and one of 14 overlaps for good from 160 to 192
+pixels; the first write comes at least 12 cycles after a line's first beat; a
+16-beat line has 13 words, a 4,096-pixel lane 392 words and 120 to spare, a
+packet 394 beats with 23% to spare; beat j writes only words j or lower; the
+plan's rule and both wordings of the specification are one condition; the
+line sequence modulo 4 is safe; after stalls of 1 to 1,000 cycles in_ready
+fell only in the line in progress when out_ready rose and the one after it,
+and reads met writes only in the last 13 body beats of the packet in progress;
+with one engine no width from 64 pixels up waits for the window; a pixel-side
+reset restarts both sequence counts together.

@@ -125,10 +125,11 @@ in_ready is low only:
   first configuration set has landed;
 - with ``NUM_ENGINES`` = 1, in every cycle after an accepted beat (one beat in
   two cycles);
-- while the rate buffer half that the next beat's line will be written to still
-  holds body words of the line two before it that the output side has not
-  read, and either 13 or more of them are left or the next beat's index in its
-  line is at least the number already read (see Rate buffer halves below).
+- while the rate buffer half that the next beat's line will be written to, if
+  the beat is coded, still holds body words of the line two before it that
+  the output side has not read, and either 13 or more of them are left or the
+  next beat's index in its line is at least the number already read (see Rate
+  buffer halves below). A beat that is then discarded can wait as well.
 
 A line stored in a rate buffer half is read one body word of each lane at a
 time. Beat j of a line (counting from 0) is accepted only when the output side
@@ -143,16 +144,20 @@ out_data has delivered.
 
 With out_ready high the output side reads one word a cycle, and in_ready stays
 high for line widths of at least ``W_min`` pixels (the plan derives ``W_min``
-from the pipeline latency) while the width does not fall. After a line of B
-beats, narrower lines can hold in_ready low until its packet of at most
-``ceil(0.766 B) + 2`` beats has been read. When out_ready stays low, in_ready
-falls within the current line or at the start of the next, and rises again as
-words are read.
+from the pipeline latency) while the width does not fall, apart from the
+one-in-two pacing with ``NUM_ENGINES`` = 1. When a line is shorter than the
+line of B beats before it, in_ready can be low from the start of the line
+after it until the packet of the B-beat line, at most
+``ceil(98 B / 128) + 2`` beats, has been read. When out_ready stays low, the
+block takes at most the rest of the line in progress and the whole next line,
+so in_ready falls at the latest at the first beat of the line after that, and
+it rises again as words are read.
 
 Once out_ready is high again and stays high, with lines of one width of at
 least ``W_min`` pixels, in_ready can fall only within the line in progress when
 out_ready rises and the line after it. From the next line on it stays high and
-the block takes every beat offered.
+the block takes every beat offered, apart from the one-in-two pacing with
+``NUM_ENGINES`` = 1.
 
 Packet output
 -------------

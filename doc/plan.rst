@@ -114,7 +114,8 @@ Sizes and budgets
 Throughput
     A 12.6-megapixel sensor at 75 frames/s gives 945 Mpixel/s, which is 7.5
     pixels a cycle at 126 MHz. Two engines take four pixels a cycle each, so
-    the block takes 8 and in_ready stays high while out_ready is high. One
+    the block takes 8 and in_ready stays high while out_ready is high, for
+    lines of one width of at least ``W_min`` (Minimum width with no stall). One
     engine gives 4 pixels a cycle, half the frame rate.
 
 Line store
@@ -136,7 +137,7 @@ Output
 Minimum width with no stall
     Let P be the cycles from a line's last accepted beat to the last write
     of its words, and B the line's beats. A line's packet starts once its
-    last word is written and takes at most ``ceil(0.766 B) + 2`` beats. In
+    last word is written and takes at most ``ceil(98 B / 128) + 2`` beats. In
     steady state packets take no longer than lines if ``0.766 B + 2 <= B``,
     that is B >= 9 beats (72 pixels), the bandwidth bound. The in_ready rule
     adds a second bound: beat 0 of line n + 2 is taken only once the merger
@@ -163,19 +164,23 @@ Read window
     progress only once fewer than 13 body words of line n are left to read,
     and line n + 2 starts no earlier. Its first write comes at least 12 cycles
     after its first beat, when raw data fills the first word from two beats,
-    and in_ready follows the reads a cycle late, so the last 12 reads end
-    before that write. A 16-beat line has at most ``ceil(16 x 98 / 128) = 13``
-    words, so lines of ``W_min`` never wait for the window, and ``W_min``
-    stays 128 pixels. A window of 12 words held in_ready low at 128 and 136
-    pixels, and one of 14 left reads and writes meeting for good at 168 pixels
-    after a stall and paused a packet when the width fell to one beat, so the
-    window is exact at 13 (runs w2 and w3). With out_ready held high no read
-    ever waits for a write, so a packet never pauses, also when the width
-    falls. After out_ready rises the merger reads without meeting a write, so
-    it gains on the input by ``B - ceil(0.766 B) - 2`` cycles a line. in_ready
-    can fall in the line in progress when out_ready rises and in the line
-    after it, and stays high after that for every width from ``W_min`` to
-    4,096 pixels.
+    and in_ready follows the reads a cycle late, so with out_ready high the
+    last 12 reads end before that write. The halves are thus not strictly one
+    written while the other is read: line n + 2 starts in line n's half during
+    that line's last 12 reads. A 16-beat line has at most ``ceil(16 x 98 /
+    128) = 13`` words, so lines of ``W_min`` never wait for the window, and
+    ``W_min`` stays 128 pixels. A window of 12 words held in_ready low at 128
+    and 136 pixels, and one of 14 left reads and writes meeting for good at
+    168 pixels after a stall and paused a packet when the width fell to one
+    beat, so the window is exact at 13 (runs w2 and w3). With out_ready held
+    high no read waits for a write, so a packet never pauses, also when the
+    width falls. A drop of out_ready in the last 12 body beats of packet n,
+    once line n + 2 has started, can leave those reads behind its writes, up
+    to 4 cycles a word. After out_ready rises only the packet in progress can
+    meet writes, and from the next one on the merger gains on the input by ``B
+    - ceil(98 B / 128) - 2`` cycles a line. in_ready can fall in the line in
+    progress when out_ready rises and in the line after it, and stays high
+    after that for every width from ``W_min`` to 4,096 pixels.
 
 SRAM read path
     At the slow corner the macro's clock-to-output is 6.42 to 6.59 ns
