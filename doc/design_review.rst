@@ -1068,8 +1068,8 @@ are carried here with the runs that cover them. C1 to C8 are the reviewer's.
        10 edges over the adjusted capacity, every path class within about
        5% of the period.
      - Trials d1, d2, d3 and d5 in the run table. The second part stays
-       missed at 22 edges (d2) after four attempts, listed in
-       signoff/pending.
+       missed at 22 edges (d2) after four attempts, listed as an open
+       item (tb/pending).
    * - D4
      - The floorplan check passed an aspect of 1.45 to 1.55 and a start up
        to 70% only, and a channel rule changed in the one settings file

@@ -1,12 +1,15 @@
 Integration notes
 =================
 
-These notes are for the chip level that places the ``lce`` block. Release 2.0
-is a new base layout (run r12) with register interface revision 3 in the RTL
-(interface specification, Registers), timed at 140 MHz and signed off at two
-grades on the one layout: ``lce`` at the specification's 126 MHz and
-``lce_140`` at 140 MHz. The outline, pins and pin order, macro places, clocks,
-modes and port budgets in ns are those of releases 1.4 and 1.5.
+These notes are for the chip level that places the ``lce`` block. Its layout
+r14 carries the rate buffer's read window in the RTL (interface specification,
+Back-pressure) and register interface revision 3, is timed at 140 MHz and is
+judged at two grades: ``lce`` at the specification's 126 MHz and ``lce_140`` at
+140 MHz. It is not signed off: sign-off run s22 left the items of the
+testbench's in_ready check open (Verification notes, Open items), and every
+other check passed. The outline, pins and pin order, macro places, clocks,
+modes and port budgets in ns are those of releases 1.4 to 2.1, and r14 is made
+by release 2.0's flow and settings from the new netlist, every layer new.
 
 Speed grades
 ------------
@@ -95,14 +98,14 @@ the reference register: the late insertion for the input ``-max`` and output
 delays. A 3.2 ns input budget at slow thus becomes an input delay of
 3.2 + 2.014 = 5.214 ns against ``pix_clk`` at the block's pin. Because the
 insertion differs by corner, there is one file for each mode and corner, and
-its first lines give the insertion it used. On the release layout:
+its first lines give the insertion it used. On r14:
 
 ================= ================= =================
 Corner            pix_clk (ns)      apb_clk (ns)
 ================= ================= =================
-slow_1p08V_125C   1.781 to 2.015    0.606 to 0.691
-typ_1p20V_25C     1.139 to 1.296    0.383 to 0.439
-fast_1p32V_m40C   0.766 to 0.879    0.259 to 0.300
+slow_1p08V_125C   1.787 to 2.020    0.595 to 0.678
+typ_1p20V_25C     1.140 to 1.299    0.373 to 0.427
+fast_1p32V_m40C   0.771 to 0.883    0.249 to 0.287
 ================= ================= =================
 
 Every mode and grade has the same insertion. The port budgets assume that the
@@ -110,15 +113,16 @@ chip's registers facing the block see the clock about this long after the
 block's clock pin, so the chip's tree should allow for it.
 
 Timing of the models against flat timing of the routed layout is compared by
-``make view-correlation``, for the three modes at all three corners. On r13
-every port group agrees within 8 ps except output hold on ``out_*``, where the
-model is pessimistic by 85 ps at slow, 69 ps at typical and 49 ps at fast, and
-keeps 11 ps of output hold at fast against the flat 60 ps. The flat check
+``make view-correlation``, for the three modes at all three corners. On r14
+every port group agrees within 7 ps in setup and 16 ps in hold except output
+hold on ``out_*``, where the model is pessimistic by 93 ps at slow, 55 ps at
+typical and 33 ps at fast, and keeps 36 ps of output hold at fast against the
+flat 69 ps. The flat check
 captures against the reference register, whose clock path shares its first
 buffers with the launching register, and gets that common path back as clock
 reconvergence credit. The model captures at the block's clock pin and has no
-common path to credit. Setup of the 140 MHz mode agrees within 5 ps (in_*
-+0.777 ns, out_* +0.198 ns at slow). The scan ports are timed against the
+common path to credit. Setup of the 140 MHz mode agrees within 7 ps (in_*
++1.050 ns, out_* +0.533 ns at slow). The scan ports are timed against the
 clock of their own chain (Scan and test below), so no scan path depends on a
 clock crossing bound.
 
@@ -141,9 +145,9 @@ Power
 The block's VDD and VSS pins are its TopMetal1 straps, north to south at a
 30 um pitch. TopMetal2 carries nothing in the block and is free for the chip's
 grid, which should drop onto every TopMetal1 strap with TopVia2 arrays. The
-block's own static drop, fed over all straps, is 0.138% on VDD and 0.174%
-on VSS at 183.7 mW at 140 MHz, and 0.125% and 0.158% at 166.4 mW at 126 MHz
-(typical corner, workload run of sign-off run s18). The 3% budget of each rail
+block's own static drop, fed over all straps, is 0.116% on VDD and 0.200%
+on VSS at 183.8 mW at 140 MHz, and 0.105% and 0.182% at 166.5 mW at 126 MHz
+(typical corner, workload run of sign-off run s22). The 3% budget of each rail
 is shared between the levels, since their drops add, so the chip's grid and
 package have the rest, about 2.8%.
 
@@ -153,27 +157,26 @@ Clocks and insertion delays
 pix_clk and apb_clk enter on the west edge and each drives its own tree. The
 pix_clk tree is the plan's (Clocks and resets, Clock distribution): a trunk
 along the north band's south edge to one tap, and the tree builder's tree
-below it for every register of the core. Register skew on r13 is 0.248 ns at
-slow and 0.145 ns at fast, the earliest registers being those that capture
-in_data, which are clocked ahead of the registers' mean so that the port's
-hold needs fewer buffers. The mean insertion delays at the block's registers
+below it for every register of the core. Register skew on r14 is 0.201 ns at
+slow and 0.129 ns at fast, the earliest registers being eight falling-edge
+registers behind one inverter copy of the SRAM wrappers' clock. The mean insertion delays at the block's registers
 are in the SDC of the views table above. The chip's registers that face the
 block's ports should be clocked about that long after the block's clock pins,
 since the port budgets count from the block's mean register clock.
 
 The SRAMs are clocked ahead of the registers that capture their read data, by
 a lead that the layout's last clock stage sets at slow (plan, Speed grade of
-release 2.0). On r13 the lead is 0.551 to 0.623 ns at slow, 0.351 to
-0.392 ns at typical and 0.231 to 0.263 ns at fast, and the read path keeps
-+0.178 ns at 140 MHz at slow.
+release 2.0). On r14 the lead is 0.529 to 0.632 ns at slow, 0.335 to
+0.408 ns at typical and 0.222 to 0.278 ns at fast, and the read path keeps
++0.142 ns at 140 MHz at slow by sign-off.
 
 The registers on the falling edge of pix_clk assume the 50% duty cycle of the
-constraints. At 140 MHz their worst setup slacks at slow in r13 are 0.948 ns
-into them and 0.877 ns out of them, so the block takes a clock high time from
-2.623 to 4.448 ns, 36.7% to 62.3% of the 7.142 ns period, with the setup
-uncertainty already counted. At 126 MHz each half-cycle path gains half the
-period difference, 0.397 ns, so the high and low times needed stay the same
-and the window is 33.1% to 66.1% of 7.936 ns.
+constraints. At 140 MHz the block takes a clock high time from 2.650 to
+4.481 ns on r14, 37.1% to 62.7% of the 7.142 ns period, from the worst setup
+slacks into and out of them at slow with the setup uncertainty already
+counted. At 126 MHz each half-cycle path gains half the period difference,
+0.397 ns, so the high and low times needed stay the same and the window is
+33.4% to 66.5% of 7.936 ns.
 
 Resets
 ------
@@ -186,7 +189,7 @@ the logic behind it is in reset, except on an edge within one period of the
 reset's fall, while the assertion is still on its way through the block's
 reset tree (same section). Each synchronizer drives a tree of at most six
 buffers, and the release reaches the last pix_clk register 4.00 ns after the
-clock edge at slow and 1.70 ns at fast (run r13, reset report).
+clock edge at slow and 1.76 ns at fast (run s22, reset report of r14).
 
 Spare cells
 -----------
@@ -228,14 +231,14 @@ The SRAM macros are not on the chains, and their contents are not kept in
 scan. The chain order is the one written by the scan stitching stage
 (build/lce/scan_chains.txt).
 
-Compact derivative (release 2.1)
---------------------------------
+Compact derivative
+------------------
 
 The second SoC places ``lce_compact``: the same netlist, pins, pin order,
-clocks, modes and port budgets as ``lce``, laid out in a slot of 2,680 x
-2,000 um and signed off at 126 MHz. ``make compact-views`` writes its views
-to ``build/lce_compact/views`` with the file names above, for the modes
-``func`` and ``shift`` only.
+clocks, modes and port budgets as ``lce``, laid out in a slot of 2,680 x 2,000
+um and judged at 126 MHz, with the same open items. ``make compact-views``
+writes its views to ``build/lce_compact/views`` with the file names above, for
+the modes ``func`` and ``shift`` only.
 
 The die is 2,679.84 x 1,999.62 um with the long edge north, 9.8% less area
 than ``lce``. The north pins keep their order and pitch, 456 pins from 574.08
@@ -247,28 +250,28 @@ west pins keep their places, from 1,646.40 to 1,943.76 um.
 ================= ================= =================
 Corner            pix_clk (ns)      apb_clk (ns)
 ================= ================= =================
-slow_1p08V_125C   1.781 to 2.012    0.620 to 0.706
-typ_1p20V_25C     1.125 to 1.279    0.390 to 0.447
-fast_1p32V_m40C   0.745 to 0.854    0.261 to 0.301
+slow_1p08V_125C   1.764 to 1.995    0.584 to 0.665
+typ_1p20V_25C     1.123 to 1.276    0.367 to 0.421
+fast_1p32V_m40C   0.756 to 0.867    0.247 to 0.285
 ================= ================= =================
 
 The table gives the insertion delays at the registers, early to late, from
-the views of layout d4. Register skew is 0.187 ns at slow and 0.130 ns at
-fast. The SRAMs lead their capture registers by 0.467 to 0.570 ns at slow,
-0.281 to 0.356 ns at typical and 0.175 to 0.237 ns at fast, and the read path
-keeps +0.676 ns at slow.
+the views of layout d6. Register skew is 0.264 ns at slow and 0.124 ns at
+fast. The SRAMs lead their capture registers by 0.473 to 0.534 ns at slow,
+0.285 to 0.335 ns at typical and 0.174 to 0.220 ns at fast, and the read path
+keeps +0.889 ns at slow.
 
-The half-cycle paths keep 1.264 ns into the falling-edge registers and
-1.611 ns out of them at slow, so the block takes a clock high time from 2.733
-to 5.579 ns, 34.4% to 70.3% of 7.936 ns, with the setup uncertainty counted.
+The block takes a clock high time from 2.816 to 5.606 ns, 35.5% to 70.6% of
+7.936 ns, from the half-cycle paths' worst setup slacks at slow with the
+setup uncertainty counted.
 
-The block draws 167.26 mW at the typical corner on the workload at 126 MHz,
-26.42 mW of it in the clock network, and its static drop is 0.180% on VDD and
-0.185% on VSS (run s20). The supply pins are its 89 TopMetal1 straps at the
+The block draws 167.25 mW at the typical corner on the workload at 126 MHz,
+26.37 mW of it in the clock network, and its static drop is 0.124% on VDD and
+0.124% on VSS (run s22). The supply pins are its 89 TopMetal1 straps at the
 same 30 um pitch.
 
-The timing models of d4 agree with flat timing within 7 ps in setup. Their
-out\_ hold is pessimistic by 34 to 77 ps, as on ``lce``.
+The timing models of d6 agree with flat timing within 4 ps in setup. Their
+out\_ hold is pessimistic by 36 to 77 ps, as on ``lce``.
 
 Not run
 -------

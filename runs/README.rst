@@ -96,6 +96,15 @@ d4  0ae1fb3  final, GDS   +0.676  0.000   0.043  24       0     1,575,424 d4_rel
 x8  0ae1fb3  DRC, extra   n/a     n/a     n/a    n/a      0     n/a       d4_release_2_1.rst
 s20 0ae1fb3  sign-off     +0.695  0.000   0.042  n/a      0     1,575,424 d4_release_2_1.rst
 s21 f7a60ae  release      +0.695  0.000   0.042  n/a      0     1,575,424 d4_release_2_1.rst
+w1  wc       recovery     n/a     n/a     n/a    n/a      n/a   n/a       r14_read_window.rst
+w2  wc       recovery     n/a     n/a     n/a    n/a      n/a   n/a       r14_read_window.rst
+w3  wc       recovery     n/a     n/a     n/a    n/a      n/a   n/a       r14_read_window.rst
+w4  wc       recovery     n/a     n/a     n/a    n/a      n/a   n/a       r14_read_window.rst
+w6  wc       recovery     n/a     n/a     n/a    n/a      n/a   n/a       r14_read_window.rst
+r14 9a088e3  final, GDS   +0.165  0.000   0.039  13       0     1,572,270 r14_read_window.rst
+d6  9a088e3  final, GDS   +0.740  0.000   0.030  31       0     1,570,247 r14_read_window.rst
+s22 2618d33  sign-off     +0.142  0.000   0.020  n/a      0     1,572,270 r14_read_window.rst
+w5  2618d33  recovery     n/a     n/a     n/a    n/a      n/a   n/a       r14_read_window.rst
 === ======== ============ ======= ======= ====== ======== ===== ========= =====================================
 
 Clock figures of the layouts that a release signed off, from ``make
@@ -111,6 +120,8 @@ r10 1.896 0.213  1.221 0.139  0.832 0.105  0.282 0.013  2,056 39,668    26.55
 m3  1.897 0.213  1.221 0.139  0.832 0.105  0.282 0.013  2,056 39,668    26.54
 r13 1.897 0.248  1.217 0.183  0.824 0.145  0.277 0.012  2,096 39,126    26.32
 d4  1.895 0.187  1.202 0.138  0.800 0.130  0.281 0.015  2,061 38,966    26.42
+r14 1.903 0.201  1.220 0.148  0.828 0.129  0.268 0.011  2,059 38,518    25.91
+d6  1.879 0.264  1.199 0.161  0.812 0.124  0.266 0.007  2,059 39,028    26.37
 === ============ ============ ============ ============ ===== ========= ========
 
 Cells and area are the buffers and inverters of both trees; the clock power
@@ -264,3 +275,22 @@ minutes: r13 and d4 rebuilt exactly (final DEF 85853e9c and bc8f8ae4), SIGNOFF
 PASS on ``lce``, ``lce_140`` and ``lce_compact`` (31 passed in each, record 16
 of 16 in each), every own check passing on both layouts. Between s20's commit
 and f7a60ae only documents, pictures, run records and signoff/pending changed.
+
+w1 to w6 are runs of the out_ready stall bench (``make recovery``, 46 runs
+each, ``RECOVERY_MERGER`` naming a copy of the merger in the build folder):
+w1 with release 2.1's merger (no read window), w2 to w4 with windows of 12,
+14 and 16 words, and w5 with the window of 13 as built, which s22 ran among
+the own checks. w6 is a sweep of 194 runs of the same bench by hand, a
+3,000-cycle stall at 50 phases of 4,096-pixel lines and 47 of 512-pixel lines
+with each engine count. r14 and d6 are the layouts of the RTL with the read
+window, made in the working copy at 9a088e3 with the settings of r13 and d4;
+their slack is at 7.142 and 7.936 ns. s22 is ``make signoff
+SIGNOFF_ARGS=--record`` from a fresh clone at 2618d33 beside the lock, with an
+empty build folder, 54 minutes: it rebuilt r14 and d6 exactly (final DEF
+3a8270a5 and c22c7804), gave SIGNOFF OPEN on ``lce``, ``lce_140`` and
+``lce_compact`` (26 passed in each, with bench, coverage, mutants and gatesim
+open as tb/pending lists, record not judged in a recording run), every own
+check passing on both layouts, and wrote runs/signoff.csv. The row gives
+``lce_140``'s setup; ``lce`` has +0.680 ns and ``lce_compact`` +0.750 ns at
+7.936 ns. The clock rows of r14 and d6 are their clock reports in s22, with
+s22's clock power.
