@@ -285,5 +285,5 @@ Not run
 - Current density on signal nets. Only the supply nets were checked against
   the technology LEF's DC limits.
 
-The kit's extra DRC rules were run on the release layout (run x7 in runs/):
-862 rules, no marker, in 67 minutes.
+The kit's extra DRC rules were run on r14 and d6 (runs x9 and x10 in runs/):
+862 rules, no marker on either.

@@ -105,6 +105,8 @@ r14 9a088e3  final, GDS   +0.165  0.000   0.039  13       0     1,572,270 r14_re
 d6  9a088e3  final, GDS   +0.740  0.000   0.030  31       0     1,570,247 r14_read_window.rst
 s22 2618d33  sign-off     +0.142  0.000   0.020  n/a      0     1,572,270 r14_read_window.rst
 w5  2618d33  recovery     n/a     n/a     n/a    n/a      n/a   n/a       r14_read_window.rst
+x9  9a088e3  DRC, extra   n/a     n/a     n/a    n/a      0     n/a       r14_read_window.rst
+x10 9a088e3  DRC, extra   n/a     n/a     n/a    n/a      0     n/a       r14_read_window.rst
 === ======== ============ ======= ======= ====== ======== ===== ========= =====================================
 
 Clock figures of the layouts that a release signed off, from ``make
@@ -294,3 +296,10 @@ check passing on both layouts, and wrote runs/signoff.csv. The row gives
 ``lce_140``'s setup; ``lce`` has +0.680 ns and ``lce_compact`` +0.750 ns at
 7.936 ns. The clock rows of r14 and d6 are their clock reports in s22, with
 s22's clock power.
+x9 is the drc check with the kit's extra rules on r14's GDS (``make
+extra-drc``), built in the working copy from the final DEF that s22 rebuilt:
+862 rules, no marker, 33 minutes. x10 is the same on d6's GDS (``make
+extra-drc EXTRA_DRC_CONFIG=signoff/lce_compact.toml``): 862 rules, no marker,
+30 minutes. CI (.ci/run on a fresh clone, empty HOME)
+passed at 6a57f86 in 11.6 minutes, with both layouts routed and checked side
+by side and the recovery runs in.

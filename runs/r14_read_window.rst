@@ -178,4 +178,5 @@ Not checked
   2.1's RTL, were 100% of lines, 99.7% of branches, 30 of 30 and 20 of 20.
 - A one-cycle drop of out_ready in the last 12 body beats of a packet after
   line n + 2 has started (review W3) was worked by hand, not simulated.
-- The kit's extra DRC rules were not run on r14 or d6.
+- Density and metal fill were not checked. The kit's extra DRC rules ran on
+  both GDS files (runs x9 and x10): 862 rules, no marker on either.
