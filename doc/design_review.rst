@@ -1191,9 +1191,10 @@ faults in the stated claims and wording.
        ends, it takes the whole next line and first falls at beat 0 of the
        line after (up to 619 beats taken).
      - medium
-     - The specification states the bound: the rest of the line in progress
-       and the whole next line, with in_ready low at the latest at the first
-       beat of the line after that.
+     - The specification states that in_ready falls once the in_ready rule
+       holds the next beat, and bounds what is taken where every line has at
+       least 19 body words: the rest of the line that the next beat belongs
+       to and the whole line after it.
      - ``make recovery``: 3,000-cycle stalls at two phases with both engine
        counts fail on a first low past that beat; in run w5 they took 583
        and 572 beats (547 and 542 with one engine). A sweep of 194 stall
@@ -1222,8 +1223,8 @@ faults in the stated claims and wording.
        writes: a 3-cycle pause at 128 pixels, up to 4 cycles a word and 34 in
        one packet at 1,024 pixels.
      - low
-     - The plan says that only the packet in progress can meet writes, up to
-       4 cycles a word, and that the halves are not strictly one written
+     - The plan says that after out_ready rises packets can meet writes only
+       in their last 13 reads, up to 4 cycles a word, and that the halves are not strictly one written
        while the other is read. The specification's pause statement drops
        "long enough" and bounds a pause to line n + 2's writes and the
        packet's last 13 body beats.

@@ -148,10 +148,10 @@ from the pipeline latency) while the width does not fall, apart from the
 one-in-two pacing with ``NUM_ENGINES`` = 1. When a line is shorter than the
 line of B beats before it, in_ready can be low from the start of the line
 after it until the packet of the B-beat line, at most
-``ceil(98 B / 128) + 2`` beats, has been read. When out_ready stays low, the
-block takes at most the rest of the line in progress and the whole next line,
-so in_ready falls at the latest at the first beat of the line after that, and
-it rises again as words are read.
+``ceil(98 B / 128) + 2`` beats, has been read. When out_ready stays low, in_ready
+falls once the rule above holds the next beat, and it rises again as words are
+read. Where every line has at least 19 body words, the block takes at most the
+rest of the line that the next beat belongs to and the whole line after it.
 
 Once out_ready is high again and stays high, with lines of one width of at
 least ``W_min`` pixels, in_ready can fall only within the line in progress when
@@ -181,11 +181,11 @@ and out_ready is low.
 
 With out_ready held high the beats of a packet follow one another with no gap,
 at every line width and when the width falls. out_valid can fall between the
-beats of packet m only while line m + 2 is written into the rate buffer half
-that the packet is read from, from that line's first beat until at most 20
-pix_clk cycles after its last beat is accepted, and only once out_ready has
-been low in that time, since a write takes the macros ahead of a read (see
-Shared resources). Such a pause falls within the packet's last 13 body beats.
+beats of packet m only after out_ready has been low, and then only while line
+m + 2 is written into the rate buffer half that the packet is read from, from
+that line's first beat until at most 20 pix_clk cycles after its last beat is
+accepted, since a write takes the macros ahead of a read (see Shared
+resources). Such a pause falls within the packet's last 13 body beats.
 
 With the output idle, a line's header is presented at most 24 pix_clk cycles
 after its last beat is accepted.

@@ -176,9 +176,9 @@ Read window
     high no read waits for a write, so a packet never pauses, also when the
     width falls. A drop of out_ready in the last 12 body beats of packet n,
     once line n + 2 has started, can leave those reads behind its writes, up
-    to 4 cycles a word. After out_ready rises only the packet in progress can
-    meet writes, and from the next one on the merger gains on the input by ``B
-    - ceil(98 B / 128) - 2`` cycles a line. in_ready can fall in the line in
+    to 4 cycles a word. After out_ready rises, packets can meet writes only in
+    their last 13 reads, and the merger gains on the input by ``B - ceil(98 B
+    / 128) - 2`` cycles a line. in_ready can fall in the line in
     progress when out_ready rises and in the line after it, and stays high
     after that for every width from ``W_min`` to 4,096 pixels.
 
