@@ -28,6 +28,7 @@ package lce_bench_pkg;
     real    watchdog_ns = 1.0e6;
     localparam int MINIMUM_RESET_NS = 200;
     localparam int READ_SLACK = 16;
+    localparam int READ_WINDOW = 13;
     localparam int UNJUSTIFIED_LIMIT = 8;
     localparam int GAP_GRACE = 8;
 
@@ -212,6 +213,16 @@ package lce_bench_pkg;
       return body_out[older] < body_total[older] && body_out[older] <= index;
     endfunction
 
+    // Whether beat index of line sequence_number may still wait under the in_ready rule: the line two before is not
+    // wholly read, and either no more than index of its body words or fewer than READ_WINDOW left may have been read.
+    function bit read_wait(int sequence_number, int index);
+      int older = sequence_number - 2;
+      if (older < 0 || !body_total.exists(older))
+        return 0;
+      return body_out[older] < body_total[older] &&
+             (body_out[older] <= index || body_total[older] - body_out[older] >= READ_WINDOW);
+    endfunction
+
     function string header_text(beat_t header);
       return $sformatf("frame %0d line %0d pixels %0d first %0d error %0d sync %h L0 %0d L1 %0d",
                        header[15:0], header[31:16], header[47:32], header[48], header[49], header[63:56],
@@ -324,6 +335,12 @@ package lce_bench_pkg;
           fail(GROUP_INPUT, $sformatf("beat %0d of line %0d accepted while only %0d of %0d words of line %0d were out",
                                       index, sequence_number, body_out[older], body_total[older], older));
       end
+      if (coded && sequence_number >= 2 && body_total.exists(sequence_number - 2)) begin
+        int older = sequence_number - 2;
+        if (body_out[older] < body_total[older] && body_total[older] - body_out[older] >= READ_WINDOW + READ_SLACK)
+          fail(GROUP_INPUT, $sformatf("beat %0d of line %0d accepted while %0d of %0d words of line %0d were still to go out",
+                                      index, sequence_number, body_total[older] - body_out[older], body_total[older], older));
+      end
 
       if (packet != null) begin
         expected.push_back(packet);
@@ -422,7 +439,7 @@ package lce_bench_pkg;
           int sequence_number;
           int index;
           model.next_position(sequence_number, index);
-          if ((engines == 1 && accepted_previous) || read_pending(sequence_number, index))
+          if ((engines == 1 && accepted_previous) || read_wait(sequence_number, index))
             unjustified = 0;
           else begin
             unjustified++;
@@ -1548,8 +1565,8 @@ package lce_bench_pkg;
 
       // One short stall in steady incompressible traffic: with out_ready high
       // again the block must be back at full rate, in_ready high from the
-      // fourth line after the stall on.
-      note("a 300-cycle stall in full-width random lines, then in_ready high from the fourth line on");
+      // second line after the one in progress when out_ready rises.
+      note("a 300-cycle stall in full-width random lines, then in_ready high from the second line after the one in progress");
       begin
         int first_line;
         first_line = model.lines_coded;
@@ -1562,7 +1579,7 @@ package lce_bench_pkg;
         stall_cycles = 300;
         while (stall_cycles != 0)
           @(posedge vif.pix_clk);
-        strict_from_line = model.lines_coded + 4;
+        strict_from_line = model.lines_coded + 1;
         strict_ready = 1;
         wait_drained();
         strict_ready = 0;
