@@ -21,19 +21,18 @@ proc strip_root {iterm} {
     }
 }
 
+# Every register, clock gate and macro here is clocked by a rising edge at its pin. Behind an
+# inverter copy that edge comes from the source's falling edge, whose time is taken off. The pin's
+# falling edge can lie 80 ps away from it and must not be read instead.
 proc clock_arrival {pin_name corner} {
     with_output_to_variable text [list report_arrival -scene $corner -digits 5 [get_pins $pin_name]]
     foreach line [split $text \n] {
         set line [string trim $line]
-        if {![regexp {^\(pix_clk ([\^v])\)} $line -> edge]} continue
-        foreach {side times} [lrange $line 2 end] {
-            if {[scan $times %f:%f early late] == 2} {
-                set offset [expr {$edge eq "^" ? 0.0 : [sta::time_sta_ui [lindex [[lindex [get_clocks pix_clk] 0] waveform] 1]]}]
-                return [expr {($early + $late) / 2.0 - $offset}]
-            }
-        }
+        if {![regexp {^\(pix_clk ([\^v])\) r (-?[0-9][0-9.]*):(-?[0-9][0-9.]*)} $line -> edge early late]} continue
+        set offset [expr {$edge eq "^" ? 0.0 : [sta::time_sta_ui [lindex [[lindex [get_clocks pix_clk] 0] waveform] 1]]}]
+        return [expr {($early + $late) / 2.0 - $offset}]
     }
-    flow_fail "no pix_clk arrival at $pin_name: $text"
+    flow_fail "no rising pix_clk arrival at $pin_name: $text"
 }
 
 # Mean insertion delay of each strip's registers and each early net's SRAM clock pins, from a
@@ -61,6 +60,31 @@ proc measure_strips {corner} {
         dict set means $root [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
     }
     return $means
+}
+
+# Pads for a leaf whose driver also feeds clock cells go between the driver and the leaf's own
+# registers, so that the rest of the subtree keeps its timing.
+proc pad_registers {driver iterms count} {
+    set pins [lmap iterm $iterms { get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]" }]
+    unset_dont_touch [get_nets -of_objects [lindex $pins 0]]
+    set sum_x 0
+    set sum_y 0
+    foreach iterm $iterms {
+        lassign [[$iterm getInst] getLocation] x y
+        incr sum_x $x
+        incr sum_y $y
+    }
+    set x [expr {$sum_x / [llength $iterms]}]
+    set y [expr {$sum_y / [llength $iterms]}]
+    insert_buffer -buffer_cell $::clock_pad_cell -load_pins $pins \
+        -buffer_name clk_pad -net_name clk_pad_clock -location [list [microns $x] [microns $y]]
+    set pad ""
+    foreach iterm [[[lindex $iterms 0] getNet] getITerms] {
+        if {[$iterm isOutputSignal]} { set pad [[$iterm getInst] getName] }
+    }
+    if {$pad eq "" || $pad eq $driver} { flow_fail "no pad in front of the registers of $driver" }
+    set_dont_touch [get_cells $pad]
+    if {$count > 1} { pad_root $pad [expr {$count - 1}] }
 }
 
 proc pad_root {root count} {
@@ -139,8 +163,9 @@ proc gate_register_mean {gate corner} {
 # The tree builder leaves a few leaves at the SRAM capture registers well ahead of the rest. Each
 # leaf below the tap whose registers' mean insertion delay at the lead corner lies more than
 # clock_leaf_early ahead of all registers' mean gets pads in front of its driver, up to that mean,
-# except below the port capture gates. Registers are sampled two a leaf.
-proc balance_leaves {label} {
+# except below the port capture gates. Registers are sampled two a leaf. With trim, a padded leaf
+# that lies more than clock_leaf_early behind the mean loses pads.
+proc balance_leaves {label {trim 0}} {
     set corner $::clock_lead_corner
     set delay [dict get $::clock_pad_delay $corner]
     set block [ord::get_db_block]
@@ -168,6 +193,7 @@ proc balance_leaves {label} {
     }
 
     set leaves [dict create]
+    set leaf_iterms [dict create]
     foreach inst [$block getInsts] {
         if {![string match sg13g2_sdf* [[$inst getMaster] getName]]} continue
         set clock_pin [$inst findITerm CLK]
@@ -177,6 +203,7 @@ proc balance_leaves {label} {
         if {$driver eq "" || ![regexp {^sg13g2_(buf|inv)_} [[$driver getMaster] getName]]} continue
         if {[dict exists $kept [$driver getName]]} continue
         dict lappend leaves [$driver getName] "[$inst getName]/CLK"
+        dict lappend leaf_iterms [$driver getName] $clock_pin
     }
     set means [dict create]
     set total 0.0
@@ -194,9 +221,47 @@ proc balance_leaves {label} {
         if {$mean >= $register_mean - $::clock_leaf_early} continue
         set pads [expr {max(1, int(floor(($register_mean - $mean) / $delay + 0.5)))}]
         puts [format "%s leaf %-40s mean %.3f ns, registers %.3f ns, %d pads" $label $leaf $mean $register_mean $pads]
-        pad_root $leaf $pads
+        set iterms [dict get $leaf_iterms $leaf]
+        set loads 0
+        foreach iterm [[[lindex $iterms 0] getNet] getITerms] { if {[$iterm isInputSignal]} { incr loads } }
+        if {$loads > [llength $iterms]} {
+            pad_registers $leaf $iterms $pads
+        } else {
+            pad_root $leaf $pads
+        }
         incr padded $pads
     }
     puts [format "%s leaves: %d leaves, registers' mean %.3f ns, %d pads" $label [dict size $means] $register_mean $padded]
+    if {!$trim} { return $padded }
+
+    # A leaf padded on estimated wires can end behind the mean by about as much as it was ahead.
+    # Its pads come out, nearest first, as many as bring it nearest the mean.
+    set trimmed 0
+    dict for {leaf mean} $means {
+        if {$mean <= $register_mean + $::clock_leaf_early} continue
+        set inst [$block findInst $leaf]
+        set count [expr {int(floor(($mean - $register_mean) / $delay + 0.5))}]
+        for {set index 0} {$index < $count} {incr index} {
+            set input [$inst findITerm A]
+            set pad ""
+            foreach iterm [[$input getNet] getITerms] { if {[$iterm isOutputSignal]} { set pad [$iterm getInst] } }
+            if {$pad eq "" || ![string match clk_pad* [$pad getName]]} break
+            set output_net [$input getNet]
+            set input_net [[$pad findITerm A] getNet]
+            unset_dont_touch [get_cells [list $leaf [$pad getName]]]
+            unset_dont_touch [get_nets [list [$output_net getName] [$input_net getName]]]
+            $input disconnect
+            $input connect $input_net
+            odb::dbInst_destroy $pad
+            odb::dbNet_destroy $output_net
+            set_dont_touch [get_cells $leaf]
+            set_dont_touch [get_nets [$input_net getName]]
+            incr trimmed
+        }
+        if {$index} {
+            puts [format "%s leaf %-40s mean %.3f ns, registers %.3f ns, %d pads out" $label $leaf $mean $register_mean $index]
+        }
+    }
+    puts [format "%s leaves: %d pads out" $label $trimmed]
     return $padded
 }

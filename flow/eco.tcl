@@ -44,9 +44,17 @@ report_scene_slack
 set before [instance_state]
 set nets_before [instance_nets]
 
+# CLOCK LEAVES
+# The global route stage pads the early leaves on estimated wires, which time the long clock wires
+# up to 15% slower than extraction does, so a leaf can end up to 30 ps further ahead, or a padded one
+# up to 0.10 ns behind, than it was measured there. The leaves are measured again on the extraction,
+# the early ones padded and the late padded ones trimmed.
+global_route -start_incremental
+source [file join $flow_dir clock_balance.tcl]
+balance_leaves eco 1
+
 # REPAIR
 # Margins at the sign-off corners and RC spread, as derived in the layout notes.
-global_route -start_incremental
 
 repair_design -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin
 repair_timing -setup -setup_margin $eco_setup_margin -skip_cell_moves -skip_placing_again

@@ -230,6 +230,8 @@ set clock_balance_tolerance 0.02    ;# ns
 set clock_leaf_early 0.10           ;# ns at the lead corner, the slow register skew bar's half
 set clock_balance_samples 40        ;# sinks timed below each root
 set clock_balance_rounds 4
+# Register skew bars of each clock at slow and fast, which the clock report holds the layout to.
+set clock_skew_bars  [dict create $slow_corner 0.20 $fast_corner 0.15]
 
 # Clock gates whose registers capture an input bus are clocked ahead of the registers' mean. The
 # lead covers the 5% derate on either side of a hold check at the fast corner (about 2 x 0.04 ns)

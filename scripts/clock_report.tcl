@@ -193,6 +193,7 @@ proc insertion_row {corner label entries} {
 }
 
 set insertion_corners [list $slow_corner $typical_corner $fast_corner]
+set skew_checks {}
 set sink_kinds {register registers gate {clock gates} sram {SRAM clock pins}}
 foreach clock $clocks {
     if {![llength $sinks($clock)]} {
@@ -222,8 +223,20 @@ foreach clock $clocks {
             out [insertion_row $corner $label [dict get $times $kind]]
         }
         out [insertion_row $corner "all sinks" [concat {*}[dict values $times]]]
+        set registers [lmap entry [dict get $times register] { lindex $entry 0 }]
+        # The bars hold for the routed and extracted layout only.
+        if {$parasitics eq "extracted" && [dict exists $clock_skew_bars $corner] && [llength $registers]} {
+            set sorted [lsort -real $registers]
+            set skew [expr {[lindex $sorted end] - [lindex $sorted 0]}]
+            lappend skew_checks [format "%s %s register skew %.3f ns, bar %.3f ns" $clock $corner $skew [dict get $clock_skew_bars $corner]]
+            if {$skew > [dict get $clock_skew_bars $corner]} {
+                fail_item [format "%s at %s: register skew %.3f ns over the bar of %.3f ns" $clock $corner $skew [dict get $clock_skew_bars $corner]]
+            }
+        }
     }
 }
+out ""
+foreach line $skew_checks { out $line }
 
 # STRIPS
 # pix_clk registers grouped by the tap above them, with the number of tree cells between the tap and
