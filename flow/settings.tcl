@@ -147,6 +147,9 @@ set place_density    0.70
 set place_timing_driven 1
 set place_routability_driven 1
 set place_seed       1
+# Register name patterns, each with the free sites kept on either side of the cells in its data
+# inputs' logic cone during global placement.
+set place_cone_padding {}
 set max_port_fanout  8              ;# Liberty default_max_fanout
 set tie_pins         {sg13g2_tiehi/L_HI sg13g2_tielo/L_LO}
 set tie_separation   0.5            ;# um between a tie cell and its load

@@ -30,6 +30,10 @@ set column_spacing {1 80 2 engine 3 100 4 30 5 engine 6 80}
 # Cells after scan and the macros take 70.1% of this core at placement.
 set start_utilization 0.70
 set max_utilization  0.71
+# The CRC-32's XOR trees gather the 256 body bits from along the out_ pins into one spot under them,
+# and the horizontal edges there carried most of the global routes over the adjusted capacity.
+# Two free sites on either side of each of their cells spread the spot over more rows.
+set place_cone_padding {u_merger.u_crc.* 2}
 
 # SRAM LEAD
 # A tenth of 7.936 ns on every hop, for the duty window of 40% to 60% at 126 MHz.
