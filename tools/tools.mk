@@ -101,7 +101,7 @@ $(LAYOUT_DIR)/11_detail_route.odb: $(LAYOUT_DIR)/10_global_route.odb flow/detail
 	$(call layout_stage,detail_route)
 $(LAYOUT_DIR)/11_sram_lead.odb: $(LAYOUT_DIR)/11_detail_route.odb flow/sram_lead.tcl flow/clock_balance.tcl $(LAYOUT_SDC) $(LAYOUT_COMMON)
 	$(call layout_stage,sram_lead)
-$(LAYOUT_DIR)/12_eco.odb: $(LAYOUT_DIR)/11_sram_lead.odb flow/eco.tcl $(LAYOUT_SDC) $(LAYOUT_COMMON)
+$(LAYOUT_DIR)/12_eco.odb: $(LAYOUT_DIR)/11_sram_lead.odb flow/eco.tcl flow/clock_balance.tcl $(LAYOUT_SDC) $(LAYOUT_COMMON)
 	$(call layout_stage,eco)
 $(LAYOUT_DIR)/final.odb $(LAYOUT_DIR)/final.def $(LAYOUT_DIR)/final.v &: $(LAYOUT_DIR)/12_eco.odb flow/finish.tcl $(LAYOUT_SDC) $(LAYOUT_COMMON)
 	$(call layout_stage,finish)
