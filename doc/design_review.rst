@@ -953,8 +953,11 @@ the runs that cover them. V1 to V4 are the reviewer's.
      - k9: 0.197 ns at slow and 0.135 ns at fast. On r12, after the input
        stage change, 0.229 ns at slow: the earliest registers are then the
        in_data capture registers, which the port capture step holds ahead of
-       the mean and the leaf pads leave alone. The bar stays listed at
-       k9's figure (0.248 ns at slow and 0.145 ns at fast on r13, s18).
+       the mean and the leaf pads leave alone. r13 read 0.248 ns at slow
+       and 0.145 ns at fast (s18). The bar is met from layouts r15 and d8
+       on, which time every leaf on its rising clock edge and pad and trim
+       leaves again on the extraction in the ECO stage: 0.172 and 0.178 ns
+       at slow (s23).
    * - V1
      - The sum of a macro's read slack and its hop slack does not depend on
        the lead. If the lead stage accepts any hop of +0.10 ns, a lead that
@@ -1068,8 +1071,9 @@ are carried here with the runs that cover them. C1 to C8 are the reviewer's.
        10 edges over the adjusted capacity, every path class within about
        5% of the period.
      - Trials d1, d2, d3 and d5 in the run table. The second part stays
-       missed at 22 edges (d2) after four attempts, listed as an open
-       item (tb/pending).
+       missed, listed as an open item (tb/pending): 22 edges on d2 after
+       four attempts, 21 on d8 with the CRC's cone cells spread in global
+       placement.
    * - D4
      - The floorplan check passed an aspect of 1.45 to 1.55 and a start up
        to 70% only, and a channel rule changed in the one settings file

@@ -2,14 +2,14 @@ Integration notes
 =================
 
 These notes are for the chip level that places the ``lce`` block. Its layout
-r14 carries the rate buffer's read window in the RTL (interface specification,
+r15 carries the rate buffer's read window in the RTL (interface specification,
 Back-pressure) and register interface revision 3, is timed at 140 MHz and is
 judged at two grades: ``lce`` at the specification's 126 MHz and ``lce_140`` at
-140 MHz. It is not signed off: sign-off run s22 left the items of the
-testbench's in_ready check open (Verification notes, Open items), and every
-other check passed. The outline, pins and pin order, macro places, clocks,
-modes and port budgets in ns are those of releases 1.4 to 2.1, and r14 is made
-by release 2.0's flow and settings from the new netlist, every layer new.
+140 MHz. Sign-off run s23 gave SIGNOFF PASS under both, and under
+``lce_compact`` for the derivative below. The outline, pins and pin order,
+macro places, clocks, modes and port budgets in ns are those of releases 1.4
+to 2.1, and r15 is made by release 2.0's flow with the leaf balance of the
+plan's SRAM lead section, every layer new.
 
 Speed grades
 ------------
@@ -96,16 +96,16 @@ make it early or late, and each delay takes the side that the timer reads at
 the reference register: the late insertion for the input ``-max`` and output
 ``-min`` delays, the early one for the input ``-min`` and output ``-max``
 delays. A 3.2 ns input budget at slow thus becomes an input delay of
-3.2 + 2.014 = 5.214 ns against ``pix_clk`` at the block's pin. Because the
+3.2 + 2.028 = 5.228 ns against ``pix_clk`` at the block's pin. Because the
 insertion differs by corner, there is one file for each mode and corner, and
-its first lines give the insertion it used. On r14:
+its first lines give the insertion it used. On r15:
 
 ================= ================= =================
 Corner            pix_clk (ns)      apb_clk (ns)
 ================= ================= =================
-slow_1p08V_125C   1.787 to 2.020    0.595 to 0.678
-typ_1p20V_25C     1.140 to 1.299    0.373 to 0.427
-fast_1p32V_m40C   0.771 to 0.883    0.249 to 0.287
+slow_1p08V_125C   1.794 to 2.028    0.599 to 0.682
+typ_1p20V_25C     1.145 to 1.302    0.376 to 0.432
+fast_1p32V_m40C   0.772 to 0.884    0.253 to 0.292
 ================= ================= =================
 
 Every mode and grade has the same insertion. The port budgets assume that the
@@ -113,16 +113,16 @@ chip's registers facing the block see the clock about this long after the
 block's clock pin, so the chip's tree should allow for it.
 
 Timing of the models against flat timing of the routed layout is compared by
-``make view-correlation``, for the three modes at all three corners. On r14
-every port group agrees within 7 ps in setup and 16 ps in hold except output
-hold on ``out_*``, where the model is pessimistic by 93 ps at slow, 55 ps at
-typical and 33 ps at fast, and keeps 36 ps of output hold at fast against the
-flat 69 ps. The flat check
+``make view-correlation``, for the three modes at all three corners. On r15
+every port group agrees within 5 ps in setup and 15 ps in hold except output
+hold on ``out_*``, where the model is pessimistic by 79 ps at slow, 54 ps at
+typical and 51 ps at fast, and keeps 38 ps of output hold at fast against the
+flat 88 ps. The flat check
 captures against the reference register, whose clock path shares its first
 buffers with the launching register, and gets that common path back as clock
 reconvergence credit. The model captures at the block's clock pin and has no
-common path to credit. Setup of the 140 MHz mode agrees within 7 ps (in_*
-+1.050 ns, out_* +0.533 ns at slow). The scan ports are timed against the
+common path to credit. Setup of the 140 MHz mode agrees within 5 ps (in_*
++1.049 ns, out_* +0.440 ns at slow). The scan ports are timed against the
 clock of their own chain (Scan and test below), so no scan path depends on a
 clock crossing bound.
 
@@ -146,8 +146,8 @@ The block's VDD and VSS pins are its TopMetal1 straps, north to south at a
 30 um pitch. TopMetal2 carries nothing in the block and is free for the chip's
 grid, which should drop onto every TopMetal1 strap with TopVia2 arrays. The
 block's own static drop, fed over all straps, is 0.116% on VDD and 0.200%
-on VSS at 183.8 mW at 140 MHz, and 0.105% and 0.182% at 166.5 mW at 126 MHz
-(typical corner, workload run of sign-off run s22). The 3% budget of each rail
+on VSS at 183.9 mW at 140 MHz, and 0.105% and 0.182% at 166.6 mW at 126 MHz
+(typical corner, workload run of sign-off run s23). The 3% budget of each rail
 is shared between the levels, since their drops add, so the chip's grid and
 package have the rest, about 2.8%.
 
@@ -157,26 +157,25 @@ Clocks and insertion delays
 pix_clk and apb_clk enter on the west edge and each drives its own tree. The
 pix_clk tree is the plan's (Clocks and resets, Clock distribution): a trunk
 along the north band's south edge to one tap, and the tree builder's tree
-below it for every register of the core. Register skew on r14 is 0.201 ns at
-slow and 0.129 ns at fast, the earliest registers being eight falling-edge
-registers behind one inverter copy of the SRAM wrappers' clock. The mean insertion delays at the block's registers
+below it for every register of the core. Register skew on r15 is 0.172 ns at
+slow and 0.131 ns at fast. The mean insertion delays at the block's registers
 are in the SDC of the views table above. The chip's registers that face the
 block's ports should be clocked about that long after the block's clock pins,
 since the port budgets count from the block's mean register clock.
 
 The SRAMs are clocked ahead of the registers that capture their read data, by
 a lead that the layout's last clock stage sets at slow (plan, Speed grade of
-release 2.0). On r14 the lead is 0.529 to 0.632 ns at slow, 0.335 to
-0.408 ns at typical and 0.222 to 0.278 ns at fast, and the read path keeps
-+0.142 ns at 140 MHz at slow by sign-off.
+release 2.0). On r15 the lead is 0.566 to 0.632 ns at slow, 0.358 to
+0.405 ns at typical and 0.239 to 0.280 ns at fast, and the read path keeps
++0.148 ns at 140 MHz at slow by sign-off.
 
 The registers on the falling edge of pix_clk assume the 50% duty cycle of the
 constraints. At 140 MHz the block takes a clock high time from 2.650 to
-4.481 ns on r14, 37.1% to 62.7% of the 7.142 ns period, from the worst setup
+4.469 ns on r15, 36.8% to 62.6% of the 7.142 ns period, from the worst setup
 slacks into and out of them at slow with the setup uncertainty already
 counted. At 126 MHz each half-cycle path gains half the period difference,
 0.397 ns, so the high and low times needed stay the same and the window is
-33.4% to 66.5% of 7.936 ns.
+33.1% to 66.3% of 7.936 ns.
 
 Resets
 ------
@@ -188,8 +187,8 @@ through synchronizers inside the block. Each must be held low for at least
 the logic behind it is in reset, except on an edge within one period of the
 reset's fall, while the assertion is still on its way through the block's
 reset tree (same section). Each synchronizer drives a tree of at most six
-buffers, and the release reaches the last pix_clk register 4.00 ns after the
-clock edge at slow and 1.76 ns at fast (run s22, reset report of r14).
+buffers, and the release reaches the last pix_clk register 4.05 ns after the
+clock edge at slow and 1.78 ns at fast (run s23, reset report of r15).
 
 Spare cells
 -----------
@@ -250,28 +249,28 @@ west pins keep their places, from 1,646.40 to 1,943.76 um.
 ================= ================= =================
 Corner            pix_clk (ns)      apb_clk (ns)
 ================= ================= =================
-slow_1p08V_125C   1.764 to 1.995    0.584 to 0.665
-typ_1p20V_25C     1.123 to 1.276    0.367 to 0.421
-fast_1p32V_m40C   0.756 to 0.867    0.247 to 0.285
+slow_1p08V_125C   1.852 to 2.093    0.579 to 0.661
+typ_1p20V_25C     1.173 to 1.332    0.364 to 0.418
+fast_1p32V_m40C   0.784 to 0.896    0.245 to 0.284
 ================= ================= =================
 
 The table gives the insertion delays at the registers, early to late, from
-the views of layout d6. Register skew is 0.264 ns at slow and 0.124 ns at
-fast. The SRAMs lead their capture registers by 0.473 to 0.534 ns at slow,
-0.285 to 0.335 ns at typical and 0.174 to 0.220 ns at fast, and the read path
-keeps +0.889 ns at slow.
+the views of layout d8. Register skew is 0.178 ns at slow and 0.122 ns at
+fast. The SRAMs lead their capture registers by 0.479 to 0.560 ns at slow,
+0.296 to 0.331 ns at typical and 0.182 to 0.220 ns at fast, and the read path
+keeps +0.699 ns at slow.
 
-The block takes a clock high time from 2.816 to 5.606 ns, 35.5% to 70.6% of
+The block takes a clock high time from 2.658 to 5.559 ns, 33.5% to 70.0% of
 7.936 ns, from the half-cycle paths' worst setup slacks at slow with the
 setup uncertainty counted.
 
-The block draws 167.25 mW at the typical corner on the workload at 126 MHz,
-26.37 mW of it in the clock network, and its static drop is 0.124% on VDD and
-0.124% on VSS (run s22). The supply pins are its 89 TopMetal1 straps at the
+The block draws 168.12 mW at the typical corner on the workload at 126 MHz,
+27.43 mW of it in the clock network, and its static drop is 0.113% on VDD and
+0.138% on VSS (run s23). The supply pins are its 89 TopMetal1 straps at the
 same 30 um pitch.
 
-The timing models of d6 agree with flat timing within 4 ps in setup. Their
-out\_ hold is pessimistic by 36 to 77 ps, as on ``lce``.
+The timing models of d8 agree with flat timing within 3 ps in setup. Their
+out\_ hold is pessimistic by 54 to 108 ps, as on ``lce``.
 
 Not run
 -------
@@ -285,5 +284,5 @@ Not run
 - Current density on signal nets. Only the supply nets were checked against
   the technology LEF's DC limits.
 
-The kit's extra DRC rules were run on r14 and d6 (runs x9 and x10 in runs/):
+The kit's extra DRC rules were run on r15 and d8 (runs x12 and x13 in runs/):
 862 rules, no marker on either.

@@ -598,7 +598,7 @@ Sign-off holds port registers to within 3% of the period of the mean. In
 trial u5 one level moved them from 0.016 ns behind the mean to 0.041 ns ahead,
 and the hold buffers went from 545 (u4) to 287.
 
-Register skew at slow stays over its bar of 0.20 ns. In u5 it is 0.213 ns, and
+Release 1.4's tree stayed over the skew bar of 0.20 ns at slow. In u5 it is 0.213 ns, and
 without the earliest leaf it would be 0.191 ns: the tree builder copied the
 strips' falling-edge inverters, and one copy (an inv_2) drives a leaf of eight
 line-store registers straight, 22 ps ahead of every buffered leaf at slow.
@@ -607,8 +607,8 @@ strip's inverter, but the builder then balanced the rest worse, 0.270 to
 0.279 ns at slow, with 572 hold buffers where the beat gate stayed. A buffer
 behind every copy that drives registers (u8) reached 0.206 ns at slow and
 0.124 ns at fast, because other falling-edge leaves, balanced by the builder
-with the copy's own delay, became the latest. The bar stays open with u5's
-figure.
+with the copy's own delay, became the latest. The leaf balance of the speed
+grade (SRAM lead, below) is what meets the bar.
 
 Structures were tried at the tree stage on trial b0's placement:
 
@@ -986,6 +986,27 @@ slow gets buf_2 pads in front of its buffer, up to that mean. Those are the
 read path's capture registers, so the pads also lengthen the lead that the
 lead stage then measures.
 
+The global routes time the long clock wires up to 15% slower than the
+extraction does, so a leaf left alone there just inside 0.10 ns can end 30 ps
+further ahead on the routed layout, and a padded one can end 0.10 ns behind
+the mean. Three rules hold the bar on the extracted layout:
+
+- A leaf is timed on the rising edge at its registers' clock pins, which for
+  a falling-edge register comes from the source's falling edge. The pin's
+  falling edge can lie 80 ps away, and on d6 it had hidden an inverter copy
+  with eight registers, 0.169 ns ahead of the mean.
+- Where a leaf's driver also feeds other clock cells, the pads go between the
+  driver and the leaf's registers alone, so the rest of the subtree keeps its
+  timing. No leaf of r15 or d8 has such a driver, so this has not acted yet.
+- The ECO stage measures every leaf again on the extraction, before its
+  repair. A leaf more than 0.10 ns ahead of the mean gets pads, and a padded
+  leaf more than 0.10 ns behind it loses as many as bring it nearest the
+  mean. Only the new pads move, and only the nets whose pins changed are
+  routed again.
+
+The clock report fails a routed layout whose register skew is over either
+bar.
+
 Duty cycle
 ~~~~~~~~~~
 
@@ -1196,13 +1217,23 @@ engines it pushed back into their strips (66%) crowded W0's pins and engine
 missed and listed. B's remaining edges still had free tracks, and detailed
 routing of B left no violation, so the derivative is built on B.
 
+The spot is the CRC's own cone: about 3,500 cells between its 65 registers
+and the beat buffer, XOR and XNOR trees for the most part, half of them in
+310 x 64 um. Global placement on the derivative keeps two free sites on
+either side of each of these cells, which spreads the trees over more rows
+and leaves the rest of the north band at its density. Layout d8 has 8 edges
+over the CRC in place of 15 (d7, the same placement without the sites), and
+21 over the adjusted capacity in all, against d4's 24. The gate of 10 stays
+missed and listed.
+
 Timing, clock and power
 ~~~~~~~~~~~~~~~~~~~~~~~
 
 The leaf pads of release 2.0 start at 0.08 ns ahead of the registers' mean
 on the derivative, 20 ps inside half the skew bar, since the detailed routes
 moved the earliest read-data capture leaf 7 ps further ahead of the pads'
-aim on the first routed layout of B (skew 0.202 ns at slow).
+aim on the first routed layout of B (skew 0.202 ns at slow). The ECO stage
+trims padded leaves that lie more than 0.08 ns behind the mean.
 
 The derivative times at 7.936 ns, the specification's period, from
 placement on. Synthesis is shared and stays at 7.142 ns. r13 met ``lce``'s

@@ -107,6 +107,14 @@ s22 2618d33  sign-off     +0.142  0.000   0.020  n/a      0     1,572,270 r14_re
 w5  2618d33  recovery     n/a     n/a     n/a    n/a      n/a   n/a       r14_read_window.rst
 x9  9a088e3  DRC, extra   n/a     n/a     n/a    n/a      0     n/a       r14_read_window.rst
 x10 9a088e3  DRC, extra   n/a     n/a     n/a    n/a      0     n/a       r14_read_window.rst
+q7  wc       sign-off     n/a     n/a     n/a    n/a      n/a   n/a       r15_clock_leaves.rst
+x11 wc       clock report n/a     n/a     n/a    n/a      n/a   n/a       r15_clock_leaves.rst
+r15 2e35ee1  final        +0.175  0.000   0.035  11       0     1,571,428 r15_clock_leaves.rst
+d7  2e35ee1  final        +0.720  0.000   0.035  27       0     1,569,507 r15_clock_leaves.rst
+d8  05da249  final        +0.672  0.000   0.047  21       0     1,569,215 r15_clock_leaves.rst
+s23 67203af  sign-off     +0.148  0.000   0.016  n/a      0     1,571,430 r15_clock_leaves.rst
+x12 67203af  DRC, extra   n/a     n/a     n/a    n/a      0     n/a       r15_clock_leaves.rst
+x13 67203af  DRC, extra   n/a     n/a     n/a    n/a      0     n/a       r15_clock_leaves.rst
 === ======== ============ ======= ======= ====== ======== ===== ========= =====================================
 
 Clock figures of the layouts that a release signed off, from ``make
@@ -124,6 +132,8 @@ r13 1.897 0.248  1.217 0.183  0.824 0.145  0.277 0.012  2,096 39,126    26.32
 d4  1.895 0.187  1.202 0.138  0.800 0.130  0.281 0.015  2,061 38,966    26.42
 r14 1.903 0.201  1.220 0.148  0.828 0.129  0.268 0.011  2,059 38,518    25.91
 d6  1.879 0.264  1.199 0.161  0.812 0.124  0.266 0.007  2,059 39,028    26.37
+r15 1.912 0.172  1.224 0.146  0.829 0.131  0.273 0.013  2,076 38,672    25.96
+d8  1.973 0.178  1.253 0.138  0.840 0.122  0.264 0.018  2,184 40,844    27.43
 === ============ ============ ============ ============ ===== ========= ========
 
 Cells and area are the buffers and inverters of both trees; the clock power
@@ -303,3 +313,19 @@ extra-drc EXTRA_DRC_CONFIG=signoff/lce_compact.toml``): 862 rules, no marker,
 30 minutes. CI (.ci/run on a fresh clone, empty HOME)
 passed at 6a57f86 in 11.6 minutes, with both layouts routed and checked side
 by side and the recovery runs in.
+
+q7 is the sign-off command's lock, design, bench, coverage and mutants groups
+on the RTL in the working copy, with the testbench copied from the lock whose
+in_ready cause check follows the read window: every group passed. x11 is the
+clock report with its new skew bars on d6's final database, which failed at
+0.264 ns at slow. r15 and d7 keep r14's and d6's placed designs (same placed
+DEF) and run the clock stages of 2e35ee1 from the tree on; d8 also spreads
+the CRC's cone in global placement (05da249). All three ran in the working
+copy, and make at 67203af gives r15 and d8. s23 is ``make signoff
+SIGNOFF_ARGS=--record`` from a fresh clone at 67203af with an empty build
+folder, 71 minutes: SIGNOFF PASS under ``lce``, ``lce_140`` and
+``lce_compact``, r15 and d8 rebuilt exactly, every own check passing. Its
+row gives ``lce_140``'s slack. The clock rows of r15 and d8 are their clock
+reports in s23, with s23's clock power. x12 and x13 are the kit's extra DRC
+rules on the GDS of r15 and d8 that s23 built (``make extra-drc``, with
+``EXTRA_DRC_CONFIG=signoff/lce_compact.toml`` for d8): 862 rules and no marker on either, 37 and 35 minutes side by side.

@@ -14,104 +14,75 @@ second SoC's slot of 2,680 x 2,000 um at 126 MHz.
 
 ![Routed layout](doc/images/lce_routed.png)
 
-The current design, commit 2618d33, repairs the rate buffer's recovery after
-an out_ready stall: the merger shows its read progress to the input stage
-only within 13 words of a line's end, so a line no longer starts writing a
-rate buffer half while most of the line two before it is still to be read
-there (interface specification, Back-pressure; plan, Read window). After a
-300-cycle stall in 4,096-pixel incompressible lines the block is back at the
-offered 0.9375 beats a cycle within the line after the one in progress,
-where release 2.1 stayed at 0.73 beats a cycle. in_ready stays high at eight
-pixels a cycle for lines of one width of at least 128 pixels while out_ready
-is high. Both layouts were made again from the new netlist with their
-released settings: r14 for `lce` and `lce_140`, d6 for `lce_compact`.
+The current design carries the rate buffer's read window in the RTL (commit
+2618d33): the merger shows its read progress to the input stage only within
+13 words of a line's end, so a line does not start writing a rate buffer half
+while most of the line two before it is still to be read there (interface
+specification, Back-pressure; plan, Read window). After a 300-cycle stall in
+4,096-pixel incompressible lines the block is back at the offered 0.9375
+beats a cycle within the line after the one in progress, and in_ready stays
+high at eight pixels a cycle for lines of one width of at least 128 pixels
+while out_ready is high. Its layouts are r15 for `lce` and `lce_140` and d8
+for `lce_compact`. Their clock stages time every leaf on the edge that clocks
+it and pad or trim leaves again on the extracted layout in the ECO stage, and
+the derivative's placement spreads the CRC-32's cone (plan, SRAM lead and
+Floorplan trial; run record Clock leaves and the CRC spot).
 
 From a fresh clone with an empty build folder, `make signoff
-SIGNOFF_ARGS=--record` at 2618d33 (run s22) rebuilt r14 and d6 and gave
-SIGNOFF OPEN under `lce`, `lce_140` and `lce_compact`: every check passed
-but those that tb/pending lists. The locked testbench's in_ready cause check
-still follows the rule before the read window and fails the backpressure run
-at 12 line starts held by the window (2 with one engine), on the RTL and
-both netlists, and coverage and mutants, which need every run to pass, did
-not run. **The block is not signed off at this commit**; release 2.1 (below)
-is the last signed-off release. Every own check passed on both layouts.
-After 2618d33 only documents, pictures, run records and the project's own
-rows of tb/pending changed.
+SIGNOFF_ARGS=--record` at 67203af (run s23, 71 minutes) rebuilt r15 and d8
+and gave **SIGNOFF PASS under `lce`, `lce_140` and `lce_compact`** (30 checks
+passed in each), and every own check passed on both layouts. The block is
+signed off at that commit. After it only documents, pictures and run records
+changed.
 
-What changed, in the run record Rate buffer read window and the design
-review's Rate buffer read window review (W1 to W6):
-
-- rtl/lce_merger.sv counts the body words left of the line it reads and
-  holds `read_words` at 0 until fewer than 13 are left. A window of 12 held
-  in_ready low at 128 pixels, 14 and 16 left reads and writes meeting for
-  good at 168 to 256 pixels after a stall (runs w2 to w4).
-- The interface specification states the new rule, what the block takes
-  while out_ready is low, when in_ready is high again after a stall, the
-  wait after a line shorter than the one before it, and that a packet never
-  pauses while out_ready is held high. It also closes fourteen open points
-  and corrects scan_out in functional mode.
-- `make recovery` (46 runs of tests/lce_recovery_tb.sv, in CI and `make
-  signoff`) stalls out_ready at nine widths with both engine counts, drops
-  the width and holds long stalls; release 2.1's merger fails 24 of them
-  (fault `merger_without_read_window`).
-- Open items stand in tb/pending, the one list that sign-off allows beside
-  the locked testbench folder.
-
-| Target | Bar | `lce` (r14, 126 MHz) | `lce_140` (r14, 140 MHz) | `lce_compact` (d6, 126 MHz) | Run |
+| Target | Bar | `lce` (r15, 126 MHz) | `lce_140` (r15, 140 MHz) | `lce_compact` (d8, 126 MHz) | Run |
 |---|---|---|---|---|---|
-| Sign-off | SIGNOFF PASS from a clean clone | **OPEN**, 26 passed; open: bench, coverage, mutants, gatesim | **OPEN**, 26 passed; same | **OPEN**, 26 passed; same | s22 |
-| Recovery after an out_ready stall | back at the offered rate within a bounded number of lines; no pause with out_ready held high | the backpressure run's stall part passes; 46 of 46 recovery runs: last low within the line after the one in progress, 0.938 beats a cycle after a stall at 4,096 pixels, no pause | same RTL | same RTL | s22, w5 |
-| Outline | die area goal, long edge north; start utilization | 2,971.68 x 1,999.62 um, aspect 1.501, 63.5% | same | 2,679.84 x 1,999.62 um (5,358,662 um2), aspect 1.350, 70.6% | s22 (goals, check-floorplan) |
-| Pins | released order; 456 north pins within 1.6 mm | 1,532 um, centre off by 0.34 um | same | 1,532 um, centre off by 0.14 um | s22 (check-pins) |
-| pix_clk setup, slow | at least +0.50 ns (126 MHz), +0.10 ns (140 MHz) | +0.680 ns | +0.142 ns (SRAM read) | +0.750 ns | s22 |
-| SRAM read | every macro at least +0.10 ns at slow; lead at every corner | over +0.680 ns (the worst path is a scan input) | +0.142 ns worst by sign-off (+0.165 to +0.248 ns in the lead stage); lead 0.529 to 0.632 ns slow, 0.335 to 0.408 typical, 0.222 to 0.278 fast | +0.889 ns worst; lead 0.473 to 0.534 ns slow, 0.285 to 0.335 typical, 0.174 to 0.220 fast | s22 (clock-report) |
-| Hold | at least +0.150 ns slow, +0.014 ns fast; at most 400 buffers, under 2% | +0.218 ns slow, +0.020 ns fast; 69 buffers, 0.04% | same | +0.209 ns, +0.026 ns; 128 buffers, 0.08% | s22 (check-hold-buffers) |
-| apb_clk, shift, recovery, removal | met | met; recovery +1.406 ns slow; removal +0.324 ns func, +0.091 ns shift at fast | met; recovery +1.009 ns | met; recovery +1.431 ns; removal +0.333 ns func, +0.051 ns shift | s22 |
-| Duty window | covers 40% to 60% | 33.4% to 66.5% | 37.1% to 62.7% | 35.5% to 70.6% | s22 (clock-report) |
-| Register skew | 0.20 ns slow, 0.15 ns fast | **0.201 ns slow (missed)**, 0.129 ns fast | same | **0.264 ns slow (missed)**, 0.124 ns fast | s22 (clock-report) |
-| pix_clk mean insertion, slow | at most 2.0 ns | 1.903 ns | same | 1.879 ns | s22 (clock-report) |
-| Reset trees | at most 10 buffers deep, no hold buffer on a reset net | 6, 3, 3 and 2 deep; none | same | 6, 3, 3 and 2 deep; none | s22 (reset-report) |
-| Power, typical, workload | at most 169.9 mW (126 MHz), 188.8 mW (140 MHz) | 166.52 mW, clock 25.91 mW | 183.81 mW, clock 28.62 mW | 167.25 mW, clock 26.37 mW | s22 (goals) |
-| Static IR drop, current density | 3% per rail; LEF DC limits | 0.105% VDD, 0.182% VSS; 51.8% of the Metal1 limit | 0.116%, 0.200% | 0.124%, 0.124%; 41.0% | s22 |
-| Routing | no router violation; for the derivative no edge over hard capacity and at most 10 over the adjusted capacity | 0 violations; 13 edges over the adjusted capacity, none over hard capacity | same | 0 violations; **31 edges over the adjusted capacity (missed)**, none over hard capacity | r14, d6 |
-| Spares | every row site within 200 um; 1% to 3% of area; every pin with an access point | 127 groups, farthest site 166.0 um, 2.71%; 10,414 pins | same | 115 groups, 172.8 um, 2.46%; 9,430 pins | s22 (check-spares, check-spare-access) |
-| Equivalence, scan, four-state | final netlist equal to synthesis and RTL; shift through every chain; no unknown control output | 11,966 of 11,966 registers against the synthesis; 11,934 proved and 32 on 64 random runs against the RTL; 16 chains in 829 cycles; passes | same | same | s22 |
-| Bench, coverage, mutants | locked bench passes, at least 7.5 pixels a cycle; 90% lines and branches; mutants 26 of 30, 14 of 20 | **15 of 16 (backpressure open)**, 8.000 pixels a cycle; **coverage and mutants not run (open)** | same | same | s22 |
-| Faults | every fault fails its check | 18 of 18 | 18 of 18 | 19 of 19 | s22 |
-| DRC, LVS | clean, no waiver; extra rules with no marker | 0 and 0 (590 rules); extra rules 862, no marker | same | 0 and 0 (590 rules); extra rules 862, no marker | s22, x9, x10 |
-| Hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC; correlated | setup within 7 ps of flat timing; out\_ hold model pessimistic by 33 to 93 ps | same | setup within 4 ps; out\_ hold 36 to 77 ps | r14, d6 (view-correlation) |
+| Sign-off | SIGNOFF PASS from a clean clone | **PASS**, 30 passed | **PASS**, 30 passed | **PASS**, 30 passed | s23 |
+| Recovery after an out_ready stall | back at the offered rate within a bounded number of lines; no pause with out_ready held high | the backpressure run passes; 46 of 46 recovery runs: last low within the line after the one in progress, no pause | same RTL | same RTL | s23 |
+| Outline | die area goal, long edge north; start utilization | 2,971.68 x 1,999.62 um, aspect 1.501, 63.5% | same | 2,679.84 x 1,999.62 um (5,358,662 um2), aspect 1.350, 70.6% | s23 (goals, check-floorplan) |
+| Pins | released order; 456 north pins within 1.6 mm | 1,532 um, centre off by 0.34 um | same | 1,532 um, centre off by 0.14 um | s23 (check-pins) |
+| pix_clk setup, slow | at least +0.50 ns (126 MHz), +0.10 ns (140 MHz) | +0.688 ns | +0.148 ns (SRAM read) | +0.700 ns | s23 |
+| SRAM read | every macro at least +0.10 ns at slow; lead at every corner | over +0.688 ns (the worst path is a scan input) | +0.148 ns worst by sign-off (+0.175 to +0.251 ns in the clock report); lead 0.566 to 0.632 ns slow, 0.358 to 0.405 typical, 0.239 to 0.280 fast | +0.699 ns worst; lead 0.479 to 0.560 ns slow, 0.296 to 0.331 typical, 0.182 to 0.220 fast | s23 (clock-report) |
+| Hold | at least +0.150 ns slow, +0.014 ns fast; at most 400 buffers, under 2% | +0.211 ns slow, +0.016 ns fast; 49 buffers, 0.03% | same | +0.205 ns, +0.051 ns; 167 buffers, 0.10% | s23 (check-hold-buffers) |
+| apb_clk, shift, recovery, removal | met | met; recovery +1.371 ns slow; removal +0.319 ns func, +0.091 ns shift at fast | met; recovery +0.974 ns | met; recovery +1.359 ns; removal +0.368 ns func, +0.102 ns shift | s23 |
+| Duty window | covers 40% to 60% | 33.1% to 66.3% | 36.8% to 62.6% | 33.5% to 70.0% | s23 (clock-report) |
+| Register skew | 0.20 ns slow, 0.15 ns fast | 0.172 ns slow, 0.131 ns fast | same | 0.178 ns slow, 0.122 ns fast | s23 (clock-report) |
+| pix_clk mean insertion, slow | at most 2.0 ns | 1.912 ns | same | 1.973 ns | s23 (clock-report) |
+| Reset trees | at most 10 buffers deep, no hold buffer on a reset net | 6, 3, 3 and 2 deep; none | same | 6, 3, 3 and 2 deep; none | s23 (reset-report) |
+| Power, typical, workload | at most 169.9 mW (126 MHz), 188.8 mW (140 MHz) | 166.58 mW, clock 25.96 mW | 183.88 mW, clock 28.68 mW | 168.12 mW, clock 27.43 mW | s23 (goals) |
+| Static IR drop, current density | 3% per rail; LEF DC limits | 0.105% VDD, 0.182% VSS; 51.8% of the Metal1 limit | 0.116%, 0.200% | 0.113%, 0.138%; 40.9% | s23 |
+| Routing | no router violation; for the derivative no edge over hard capacity and at most 10 over the adjusted capacity | 0 violations; 11 edges over the adjusted capacity, none over hard capacity | same | 0 violations; **21 edges over the adjusted capacity (missed)**, none over hard capacity | r15, d8 |
+| Spares | every row site within 200 um; 1% to 3% of area; every pin with an access point | 127 groups, farthest site 166.0 um, 2.71%; 10,414 pins | same | 111 groups, 172.8 um, 2.37%; 9,102 pins | s23 (check-spares, check-spare-access) |
+| Equivalence, scan, four-state | final netlist equal to synthesis and RTL; shift through every chain; no unknown control output | 11,966 of 11,966 registers against the synthesis; 11,934 proved and 32 on 64 random runs against the RTL; 16 chains in 829 cycles; passes | same | same, with 11,933 proved and 33 on random runs | s23 |
+| Bench, coverage, mutants | locked bench passes, at least 7.5 pixels a cycle; 90% lines and branches; mutants 26 of 30, 14 of 20 | 16 of 16, 8.000 pixels a cycle; gate-level 24 of 24; 100% lines (903), 99.7% branches (343 of 344); 30 of 30, 20 of 20 | same | same | s23 |
+| Faults | every fault fails its check | 18 of 18 | 18 of 18 | 19 of 19 | s23 |
+| DRC, LVS | clean, no waiver; extra rules with no marker | 0 and 0 (590 rules); extra rules 862, no marker | same | 0 and 0 (590 rules); extra rules 862, no marker | s23, x12, x13 |
+| Hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC; correlated | setup within 5 ps of flat timing; out\_ hold model pessimistic by 51 to 79 ps | same | setup within 3 ps; out\_ hold 54 to 108 ps | r15, d8 (view-correlation) |
 
 Open, with the reasons in the documents named:
 
-- The locked testbench's in_ready cause check in the backpressure run, and
-  with it coverage and mutants (tb/pending, Verification notes, Open items).
-  The last figures, on release 2.1's RTL, were 100% of lines, 99.7% of
-  branches, 30 of 30 and 20 of 20 mutants.
-- Register skew at slow: 0.201 ns on r14 and 0.264 ns on d6 against 0.20 ns.
-  The earliest registers are the eight falling-edge registers behind one
-  inverter copy of the SRAM wrappers' clock, which no stage balances against
-  the rising leaves (design review S4), and on d6 the latest are two leaves
-  that the global route stage padded (tb/pending, run record Rate buffer read
-  window). d4 met the bar with 0.187 ns.
-- The compact routing gate: 31 gcell edges over the router's adjusted
-  capacity on d6 (22 on trial d2, 24 on d4) against r13's 10, after four
-  floorplans for release 2.1; none over hard capacity and no router
-  violation. r14 has 13 at the same spot over the merger's CRC-32.
+- The compact routing gate: 21 gcell edges over the router's adjusted
+  capacity on d8 against r13's 10, 8 of them over the merger's CRC-32 and 9
+  at W0's pins, after four floorplans for release 2.1 and the spread CRC
+  cone; none over hard capacity and no router violation (tb/pending, plan,
+  Floorplan trial). r15 has 11.
+- Why the tree builder built d8's tree one cell deeper than d7's (mean
+  insertion 1.973 against 1.889 ns) was not analysed.
 - The reset assertion window (B11) is stated from the constraints, not
   simulated with delays.
 - One seed-2 mutant of the clock-domain bridge survives: the configuration
   acknowledge sent before the commit window ends only brings the next set
   forward, which no stated outcome bounds (Verification notes).
-- Output hold in the timing models is pessimistic by 33 to 93 ps against flat
-  timing, since a model gets no clock reconvergence credit (Integration
-  notes, Views).
+- Output hold in the timing models is pessimistic against flat timing,
+  since a model gets no clock reconvergence credit (Integration notes,
+  Views).
 - Spare groups avoid crowded bins by pin density, not by the router's map.
   The spare access check judges access points, not a whole ECO route.
 - Metal fill and the density rules, capture patterns and ATPG, glitch power,
   current density on signal nets and the drop inside the macros were not run
   (Integration notes, Not run).
 
-No ECO or metal-only change is carried: r14 and d6 are new layouts, every
+No ECO or metal-only change is carried: r15 and d8 are new layouts, every
 layer new, and the flow's own SRAM lead and ECO stages are part of them.
 
 **Release 2.1** is commit f7a60ae (run s21: SIGNOFF PASS under `lce`,
@@ -154,8 +125,8 @@ Verilator, the team's tools listed in tools/README.rst, and the `signoff`
 command, which is the project's sign-off.
 
 ```
-make            # approved cells, synthesis, r14's layout to GDS at 7.142 ns, pictures
-make layouts    # r14 and the compact derivative d6 side by side: GDS, views, pictures
+make            # approved cells, synthesis, r15's layout to GDS at 7.142 ns, pictures
+make layouts    # r15 and the compact derivative d8 side by side: GDS, views, pictures
 make compact-gds        # any target on the derivative (build/lce_compact), here its GDS
 make ci         # the test command (.ci/run calls it): model tests; the
                 # bridge's unit bench; the recovery runs; sign-off's lock, design, bench, mutants
@@ -164,7 +135,7 @@ make ci         # the test command (.ci/run calls it): model tests; the
                 # stage side by side; then for each layout, side by side, the
                 # floorplan check, early sign-off on the placed design,
                 # sign-off's constraint, layout and timing checks on the routed
-                # layout (r14 under lce_140, the derivative under lce_compact)
+                # layout (r15 under lce_140, the derivative under lce_compact)
                 # and equivalence of the routed netlist (12 minutes at 6a57f86)
 make views      # hand-off views in build/lce/views: GDS, abstract LEF, Liberty
                 # per mode and grade and SPEF per corner, self-contained SDC per
