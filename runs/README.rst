@@ -328,4 +328,6 @@ folder, 71 minutes: SIGNOFF PASS under ``lce``, ``lce_140`` and
 row gives ``lce_140``'s slack. The clock rows of r15 and d8 are their clock
 reports in s23, with s23's clock power. x12 and x13 are the kit's extra DRC
 rules on the GDS of r15 and d8 that s23 built (``make extra-drc``, with
-``EXTRA_DRC_CONFIG=signoff/lce_compact.toml`` for d8): 862 rules and no marker on either, 37 and 35 minutes side by side.
+``EXTRA_DRC_CONFIG=signoff/lce_compact.toml`` for d8): 862 rules and no
+marker on either, 37 and 35 minutes side by side. CI (.ci/run on a fresh
+clone, empty HOME) passed at 385bdf3 in 15.8 minutes.

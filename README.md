@@ -136,7 +136,7 @@ make ci         # the test command (.ci/run calls it): model tests; the
                 # floorplan check, early sign-off on the placed design,
                 # sign-off's constraint, layout and timing checks on the routed
                 # layout (r15 under lce_140, the derivative under lce_compact)
-                # and equivalence of the routed netlist (12 minutes at 6a57f86)
+                # and equivalence of the routed netlist (16 minutes at 385bdf3)
 make views      # hand-off views in build/lce/views: GDS, abstract LEF, Liberty
                 # per mode and grade and SPEF per corner, self-contained SDC per
                 # mode, grade and corner, netlist, DEF, pin order, approved-list
